@@ -1,0 +1,417 @@
+sardinia-dpd specification
+==========================
+
+sardinia-dpd estimates depth from the two half-images of a dual-pixel sensor.
+Left and right half-pixels arrive together on a 64-bit AXI4-Stream at the west
+edge, P pairs per beat. A line feeder keeps four prior rows of each half-image
+and hands 5-row columns to a chain of eight identical correlation tiles. Each
+tile scores one integer shift by zero-mean normalized cross-correlation (ZNCC)
+over a 5 x 5 window and passes the window data and the running best east. At
+the east end the top fits a parabola through the best score and its two
+neighbours, streams disparity and confidence out on a 64-bit AXI4-Stream, and
+splats them into a 32 x 24 x 8 bilateral grid. After each frame a Jacobi solver
+smooths the grid, and the grid streams out behind the frame.
+
+The design is built in ASAP7 for one clock of 1.35 GHz (741 ps). This document
+fixes every width and rounding, so the RTL and the reference model
+(``model/dpd_model.py``) agree bit for bit on every output beat. Port-level
+detail that a testbench needs is in the interface description (``interface.rst``).
+
+Parameters
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - name
+     - value
+     - meaning
+   * - ``LANES`` (P)
+     - 2
+     - pixel pairs per beat and columns per tile per cycle; allowed 1 to 3
+   * - ``TILES``
+     - 8
+     - correlation tiles, ``u_tile_0`` (west) to ``u_tile_7`` (east)
+   * - ``PIX_W``
+     - 10
+     - bits per half-pixel, unsigned
+   * - ``SCORE_W`` (S)
+     - 16
+     - bits per score, two's complement
+   * - ``REC_W`` (R)
+     - 68
+     - bits per running-best record and lane
+   * - ``W``
+     - max(640, 256 P) to 2,048
+     - frame width in pixels
+   * - ``H``
+     - 24 to 1,536
+     - frame height in rows
+
+``LANES`` is a constant of the package ``dpd_pkg`` and is the same at both
+levels. B = ceil(W / P) is the number of beats in one row.
+
+Streams
+-------
+
+Input beats
+~~~~~~~~~~~
+
+A beat with ``s_axis_tuser`` = 0 is a pixel beat. Lane j (0 <= j < P) sits in
+bits [20j+19:20j], with the left half-pixel in bits [20j+9:20j] and the right
+half-pixel in bits [20j+19:20j+10]. Lane 0 holds the lowest x. Bits above
+20P are ignored.
+
+A frame is H rows of B beats, sent in raster order. Every row starts on a new
+beat, so when W is not a multiple of P the last beat of each row carries
+P - (W mod P) padding lanes, whose values are ignored. ``s_axis_tlast`` marks
+the last beat of the frame.
+
+A beat with ``s_axis_tuser`` = 1 is a configuration beat. It holds all fields
+at once, and its ``tlast`` is ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - range after clamping
+     - reset value
+   * - [11:0]
+     - width W
+     - max(640, 256 P) to 2,048
+     - 640
+   * - [22:12]
+     - height H
+     - 24 to 1,536
+     - 32
+   * - [31:24]
+     - smoothness weight lambda, unsigned
+     - 0 to 255
+     - 16
+   * - [35:32]
+     - Jacobi iterations N
+     - 0 to 15
+     - 2
+   * - [44:40]
+     - shift base, two's complement
+     - -8 to +8
+     - -4
+
+A field outside its range is clamped to the nearest end (a width of 100 gives
+640, a base of -12 gives -8). Other bits are ignored. The newest configuration
+beat is held as the pending configuration. It is copied into the frame
+configuration when the first pixel beat of a frame is accepted, so a
+configuration beat in the middle of a frame applies to the next frame. Every
+later step of that frame (scoring, fit, splat, solver and grid packet) uses the
+frame configuration.
+
+Malformed frames
+~~~~~~~~~~~~~~~~
+
+Frames are counted, and ``tlast`` only checks the count.
+
+* Early ``tlast``: a pixel beat with ``tlast`` = 1 before the frame's last beat
+  ends the input of that frame. The remaining beats of the frame are made up
+  inside the block with every half-pixel 0, and the frame is processed in full.
+  ``s_axis_tready`` stays low while they are made up.
+* Missing ``tlast``: the frame still ends with its H x B-th pixel beat. Once
+  input reopens after the grid packet, pixel beats are accepted and dropped up
+  to and including the next pixel beat with ``tlast`` = 1. Configuration beats
+  are decoded as usual meanwhile.
+
+Output beats
+~~~~~~~~~~~~
+
+Each frame gives a result packet and then a grid packet on ``m_axis``.
+
+A result beat (``m_axis_tuser`` = 0) carries the P results of one input beat.
+Lane j is in bits [20j+19:20j]: the disparity in bits [20j+11:20j] (12-bit two's
+complement, in 1/64 pixel) and the confidence in bits [20j+19:20j+12]
+(unsigned). A padding lane carries disparity 0 and confidence 0. Bits above 20P
+are 0. The packet has H x B beats in raster order and ``tlast`` on the last.
+
+A grid beat (``m_axis_tuser`` = 1) carries four 16-bit iterates. Iterate
+number n = 8 i + b (cell index i, bin b, see the grid below) lies in beat
+n div 4, bits [16(n mod 4)+15:16(n mod 4)], as a two's complement disparity in
+1/64 pixel. The packet has 1,536 beats and ``tlast`` on the last.
+
+Frame sequence
+~~~~~~~~~~~~~~
+
+Frames do not overlap the grid work. From the acceptance of a frame's last
+pixel beat (or its early ``tlast``), ``s_axis_tready`` stays low until the last
+beat of that frame's grid packet has been accepted on ``m_axis``. Within that
+gap the chain is flushed, the splat finishes, the solver runs its N + 1 passes
+and the grid packet is sent.
+
+Within a frame, with the source always valid and the sink always ready,
+one pixel beat is accepted in every cycle (P pairs per cycle) at every width
+in range.
+
+Columns and flags
+-----------------
+
+The line feeder turns the pixel stream into a stream of 5-row columns for each
+half-image, one column per lane and beat. While the frame's input row y arrives,
+the feeder emits columns centred on row c = y - 2, built from rows c - 2 to
+c + 2. Rows y = 0 and 1 give no columns. After the last input row the feeder
+emits two more rows (y = H and H + 1) from memory, so that the chain receives
+exactly H rows of B beats, centred on c = 0 to H - 1. Rows outside the frame
+(c - 2 < 0 or c + 2 >= H) are taken from whatever the memories hold. They reach
+no output, because such columns are never scored.
+
+A column is five 10-bit values, row c - 2 in bits [9:0] up to row c + 2 in bits
+[49:40]. Each lane of each stream has five flags:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bit
+     - flag
+     - set when
+   * - 0
+     - ``real``
+     - x < W (not a padding lane)
+   * - 1
+     - ``interior``
+     - 2 <= x <= W - 3
+   * - 2
+     - ``vvalid``
+     - 2 <= c <= H - 3
+   * - 3
+     - ``parity``
+     - c is odd
+   * - 4
+     - ``row_start``
+     - x = 0
+
+Shift search
+~~~~~~~~~~~~
+
+Number the columns of one stream by their position q in the continuous column
+stream (padding lanes included). Shift s compares the left column at q with the
+right column at q - s. The feeder delays the right stream by the base b when
+b >= 0, or the left stream by -b when b < 0, and every tile delays the right
+stream by one more position before it leaves east. So tile k searches
+s = b + k, and the chain covers b to b + 7 (-8 to +15 over the base range).
+The left stream and the running best keep their positions through the chain.
+
+Scoring
+-------
+
+For one lane of tile k, let the left centre column be at image position (x, c)
+and the right centre column be the one the tile sees in the same slot.
+
+Validity
+~~~~~~~~
+
+The score is valid when both centre columns have ``interior`` and ``vvalid``
+set and their ``parity`` flags are equal. Otherwise the tile gives the
+minimum score MIN = -32768. The parity test rejects a right column from the
+row above or below, which ``interior`` alone would pass once the shift crosses
+a row end. With |s| <= 15 and W >= 640 the two centre columns are never more
+than one row apart. A valid score therefore always compares the right
+window centred on (x - s, c) with 2 <= x - s <= W - 3.
+
+Sums
+~~~~
+
+For the left window (the columns x - 2 to x + 2, rows c - 2 to c + 2, 25 pixels
+L) and the right window (25 pixels R at the same offsets around x - s):
+
+.. code-block:: text
+
+   SL  = sum L        SR  = sum R          (15 bits)
+   SLL = sum L*L      SRR = sum R*R        (25 bits)
+   SLR = sum L*R                           (25 bits)
+   varL = 25*SLL - SL*SL                   (unsigned, < 2^30)
+   varR = 25*SRR - SR*SR
+   cov  = 25*SLR - SL*SR                   (signed, |cov| < 2^30)
+
+The tile forms them as per-column sums over five rows and then as sums of
+five columns.
+
+Normalization
+~~~~~~~~~~~~~
+
+If varL = 0 or varR = 0 the score is 0. Otherwise, for each variance v:
+
+.. code-block:: text
+
+   n = floor(log2 v)                       (0 to 29)
+   h = n >> 1
+   m = v >> (2h - 6)     if 2h >= 6
+     = v << (6 - 2h)     otherwise          (64 <= m <= 255)
+   T = (isqrt(2^32 div m) + 1) >> 1         (2,052 to 4,096)
+
+T is round(2^15 / sqrt(m)) as an exact integer rule. With hL, TL from varL and
+hR, TR from varR:
+
+.. code-block:: text
+
+   c1 = cov << (15 - hL - hR)     if hL + hR <= 15
+      = cov >>> (hL + hR - 15)    otherwise           (18 bits signed)
+   p1 = (c1 * TL) >>> 12                              (18 bits signed)
+   s  = (p1 * TR) >>> 13
+   score = min(16384, max(-16384, s))
+
+``>>>`` is an arithmetic shift (floor). The score is ZNCC x 2^14 to within
+about 2%, in [-16384, 16384].
+
+Running best
+~~~~~~~~~~~~
+
+Each lane carries a record of 68 bits from tile to tile:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - meaning
+   * - [2:0]
+     - ``dist``
+     - tiles passed since the best one
+   * - [18:3]
+     - ``m1``
+     - score at best - 1
+   * - [34:19]
+     - ``c0``
+     - best score
+   * - [50:35]
+     - ``p1``
+     - score at best + 1
+   * - [51]
+     - ``pending``
+     - ``p1`` is still to come from the next tile
+   * - [67:52]
+     - ``own``
+     - the sending tile's own score
+
+The top sends tile 0 the record ``dist`` = 0, ``m1`` = ``c0`` = ``p1`` =
+``own`` = MIN, ``pending`` = 0. Tile k with its own score sk does:
+
+.. code-block:: text
+
+   if sk > c0:            dist = 0, m1 = own, c0 = sk, p1 = MIN, pending = 1
+   else if pending:       dist = dist + 1, p1 = sk, pending = 0
+   else:                  dist = dist + 1
+   own = sk
+
+The comparison is signed and strict, so a tie keeps the lower shift. ``dist``
+wraps modulo 8 and means nothing while ``c0`` = MIN. Since scores are scored
+in rising shift from west to east, the west neighbour's own score is the score
+at best - 1.
+
+Disparity and confidence
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top fits each lane from the record that leaves ``u_tile_7``:
+
+.. code-block:: text
+
+   if c0 = MIN:                 disparity = 0, confidence = 0
+   else:
+     k = 7 - dist,  s = b + k
+     if m1 = MIN or p1 = MIN:   offset = 0
+     else:
+       num = m1 - p1,  den = m1 - 2*c0 + p1           (den < 0)
+       q = min(32, floor(32*|num| / |den|))
+       offset = -q if num > 0, else q
+     disparity  = 64*s + offset
+     confidence = 0 if c0 <= 0, else min(255, c0 >> 6)
+
+This is the parabola vertex (c- - c+) / (2(c- - 2c0 + c+)) in 1/64 pixel,
+rounded toward zero. The strict comparison makes c0 > m1 and c0 >= p1, so den
+is negative and q never exceeds 32. The disparity lies in [-544, 992].
+
+Bilateral grid
+--------------
+
+Splat
+~~~~~
+
+Every real result (x, c) adds to one grid cell:
+
+.. code-block:: text
+
+   gx = floor(32 x / W),  gy = floor(24 c / H)
+   bin = Lc >> 7             (Lc: left half-pixel at (x, c))
+   i   = 32 gy + gx          (0 to 767)
+   wt  = confidence >> 5     (0 to 7)
+   u   = disparity - 64 b + 32   (0 to 512)
+   w  += wt
+   wd += wt * u
+
+A cell holds at most 64 x 64 pixels, so w < 2^15 and wd < 2^24, and nothing
+saturates. The sum word is {wd[23:0], w[14:0]}.
+
+Memory map
+~~~~~~~~~~
+
+Cell i, bin b lives in bank i mod 3 at address 8 (i div 3) + b, in the three
+sum memories and in the three iterate memories alike. The iterate word holds
+field 0 in bits [15:0] and field 1 in bits [31:16]. Bits [38:32] are written
+as 0.
+
+Solver
+~~~~~~
+
+Once the frame's last result has been splatted, the solver runs one initial
+pass and N Jacobi passes over all 6,144 grid entries, each entry in two
+cycles.
+
+.. code-block:: text
+
+   pass 0:        z0 = 0 if w = 0, else floor(wd / w)
+   pass p >= 1:   d  = w + lambda * n
+                  zp = z(p-1)                                      if d = 0
+                     = floor((wd + lambda * sum z(p-1)) / d)      otherwise
+
+The sum runs over the in-grid neighbours (gx +- 1, gy, bin), (gx, gy +- 1,
+bin) and (gx, gy, bin +- 1), and n is their count (3 to 6). Neighbours outside
+the grid are left out and never wrapped. Pass p writes field p mod 2. Values
+stay in 0 to 512. The numerator is below 2^24 and the denominator below 2^15.
+The last pass (pass N, or pass 0 when N = 0) writes 0 to each sum word after
+reading it, so the sum memories are clear for the next frame.
+
+Grid packet
+~~~~~~~~~~~
+
+The grid packet sends z_N of each entry as zN - 32 + 64 b, in the order
+n = 8 i + bin.
+
+Reset and memory clear
+----------------------
+
+``rst_n`` is active low and synchronous to ``clk``. It is held for at least 16
+cycles. While it is low, and while the six grid memories are cleared after it
+(2,048 cycles), ``s_axis_tready`` and ``m_axis_tvalid`` are 0 and no transfer
+is accepted. Reset returns the pending configuration to its reset values and
+drops any frame in progress, with its results and grid. The line memories are
+not cleared.
+
+The pass-through ignores the reset (see below).
+
+Pass-through
+------------
+
+``pt_out_data`` and ``pt_out_valid`` equal ``pt_in_data`` and ``pt_in_valid``
+of exactly 10 cycles earlier, on every bit. The path has one flip-flop at the
+west edge of the top, one in each tile and one at the east edge of the top.
+These flip-flops have no reset and no enable, so the outputs are defined once
+10 cycles of defined input have passed, also during reset.
+
+Advance enable
+--------------
+
+The chain moves in lockstep under one advance enable. The top computes it from
+the input FIFO, the output skid buffer, the splat's result queue and the frame
+state, registers it, and sends it through a retiming tree of equal depth to
+every tile's ``pipe_en``, so that all stages see it in the same cycle, Ls = 3
+cycles after it was computed. Datapath registers that only hold when stalled
+are enabled by ``pipe_en``. Registers with a reset take the reset whatever
+``pipe_en`` is. Memory read data is captured by each wrapper one cycle after
+its own read strobe, never under ``pipe_en``. The memory clear, the solver and
+the grid reader run on enables of their own.

@@ -1,0 +1,23 @@
+# Correlation tile: hardened partition, eight abutting copies in the top.
+kind = "block"
+kit = "asap7"
+cells = 76000                  # ceiling: twice the estimate of 38,000 cells
+
+[limits]
+ir_drop_pct = 1.0              # the tile's share of the 3% supply budget
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 0.741
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.025]
