@@ -1,0 +1,36 @@
+// Line memory: 256 words of 128 bits, read data registered and held
+module dpd_sram_256x128 (
+  input  logic         clk,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [7:0]   addr,
+  input  logic [127:0] wdata,
+  output logic [127:0] rdata
+);
+
+  logic [127:0] macro_rdata;
+  logic         read_d;
+
+  fakeram_256x128 u_macro (
+    .clk     (clk),
+    .ce_in   (ce),
+    .we_in   (we),
+    .addr_in (addr),
+    .wd_in   (wdata),
+    .rd_out  (macro_rdata)
+  );
+
+  // A write also returns the old word, and the line feeder relies on it, so
+  // every access counts as a read here. The macro output is defined only in
+  // the cycle after an access, so we capture it then and hold it.
+  always_ff @(posedge clk) begin
+    read_d <= ce;
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_d) begin
+      rdata <= macro_rdata;
+    end
+  end
+
+endmodule
