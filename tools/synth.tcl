@@ -1,0 +1,40 @@
+# Synthesis of one level: gatesyn tools/synth.tcl TOP OUT_DIR THREADS, with libraries and sources from the Makefile
+lassign $argv top out threads
+file mkdir $out
+set_thread_count $threads
+
+foreach lib $::env(SYNTH_LIBS) {
+  read_liberty $lib
+}
+foreach lib $::env(SYNTH_MACRO_LIBS) {
+  read_liberty $lib
+}
+
+# Cells that the layout flow can't use or replaces: weak xp* sizes, scan and negative-edge flops (scan twins are
+# swapped in after the floorplan), DFFHQx4 (no scan twin), latches and flops with asynchronous controls.
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+set boxes [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : ""}]
+set options [list -top $top -include $::env(SYNTH_INCLUDE) -library_dir $::env(SYNTH_LIBRARY)]
+foreach box $boxes {
+  lappend options -blackbox $box
+}
+read_rtl {*}$options {*}$::env(SYNTH_SOURCES)
+
+# Registers stay as written, for the sign-off RTL check and for eqcheck.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+# One ICGx1 per enable; its test pin is joined to scan_en after synthesis.
+set_clock_gating -cells ICGx1_ASAP7_75t_L
+
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -stages $out/stages
+
+report_results > $out/results.txt
+report_cell_usage > $out/cells.txt
+report_checks -path_count 10 > $out/paths.txt
+write_netlist $out/$top.v
+write_register_record $out/registers.tsv
