@@ -1,0 +1,65 @@
+# Libraries, design and timing set-up for every layout stage
+set kit $::env(KIT)
+set design $::env(DESIGN)
+set results $::env(RESULTS)
+file mkdir $results
+set_thread_count $::env(THREADS)
+
+proc read_views {corners} {
+  foreach corner $corners {
+    foreach lib $::env([string toupper $corner]_LIBS) {
+      read_liberty -corner $corner $lib
+    }
+  }
+}
+
+proc read_physical {} {
+  global kit
+  read_lef $kit/lef/asap7_tech_1x_201209.lef
+  foreach vt {L SL} {
+    read_lef $kit/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  }
+  foreach lef $::env(MACRO_LEFS) {
+    read_lef $lef
+  }
+}
+
+# Design from the netlist (first layout stage) or from the database of the stage before
+proc load_design {{corners {ss ff}}} {
+  global design kit
+  define_corners {*}$corners
+  if {[info exists ::env(STAGE_IN)]} {
+    read_db $::env(STAGE_IN)
+    read_views $corners
+    set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+  } else {
+    read_physical
+    read_views $corners
+    read_verilog $::env(NETLIST)
+    link_design $design
+  }
+  read_sdc $::env(SDC)
+  source $kit/setRC.tcl
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+}
+
+# Database, DEF and netlist of a finished stage
+proc save_stage {stage} {
+  global design results
+  write_db $results/$design.$stage.odb
+  write_def $results/$design.$stage.def
+  write_verilog $results/$design.$stage.v
+}
+
+# Area, cells and setup slack at SS with ideal clocks
+proc report_stage {stage} {
+  global design results
+  set report $results/$design.$stage.rpt
+  file delete $report
+  tee -append -file $report {report_design_area}
+  tee -append -file $report {report_cell_usage -verbose}
+  tee -append -file $report {report_wns -digits 1}
+  tee -append -file $report {report_tns -digits 1}
+  tee -append -file $report {report_checks -path_delay max -scenes ss -group_path_count 10 -format end}
+  tee -append -file $report {report_checks -path_delay max -scenes ss -fields {fanout capacitance slew} -digits 1}
+}

@@ -1,0 +1,25 @@
+# Placement: a first placement orders the scan chains, then timing-driven placement, repair and legalisation
+source $::env(FLOW_DIR)/common.tcl
+source $::env(FLOW_DIR)/scan.tcl
+load_design
+
+set density $::env(PLACE_DENSITY)
+set seed $::env(PLACE_SEED)
+
+# Scan chains by the first placement
+global_placement -skip_io -density $density -random_seed $seed
+stitch_chains 8 2.0
+
+# Port buffers, then placement for timing with ideal clocks
+buffer_ports
+global_placement -timing_driven -density $density -random_seed $seed
+
+# Slew, load and fan-out repair, which also builds the scan_en tree
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage place
+report_stage place
