@@ -1,22 +1,28 @@
 // Line memory: 256 words of 128 bits, read data registered and held
-module dpd_sram_256x128 (
-  input  logic         clk,
-  input  logic         ce,
-  input  logic         we,
-  input  logic [7:0]   addr,
-  input  logic [127:0] wdata,
-  output logic [127:0] rdata
+module dpd_sram_256x128 #(
+  parameter int DATA_W = 128
+) (
+  input  logic              clk,
+  input  logic              ce,
+  input  logic              we,
+  input  logic [7:0]        addr,
+  input  logic [DATA_W-1:0] wdata,
+  output logic [DATA_W-1:0] rdata
 );
 
+  logic [127:0] macro_wdata;
   logic [127:0] macro_rdata;
   logic         read_d;
+
+  // Bits above DATA_W are written as 0 and never read back.
+  assign macro_wdata = 128'(wdata);
 
   fakeram_256x128 u_macro (
     .clk     (clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
-    .wd_in   (wdata),
+    .wd_in   (macro_wdata),
     .rd_out  (macro_rdata)
   );
 
@@ -29,7 +35,7 @@ module dpd_sram_256x128 (
 
   always_ff @(posedge clk) begin
     if (read_d) begin
-      rdata <= macro_rdata;
+      rdata <= macro_rdata[DATA_W-1:0];
     end
   end
 
