@@ -1,0 +1,156 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it.
+They worked concrete cases through the plan and reported only faults they could
+show. A second round of cases came later from a reading of the plan and the
+requirements. Every fix below is in the specification, and each row names the
+test or run that covers it. The bench runs are described in the testbench
+section of the verification plan (``verification.rst``).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - The feeder delayed the right stream by the base while each tile delayed
+       the left stream, so base -4 searched -4, -5 ... -11, and base +3
+       flipped the sign of the fitted offset.
+     - serious
+     - Shift s compares left x with right x - s. Every tile delays the right
+       stream by one position (a lane rotation), so tile k searches base + k.
+     - bench run ``shifts`` (uniform disparity in bands at every integer and
+       half-integer shift from -4 to +3)
+   * - R2
+     - The platform's memory models OR each write into the old word, so a line
+       row overwritten by the next row holds both, and the cleared grid stays
+       X.
+     - serious
+     - Own models of both macros (replace on write, old data on read, X after
+       an idle cycle), used in every simulation.
+     - ``tb/dpd_sram_tb.sv`` (one word written twice and read back through
+       each wrapper), and every full-frame compare
+   * - R3
+     - Gating every register with ``pipe_en`` loses the synchronous reset and
+       the memory clear, and a read captured during a stall returns X.
+     - serious
+     - Only holding datapath registers use ``pipe_en``. Reset registers take
+       reset regardless, wrappers capture on their own read strobe, and the
+       clear, solver and grid reader have their own enables.
+     - bench runs ``reset`` (reset with no traffic, tready after the clear)
+       and ``backpressure`` (one-cycle stalls at every phase of a memory
+       word), and the four-state reset simulation
+   * - R4
+     - At 1920 x 1080, P = 2 and N = 8 the next frame entered while the
+       solver ran, so its splat wrote banks the solver read and a new N and
+       lambda changed mid-solve.
+     - serious
+     - Input held from frame end until the grid packet is sent. The
+       configuration is latched per frame.
+     - bench run ``widths`` (three back-to-back frames with different W, N,
+       lambda and base)
+   * - R5
+     - A flush is 16 accesses in one single-port bank. With two accumulator
+       sets and no stall path, a narrow frame overran the flushes.
+     - serious
+     - Result queue that feeds the advance enable, prefetch of old sums, sets
+       for three flushes in flight, cell edges at floor(32x/W) and a minimum
+       width of max(640, 256 P).
+     - ``FIGURE sustained_rate_pct`` in runs ``workload`` (W = 640) and
+       ``widths`` (1,000, 1,921 and 2,048), each required to be 100
+   * - R6
+     - z0 = wd/w is 0/0 in empty cells, lambda = 0 divides 0 by 0 in every
+       pass, and the linear cell index wrapped at grid edges.
+     - serious
+     - z0 = 0 for w = 0, in-grid neighbours only, a zero denominator keeps
+       the old value.
+     - bench run ``grid`` (flat frame, lambda 0, lambda 255, N = 0, empty
+       grid columns)
+   * - R7
+     - With base 0, tile 7 compared left x = 2 with a right window in the
+       previous row, and a padding lane passed as a real column.
+     - serious
+     - Per-column interior and real flags in both streams. A score is valid
+       only when both centre columns are interior and vertically valid.
+     - bench run ``bases`` (base -8, base +8, base 0 and an odd width)
+   * - R8
+     - At 4 um tile spacing the east block had no room for the grid memory
+       pairs, and tile-7 pins above the memory column would run over 15 um
+       outside the tiles.
+     - serious
+     - Tiles 2 um apart, the die derived from the measured tile and the
+       memory column, and the ports the top reads from ``u_tile_7`` in the
+       lower 85 um of the tile's east edge.
+     - floorplan check script at the top. The neighbour-net length script is
+       not written yet.
+   * - R9
+     - Against the clock port, the 370 ps output budget leaves only about
+       235 ps for clock insertion.
+     - minor
+     - Port budgets count from the mean clock arrival, port registers sit
+       within 37 ps of it, and the integration notes give the insertion
+       delay.
+     - sign-off clocks check (not run yet)
+   * - R10
+     - Reading every neighbour per cell fills all three bank ports, and the
+       divider write-back collides.
+     - minor
+     - The current and next cell's eight iterates are held in registers.
+     - ``FIGURE solver_iteration_cycles`` at most 12,500
+   * - R11
+     - Memory inputs need 50 ps hold at FF, about 1,000 hold buffers.
+     - minor
+     - Budgeted in the hold-buffer area, or the memories are clocked early.
+     - hold-buffer area script (not written yet)
+   * - R12
+     - The tiles' M6 straps and the top's M8 both run horizontally, so the
+       mesh meets the tiles only where they happen to overlap.
+     - minor
+     - M7 straps over the tile row.
+     - sign-off grid and IR at the top (not run yet)
+   * - R13
+     - Applying the reset rule to the pass-through would drop 2,064 beats of
+       the denoiser, and without reset its valid is X after power-up.
+     - minor
+     - The pass-through has no reset and is exempt. Reset lasts at least 16
+       cycles.
+     - pass-through checks in every bench run, through reset
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - With base 0, tile 5 compares left x = 2 of row y with right column
+       W - 3 of row y - 1. Both columns are interior and vertically valid, and
+       no window crosses a row edge, so unrelated pixels were scored as valid.
+     - serious
+     - Each column carries the parity of its centre row, and a score needs
+       equal parities. The specification defines validity as
+       2 <= x - s <= W - 3 in the same row.
+     - bench run ``bases`` (base 0 with disparity near +6), model unit test
+       at left x = 2 and shift 5
+   * - S2
+     - The top's IR analysis counts only the memories (50 mW). The tiles hold
+       90% of the cells, so their current through the top's mesh would go
+       uncounted.
+     - serious
+     - Each tile is loaded in the top's IR analysis with its own measured
+       workload power, which sign-off takes from the tile's run.
+     - sign-off IR at the top (not run yet)
