@@ -10,8 +10,8 @@ set seed $::env(PLACE_SEED)
 global_placement -skip_io -density $density -random_seed $seed
 stitch_chains 8 2.0
 
-# Port buffers, then placement for timing with ideal clocks
-buffer_ports
+# LVT port buffers, which have time enough, then placement for timing with ideal clocks
+buffer_ports -buffer_cell BUFx3_ASAP7_75t_L
 global_placement -timing_driven -density $density -random_seed $seed
 
 # Slew, load and fan-out repair, which also builds the scan_en tree
