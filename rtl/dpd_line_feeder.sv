@@ -4,7 +4,8 @@
 // oldest one with the new row. The columns of a word are handed out one beat per
 // advance, three cycles after the decision, when the read data has arrived.
 // After the last input row we run two more rows of zeros through the memories,
-// and at the output one stream is delayed by the shift base.
+// and at the output the right stream is delayed against the left one by the
+// shift base.
 module dpd_line_feeder
   import dpd_pkg::*;
 (
@@ -357,28 +358,40 @@ module dpd_line_feeder
     end
   end
 
-  // Chain stages. For a negative base the left stream is the delayed one.
-  logic             base_negative;
-  logic [4:0]       base_distance;
-  logic [COL_W-1:0] direct_col [LANES];
-  logic [COL_W-1:0] delayed_col [LANES];
+  // Chain stages. A positive base delays the right stream by b positions. A
+  // negative one delays the left stream by -b rounded up to whole beats and the
+  // right stream by the rest, which keeps the left stream and so the results
+  // aligned to the input beats.
+  logic              base_negative;
+  logic [4:0]        base_magnitude;
+  logic [4:0]        rounded_magnitude;
+  logic [4:0]        main_distance;
+  logic [4:0]        other_distance;
+  logic [COL_W-1:0]  main_col [LANES];
+  logic [COL_W-1:0]  other_col [LANES];
   logic [FLAG_W-1:0] new_flags [LANES];
-  logic [COL_W-1:0] history_col [HISTORY][LANES];
-  logic [FLAG_W-1:0] history_flags [HISTORY][LANES];
+  logic [COL_W-1:0]  main_history_col [HISTORY][LANES];
+  logic [FLAG_W-1:0] main_history_flags [HISTORY][LANES];
+  logic [COL_W-1:0]  other_history_col [LANES];
+  logic [FLAG_W-1:0] other_history_flags [LANES];
 
   assign base_negative = cfg_base[4];
-  assign base_distance = base_negative ? 5'(-cfg_base) : cfg_base;
+  assign base_magnitude = base_negative ? 5'(-cfg_base) : cfg_base;
+  assign rounded_magnitude = (base_magnitude + 5'(LANES - 1)) & ~5'(LANES - 1);
+  assign main_distance = base_negative ? rounded_magnitude : base_magnitude;
+  assign other_distance = base_negative ? rounded_magnitude - base_magnitude : '0;
 
   always_ff @(posedge clk) begin
     if (chain_en) begin
       for (int j = 0; j < LANES; j++) begin
-        direct_col[j] <= base_negative ? column[1][j] : column[0][j];
-        delayed_col[j] <= base_negative ? column[0][j] : column[1][j];
+        main_col[j] <= base_negative ? column[0][j] : column[1][j];
+        other_col[j] <= base_negative ? column[1][j] : column[0][j];
       end
-      history_col[0] <= delayed_col;
+      main_history_col[0] <= main_col;
       for (int k = 1; k < HISTORY; k++) begin
-        history_col[k] <= history_col[k-1];
+        main_history_col[k] <= main_history_col[k-1];
       end
+      other_history_col <= other_col;
     end
   end
 
@@ -386,49 +399,61 @@ module dpd_line_feeder
     if (!rst_n) begin
       for (int j = 0; j < LANES; j++) begin
         new_flags[j] <= '0;
+        other_history_flags[j] <= '0;
       end
       for (int k = 0; k < HISTORY; k++) begin
         for (int j = 0; j < LANES; j++) begin
-          history_flags[k][j] <= '0;
+          main_history_flags[k][j] <= '0;
         end
       end
     end else if (chain_en) begin
       for (int j = 0; j < LANES; j++) begin
         new_flags[j] <= take_d3 ? flags_d3[FLAG_W*j +: FLAG_W] : '0;
       end
-      history_flags[0] <= new_flags;
+      main_history_flags[0] <= new_flags;
       for (int k = 1; k < HISTORY; k++) begin
-        history_flags[k] <= history_flags[k-1];
+        main_history_flags[k] <= main_history_flags[k-1];
       end
+      other_history_flags <= new_flags;
     end
   end
 
   // Delay taps, oldest position first
-  logic [COL_W-1:0]  tap_col [TAPS];
-  logic [FLAG_W-1:0] tap_flags [TAPS];
-  logic [COL_W-1:0]  shifted_col [LANES];
-  logic [FLAG_W-1:0] shifted_flags [LANES];
+  logic [COL_W-1:0]  main_tap_col [TAPS];
+  logic [FLAG_W-1:0] main_tap_flags [TAPS];
+  logic [COL_W-1:0]  other_tap_col [2*LANES];
+  logic [FLAG_W-1:0] other_tap_flags [2*LANES];
+  logic [COL_W-1:0]  main_out_col [LANES];
+  logic [FLAG_W-1:0] main_out_flags [LANES];
+  logic [COL_W-1:0]  other_out_col [LANES];
+  logic [FLAG_W-1:0] other_out_flags [LANES];
 
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
-      tap_col[HISTORY*LANES+j] = delayed_col[j];
-      tap_flags[HISTORY*LANES+j] = new_flags[j];
+      main_tap_col[HISTORY*LANES+j] = main_col[j];
+      main_tap_flags[HISTORY*LANES+j] = new_flags[j];
       for (int k = 0; k < HISTORY; k++) begin
-        tap_col[(HISTORY-1-k)*LANES+j] = history_col[k][j];
-        tap_flags[(HISTORY-1-k)*LANES+j] = history_flags[k][j];
+        main_tap_col[(HISTORY-1-k)*LANES+j] = main_history_col[k][j];
+        main_tap_flags[(HISTORY-1-k)*LANES+j] = main_history_flags[k][j];
       end
+      other_tap_col[LANES+j] = other_col[j];
+      other_tap_flags[LANES+j] = new_flags[j];
+      other_tap_col[j] = other_history_col[j];
+      other_tap_flags[j] = other_history_flags[j];
     end
     for (int j = 0; j < LANES; j++) begin
-      shifted_col[j] = tap_col[HISTORY*LANES+j-int'(base_distance)];
-      shifted_flags[j] = tap_flags[HISTORY*LANES+j-int'(base_distance)];
+      main_out_col[j] = main_tap_col[HISTORY*LANES+j-int'(main_distance)];
+      main_out_flags[j] = main_tap_flags[HISTORY*LANES+j-int'(main_distance)];
+      other_out_col[j] = other_tap_col[LANES+j-int'(other_distance)];
+      other_out_flags[j] = other_tap_flags[LANES+j-int'(other_distance)];
     end
   end
 
   always_ff @(posedge clk) begin
     if (chain_en) begin
       for (int j = 0; j < LANES; j++) begin
-        left_col[COL_W*j +: COL_W] <= base_negative ? shifted_col[j] : direct_col[j];
-        right_col[COL_W*j +: COL_W] <= base_negative ? direct_col[j] : shifted_col[j];
+        left_col[COL_W*j +: COL_W] <= base_negative ? main_out_col[j] : other_out_col[j];
+        right_col[COL_W*j +: COL_W] <= base_negative ? other_out_col[j] : main_out_col[j];
       end
     end
   end
@@ -439,8 +464,8 @@ module dpd_line_feeder
       right_flags <= '0;
     end else if (chain_en) begin
       for (int j = 0; j < LANES; j++) begin
-        left_flags[FLAG_W*j +: FLAG_W] <= base_negative ? shifted_flags[j] : new_flags[j];
-        right_flags[FLAG_W*j +: FLAG_W] <= base_negative ? new_flags[j] : shifted_flags[j];
+        left_flags[FLAG_W*j +: FLAG_W] <= base_negative ? main_out_flags[j] : other_out_flags[j];
+        right_flags[FLAG_W*j +: FLAG_W] <= base_negative ? other_out_flags[j] : main_out_flags[j];
       end
     end
   end
