@@ -64,4 +64,6 @@ proc report_stage {stage} {
   tee -append -file $report {report_tns -digits 1}
   tee -append -file $report {report_checks -path_delay max -scenes ss -group_path_count 10 -format end}
   tee -append -file $report {report_checks -path_delay max -scenes ss -fields {fanout capacitance slew} -digits 1}
+  tee -append -file $report [list report_checks -path_delay max -scenes ss -from [all_inputs -no_clocks] -format end]
+  tee -append -file $report [list report_checks -path_delay max -scenes ss -to [all_outputs] -format end]
 }

@@ -46,8 +46,20 @@ foreach inst [$block getInsts] {
   }
 }
 set tiles [lmap entry [lsort -integer -index 0 $tiles] { lindex $entry 1 }]
-set line_memories [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $line_memories]
-set grid_memories [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $grid_memories]
+
+# Memories by the last index in their names, then by name, so that the two memories of one row or bank (left and
+# right image, sums and iterates) share a pin channel and its address logic
+proc by_bank {memories} {
+  set keyed {}
+  foreach inst $memories {
+    set name [$inst getName]
+    set numbers [regexp -all -inline {\d+} $name]
+    lappend keyed [list [lindex $numbers end] $name $inst]
+  }
+  lmap entry [lsort -integer -index 0 [lsort -index 1 $keyed]] { lindex $entry 2 }
+}
+set line_memories [by_bank $line_memories]
+set grid_memories [by_bank $grid_memories]
 if {[llength $tiles] != 8 || [llength $line_memories] != 8 || [llength $grid_memories] != 6} {
   error "floorplan: expected 8 tiles, 8 line and 6 grid memories, found [llength $tiles], [llength $line_memories],\
     [llength $grid_memories]"
