@@ -68,6 +68,32 @@ module dpd_line_feeder
   logic               ready_last_q;
   logic               ready_release;
 
+  // Frame constants. They follow the frame configuration a cycle late, long
+  // before the first row end or column of a frame needs them. The row end is
+  // found by the x of the second to last beat.
+  logic [11:0]        end_x;
+  logic [11:0]        real_limit [LANES];
+  logic [11:0]        interior_limit [LANES];
+  logic               base_negative;
+  logic [3:0]         main_distance;
+  logic [3:0]         other_distance;
+  logic [4:0]         base_magnitude;
+  logic [4:0]         rounded_magnitude;
+
+  assign base_magnitude = cfg_base[4] ? 5'(-cfg_base) : cfg_base;
+  assign rounded_magnitude = (base_magnitude + 5'(LANES - 1)) & ~5'(LANES - 1);
+
+  always_ff @(posedge clk) begin
+    end_x <= ((cfg_width + 12'(LANES - 1)) & ~12'(LANES - 1)) - 12'(2 * LANES);
+    for (int j = 0; j < LANES; j++) begin
+      real_limit[j] <= cfg_width - 12'(j);
+      interior_limit[j] <= cfg_width - 12'(3 + j);
+    end
+    base_negative <= cfg_base[4];
+    main_distance <= 4'(cfg_base[4] ? rounded_magnitude : base_magnitude);
+    other_distance <= 4'(cfg_base[4] ? rounded_magnitude - base_magnitude : '0);
+  end
+
   // Source beat
   assign source_valid = flush_q | beat_valid;
 
@@ -79,7 +105,7 @@ module dpd_line_feeder
   end
 
   assign in_phase = PHASE_W'(in_x_q[2:0] / 3'(LANES));
-  assign in_near_end = 13'(in_x_q) + 13'(2 * LANES) >= 13'(cfg_width);
+  assign in_near_end = in_x_q == end_x;
   assign word_end = in_row_end_q || in_phase == PHASE_W'(BEATS - 1);
   assign go = source_valid && (!word_end || !ready_valid_q || ready_release);
   assign beat_pop = go && !flush_q;
@@ -294,15 +320,14 @@ module dpd_line_feeder
   logic [PIX_W-1:0]        bottom_d2 [2][LANES];
   logic [LANES*FLAG_W-1:0] flags_d1;
 
+  // Lane j sits at x_d1 + j.
   always_comb begin
     for (int j = 0; j < LANES; j++) begin
-      logic [12:0] x;
-      x = 13'(x_d1) + 13'(j);
-      flags_d1[FLAG_W*j+F_REAL] = x < 13'(cfg_width);
-      flags_d1[FLAG_W*j+F_INTERIOR] = x >= 13'd2 && x + 13'd3 <= 13'(cfg_width);
+      flags_d1[FLAG_W*j+F_REAL] = x_d1 < real_limit[j];
+      flags_d1[FLAG_W*j+F_INTERIOR] = 13'(x_d1) + 13'(j) >= 13'd2 && x_d1 <= interior_limit[j];
       flags_d1[FLAG_W*j+F_VVALID] = vvalid_d1;
       flags_d1[FLAG_W*j+F_PARITY] = rot_d1[0];
-      flags_d1[FLAG_W*j+F_ROW_START] = x == '0;
+      flags_d1[FLAG_W*j+F_ROW_START] = j == 0 && x_d1 == '0;
     end
   end
 
@@ -319,15 +344,19 @@ module dpd_line_feeder
     end
   end
 
+  // The read data arrives in the next cycle, so we decode its selects now:
+  // memory m for window row r, and the slot of the beat within the word.
   logic                    take_d3;
-  logic [PHASE_W-1:0]      phase_d3;
-  logic [1:0]              rot_d3;
+  logic [3:0]              row_pick_d3 [4];
+  logic [BEATS-1:0]        slot_pick_d3;
   logic [LANES*FLAG_W-1:0] flags_d3;
   logic [PIX_W-1:0]        bottom_d3 [2][LANES];
 
   always_ff @(posedge clk) begin
-    phase_d3 <= phase_d2;
-    rot_d3 <= rot_d2;
+    for (int r = 0; r < 4; r++) begin
+      row_pick_d3[r] <= 4'b0001 << 2'(rot_d2 + 2'(r));
+    end
+    slot_pick_d3 <= BEATS'(1) << phase_d2;
     flags_d3 <= flags_d2;
     bottom_d3 <= bottom_d2;
   end
@@ -345,13 +374,30 @@ module dpd_line_feeder
   end
 
   // Columns from the read data
+  logic [PIX_W-1:0] slot_pixel [2][4][LANES];
   logic [COL_W-1:0] column [2][LANES];
+
+  always_comb begin
+    for (int i = 0; i < 2; i++) begin
+      for (int m = 0; m < 4; m++) begin
+        for (int j = 0; j < LANES; j++) begin
+          slot_pixel[i][m][j] = '0;
+          for (int b = 0; b < BEATS; b++) begin
+            slot_pixel[i][m][j] |= {PIX_W{slot_pick_d3[b]}} & line_rdata[i][m][(b*LANES+j)*PIX_W +: PIX_W];
+          end
+        end
+      end
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       for (int j = 0; j < LANES; j++) begin
         for (int r = 0; r < 4; r++) begin
-          column[i][j][r*PIX_W +: PIX_W] = line_rdata[i][2'(rot_d3 + 2'(r))][(int'(phase_d3)*LANES+j)*PIX_W +: PIX_W];
+          column[i][j][r*PIX_W +: PIX_W] = '0;
+          for (int m = 0; m < 4; m++) begin
+            column[i][j][r*PIX_W +: PIX_W] |= {PIX_W{row_pick_d3[r][m]}} & slot_pixel[i][m][j];
+          end
         end
         column[i][j][4*PIX_W +: PIX_W] = bottom_d3[i][j];
       end
@@ -362,11 +408,6 @@ module dpd_line_feeder
   // negative one delays the left stream by -b rounded up to whole beats and the
   // right stream by the rest, which keeps the left stream and so the results
   // aligned to the input beats.
-  logic              base_negative;
-  logic [4:0]        base_magnitude;
-  logic [4:0]        rounded_magnitude;
-  logic [4:0]        main_distance;
-  logic [4:0]        other_distance;
   logic [COL_W-1:0]  main_col [LANES];
   logic [COL_W-1:0]  other_col [LANES];
   logic [FLAG_W-1:0] new_flags [LANES];
@@ -374,12 +415,6 @@ module dpd_line_feeder
   logic [FLAG_W-1:0] main_history_flags [HISTORY][LANES];
   logic [COL_W-1:0]  other_history_col [LANES];
   logic [FLAG_W-1:0] other_history_flags [LANES];
-
-  assign base_negative = cfg_base[4];
-  assign base_magnitude = base_negative ? 5'(-cfg_base) : cfg_base;
-  assign rounded_magnitude = (base_magnitude + 5'(LANES - 1)) & ~5'(LANES - 1);
-  assign main_distance = base_negative ? rounded_magnitude : base_magnitude;
-  assign other_distance = base_negative ? rounded_magnitude - base_magnitude : '0;
 
   always_ff @(posedge clk) begin
     if (chain_en) begin

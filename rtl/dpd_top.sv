@@ -67,8 +67,9 @@ module dpd_top
   logic                    pt_valid [TILES+1];
   logic [SCAN_W-1:0]       scan [TILES+1];
 
-  // Both streams stay closed while the reset port is low, before the
-  // registered reset reaches the units.
+  // Both streams close in the first cycle of reset, before the registered
+  // reset reaches the units. This gate is the only path from rst_n to an
+  // output port, and its timing matters only at the falling edge of reset.
   logic input_ready;
   logic output_valid;
 
