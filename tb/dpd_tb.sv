@@ -187,6 +187,9 @@ module dpd_tb;
   int gap_done_at;
   int sink_stall;
   int stall_done_at;
+  int gaps_seen;
+  int stalls_seen;
+  int waits_seen;
 
   int since_rise = 0;
   bit ready_seen = 1'b0;
@@ -228,6 +231,9 @@ module dpd_tb;
     gap_done_at = -1;
     sink_stall = 0;
     stall_done_at = -1;
+    gaps_seen = 0;
+    stalls_seen = 0;
+    waits_seen = 0;
     pending_width = 640;
     pending_height = 32;
     pending_iterations = 2;
@@ -509,6 +515,14 @@ module dpd_tb;
       take_input();
     idle = (s_fire || m_fire) ? 0 : idle + 1;
 
+    // flow statistics
+    if (rst_n && s_axis_tready && !s_axis_tvalid && in_index < source_limit)
+      gaps_seen++;
+    if (rst_n && s_axis_tvalid && !s_axis_tready)
+      waits_seen++;
+    if (rst_n && m_axis_tvalid && !m_axis_tready)
+      stalls_seen++;
+
     plan_source(s_fire, next_valid, next_beat);
     next_ready = plan_sink();
 
@@ -577,7 +591,8 @@ module dpd_tb;
     // drain window, any beat now is one too many
     repeat (DRAIN_CYCLES)
       tick();
-    $display("[cycle %0d] segment %0d done", cycle, segment);
+    $display("[cycle %0d] segment %0d done: %0d source gaps, %0d sink stalls, %0d cycles of a source beat waiting",
+             cycle, segment, gaps_seen, stalls_seen, waits_seen);
   endtask
 
   task automatic report_passthrough();
