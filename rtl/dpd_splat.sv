@@ -180,6 +180,7 @@ module dpd_splat
 
   // Cells opened and closed by the head beat
   logic [LANES-1:0] lane_real;
+  logic [LANES-1:0] head_real;
   logic [LANES-1:0] lane_next;
   logic             open_valid;
   logic [1:0]       open_set;
@@ -191,16 +192,28 @@ module dpd_splat
   logic [2:0]       touch_mask;
   logic [1:0]       after_set;
 
+  // Lane 0 of a result beat is always real, and the padding lanes of a
+  // row's last beat follow from the counters, which keeps the queue's read
+  // multiplexer off the pop decision.
   for (genvar j = 0; j < LANES; j++) begin : g_lane_next
-    assign lane_real[j] = head[LANE_W*j+16];
+    assign head_real[j] = head[LANE_W*j+16];
     if (j == 0) begin : g_first
+      assign lane_real[j] = 1'b1;
       assign lane_next[j] = 1'b0;
     end else begin : g_other
+      always_ff @(posedge clk) begin
+        if (!rst_n) begin
+          lane_real[j] <= 1'b1;
+        end else if (pop) begin
+          lane_real[j] <= row_end | (13'(beat_x) + 13'(LANES + j) < 13'(cfg_width));
+        end
+      end
+
       assign lane_next[j] = lane_real[j] & (edge_now <= 12'(32 * j));
     end
   end
 
-  assign open_here = lane_real[0] & ~(open_valid & (open_set == cell_set));
+  assign open_here = ~(open_valid & (open_set == cell_set));
   assign open_next = |lane_next;
   assign stall = (open_here & ~set_ready[cell_set]) | (open_next & ~set_ready[next_set]);
   assign pop = (count != '0) & ~stall;
@@ -233,7 +246,7 @@ module dpd_splat
       term_close <= '0;
       term_last <= 1'b0;
     end else begin
-      term_valid <= pop ? lane_real : '0;
+      term_valid <= pop ? lane_real & head_real : '0;
       term_close <= pop ? close_mask : 3'b000;
       term_last <= pop & frame_end;
     end

@@ -92,12 +92,13 @@ module dpd_subpixel
       end
     end
 
-    // Fit terms
+    // Fit terms. A record keeps c0 > m1 and c0 >= p1, so the parabola
+    // denominator m1 - 2 c0 + p1 is negative and its magnitude is taken as
+    // 2 c0 - m1 - p1 without a sign test.
     logic               empty;
     logic               edge_score;
     logic signed [16:0] num_up;
     logic signed [16:0] num_down;
-    logic signed [18:0] den_up;
     logic signed [18:0] den_down;
     logic signed [5:0]  shift;
 
@@ -105,7 +106,6 @@ module dpd_subpixel
     assign edge_score = (align_m1 == SCORE_MIN) | (align_p1 == SCORE_MIN);
     assign num_up = 17'(align_m1) - 17'(align_p1);
     assign num_down = 17'(align_p1) - 17'(align_m1);
-    assign den_up = 19'(align_m1) + 19'(align_p1) - (19'(align_c0) <<< 1);
     assign den_down = (19'(align_c0) <<< 1) - 19'(align_m1) - 19'(align_p1);
     assign shift = 6'(signed'(cfg_base)) + {3'b0, ~align_dist};
 
@@ -120,7 +120,7 @@ module dpd_subpixel
 
     always_ff @(posedge clk) begin
       fit_num <= num_up[16] ? num_down[15:0] : num_up[15:0];
-      fit_den <= den_up[18] ? den_down[16:0] : den_up[16:0];
+      fit_den <= den_down[16:0];
       fit_negate <= ~num_up[16];
       fit_offset_en <= align_real & ~empty & ~edge_score;
       if (!align_real || empty) begin

@@ -1,0 +1,167 @@
+// Grid packet: reads the final iterates in entry order, four per beat
+// Reads are issued one per cycle as long as the beat they start has a
+// place in the two-beat output FIFO, so the sink can stall at any time.
+module dpd_grid_out (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             start,
+  input  logic [3:0]       cfg_iters,
+  input  logic [4:0]       cfg_base,
+  output logic [2:0]       iter_ce,
+  output logic [2:0][10:0] iter_addr,
+  input  logic [2:0][38:0] iter_rdata,
+  output logic             grid_valid,
+  output logic [63:0]      grid_data,
+  output logic             grid_last,
+  input  logic             grid_ready
+);
+
+  localparam int DEPTH = 2;
+
+  // Read walk over the 6,144 entries
+  logic        running;
+  logic [1:0]  cell_set;
+  logic [7:0]  cell_base;
+  logic [2:0]  bin;
+  logic [10:0] beat;
+  logic [1:0]  reserved;
+  logic        issue;
+  logic        beat_first;
+  logic        walk_end;
+  logic        pop;
+
+  assign beat_first = bin[1:0] == 2'd0;
+  assign issue = running & (~beat_first | (reserved < 2'(DEPTH)));
+  assign walk_end = (beat == 11'd1535) & (bin[1:0] == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      running <= 1'b0;
+      cell_set <= '0;
+      cell_base <= '0;
+      bin <= '0;
+      beat <= '0;
+    end else if (start) begin
+      running <= 1'b1;
+      cell_set <= '0;
+      cell_base <= '0;
+      bin <= '0;
+      beat <= '0;
+    end else if (issue) begin
+      bin <= bin + 3'd1;
+      if (bin[1:0] == 2'd3) begin
+        beat <= beat + 11'd1;
+      end
+      if (bin == 3'd7) begin
+        cell_set <= cell_set == 2'd2 ? 2'd0 : cell_set + 2'd1;
+        cell_base <= cell_base + 8'(cell_set == 2'd2);
+      end
+      if (walk_end) begin
+        running <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reserved <= '0;
+    end else begin
+      reserved <= reserved + 2'(issue & beat_first) - 2'(pop);
+    end
+  end
+
+  for (genvar k = 0; k < 3; k++) begin : g_bank
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        iter_ce[k] <= 1'b0;
+        iter_addr[k] <= '0;
+      end else begin
+        iter_ce[k] <= issue & (cell_set == 2'(k));
+        iter_addr[k] <= issue && cell_set == 2'(k) ? {cell_base, bin} : '0;
+      end
+    end
+  end
+
+  // Read data returns three cycles after the issue
+  logic [2:0] read_valid;
+  logic [1:0] read_set [3];
+  logic [1:0] read_slot [3];
+  logic [2:0] read_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_valid <= '0;
+    end else begin
+      read_valid <= {read_valid[1:0], issue};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    read_set[0] <= cell_set;
+    read_slot[0] <= bin[1:0];
+    read_last[0] <= walk_end;
+    for (int s = 1; s < 3; s++) begin
+      read_set[s] <= read_set[s-1];
+      read_slot[s] <= read_slot[s-1];
+      read_last[s] <= read_last[s-1];
+    end
+  end
+
+  // Beat assembly: z - 32 + 64 base as 16-bit two's complement
+  logic [38:0] word;
+  logic [9:0]  z;
+  logic [15:0] value;
+  logic [47:0] partial;
+  logic        push;
+
+  assign word = iter_rdata[read_set[2]];
+  assign z = cfg_iters[0] ? word[25:16] : word[9:0];
+  assign value = {6'b0, z} - 16'd32 + {{5{cfg_base[4]}}, cfg_base, 6'b0};
+  assign push = read_valid[2] & (read_slot[2] == 2'd3);
+
+  always_ff @(posedge clk) begin
+    if (read_valid[2]) begin
+      case (read_slot[2])
+        2'd0: partial[15:0] <= value;
+        2'd1: partial[31:16] <= value;
+        2'd2: partial[47:32] <= value;
+        default: ;
+      endcase
+    end
+  end
+
+  // Output FIFO
+  logic [64:0]  fifo [DEPTH];
+  logic         write_ptr;
+  logic         read_ptr;
+  logic [1:0]   count;
+
+  always_ff @(posedge clk) begin
+    if (push) begin
+      fifo[write_ptr] <= {read_last[2], value, partial};
+    end
+  end
+
+  assign pop = grid_valid & grid_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_ptr <= 1'b0;
+      read_ptr <= 1'b0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        write_ptr <= ~write_ptr;
+      end
+      if (pop) begin
+        read_ptr <= ~read_ptr;
+      end
+      count <= count + 2'(push) - 2'(pop);
+    end
+  end
+
+  assign grid_valid = count != '0;
+  assign grid_data = fifo[read_ptr][63:0];
+  assign grid_last = fifo[read_ptr][64];
+
+endmodule
