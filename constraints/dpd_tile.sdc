@@ -49,8 +49,10 @@ set_input_delay {*}$outside -max 566 $near_in
 set_input_delay {*}$outside -min 20 $near_in
 set_input_delay {*}$outside -max 416 $far_in
 set_input_delay {*}$outside -min 20 $far_in
+# scan_en moves only between shift and capture, several cycles apart, so in the flow's own mode its tree to the
+# scan flops and clock gates has the whole cycle.
 if {$mode eq "flow"} {
-  set_input_delay {*}$outside -max 416 [get_ports scan_en]
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
   set_input_delay {*}$outside -min 20 [get_ports scan_en]
 }
 set_output_delay {*}$outside -max 566 [all_outputs]

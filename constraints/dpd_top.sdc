@@ -57,8 +57,10 @@ set_input_delay {*}$outside -max 300 [get_ports {rst_n scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in*}]
 set_output_delay {*}$outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# scan_en moves only between shift and capture, several cycles apart, so in the flow's own mode its tree to the
+# scan flops, clock gates and tiles has the whole cycle.
 if {$mode eq "flow"} {
-  set_input_delay {*}$outside -max 300 [get_ports scan_en]
+  set_input_delay {*}$outside -max 0 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }
 

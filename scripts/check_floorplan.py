@@ -8,7 +8,7 @@ import tomllib
 from collections import defaultdict
 
 CHAINS = 8
-PASS_CELL = re.compile(r"^(BUF|HB|INV)")
+PASS_CELL = re.compile(r"^(BUF|HB|INV|CKINV)")
 
 
 def read_lef(paths):
@@ -201,7 +201,7 @@ def driver_through_buffers(design, lefs, net):
         master = design["components"][inst]["master"]
         if not PASS_CELL.match(master):
             return drivers[0], inversions
-        if master.startswith("INV"):
+        if "INV" in master:
             inversions += 1
         net = design["by_pin"].get((inst, "A"))
         if net is None:
