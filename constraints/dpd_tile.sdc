@@ -49,11 +49,14 @@ set_input_delay {*}$outside -max 566 $near_in
 set_input_delay {*}$outside -min 20 $near_in
 set_input_delay {*}$outside -max 416 $far_in
 set_input_delay {*}$outside -min 20 $far_in
-# scan_en moves only between shift and capture, several cycles apart, so in the flow's own mode its tree to the
-# scan flops and clock gates has the whole cycle.
+# scan_en moves only between shift and capture, several cycles apart. In the flow's own mode it gets two cycles,
+# the first for the top's tree to reach the tile and the second for the tile's tree to reach the scan flops and
+# clock gates; the hold check stays on the launching edge.
 if {$mode eq "flow"} {
-  set_input_delay {*}$outside -max 0 [get_ports scan_en]
+  set_input_delay {*}$outside -max 741 [get_ports scan_en]
   set_input_delay {*}$outside -min 20 [get_ports scan_en]
+  set_multicycle_path 2 -setup -from [get_ports scan_en]
+  set_multicycle_path 1 -hold -from [get_ports scan_en]
 }
 set_output_delay {*}$outside -max 566 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]

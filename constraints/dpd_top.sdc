@@ -57,11 +57,14 @@ set_input_delay {*}$outside -max 300 [get_ports {rst_n scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in*}]
 set_output_delay {*}$outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
-# scan_en moves only between shift and capture, several cycles apart, so in the flow's own mode its tree to the
-# scan flops, clock gates and tiles has the whole cycle.
+# scan_en moves only between shift and capture, several cycles apart. In the flow's own mode it gets two cycles,
+# as the tiles' views expect: the first for the top's tree, the second for the trees inside the tiles. The hold
+# check stays on the launching edge.
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
+  set_multicycle_path 2 -setup -from [get_ports scan_en]
+  set_multicycle_path 1 -hold -from [get_ports scan_en]
 }
 
 # OCV: 5% on cells and nets; the SRAM macros have only a typical view and get 10%.
