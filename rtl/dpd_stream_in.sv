@@ -45,7 +45,6 @@ module dpd_stream_in
   localparam logic [4:0] RESET_BASE = 5'b11100;
 
   logic ready_q;
-  logic guard_q;
   logic started_q;
   logic closed_q;
   logic closed_d;
@@ -288,11 +287,9 @@ module dpd_stream_in
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      guard_q <= 1'b1;
       ready_q <= 1'b0;
     end else begin
-      guard_q <= 1'b0;
-      ready_q <= room && !closed_d && !clear_busy && !guard_q;
+      ready_q <= room && !closed_d && !clear_busy;
     end
   end
 
