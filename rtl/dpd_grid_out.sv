@@ -1,6 +1,7 @@
 // Grid packet: reads the final iterates in entry order, four per beat
 // Reads are issued one per cycle as long as the beat they start has a
-// place in the two-beat output FIFO, so the sink can stall at any time.
+// place in the three-beat output FIFO, so the sink can stall at any time.
+// Three places cover the read latency at full rate.
 module dpd_grid_out (
   input  logic             clk,
   input  logic             rst_n,
@@ -16,7 +17,7 @@ module dpd_grid_out (
   input  logic             grid_ready
 );
 
-  localparam int DEPTH = 2;
+  localparam int DEPTH = 3;
 
   // Read walk over the 6,144 entries
   logic        running;
@@ -82,17 +83,19 @@ module dpd_grid_out (
     end
   end
 
-  // Read data returns three cycles after the issue
-  logic [2:0] read_valid;
-  logic [1:0] read_set [3];
-  logic [1:0] read_slot [3];
-  logic [2:0] read_last;
+  // Read data returns three cycles after the issue and is captured then
+  localparam int TAGS = 4;
+
+  logic [TAGS-1:0] read_valid;
+  logic [1:0]      read_set [TAGS];
+  logic [1:0]      read_slot [TAGS];
+  logic [TAGS-1:0] read_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       read_valid <= '0;
     end else begin
-      read_valid <= {read_valid[1:0], issue};
+      read_valid <= {read_valid[TAGS-2:0], issue};
     end
   end
 
@@ -100,28 +103,38 @@ module dpd_grid_out (
     read_set[0] <= cell_set;
     read_slot[0] <= bin[1:0];
     read_last[0] <= walk_end;
-    for (int s = 1; s < 3; s++) begin
+    for (int s = 1; s < TAGS; s++) begin
       read_set[s] <= read_set[s-1];
       read_slot[s] <= read_slot[s-1];
       read_last[s] <= read_last[s-1];
     end
   end
 
-  // Beat assembly: z - 32 + 64 base as 16-bit two's complement
   logic [38:0] word;
   logic [9:0]  z;
+
+  assign word = iter_rdata[read_set[TAGS-2]];
+
+  always_ff @(posedge clk) begin
+    z <= cfg_iters[0] ? word[25:16] : word[9:0];
+  end
+
+  // Beat assembly: z - 32 + 64 base as 16-bit two's complement
+  logic [15:0] offset;
   logic [15:0] value;
   logic [47:0] partial;
   logic        push;
 
-  assign word = iter_rdata[read_set[2]];
-  assign z = cfg_iters[0] ? word[25:16] : word[9:0];
-  assign value = {6'b0, z} - 16'd32 + {{5{cfg_base[4]}}, cfg_base, 6'b0};
-  assign push = read_valid[2] & (read_slot[2] == 2'd3);
+  always_ff @(posedge clk) begin
+    offset <= {{5{cfg_base[4]}}, cfg_base, 6'b0} - 16'd32;
+  end
+
+  assign value = 16'(z) + offset;
+  assign push = read_valid[TAGS-1] & (read_slot[TAGS-1] == 2'd3);
 
   always_ff @(posedge clk) begin
-    if (read_valid[2]) begin
-      case (read_slot[2])
+    if (read_valid[TAGS-1]) begin
+      case (read_slot[TAGS-1])
         2'd0: partial[15:0] <= value;
         2'd1: partial[31:16] <= value;
         2'd2: partial[47:32] <= value;
@@ -131,14 +144,14 @@ module dpd_grid_out (
   end
 
   // Output FIFO
-  logic [64:0]  fifo [DEPTH];
-  logic         write_ptr;
-  logic         read_ptr;
-  logic [1:0]   count;
+  logic [64:0] fifo [DEPTH];
+  logic [1:0]  write_ptr;
+  logic [1:0]  read_ptr;
+  logic [1:0]  count;
 
   always_ff @(posedge clk) begin
     if (push) begin
-      fifo[write_ptr] <= {read_last[2], value, partial};
+      fifo[write_ptr] <= {read_last[TAGS-1], value, partial};
     end
   end
 
@@ -146,15 +159,15 @@ module dpd_grid_out (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      write_ptr <= 1'b0;
-      read_ptr <= 1'b0;
+      write_ptr <= '0;
+      read_ptr <= '0;
       count <= '0;
     end else begin
       if (push) begin
-        write_ptr <= ~write_ptr;
+        write_ptr <= write_ptr == 2'(DEPTH - 1) ? 2'd0 : write_ptr + 2'd1;
       end
       if (pop) begin
-        read_ptr <= ~read_ptr;
+        read_ptr <= read_ptr == 2'(DEPTH - 1) ? 2'd0 : read_ptr + 2'd1;
       end
       count <= count + 2'(push) - 2'(pop);
     end

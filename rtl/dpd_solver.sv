@@ -153,6 +153,10 @@ module dpd_solver (
   logic [10:0]      write_addr;
   logic [38:0]      write_word;
 
+  // A write request is registered 13 cycles after its slot began, in the
+  // second cycle of a slot of the same or the next cell. The only read
+  // request then is for the neighbour 32 cells up, in the bank after that
+  // cell's own, so a write never meets a read.
   for (genvar k = 0; k < 3; k++) begin : g_bank
     always_ff @(posedge clk) begin
       if (!rst_n) begin

@@ -309,6 +309,10 @@ module dpd_splat
   logic [2:0]  read_bin [3][3];
   logic [2:0]  reads_done;
 
+  // A set takes a new cell while its flush reads the last two bins,
+  // because the new cell's first terms reach the accumulators two cycles
+  // after the pop. At the row wrap this is what keeps full rate at the
+  // minimum width.
   for (genvar k = 0; k < 3; k++) begin : g_set
     assign set_ready[k] = ~cell_active[k] & (~flush_active[k] | (flush_bin[k] >= 3'd6));
     assign reads_done[k] = (reads_left[k] == '0) & (read_pipe[k] == '0);

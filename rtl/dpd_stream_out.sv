@@ -108,14 +108,26 @@ module dpd_stream_out
     end
   end
 
-  // Output register
+  // Output register. The next beat and its source are chosen from
+  // registers alone, so m_axis_tready, which arrives late in the cycle,
+  // only enables the load.
   logic            load;
   logic            grid_phase;
   logic [DATA_W:0] head;
+  logic            take_result;
+  logic            take_grid;
+  logic            take;
+  logic [63:0]     next_data;
+  logic            next_last;
 
   assign load = ~m_axis_tvalid | m_axis_tready;
   assign head = fifo[read_ptr];
-  assign pop = load & ~grid_phase & (count != '0);
+  assign take_result = ~grid_phase & (count != '0);
+  assign take_grid = grid_phase & grid_valid;
+  assign take = take_result | take_grid;
+  assign next_data = grid_phase ? grid_data : 64'(head[DATA_W-1:0]);
+  assign next_last = grid_phase ? grid_last : head[DATA_W];
+  assign pop = load & take_result;
   assign grid_ready = load & grid_phase;
 
   always_ff @(posedge clk) begin
@@ -123,27 +135,18 @@ module dpd_stream_out
       m_axis_tvalid <= 1'b0;
       grid_phase <= 1'b0;
     end else if (load) begin
-      if (pop) begin
-        m_axis_tvalid <= 1'b1;
-        grid_phase <= head[DATA_W];
-      end else if (grid_ready && grid_valid) begin
-        m_axis_tvalid <= 1'b1;
-        grid_phase <= ~grid_last;
-      end else begin
-        m_axis_tvalid <= 1'b0;
+      m_axis_tvalid <= take;
+      if (take) begin
+        grid_phase <= grid_phase ^ next_last;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (pop) begin
-      m_axis_tdata <= 64'(head[DATA_W-1:0]);
-      m_axis_tuser <= 1'b0;
-      m_axis_tlast <= head[DATA_W];
-    end else if (grid_ready && grid_valid) begin
-      m_axis_tdata <= grid_data;
-      m_axis_tuser <= 1'b1;
-      m_axis_tlast <= grid_last;
+    if (load && take) begin
+      m_axis_tdata <= next_data;
+      m_axis_tuser <= grid_phase;
+      m_axis_tlast <= next_last;
     end
   end
 

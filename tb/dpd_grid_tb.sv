@@ -166,6 +166,7 @@ module dpd_grid_tb;
   logic sink_on = 1'b0;
   int   grid_count = 0;
   int   first_grid = 0;
+  int   last_grid = 0;
 
   always @(posedge clk) begin
     grid_ready <= full_rate || ($urandom % 3) != 0;
@@ -183,6 +184,7 @@ module dpd_grid_tb;
       if (grid_count == 0) begin
         first_grid <= cycle;
       end
+      last_grid <= cycle;
       grid_count <= grid_count + 1;
     end
   end
@@ -215,8 +217,9 @@ module dpd_grid_tb;
     if (room_low != 0) begin
       fail($sformatf("splat_room low for %0d cycles at full rate", room_low));
     end
-    $display("%s %s: %0d results in %0d cycles, first grid beat %0d cycles after the last result",
-             case_name, rate ? "full rate" : "random", beats_sent, last_result - start, first_grid - last_result);
+    $display("%s %s: %0d results in %0d cycles, grid packet from %0d to %0d cycles after the last result",
+             case_name, rate ? "full rate" : "random", beats_sent, last_result - start, first_grid - last_result,
+             last_grid - last_result);
   endtask
 
   initial begin
