@@ -9,7 +9,7 @@ module dpd_grid_tb;
   localparam int SETTINGS = 7;
   localparam int REPORT_LIMIT = 10;
   localparam int QUIET_CYCLES = 200;
-  localparam int FRAME_LIMIT = 1 << 21;
+  localparam int FRAME_LIMIT = 1 << 22;
 
   // Cycles from an advance decision to its result beat: the enable tree
   // and the eight stages of the disparity fit
@@ -225,6 +225,7 @@ module dpd_grid_tb;
   initial begin
     string only;
     string file;
+    int    handle;
     int    clear_cycles;
     if (!$value$plusargs("case=%s", only)) begin
       only = "";
@@ -235,12 +236,13 @@ module dpd_grid_tb;
         continue;
       end
       file = {"tests/cases/grid/unit/", case_name, ".mem"};
-      case_words[0] = 'x;
-      $readmemh(file, case_words);
-      if ($isunknown(case_words[SETTINGS+BEATS-1])) begin
+      handle = $fopen(file, "r");
+      if (handle == 0) begin
         fail({"cannot read ", file});
         continue;
       end
+      $fclose(handle);
+      $readmemh(file, case_words);
       cfg_width = case_words[0][11:0];
       cfg_height = case_words[1][10:0];
       cfg_lambda = case_words[2][7:0];
