@@ -63,7 +63,8 @@
   "model": "model/dpd_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_2048x39"
+    "fakeram7_2048x39",
+    "dpd_tile"
   ],
   "platform": "asap7",
   "flow": {
