@@ -21,6 +21,7 @@ cell_libs = $(foreach group,$(CELL_GROUPS),$(wildcard $(LIBS)/asap7sc7p5t_$(grou
 # Flops, clock gates and clock buffers come from LVT; SLVT serves the logic where it pays.
 SS_CELLS := $(call cell_libs,LVT,SS) $(filter-out %SEQ_SLVT_SS_nldm_220123.lib,$(call cell_libs,SLVT,SS))
 FF_CELLS := $(call cell_libs,LVT,FF) $(filter-out %SEQ_SLVT_FF_nldm_220123.lib,$(call cell_libs,SLVT,FF))
+TT_CELLS := $(call cell_libs,LVT,TT) $(filter-out %SEQ_SLVT_TT_nldm_220123.lib,$(call cell_libs,SLVT,TT))
 SRAM_LIBS := $(LIBS)/fakeram_256x128.lib $(LIBS)/fakeram7_2048x39.lib
 SRAM_LEFS := $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_2048x39.lef
 
@@ -51,7 +52,7 @@ TOP_DENSITY ?= 0.62
 PLACE_SEED ?= 1
 
 TILE_ENV := KIT=$(KIT) THREADS=$(THREADS) FLOW_DIR=flow DESIGN=dpd_tile RESULTS=$(T) SDC=constraints/dpd_tile.sdc \
-  SS_LIBS="$(SS_CELLS)" FF_LIBS="$(FF_CELLS)" MACRO_LEFS="" $(TILE_LAYERS) \
+  SS_LIBS="$(SS_CELLS)" FF_LIBS="$(FF_CELLS)" TT_LIBS="$(TT_CELLS)" MACRO_LEFS="" $(TILE_LAYERS) \
   UTILISATION=$(TILE_UTILISATION) ASPECT=$(TILE_ASPECT) TOP_READ_HEIGHT=$(TOP_READ_HEIGHT) \
   TAP_DISTANCE=$(TAP_DISTANCE) PLACE_DENSITY=$(TILE_DENSITY) PLACE_SEED=$(PLACE_SEED)
 
@@ -122,7 +123,7 @@ $(T)/place.done: $(T)/place.sig
 	@$(call run,$(T)/place.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.pdn.odb $(LAYOUT) flow/place.tcl)
 	@touch $@
 
-# Abstract and timing views of the placed tile for the top: each corner in a session of its own
+# Abstract and timing views of the placed tile for the top and for sign-off: each corner in a session of its own
 $(T)/views.sig: $(T)/place.done FORCE
 	@$(call sign,$(T)/dpd_tile.place.odb constraints/dpd_tile.sdc flow/common.tcl flow/views.tcl,$(TILE_ENV))
 
@@ -131,6 +132,7 @@ $(T)/views.done: $(T)/views.sig
 	@$(call run,$(T)/views.lef.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.place.odb VIEW=lef $(LAYOUT) flow/views.tcl)
 	@$(call run,$(T)/views.ss.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.place.odb VIEW=ss $(LAYOUT) flow/views.tcl)
 	@$(call run,$(T)/views.ff.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.place.odb VIEW=ff $(LAYOUT) flow/views.tcl)
+	@$(call run,$(T)/views.tt.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.place.odb VIEW=tt $(LAYOUT) flow/views.tcl)
 	@touch $@
 
 # Top, with the tile as a hardened block

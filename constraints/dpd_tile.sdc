@@ -27,9 +27,12 @@ if {$mode eq "func"} {
 }
 
 # Drivers and loads: the neighbouring tile or the top drives every port through a flop or a medium buffer, so a
-# BUFx4 stands for it, and 10 fF is a few um of wire and the pins behind it. The clock port gets no driving cell,
-# because the block's timing view would count it into every arc.
+# BUFx4 stands for it, and 10 fF is a few um of wire and the pins behind it. The session that writes the tile's
+# timing views leaves the clock undriven, because the model would count that driver into every arc.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+if {![info exists ::env(VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
 set_load 10 [all_outputs]
 
 # Port budgets

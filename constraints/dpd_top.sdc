@@ -26,10 +26,9 @@ if {$mode eq "func"} {
   set_case_analysis 1 [get_ports scan_en]
 }
 
-# Drivers and loads: a BUFx4 stands for the flop or buffer of the neighbouring block, and 10 fF for a few um of
-# wire and its input pins. The clock port gets no driving cell, because the tiles' timing views, written from the
-# same kind of constraints, would count it into every arc.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+# Drivers and loads: a BUFx4 stands for the flop or buffer of the neighbouring block, and for the clock's last
+# buffer outside, and 10 fF for a few um of wire and its input pins.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
 set outside [at_mean_arrival clk]
