@@ -64,6 +64,14 @@ if {$mode eq "flow"} {
 set_output_delay {*}$outside -max 566 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
+# Shift paths: in the flow's own mode, scan data runs at the functional clock so that it gets hold repair, but
+# shifting runs at 10 ns, so its setup checks get 13 cycles (9.6 ns) and its hold checks stay on the same edge.
+if {$mode eq "flow"} {
+  set shift_ends [concat [get_pins -quiet */SI] [get_ports scan_out*]]
+  set_multicycle_path 13 -setup -to $shift_ends
+  set_multicycle_path 12 -hold -to $shift_ends
+}
+
 # OCV
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

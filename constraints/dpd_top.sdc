@@ -66,6 +66,14 @@ if {$mode eq "flow"} {
   set_multicycle_path 1 -hold -from [get_ports scan_en]
 }
 
+# Shift paths: in the flow's own mode, scan data runs at the functional clock so that it gets hold repair, but
+# shifting runs at 10 ns, so its setup checks get 13 cycles (9.6 ns) and its hold checks stay on the same edge.
+if {$mode eq "flow"} {
+  set shift_ends [concat [get_pins -quiet */SI] [get_ports scan_out*] [get_pins -quiet u_tile_*/scan_in*]]
+  set_multicycle_path 13 -setup -to $shift_ends
+  set_multicycle_path 12 -hold -to $shift_ends
+}
+
 # OCV: 5% on cells and nets; the SRAM macros have only a typical view and get 10%.
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
