@@ -209,6 +209,47 @@ def driver_through_buffers(design, lefs, net):
     return None, inversions
 
 
+def edge_flops(design, lefs, prefix):
+    """Flops one register stage from the ports that start with prefix, through buffers and inverters."""
+    flops = set()
+    for name, pin in design["pins"].items():
+        if not name.startswith(prefix) or pin["net"] is None:
+            continue
+        if pin["direction"] == "OUTPUT":
+            source, _ = driver_through_buffers(design, lefs, pin["net"])
+            if source and source[0] != "PIN":
+                flops.add(source[0])
+            continue
+        nets = [pin["net"]]
+        while nets:
+            net = nets.pop()
+            for inst, term in design["nets"].get(net, []):
+                if inst == "PIN":
+                    continue
+                master = design["components"][inst]["master"]
+                if PASS_CELL.match(master) and term == "A":
+                    nets.append(design["by_pin"].get((inst, "Y")))
+                elif master.startswith("SDFH") and term == "D":
+                    flops.add(inst)
+    return sorted(flops)
+
+
+def check_edge_flops(design, lefs, check, prefix, edge, depth):
+    """The pass-through flops of these ports stand within depth um of the edge."""
+    units = design["units"]
+    x0, _, x1, _ = design["die"]
+    flops = edge_flops(design, lefs, prefix)
+    check.expect(len(flops) == 257, f"{len(flops)} flops next to the {prefix}* ports, not 257")
+    far = []
+    for name in flops:
+        x = design["components"][name]["at"][0]
+        distance = (x - x0) / units if edge == "west" else (x1 - x) / units
+        if distance > depth:
+            far.append((name, round(distance, 2)))
+    check.expect(not far, f"{len(far)} pass-through flops of {prefix}* lie over {depth} um from the {edge} edge, "
+                          f"such as {far[:2]}")
+
+
 def follow_chain(design, lefs, start_net, check, label):
     """Flops of one chain from a net to its end; the end is (inst, pin) of a port or tile scan input."""
     flops = []
@@ -377,6 +418,7 @@ def check_tile(design, lefs, args, check):
         centre_row = re.match(r"^(west|east)_left_col\[(\d+)\]", name)
         if read_by_top.match(name) or "_pt_" in name or (centre_row and int(centre_row.group(2)) % 50 // 10 == 2):
             check.expect(y <= args.top_read_height, f"{name} at {y:.2f} um, above {args.top_read_height} um")
+    check_edge_flops(design, lefs, check, "east_pt_", "east", args.edge_depth)
     check_scan(design, lefs, check, [])
 
 
@@ -472,6 +514,8 @@ def check_top(design, lefs, args, check):
             ours = top_pin + name[len(tile_pin):]
             check.expect(abs(pins[ours]["at"][1] / units - y) <= 0.05,
                          f"{ours} is not level with {tile}/{name}")
+    check_edge_flops(design, lefs, check, "pt_in_", "west", args.edge_depth)
+    check_edge_flops(design, lefs, check, "pt_out_", "east", args.edge_depth)
     check_scan(design, lefs, check, tiles)
 
 
@@ -488,6 +532,8 @@ def main():
     parser.add_argument("--aspect", type=float, default=3.0)
     parser.add_argument("--top-read-height", type=float, default=85.0)
     parser.add_argument("--halo", type=float, default=1.0)
+    parser.add_argument("--edge-depth", type=float, default=8.0, help="farthest a pass-through flop may stand "
+                                                                      "from its edge, um")
     parser.add_argument("--channel", type=float, default=10.0)
     parser.add_argument("--window", type=float, default=20.0, help="side of the top's utilisation windows, um")
     args = parser.parse_args()
