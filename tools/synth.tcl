@@ -33,7 +33,7 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 # SLVT counts a tenth larger than its LVT twin, which keeps it to the late paths: the share fell from a third of
 # the tile's cells to a quarter, for 0.4% more area.
-set_layout_estimate -figures {leak_price 0.1}
+set_layout_estimate -figures {leak_price 0.15}
 
 synthesize -stages $out/stages
 
