@@ -40,9 +40,9 @@ proc load_design {{corners {ss ff}}} {
   }
   read_sdc $::env(SDC)
   source $kit/setRC.tcl
-  # Buffers for repair and clock trees come from LVT, which keeps the SLVT share under its limit.
+  # Buffers and inverters for repair and clock trees come from LVT, which keeps the SLVT share under its limit.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
-    BUF*_ASAP7_75t_SL}
+    BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
 }
 
 # Database, DEF and netlist of a finished stage
