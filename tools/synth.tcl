@@ -31,8 +31,8 @@ set_clock_gating -cells ICGx1_ASAP7_75t_L
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# SLVT counts a tenth larger than its LVT twin, which keeps it to the late paths: the share fell from a third of
-# the tile's cells to a quarter, for 0.4% more area.
+# SLVT counts 15% larger than its LVT twin, which keeps it to the late paths: the share fell from a third of the
+# tile's cells to a fifth, for 0.9% more area.
 set_layout_estimate -figures {leak_price 0.15}
 
 synthesize -stages $out/stages
