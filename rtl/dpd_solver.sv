@@ -346,8 +346,11 @@ module dpd_solver (
     lambda <= first_pass ? 8'd0 : cfg_lambda;
   end
 
+  // Pass 0 fetches no iterates, so its neighbour sum comes from stale
+  // registers, unknown after power-up. Lambda 0 cancels it in gates, but we
+  // clear it as well so that a four-state simulation gets a known numerator.
   always_ff @(posedge clk) begin
-    total_sum <= 12'(pair_x) + 12'(pair_y) + 12'(pair_bin);
+    total_sum <= first_pass ? 12'd0 : 12'(pair_x) + 12'(pair_y) + 12'(pair_bin);
     total_den <= pair_w + 15'(lambda) * 15'(pair_count);
     total_wd <= pair_wd;
     total_old <= pair_old;
