@@ -197,6 +197,12 @@ stream by one more position before it leaves east. So tile k searches
 s = b + k, and the chain covers b to b + 7 (-8 to +15 over the base range).
 The left stream and the running best keep their positions through the chain.
 
+For b < 0 the left stream is delayed by whole beats, so that result lanes stay
+in step with input lanes. The feeder delays the left stream by ceil(-b / P)
+beats and the right stream by P ceil(-b / P) + b positions, which gives the
+same relative shift b. For example, b = -3 at P = 2 delays the left stream by
+two beats (four positions) and the right stream by one position.
+
 Scoring
 -------
 
@@ -386,9 +392,13 @@ Reset and memory clear
 ----------------------
 
 ``rst_n`` is active low and synchronous to ``clk``. It is held for at least 16
-cycles. While it is low, and while the six grid memories are cleared after it
-(2,048 cycles), ``s_axis_tready`` and ``m_axis_tvalid`` are 0 and no transfer
-is accepted. Reset returns the pending configuration to its reset values and
+cycles. ``s_axis_tready`` and ``m_axis_tvalid`` are 0 in every cycle in which
+``rst_n`` is 0, and stay 0 while the six grid memories are cleared after it
+(2,048 cycles), so no transfer is accepted during reset. Both are gated
+directly by the ``rst_n`` port for this reason, which gives a path from
+``rst_n`` to each of them within the cycle (see the integration notes for its
+budget). ``s_axis_tready`` rises 2,051 cycles after the first cycle with
+``rst_n`` high. Reset returns the pending configuration to its reset values and
 drops any frame in progress, with its results and grid. The line memories are
 not cleared.
 

@@ -1,0 +1,48 @@
+# Continuous integration: the test command that the README gives ('make ci')
+
+SIGNOFF_JOBS ?= 4
+CI := build/ci
+VERILATE = verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
+
+.PHONY: ci ci-python ci-units ci-function ci-flow ci-early ci-slack
+
+ci: ci-python ci-units ci-function ci-flow ci-early check-floorplan equiv ci-slack
+	@echo "ci: all steps passed"
+
+ci-python:
+	$(PYTHON) -m pytest -q model scripts
+
+# Unit benches: the tile against the specification's arithmetic, the memory wrappers, the grid
+UNIT_BENCHES := dpd_tile_tb dpd_sram_tb dpd_grid_tb
+dpd_tile_tb_FILES := rtl/dpd_pkg.sv $(filter rtl/dpd_tile%,$(RTL)) tb/dpd_tile_tb.sv
+dpd_sram_tb_FILES := rtl/dpd_pkg.sv models/fakeram_256x128.v models/fakeram7_2048x39.v rtl/dpd_sram_256x128.sv \
+  rtl/dpd_sram_2048x39.sv tb/dpd_sram_tb.sv
+dpd_grid_tb_FILES := rtl/dpd_pkg.sv models/fakeram7_2048x39.v rtl/dpd_sram_2048x39.sv rtl/dpd_splat.sv \
+  rtl/dpd_solver.sv rtl/dpd_grid_out.sv rtl/dpd_grid.sv tb/dpd_grid_tb.sv
+
+ci-units: $(addprefix $(CI)/,$(addsuffix .pass,$(UNIT_BENCHES)))
+
+$(CI)/%.pass: FORCE
+	@mkdir -p $(CI)
+	$(VERILATE) --top-module $* --Mdir $(CI)/$* $($*_FILES) > $(CI)/$*.build.log 2>&1 || { tail -20 $(CI)/$*.build.log; exit 1; }
+	$(CI)/$*/V$* +verilator+rand+reset+2 > $(CI)/$*.log 2>&1 || { tail -20 $(CI)/$*.log; exit 1; }
+	@grep -q '^BENCH PASS' $(CI)/$*.log && ! grep -q 'BENCH FAIL' $(CI)/$*.log || { tail -20 $(CI)/$*.log; exit 1; }
+	@touch $@
+
+# Sign-off's function checks: the bench on the RTL at both levels, coverage and mutants
+ci-function:
+	signoff lock
+	signoff run signoff/dpd_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/dpd_tile.function -j $(SIGNOFF_JOBS)
+	signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/dpd_top.function -j $(SIGNOFF_JOBS)
+
+ci-flow: flow
+
+# Constraints and taps on each placed layout
+ci-early: ci-flow
+	signoff run signoff/dpd_tile.toml --early $(T)/dpd_tile.place.def --out $(CI)/dpd_tile.early -j $(SIGNOFF_JOBS)
+	signoff run signoff/dpd_top.toml --early $(P)/dpd_top.place.def --out $(CI)/dpd_top.early -j $(SIGNOFF_JOBS)
+
+# Negative slack of the last stage must stand in signoff/pending
+ci-slack: ci-flow
+	$(PYTHON) scripts/check_stage_slack.py --report $(T)/dpd_tile.place.rpt --key flow_slack_dpd_tile
+	$(PYTHON) scripts/check_stage_slack.py --report $(P)/dpd_top.place.rpt --key flow_slack_dpd_top
