@@ -268,7 +268,7 @@ def follow_chain(design, lefs, start_net, check, label):
             return flops, None
 
 
-def check_scan(design, lefs, check, tiles):
+def check_scan(design, lefs, check, tiles, args):
     flops = [name for name, comp in design["components"].items() if comp["master"].startswith("SDFH")]
     plain = [name for name, comp in design["components"].items() if re.match(r"^DFF", comp["master"])]
     check.expect(not plain, f"scan: {len(plain)} flops without scan, such as {plain[:3]}")
@@ -307,6 +307,19 @@ def check_scan(design, lefs, check, tiles):
         if source != ("PIN", "scan_en") or inversions % 2:
             wrong.append(name)
     check.expect(not wrong, f"scan: {len(wrong)} test enables not driven by scan_en, such as {wrong[:3]}")
+
+    # scan_en reaches them through a tree of buffers
+    widest = 0
+    nets = [design["pins"]["scan_en"]["net"]]
+    while nets:
+        net = nets.pop()
+        loads = [term for term in design["nets"].get(net, []) if not is_driver(design, lefs, *term)]
+        widest = max(widest, len(loads))
+        for inst, pin in loads:
+            if inst != "PIN" and PASS_CELL.match(design["components"][inst]["master"]) and pin == "A":
+                nets.append(design["by_pin"].get((inst, "Y")))
+    check.expect(widest <= args.enable_fanout, f"scan: a net of the scan_en tree has {widest} loads, "
+                                                f"over {args.enable_fanout}")
 
 
 def check_common(design, lefs, limits, args, check):
@@ -360,8 +373,9 @@ def check_common(design, lefs, limits, args, check):
         elif pin["layer"]:
             check.expect(layer_number(pin["layer"]) <= layer_number(high_layer),
                          f"pin {name} on {pin['layer']}, above {high_layer}")
-    check.expect(max(layer_number(layer) for layer in design["special_layers"]) == layer_number(supply),
-                 f"the grid's highest layer is not {supply}: {sorted(design['special_layers'])}")
+    grid_top = max((layer_number(layer) for layer in design["special_layers"]), default=0)
+    check.expect(grid_top == layer_number(supply),
+                 f"the grid's highest layer is not {supply}: {sorted(design['special_layers']) or 'no grid'}")
 
 
 def local_peak(design, lefs, window):
@@ -419,7 +433,7 @@ def check_tile(design, lefs, args, check):
         if read_by_top.match(name) or "_pt_" in name or (centre_row and int(centre_row.group(2)) % 50 // 10 == 2):
             check.expect(y <= args.top_read_height, f"{name} at {y:.2f} um, above {args.top_read_height} um")
     check_edge_flops(design, lefs, check, "east_pt_", "east", args.edge_depth)
-    check_scan(design, lefs, check, [])
+    check_scan(design, lefs, check, [], args)
 
 
 def check_top(design, lefs, args, check):
@@ -516,7 +530,7 @@ def check_top(design, lefs, args, check):
                          f"{ours} is not level with {tile}/{name}")
     check_edge_flops(design, lefs, check, "pt_in_", "west", args.edge_depth)
     check_edge_flops(design, lefs, check, "pt_out_", "east", args.edge_depth)
-    check_scan(design, lefs, check, tiles)
+    check_scan(design, lefs, check, tiles, args)
 
 
 def main():
@@ -532,6 +546,7 @@ def main():
     parser.add_argument("--aspect", type=float, default=3.0)
     parser.add_argument("--top-read-height", type=float, default=85.0)
     parser.add_argument("--halo", type=float, default=1.0)
+    parser.add_argument("--enable-fanout", type=int, default=80, help="most loads on one net of the scan_en tree")
     parser.add_argument("--edge-depth", type=float, default=8.0, help="farthest a pass-through flop may stand "
                                                                       "from its edge, um")
     parser.add_argument("--channel", type=float, default=10.0)
