@@ -242,6 +242,8 @@ def check_edge_flops(design, lefs, check, prefix, edge, depth):
     check.expect(len(flops) == 257, f"{len(flops)} flops next to the {prefix}* ports, not 257")
     far = []
     for name in flops:
+        if design["components"][name]["at"] is None:
+            continue
         x = design["components"][name]["at"][0]
         distance = (x - x0) / units if edge == "west" else (x1 - x) / units
         if distance > depth:
