@@ -164,7 +164,7 @@ proc drop_dead_drivers {net} {
 
 # Eight chains by location. In a tile each chain is a band of flops from its scan_in on the west edge to its
 # scan_out on the east edge. In the top each chain runs through a band of the top's own flops, from east to west,
-# and then into the same chain of u_tile_0, whose scan_out already leads on through the tiles to the top's port.
+# and then into the same chain of u_tile_0, whose scan_out already runs on through the tiles to the top's port.
 proc stitch_chains {count column} {
   set block [ord::get_db_block]
   set dbu [$block getDefUnits]
