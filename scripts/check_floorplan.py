@@ -21,7 +21,9 @@ def read_lef(paths):
                 words = line.split()
                 if not words:
                     continue
-                if words[0] == "MACRO":
+                if words[0] == "MANUFACTURINGGRID":
+                    macros["_grid"] = float(words[1])
+                elif words[0] == "MACRO":
                     macro = {"size": None, "class": "", "pins": {}}
                     macros[words[1]] = macro
                 elif macro is None:
@@ -485,6 +487,17 @@ def check_top(design, lefs, args, check):
         check.expect(partners, f"{name}: no memory faces its pins within {args.channel} um on the {facing}")
         for gap, other in partners:
             check.expect(gap >= args.channel - 0.5, f"{name}: the pin channel to {other} is only {gap:.2f} um")
+
+    # Hard blocks on the manufacturing grid, tiles with their pins on the top's M4 tracks (every 48 nm from 12 nm)
+    grid = round(lefs.get("_grid", 0.001) * units)
+    for name in tiles + memories:
+        x, y = components[name]["at"]
+        check.expect(x % grid == 0 and y % grid == 0, f"{name} at ({x}, {y}) is off the manufacturing grid")
+    for name in tiles:
+        pin = lefs["dpd_tile"]["pins"]["west_best[0]"]["shapes"][0][1]
+        y = components[name]["at"][1] + round((pin[1] + pin[3]) / 2 * units)
+        check.expect((y - round(0.012 * units)) % round(0.048 * units) == 0,
+                     f"{name}: its pins stand off the top's M4 tracks")
 
     # Keep-outs: no standard cell within the halo of a hard block, no block over another
     hard = tiles + memories
