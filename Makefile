@@ -201,3 +201,6 @@ check-floorplan-fails: $(T)/place.done
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Continuous integration steps, which use the targets above
+-include ci.mk
