@@ -1,8 +1,9 @@
-// Line feeder. Input beats are gathered into words of eight pixels per
-// half-image, and each complete word is sent to its four line memories in one
-// access, which reads the four prior rows at that address and overwrites the
-// oldest one with the new row. The columns of a word are handed out one beat per
-// advance, three cycles after the decision, when the read data has arrived.
+// Line feeder. Input beats are gathered into one word per half-image for
+// every four beats (eight at one lane), and each complete word is sent to its
+// four line memories in one access, which reads the four prior rows at that
+// address and overwrites the oldest one with the new row. The columns of a
+// word are handed out one beat per advance, three cycles after the decision,
+// when the read data has arrived.
 // After the last input row we run two more rows of zeros through the memories,
 // and at the output the right stream is delayed against the left one by the
 // shift base.
@@ -27,8 +28,9 @@ module dpd_line_feeder
   output logic [LANES*FLAG_W-1:0]  right_flags
 );
 
-  // Words are aligned to rows, so LANES must divide eight.
-  localparam int WORD_PIX = 8;
+  // Words are aligned to rows and hold whole beats. Three lanes take twelve
+  // pixels a word, so 171 words cover the widest row.
+  localparam int WORD_PIX = (LANES == 3) ? 12 : 8;
   localparam int WORD_W = WORD_PIX * PIX_W;
   localparam int BEATS = WORD_PIX / LANES;
   localparam int PHASE_W = $clog2(BEATS);
@@ -45,11 +47,12 @@ module dpd_line_feeder
   logic               flush_q;
   logic               flush_second_q;
   logic [11:0]        in_x_q;
+  logic [PHASE_W-1:0] in_phase_q;
+  logic [7:0]         in_addr_q;
   logic               in_row_end_q;
   logic [1:0]         in_rot_q;
   logic               in_ge2_q;
   logic               in_ge4_q;
-  logic [PHASE_W-1:0] in_phase;
   logic               in_near_end;
   logic               word_end;
   logic               go;
@@ -69,8 +72,8 @@ module dpd_line_feeder
   logic               ready_release;
 
   // Frame constants. They follow the frame configuration a cycle late, long
-  // before the first row end or column of a frame needs them. The row end is
-  // found by the x of the second to last beat.
+  // before the first row end or column of a frame needs them. The second to
+  // last beat of a row is the first one at or beyond end_x.
   logic [11:0]        end_x;
   logic [11:0]        real_limit [LANES];
   logic [11:0]        interior_limit [LANES];
@@ -81,10 +84,10 @@ module dpd_line_feeder
   logic [4:0]         rounded_magnitude;
 
   assign base_magnitude = cfg_base[4] ? 5'(-cfg_base) : cfg_base;
-  assign rounded_magnitude = (base_magnitude + 5'(LANES - 1)) & ~5'(LANES - 1);
+  assign rounded_magnitude = 5'((int'(base_magnitude) + LANES - 1) / LANES * LANES);
 
   always_ff @(posedge clk) begin
-    end_x <= ((cfg_width + 12'(LANES - 1)) & ~12'(LANES - 1)) - 12'(2 * LANES);
+    end_x <= cfg_width - 12'(2 * LANES);
     for (int j = 0; j < LANES; j++) begin
       real_limit[j] <= cfg_width - 12'(j);
       interior_limit[j] <= cfg_width - 12'(3 + j);
@@ -104,9 +107,8 @@ module dpd_line_feeder
     end
   end
 
-  assign in_phase = PHASE_W'(in_x_q[2:0] / 3'(LANES));
-  assign in_near_end = in_x_q == end_x;
-  assign word_end = in_row_end_q || in_phase == PHASE_W'(BEATS - 1);
+  assign in_near_end = in_x_q >= end_x;
+  assign word_end = in_row_end_q || in_phase_q == PHASE_W'(BEATS - 1);
   assign go = source_valid && (!word_end || !ready_valid_q || ready_release);
   assign beat_pop = go && !flush_q;
 
@@ -115,7 +117,7 @@ module dpd_line_feeder
     if (go) begin
       for (int i = 0; i < 2; i++) begin
         for (int s = 0; s < KEEP_PIX; s++) begin
-          if (s / LANES == int'(in_phase)) begin
+          if (s / LANES == int'(in_phase_q)) begin
             gather[i][s] <= source[i][s % LANES];
           end
         end
@@ -127,16 +129,16 @@ module dpd_line_feeder
   always_comb begin
     for (int i = 0; i < 2; i++) begin
       for (int s = 0; s < KEEP_PIX; s++) begin
-        if (s / LANES == int'(in_phase)) begin
+        if (s / LANES == int'(in_phase_q)) begin
           merged[i][s*PIX_W +: PIX_W] = source[i][s % LANES];
-        end else if (s / LANES < int'(in_phase)) begin
+        end else if (s / LANES < int'(in_phase_q)) begin
           merged[i][s*PIX_W +: PIX_W] = gather[i][s];
         end else begin
           merged[i][s*PIX_W +: PIX_W] = '0;
         end
       end
       for (int s = KEEP_PIX; s < WORD_PIX; s++) begin
-        if (in_phase == PHASE_W'(BEATS - 1)) begin
+        if (in_phase_q == PHASE_W'(BEATS - 1)) begin
           merged[i][s*PIX_W +: PIX_W] = source[i][s % LANES];
         end else begin
           merged[i][s*PIX_W +: PIX_W] = '0;
@@ -151,12 +153,20 @@ module dpd_line_feeder
       flush_q <= 1'b0;
       flush_second_q <= 1'b0;
       in_x_q <= '0;
+      in_phase_q <= '0;
+      in_addr_q <= '0;
       in_row_end_q <= 1'b0;
       in_rot_q <= '0;
       in_ge2_q <= 1'b0;
       in_ge4_q <= 1'b0;
     end else if (go) begin
       in_row_end_q <= !in_row_end_q && in_near_end;
+      if (word_end) begin
+        in_phase_q <= '0;
+        in_addr_q <= in_row_end_q ? '0 : in_addr_q + 8'd1;
+      end else begin
+        in_phase_q <= in_phase_q + 1'b1;
+      end
       if (!in_row_end_q) begin
         in_x_q <= in_x_q + 12'(LANES);
       end else if (flush_second_q) begin
@@ -193,8 +203,8 @@ module dpd_line_feeder
   always_ff @(posedge clk) begin
     if (go && word_end) begin
       ready_word_q <= merged;
-      ready_addr_q <= in_x_q[10:3];
-      ready_beats_q <= in_phase;
+      ready_addr_q <= in_addr_q;
+      ready_beats_q <= in_phase_q;
       ready_rot_q <= in_rot_q;
       ready_emit_q <= in_ge2_q || flush_q;
       ready_vvalid_q <= in_ge4_q && !flush_q;
@@ -307,7 +317,7 @@ module dpd_line_feeder
   assign addr_sel = mid ? cur_addr_q : ready_addr_q;
 
   always_ff @(posedge clk) begin
-    x_d1 <= {addr_sel, 3'b000} + 12'(phase_sel) * 12'(LANES);
+    x_d1 <= 12'(addr_sel) * 12'(WORD_PIX) + 12'(phase_sel) * 12'(LANES);
     phase_d1 <= phase_sel;
     rot_d1 <= mid ? cur_rot_q : ready_rot_q;
     vvalid_d1 <= mid ? cur_vvalid_q : ready_vvalid_q;

@@ -149,19 +149,19 @@ module dpd_stream_in
   logic        near_end;
   logic        last_row;
 
-  // The row end is found by the x of the second to last beat. These limits
-  // follow the frame configuration a cycle late, so the first beats of a
-  // frame are compared against the old ones. That is harmless because no row
-  // is shorter than 160 beats.
+  // The second to last beat of a row is the first one at or beyond end_x.
+  // These limits follow the frame configuration a cycle late, so the first
+  // beats of a frame are compared against the old ones. That is harmless
+  // because no row is shorter than 160 beats.
   logic [11:0] end_x;
   logic [10:0] last_row_index;
 
   always_ff @(posedge clk) begin
-    end_x <= ((cfg_width + 12'(LANES - 1)) & ~12'(LANES - 1)) - 12'(2 * LANES);
+    end_x <= cfg_width - 12'(2 * LANES);
     last_row_index <= cfg_height - 11'd1;
   end
 
-  assign near_end = x_q == end_x;
+  assign near_end = x_q >= end_x;
   assign last_row = y_q == last_row_index;
 
   always_ff @(posedge clk) begin
