@@ -188,6 +188,7 @@ module dpd_splat
   logic             open_next;
   logic [2:0]       set_ready;
   logic             stall;
+  logic [2:0]       beat_mask;
   logic [2:0]       close_mask;
   logic [2:0]       touch_mask;
   logic [1:0]       after_set;
@@ -218,7 +219,8 @@ module dpd_splat
   assign stall = (open_here & ~set_ready[cell_set]) | (open_next & ~set_ready[next_set]);
   assign pop = (count != '0) & ~stall;
   assign after_set = open_next ? next_set : cell_set;
-  assign touch_mask = ({2'b0, open_valid} << open_set) | (3'b001 << cell_set) | ({2'b0, open_next} << next_set);
+  assign beat_mask = (3'b001 << cell_set) | ({2'b0, open_next} << next_set);
+  assign touch_mask = ({2'b0, open_valid} << open_set) | beat_mask;
   assign close_mask = touch_mask & ~(frame_end ? 3'b000 : 3'b001 << after_set);
 
   always_ff @(posedge clk) begin
@@ -237,17 +239,20 @@ module dpd_splat
   logic [2:0]       term_bin [LANES];
   logic [2:0]       term_weight [LANES];
   logic [9:0]       term_target [LANES];
-  logic [2:0]       term_close;
+  logic [2:0]       term_close_early;
+  logic [2:0]       term_close_late;
   logic             term_last;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       term_valid <= '0;
-      term_close <= '0;
+      term_close_early <= '0;
+      term_close_late <= '0;
       term_last <= 1'b0;
     end else begin
       term_valid <= pop ? lane_real & head_real : '0;
-      term_close <= pop ? close_mask : 3'b000;
+      term_close_early <= pop ? close_mask & ~beat_mask : 3'b000;
+      term_close_late <= pop ? close_mask & beat_mask : 3'b000;
       term_last <= pop & frame_end;
     end
   end
@@ -276,7 +281,7 @@ module dpd_splat
       add_last <= 1'b0;
     end else begin
       add_valid <= term_valid;
-      add_close <= term_close;
+      add_close <= term_close_late;
       add_last <= term_last;
     end
   end
@@ -307,16 +312,21 @@ module dpd_splat
   logic [2:0]  read_issue;
   logic [2:0]  read_pipe [3];
   logic [2:0]  read_bin [3][3];
-  logic [2:0]  reads_done;
+  logic [2:0]  close_now;
 
-  // A set takes a new cell while its flush reads the last two bins,
-  // because the new cell's first terms reach the accumulators two cycles
-  // after the pop. At the row wrap this is what keeps full rate at the
-  // minimum width.
+  // At the row wrap of the narrowest rows one bank takes the reads and
+  // writes of two cells in 16 cycles, so its schedule has no gap. A set
+  // takes a new cell while its flush writes the last two bins, because the
+  // new cell's first terms reach the accumulators two cycles after the pop,
+  // and the new cell's reads follow the flush at once. A cell left before
+  // the head beat is final a cycle earlier than one that the head beat still
+  // adds to, and its flush starts then. The flush needs only the reads
+  // issued, not returned, since reads and writes both go in bin order and
+  // each old sum arrives before its write.
   for (genvar k = 0; k < 3; k++) begin : g_set
     assign set_ready[k] = ~cell_active[k] & (~flush_active[k] | (flush_bin[k] >= 3'd6));
-    assign reads_done[k] = (reads_left[k] == '0) & (read_pipe[k] == '0);
-    assign flush_start[k] = cell_active[k] & (cell_closed[k] | add_close[k]) & reads_done[k] & ~flush_active[k];
+    assign close_now[k] = term_close_early[k] | add_close[k];
+    assign flush_start[k] = cell_active[k] & (cell_closed[k] | close_now[k]) & (reads_left[k] == '0) & ~flush_active[k];
     assign read_issue[k] = cell_active[k] & (reads_left[k] != '0) & ~flush_active[k];
 
     logic open_this;
@@ -339,7 +349,7 @@ module dpd_splat
         end else if (flush_start[k]) begin
           cell_active[k] <= 1'b0;
           cell_closed[k] <= 1'b0;
-        end else if (add_close[k]) begin
+        end else if (close_now[k]) begin
           cell_closed[k] <= 1'b1;
         end
         if (read_issue[k]) begin
