@@ -1,4 +1,4 @@
-// Testbench of one correlation tile against the vectors of tests/gen_tile_cases.py
+// Testbench of the correlation tile against the generated tile vectors
 module dpd_tile_tb;
   import dpd_pkg::*;
 
@@ -95,10 +95,10 @@ module dpd_tile_tb;
   endfunction
 
   function automatic logic [IN_W-1:0] random_west();
-    logic [IN_W-1:0] value;
-    for (int bit_index = 0; bit_index < IN_W; bit_index += 32)
-      value[bit_index +: 32] = $urandom();
-    return value;
+    logic [IN_W+31:0] value;
+    for (int word = 0; word <= IN_W / 32; word++)
+      value[word*32 +: 32] = $urandom();
+    return value[IN_W-1:0];
   endfunction
 
   task automatic drive_west(input logic [IN_W-1:0] value);

@@ -32,20 +32,26 @@ def read_package(path=PACKAGE):
     return constants
 
 
-PKG = read_package()
-LANES = PKG["LANES"]
-PIX_W = PKG["PIX_W"]
-ROWS = PKG["ROWS"]
-COL_W = PKG["COL_W"]
-FLAG_W = PKG["FLAG_W"]
-SCORE_W = PKG["SCORE_W"]
-REC_W = PKG["REC_W"]
-BEST_LAG = PKG["BEST_LAG"]
+def load_package(path):
+    """Sets the sizes below from the package."""
+    global LANES, PIX_W, ROWS, COL_W, FLAG_W, SCORE_W, REC_W, BEST_LAG
+    global PIX_MAX, SCORE_MIN, HALF
+    constants = read_package(path)
+    LANES = constants["LANES"]
+    PIX_W = constants["PIX_W"]
+    ROWS = constants["ROWS"]
+    COL_W = constants["COL_W"]
+    FLAG_W = constants["FLAG_W"]
+    SCORE_W = constants["SCORE_W"]
+    REC_W = constants["REC_W"]
+    BEST_LAG = constants["BEST_LAG"]
+    PIX_MAX = (1 << PIX_W) - 1
+    SCORE_MIN = -(1 << (SCORE_W - 1))
+    HALF = ROWS // 2
 
-PIX_MAX = (1 << PIX_W) - 1
-SCORE_MIN = -(1 << (SCORE_W - 1))
+
 SCORE_LIMIT = 16384
-HALF = ROWS // 2
+load_package(PACKAGE)
 
 
 # scoring, as in the specification
@@ -344,7 +350,10 @@ def main():
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--steps", type=int, default=3000)
     parser.add_argument("--output", type=Path, default=OUTPUT)
+    parser.add_argument("--package", type=Path, default=PACKAGE,
+                        help="package to take LANES and BEST_LAG from")
     args = parser.parse_args()
+    load_package(args.package)
     rng = random.Random(args.seed)
 
     lead = 3
