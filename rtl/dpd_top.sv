@@ -67,14 +67,21 @@ module dpd_top
   logic                    pt_valid [TILES+1];
   logic [SCAN_W-1:0]       scan [TILES+1];
 
-  // Both streams close in the first cycle of reset, before the registered
-  // reset reaches the units. This gate is the only path from rst_n to an
-  // output port, and its timing matters only at the falling edge of reset.
+  // The input closes in the first cycle of reset, before the registered reset
+  // reaches the units, so rst_n gates s_axis_tready directly. Its pin sits at
+  // the west end of the north edge, beside the input stream. The output is
+  // across the die, so m_axis_tvalid falls one cycle later, from a register
+  // of rst_n next to the output port.
   logic input_ready;
   logic output_valid;
+  logic output_rst_n;
+
+  always_ff @(posedge clk) begin
+    output_rst_n <= rst_n;
+  end
 
   assign s_axis_tready = input_ready & rst_n;
-  assign m_axis_tvalid = output_valid & rst_n;
+  assign m_axis_tvalid = output_valid & output_rst_n;
 
   // Results
   logic                   res_valid;

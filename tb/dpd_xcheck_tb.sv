@@ -94,15 +94,17 @@ module dpd_xcheck_tb;
   end
 
   // Checks, sampled mid-cycle. The windows open as follows:
-  //   s_axis_tready, m_axis_tvalid  known from the first cycle with rst_n low, and 0 while rst_n is low
+  //   s_axis_tready                 known and 0 from the first cycle with rst_n low
+  //   m_axis_tvalid                 known and 0 from the second cycle with rst_n low
   //   s_axis_tready                 0 for the 2,048 cycles of the memory clear after rst_n rises
   //   m_axis_tvalid                 0 to the end, because no frame is sent
-  //   m_axis_tuser, m_axis_tlast    known in every cycle in which m_axis_tvalid is not 0
+  //   m_axis_tuser, m_axis_tlast    known in every cycle in which m_axis_tvalid is 1
   //   pt_out_valid                  known from the 10th cycle of defined pt_in_valid, reset or not
   // The two sideband outputs qualify a beat and have no reset, so they are
   // unknown until the first beat loads them.
 
   bit reset_seen = 1'b0;
+  int reset_cycles = 0;
   int since_release = 0;
   int start_unknown = 0;
 
@@ -113,6 +115,7 @@ module dpd_xcheck_tb;
     end
 
     if (!rst_n) begin
+      reset_cycles++;
       reset_seen = 1'b1;
       since_release = 0;
     end else if (reset_seen) begin
@@ -122,13 +125,14 @@ module dpd_xcheck_tb;
     if (reset_seen) begin
       if ($isunknown(s_axis_tready))
         fail($sformatf("s_axis_tready is %b", s_axis_tready));
-      if ($isunknown(m_axis_tvalid))
+      // m_axis_tvalid falls one cycle into reset, from a register of rst_n
+      if (reset_cycles > 1 && $isunknown(m_axis_tvalid))
         fail($sformatf("m_axis_tvalid is %b", m_axis_tvalid));
       if (s_axis_tready === 1'b1 && (!rst_n || since_release <= CLEAR_CYCLES))
         fail($sformatf("s_axis_tready high %0d cycles after reset, within reset or the memory clear", since_release));
       if (m_axis_tvalid === 1'b1)
         fail("m_axis_tvalid high without a frame");
-      if (m_axis_tvalid !== 1'b0 && $isunknown({m_axis_tuser, m_axis_tlast}))
+      if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tuser, m_axis_tlast}))
         fail($sformatf("m_axis_tvalid %b with m_axis_tuser %b and m_axis_tlast %b",
                        m_axis_tvalid, m_axis_tuser, m_axis_tlast));
     end
