@@ -87,6 +87,7 @@ module dpd_grid_tb;
   logic [31:0]           draw_state;
   logic                  dense;
   int                    beat_x;
+  logic                  skip = 1'b0;
   logic                  decide;
 
   function automatic logic [31:0] xorshift(input logic [31:0] value);
@@ -97,8 +98,14 @@ module dpd_grid_tb;
     return next;
   endfunction
 
+  // At random rate one cycle in four is skipped. The draw is clocked,
+  // because a four-state simulator evaluates a combinational $urandom once.
+  always @(posedge clk) begin
+    skip <= ($urandom % 4) == 0;
+  end
+
   always_comb begin
-    decide = source_on && splat_room && beats_decided < beats_total && (full_rate || ($urandom % 4) != 0);
+    decide = source_on && splat_room && beats_decided < beats_total && (full_rate || !skip);
   end
 
   always @(posedge clk) begin
