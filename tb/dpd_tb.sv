@@ -16,6 +16,8 @@ module dpd_tb;
   localparam int MAX_MESSAGES = 10;
   localparam int MIN_WIDTH = (256 * LANES > 640) ? 256 * LANES : 640;
   localparam int PASSTHROUGH_LATENCY = 10;
+  localparam int GRID_BEATS = 1536;
+  localparam int GRID_HOLD = 64;
   localparam realtime DRIVE_DELAY = 0.001;
 
   // Deliberate one-cycle stalls in the backpressure run. The positions are
@@ -190,8 +192,10 @@ module dpd_tb;
   int gaps_seen;
   int stalls_seen;
   int waits_seen;
+  bit sink_hold;
 
   int since_rise = 0;
+  int reset_cycles = 0;
   bit ready_seen = 1'b0;
   bit held_valid = 1'b0;
   logic [65:0] held_beat;
@@ -213,6 +217,7 @@ module dpd_tb;
   // output packets
   int packets_done;
   int packet_position;
+  int grid_beats_taken;
   int grids_done;
   bit awaiting_grid;
   int last_result_cycle;
@@ -234,6 +239,7 @@ module dpd_tb;
     gaps_seen = 0;
     stalls_seen = 0;
     waits_seen = 0;
+    sink_hold = 1'b0;
     pending_width = 640;
     pending_height = 32;
     pending_iterations = 2;
@@ -246,6 +252,7 @@ module dpd_tb;
     frames_ended = 0;
     packets_done = 0;
     packet_position = 0;
+    grid_beats_taken = 0;
     grids_done = 0;
     awaiting_grid = 1'b0;
     last_result_cycle = 0;
@@ -272,10 +279,14 @@ module dpd_tb;
       ready_seen = 1'b0;
       if (s_axis_tready)
         fail("s_axis_tready high while rst_n is low");
-      if (m_axis_tvalid)
-        fail("m_axis_tvalid high while rst_n is low");
+      // m_axis_tvalid falls one cycle into reset, from a register of rst_n
+      if (m_axis_tvalid && reset_cycles > 0)
+        fail("m_axis_tvalid high after the first cycle with rst_n low");
+      reset_cycles++;
       return;
     end
+
+    reset_cycles = 0;
 
     if (since_rise <= READY_LIMIT)
       since_rise++;
@@ -349,6 +360,8 @@ module dpd_tb;
       end
     end
 
+    if (m_axis_tuser)
+      grid_beats_taken++;
     if (m_axis_tlast) begin
       packets_done++;
       packet_position = 0;
@@ -465,6 +478,8 @@ module dpd_tb;
   // A deliberate stall holds m_axis_tready low until the beat at a stall
   // position is offered, and raises it after that beat has waited one cycle.
   function automatic bit plan_sink();
+    if (sink_hold)
+      return 1'b0;
     if (!backpressure)
       return 1'b1;
 
@@ -563,14 +578,27 @@ module dpd_tb;
     return IDLE_LIMIT;
   endfunction
 
-  // A segment cut by reset offers only the first half of its input beats
-  // (rounded up), then reset follows once they are accepted.
-  task automatic run_segment(bit cut);
-    source_limit = cut ? (in_count + 1) / 2 : in_count;
+  // Cuts by reset. The reset run cuts segment 1 after 90% of its input beats
+  // (rounded up), and segment 3 in the middle of its grid packet. There the
+  // sink is held off first, so the packet FIFO is full when reset comes.
+  typedef enum {CUT_NONE, CUT_INPUT, CUT_GRID} cut_t;
+
+  function automatic cut_t segment_cut(int number);
+    if (test != "reset")
+      return CUT_NONE;
+    if (number == 1)
+      return CUT_INPUT;
+    if (number == 3)
+      return CUT_GRID;
+    return CUT_NONE;
+  endfunction
+
+  task automatic run_segment(cut_t cut);
+    source_limit = cut == CUT_INPUT ? (9 * in_count + 9) / 10 : in_count;
     forever begin
       tick();
 
-      if (cut && in_index >= source_limit) begin
+      if (cut == CUT_INPUT && in_index >= source_limit) begin
         $display("[cycle %0d] segment %0d cut by reset after %0d of %0d input beats, %0d output beats",
                  cycle, segment, in_index, in_count, out_index);
         if (out_index == 0)
@@ -578,8 +606,23 @@ module dpd_tb;
         return;
       end
 
-      if (out_index >= out_count && in_index >= in_count)
+      if (cut == CUT_GRID && grid_beats_taken >= GRID_BEATS / 2) begin
+        sink_hold = 1'b1;
+        repeat (GRID_HOLD)
+          tick();
+        if (!m_axis_tvalid)
+          fail($sformatf("segment %0d: no grid beat offered after %0d of %0d were taken",
+                         segment, grid_beats_taken, GRID_BEATS));
+        $display("[cycle %0d] segment %0d cut by reset after %0d of %0d grid beats, sink held off for %0d cycles",
+                 cycle, segment, grid_beats_taken, GRID_BEATS, GRID_HOLD);
+        return;
+      end
+
+      if (out_index >= out_count && in_index >= in_count) begin
+        if (cut == CUT_GRID)
+          fail($sformatf("segment %0d: ended before the reset in its grid packet", segment));
         break;
+      end
 
       if (idle > idle_limit()) begin
         fail($sformatf("segment %0d: watchdog, no transfer for %0d cycles; %0d of %0d input beats accepted, %0d of %0d output beats received",
@@ -646,15 +689,15 @@ module dpd_tb;
         fail($sformatf("no case file %s", case_file("out", k)));
         finish_run();
       end
-    if (test == "reset" && segments < 3) begin
-      fail($sformatf("the reset run needs three segments, found %0d", segments));
+    if (test == "reset" && segments < 5) begin
+      fail($sformatf("the reset run needs five segments, found %0d", segments));
       finish_run();
     end
     $display("test %s, seed %0d, %0d segments, LANES %0d", test, seed, segments, LANES);
 
     for (int k = 0; k < segments; k++) begin
       start_segment(k);
-      run_segment(test == "reset" && k == 1);
+      run_segment(segment_cut(k));
     end
 
     report_passthrough();

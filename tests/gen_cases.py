@@ -16,6 +16,9 @@ CASES = ROOT / "tests" / "cases"
 SENTINEL = 1 << 67
 MARGIN = 24
 
+# cycles of sink stall before the reset in a grid packet
+GRID_HOLD = 64
+
 
 @dataclass
 class Segment:
@@ -128,18 +131,32 @@ def reset(lanes):
     rng = np.random.default_rng(104)
     first = configured_frame(rng, lanes, (640, 24, 24, 1, -3), 0.0, 2.5)
     second = configured_frame(rng, lanes, (640, 24, 16, 2, -1), 1.0, 2.5)
-    cut = (len(second) - 1) // 2
+    cut = -(-9 * len(second) // 10) - 1
     third = textured_frame(rng, lanes, dpd.reset_config(lanes), -0.5, 3.0)
+    fourth = configured_frame(rng, lanes, (640, 24, 16, 1, -4), -0.5, 3.0)
+    fifth = configured_frame(rng, lanes, (640, 24, 40, 0, -2), 1.5, 2.5)
     segments = [
         Segment(first),
         Segment(
             second,
             f"reset is applied after {cut + 1:,} accepted input beats (the configuration beat and "
-            f"{cut:,} pixel beats); the output beats received before it must be a non-empty prefix of out1.hex",
+            f"{cut:,} pixel beats, 90% of the frame); the output beats received before it must be a "
+            "non-empty prefix of out1.hex",
         ),
         Segment(third, "no configuration beat, so the reset values apply; offered from the first cycle after reset"),
+        Segment(
+            fourth,
+            f"reset is applied after {dpd.GRID_BEATS // 2:,} of the {dpd.GRID_BEATS:,} grid beats, "
+            f"with m_axis_tready held low for the {GRID_HOLD} cycles before it; the output beats "
+            "received before it must be a prefix of out3.hex",
+        ),
+        Segment(fifth),
     ]
-    return Run("reset", "Reset between frames and in the middle of a frame.", segments)
+    summary = (
+        "Reset between frames, after 90% of a frame's input, whose sums then lie in every grid row, "
+        "and in the middle of a grid packet while the sink stalls."
+    )
+    return Run("reset", summary, segments)
 
 
 def malformed(lanes):
