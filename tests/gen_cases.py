@@ -56,6 +56,15 @@ def texture(rng, height, width, flat_columns=0):
     return image
 
 
+def smooth_noise(rng, height, width, centre, deviation, passes):
+    """Blurred noise of the given mean and standard deviation, MARGIN columns wider on either side."""
+    noise = rng.normal(size=(height, width + 2 * MARGIN))
+    for _ in range(passes):
+        noise = blur(noise)
+    noise /= noise.std()
+    return np.clip(np.round(centre + deviation * noise), 0, 1023)
+
+
 def stereo(source, disparity):
     """Left image and right image with right(x) = left(x + d), d per pixel."""
     height, columns = source.shape
@@ -196,7 +205,23 @@ def shifts(lanes):
     disparity = np.broadcast_to(-4 + 0.5 * ((15 * x) // config.width), (config.height, config.width))
     left, right = stereo(texture(rng, config.height, config.width), disparity)
     beats = [beat] + dpd.pack_frame(left, right, lanes)
-    return Run("shifts", "Uniform disparity in 15 vertical bands, -4 to +3 px in steps of 0.5 px.", [Segment(beats)])
+
+    # Against its negative the tiles near the match score at or just above
+    # the low clamp, and the best moves to the far tiles.
+    disparity = wave(config.height, config.width, -2.0, 1.0, rng)
+    left, right = stereo(smooth_noise(rng, config.height, config.width, 512, 200, 16), disparity)
+    beats += [beat] + dpd.pack_frame(left, 1023 - right, lanes)
+
+    # Low contrast, so window variances stay below 2^16 and take small normalization shifts
+    disparity = wave(config.height, config.width, -3.0, 2.0, rng)
+    left, right = stereo(smooth_noise(rng, config.height, config.width, 400, 4, 1), disparity)
+    beats += [beat] + dpd.pack_frame(left, right, lanes)
+    summary = (
+        "Uniform disparity in 15 vertical bands, -4 to +3 px in steps of 0.5 px. Then a smooth texture "
+        "against its negative (right = 1023 - shifted left), whose scores near the match lie at or just "
+        "above the low clamp, and a low-contrast texture whose pixels vary by a few codes (standard deviation 4)."
+    )
+    return Run("shifts", summary, [Segment(beats)])
 
 
 def bases(lanes):
