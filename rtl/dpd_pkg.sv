@@ -13,7 +13,7 @@ package dpd_pkg;
   localparam int SCAN_W = 8;
 
   // beats by which a running-best record trails its left column
-  localparam int BEST_LAG = 10 + (LANES + 1) / LANES;
+  localparam int BEST_LAG = 11 + (LANES + 1) / LANES;
 
   // advance enable: cycles from decision to every pipe_en
   localparam int ADV_LAT = 3;

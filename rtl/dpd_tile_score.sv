@@ -1,6 +1,7 @@
 // Score of one window pair from the scaled covariance and the two reciprocal
-// roots, one product per stage, then clamped to +-16384. A flat window scores
-// 0 and an invalid one the minimum.
+// roots, then clamped to +-16384. Each of the two products is split at bit 7
+// of the root into two short products, which the next stage adds. A flat
+// window scores 0 and an invalid one the minimum.
 module dpd_tile_score
   import dpd_pkg::*;
 #(
@@ -18,34 +19,62 @@ module dpd_tile_score
   output logic signed [SCORE_W-1:0]  score
 );
 
-  localparam int PRODUCT_W = SCALED_W + ROOT_W + 1;
+  localparam int LOW_W = 7;
+  localparam int HIGH_W = ROOT_W - LOW_W;
+  localparam int LOW_PRODUCT_W = SCALED_W + LOW_W;
+  localparam int HIGH_PRODUCT_W = SCALED_W + HIGH_W;
+  localparam int PRODUCT_W = SCALED_W + ROOT_W;
   localparam int LEFT_SHIFT = 12;
   localparam int RIGHT_SHIFT = 13;
   localparam logic signed [SCALED_W-1:0] SCORE_HIGH = SCALED_W'(16384);
   localparam logic signed [SCALED_W-1:0] SCORE_LOW = -SCALED_W'(16384);
 
-  logic signed [PRODUCT_W-1:0] product_left;
-  logic signed [PRODUCT_W-1:0] product_right;
+  logic signed [LOW_PRODUCT_W-1:0]  left_low;
+  logic signed [HIGH_PRODUCT_W-1:0] left_high;
+  logic [ROOT_W-1:0]                root_right_left;
+  logic                             flat_left;
+  logic                             valid_left;
 
-  logic signed [SCALED_W-1:0]  partial;
-  logic [ROOT_W-1:0]           root_right_held;
-  logic                        flat_partial;
-  logic                        valid_partial;
+  logic signed [PRODUCT_W-1:0]      left_product;
+  logic signed [SCALED_W-1:0]       partial;
+  logic [ROOT_W-1:0]                root_right_partial;
+  logic                             flat_partial;
+  logic                             valid_partial;
 
-  logic signed [SCALED_W-1:0]  raw;
-  logic                        flat_raw;
-  logic                        valid_raw;
+  logic signed [LOW_PRODUCT_W-1:0]  right_low;
+  logic signed [HIGH_PRODUCT_W-1:0] right_high;
+  logic                             flat_right;
+  logic                             valid_right;
 
-  logic signed [SCORE_W-1:0]   score_next;
+  logic signed [PRODUCT_W-1:0]      right_product;
+  logic signed [SCALED_W-1:0]       raw;
+  logic signed [SCORE_W-1:0]        score_next;
+
+  // c1 * TL in two halves
+  always_ff @(posedge clk) begin
+    if (enable) begin
+      left_low <= covariance_scaled * $signed({1'b0, root_left[LOW_W-1:0]});
+      left_high <= covariance_scaled * $signed({1'b0, root_left[ROOT_W-1:LOW_W]});
+      root_right_left <= root_right;
+      flat_left <= flat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      valid_left <= 1'b0;
+    else if (enable)
+      valid_left <= normalize_valid;
+  end
 
   // p1 = (c1 * TL) >>> 12
-  assign product_left = covariance_scaled * $signed({1'b0, root_left});
+  assign left_product = (PRODUCT_W'(left_high) <<< LOW_W) + PRODUCT_W'(left_low);
 
   always_ff @(posedge clk) begin
     if (enable) begin
-      partial <= product_left[LEFT_SHIFT +: SCALED_W];
-      root_right_held <= root_right;
-      flat_partial <= flat;
+      partial <= left_product[LEFT_SHIFT +: SCALED_W];
+      root_right_partial <= root_right_left;
+      flat_partial <= flat_left;
     end
   end
 
@@ -53,31 +82,34 @@ module dpd_tile_score
     if (!reset_n)
       valid_partial <= 1'b0;
     else if (enable)
-      valid_partial <= normalize_valid;
+      valid_partial <= valid_left;
   end
 
-  // s = (p1 * TR) >>> 13
-  assign product_right = partial * $signed({1'b0, root_right_held});
-
+  // p1 * TR in two halves
   always_ff @(posedge clk) begin
     if (enable) begin
-      raw <= product_right[RIGHT_SHIFT +: SCALED_W];
-      flat_raw <= flat_partial;
+      right_low <= partial * $signed({1'b0, root_right_partial[LOW_W-1:0]});
+      right_high <= partial * $signed({1'b0, root_right_partial[ROOT_W-1:LOW_W]});
+      flat_right <= flat_partial;
     end
   end
 
   always_ff @(posedge clk) begin
     if (!reset_n)
-      valid_raw <= 1'b0;
+      valid_right <= 1'b0;
     else if (enable)
-      valid_raw <= valid_partial;
+      valid_right <= valid_partial;
   end
+
+  // s = (p1 * TR) >>> 13
+  assign right_product = (PRODUCT_W'(right_high) <<< LOW_W) + PRODUCT_W'(right_low);
+  assign raw = right_product[RIGHT_SHIFT +: SCALED_W];
 
   // clamp and special cases
   always_comb begin
-    if (!valid_raw)
+    if (!valid_right)
       score_next = SCORE_MIN;
-    else if (flat_raw)
+    else if (flat_right)
       score_next = '0;
     else if (raw > SCORE_HIGH)
       score_next = SCORE_W'(SCORE_HIGH);

@@ -1,6 +1,7 @@
 // Variances and covariance of one window pair, scaled by the 25 pixels of the
-// window. The three 15 x 15 products take the first stage and the subtractions
-// the second.
+// window. Each 15 x 15 product of the sums is split at bit 8 of its second
+// factor into two short products in the first stage, and the second stage
+// subtracts both halves from 25 times the sum of products.
 module dpd_tile_variance
   import dpd_pkg::*;
 #(
@@ -25,24 +26,34 @@ module dpd_tile_variance
 );
 
   localparam logic [4:0] PIXELS = 5'(ROWS * ROWS);
+  localparam int LOW_W = 8;
+  localparam int HIGH_W = WINDOW_SUM_W - LOW_W;
+  localparam int LOW_PRODUCT_W = WINDOW_SUM_W + LOW_W;
+  localparam int HIGH_PRODUCT_W = WINDOW_SUM_W + HIGH_W;
 
-  logic [VARIANCE_W-1:0]      product_left;
-  logic [VARIANCE_W-1:0]      product_right;
-  logic [VARIANCE_W-1:0]      product_cross;
-  logic [WINDOW_SQUARE_W-1:0] square_left;
-  logic [WINDOW_SQUARE_W-1:0] square_right;
-  logic [WINDOW_SQUARE_W-1:0] square_cross;
-  logic                       valid_product;
+  logic [LOW_PRODUCT_W-1:0]  low_left;
+  logic [LOW_PRODUCT_W-1:0]  low_right;
+  logic [LOW_PRODUCT_W-1:0]  low_cross;
+  logic [HIGH_PRODUCT_W-1:0] high_left;
+  logic [HIGH_PRODUCT_W-1:0] high_right;
+  logic [HIGH_PRODUCT_W-1:0] high_cross;
+  logic [VARIANCE_W-1:0]     scaled_left;
+  logic [VARIANCE_W-1:0]     scaled_right;
+  logic [VARIANCE_W-1:0]     scaled_cross;
+  logic                      valid_product;
 
-  // sum products
+  // split products and scaled sums of products
   always_ff @(posedge clk) begin
     if (enable) begin
-      product_left <= window_sum_left * window_sum_left;
-      product_right <= window_sum_right * window_sum_right;
-      product_cross <= window_sum_left * window_sum_right;
-      square_left <= window_square_left;
-      square_right <= window_square_right;
-      square_cross <= window_square_cross;
+      low_left <= window_sum_left * window_sum_left[LOW_W-1:0];
+      low_right <= window_sum_right * window_sum_right[LOW_W-1:0];
+      low_cross <= window_sum_left * window_sum_right[LOW_W-1:0];
+      high_left <= window_sum_left * window_sum_left[WINDOW_SUM_W-1:LOW_W];
+      high_right <= window_sum_right * window_sum_right[WINDOW_SUM_W-1:LOW_W];
+      high_cross <= window_sum_left * window_sum_right[WINDOW_SUM_W-1:LOW_W];
+      scaled_left <= PIXELS * window_square_left;
+      scaled_right <= PIXELS * window_square_right;
+      scaled_cross <= PIXELS * window_square_cross;
     end
   end
 
@@ -56,9 +67,11 @@ module dpd_tile_variance
   // differences
   always_ff @(posedge clk) begin
     if (enable) begin
-      variance_left <= VARIANCE_W'(PIXELS * square_left) - product_left;
-      variance_right <= VARIANCE_W'(PIXELS * square_right) - product_right;
-      covariance <= COVARIANCE_W'(PIXELS * square_cross) - COVARIANCE_W'(product_cross);
+      variance_left <= scaled_left - (VARIANCE_W'(high_left) << LOW_W) - VARIANCE_W'(low_left);
+      variance_right <= scaled_right - (VARIANCE_W'(high_right) << LOW_W) - VARIANCE_W'(low_right);
+      covariance <= COVARIANCE_W'(scaled_cross)
+                  - (COVARIANCE_W'(high_cross) << LOW_W)
+                  - COVARIANCE_W'(low_cross);
     end
   end
 
