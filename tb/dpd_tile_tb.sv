@@ -2,13 +2,15 @@
 module dpd_tile_tb;
   import dpd_pkg::*;
 
+  timeunit 1ns;
+  timeprecision 1ps;
+
   localparam int IN_W = LANES * (REC_W + 2 * (COL_W + FLAG_W));
   localparam int OUT_W = IN_W + 3;
   localparam int MAX_STEPS = 1 << 15;
   localparam int MAX_CYCLES = 1 << 17;
   localparam int RESET_CYCLES = 16;
   localparam int REPORT_LIMIT = 10;
-  localparam int PERIOD = 10;
   localparam int REPORT_W = LANES * REC_W;
 
   localparam int CHECK_LEFT = 0;
@@ -41,6 +43,7 @@ module dpd_tile_tb;
   logic [3:0]       enable_vector [MAX_CYCLES];
   logic [31:0]      length_vector [2];
 
+  real period_ns = 1.0;
   int steps;
   int cycles;
   int errors = 0;
@@ -73,13 +76,15 @@ module dpd_tile_tb;
   // The bench ends when the clock stops and no event is left, so that the
   // verdict is the last line it prints.
   initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns))
+      period_ns = 1.0;
     while (running)
-      #(PERIOD / 2) clk = ~clk;
+      #(period_ns / 2.0) clk = ~clk;
   end
 
   // watchdog
   initial begin
-    #(longint'(PERIOD) * MAX_CYCLES);
+    repeat (MAX_CYCLES) @(posedge clk);
     if (!finished) begin
       $display("watchdog expired");
       $display("BENCH FAIL");
@@ -164,7 +169,7 @@ module dpd_tile_tb;
 
     for (int cycle = 0; done_steps < steps || pattern_cycle < cycles; cycle++) begin
       @(posedge clk);
-      #1;
+      #(period_ns / 4.0);
       if (enable_seen)
         done_steps++;
 
