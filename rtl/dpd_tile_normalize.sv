@@ -1,7 +1,7 @@
 // Normalization of one window pair. Each variance is reduced to an even power
 // of two times an 8-bit mantissa between 64 and 255, whose reciprocal root
 // comes from a table. The covariance is shifted by both powers at once, so the
-// score only needs two short products afterwards.
+// score needs only the two products by the roots afterwards.
 module dpd_tile_normalize
   import dpd_pkg::*;
 #(
@@ -57,22 +57,22 @@ module dpd_tile_normalize
 
   localparam root_table_t ROOT_TABLE = build_root_table();
 
-  logic [SCALE_W-1:0]    scale_left_next;
-  logic [SCALE_W-1:0]    scale_right_next;
+  logic [SCALE_W-1:0]                 scale_left_next;
+  logic [SCALE_W-1:0]                 scale_right_next;
   logic [VARIANCE_W+MANTISSA_LOW-1:0] aligned_left;
   logic [VARIANCE_W+MANTISSA_LOW-1:0] aligned_right;
 
-  logic [SCALE_W-1:0]              scale_left;
-  logic [SCALE_W-1:0]              scale_right;
-  logic [MANTISSA_W-1:0]           mantissa_left;
-  logic [MANTISSA_W-1:0]           mantissa_right;
-  logic signed [COVARIANCE_W-1:0]  covariance_held;
-  logic                            flat_held;
-  logic                            valid_held;
+  logic [SCALE_W-1:0]                 scale_left;
+  logic [SCALE_W-1:0]                 scale_right;
+  logic [MANTISSA_W-1:0]              mantissa_left;
+  logic [MANTISSA_W-1:0]              mantissa_right;
+  logic signed [COVARIANCE_W-1:0]     covariance_held;
+  logic                               flat_held;
+  logic                               valid_held;
 
-  logic [SCALE_W:0]                shift;
-  logic signed [WIDE_W-1:0]        covariance_wide;
-  logic signed [WIDE_W-1:0]        covariance_shifted;
+  logic [SCALE_W:0]                   shift;
+  logic signed [WIDE_W-1:0]           covariance_wide;
+  logic signed [WIDE_W-1:0]           covariance_shifted;
 
   // leading bit pair
   always_comb begin
