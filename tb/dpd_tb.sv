@@ -240,7 +240,7 @@ module dpd_tb;
     stalls_seen = 0;
     waits_seen = 0;
     sink_hold = 1'b0;
-    pending_width = 640;
+    pending_width = MIN_WIDTH;
     pending_height = 32;
     pending_iterations = 2;
     frame_open = 1'b0;
