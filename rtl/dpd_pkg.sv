@@ -1,7 +1,7 @@
 // Sizes shared by the top and the tiles
 package dpd_pkg;
 
-  localparam int LANES = 2;
+  localparam int LANES = 3;
   localparam int TILES = 8;
   localparam int PIX_W = 10;
   localparam int ROWS = 5;

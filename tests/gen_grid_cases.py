@@ -15,12 +15,13 @@ OUTPUT = ROOT / "tests" / "cases" / "grid" / "unit"
 MASK = 0xFFFFFFFF
 
 # name: width, height, lambda, iterations, base, seed, dense
+# Widths stay at or above 768, the minimum at three lanes.
 CASES = {
-    "basic": (640, 24, 16, 2, -4, 1, 0),
-    "padded": (643, 31, 0, 3, 8, 2, 0),
-    "single": (700, 50, 255, 0, -8, 3, 0),
+    "basic": (768, 24, 16, 2, -4, 1, 0),
+    "padded": (772, 31, 0, 3, 8, 2, 0),
+    "single": (800, 50, 255, 0, -8, 3, 0),
     "long": (1001, 24, 7, 15, 3, 4, 0),
-    "tall": (640, 97, 100, 1, 0, 5, 0),
+    "tall": (768, 97, 100, 1, 0, 5, 0),
     "dense": (2048, 1152, 255, 2, -2, 6, 1),
 }
 
