@@ -27,8 +27,8 @@ Parameters
      - value
      - meaning
    * - ``LANES`` (P)
-     - 2
-     - pixel pairs per beat and columns per tile per cycle; allowed 1 to 3
+     - 3
+     - pixel pairs per beat and columns per tile per cycle, allowed 1 to 3
    * - ``TILES``
      - 8
      - correlation tiles, ``u_tile_0`` (west) to ``u_tile_7`` (east)
@@ -49,7 +49,12 @@ Parameters
      - frame height in rows
 
 ``LANES`` is a constant of the package ``dpd_pkg`` and is the same at both
-levels. B = ceil(W / P) is the number of beats in one row.
+levels. B = ceil(W / P) is the number of beats in one row. The plan put P at 2
+and left it to be set after the first synthesis, so as to bring the tile
+nearest 38,000 cells and the top nearest 32,000. At P = 2 the first synthesis
+gave 19,844 cells for the tile and 30,068 for the top (placement run of
+commit 333b77b, see runs/), so P was raised to 3. The RTL and the model work at
+every P from 1 to 3.
 
 Streams
 -------
@@ -57,10 +62,9 @@ Streams
 Input beats
 ~~~~~~~~~~~
 
-A beat with ``s_axis_tuser`` = 0 is a pixel beat. Lane j (0 <= j < P) sits in
-bits [20j+19:20j], with the left half-pixel in bits [20j+9:20j] and the right
-half-pixel in bits [20j+19:20j+10]. Lane 0 holds the lowest x. Bits above
-20P are ignored.
+A beat with ``s_axis_tuser`` = 0 is a pixel beat of P left and right
+half-pixel pairs, lane 0 holding the lowest x. The bit layout of every beat is
+in the interface description.
 
 A frame is H rows of B beats, sent in raster order. Every row starts on a new
 beat, so when W is not a multiple of P the last beat of each row carries
@@ -125,16 +129,14 @@ Output beats
 
 Each frame gives a result packet and then a grid packet on ``m_axis``.
 
-A result beat (``m_axis_tuser`` = 0) carries the P results of one input beat.
-Lane j is in bits [20j+19:20j]: the disparity in bits [20j+11:20j] (12-bit two's
-complement, in 1/64 pixel) and the confidence in bits [20j+19:20j+12]
-(unsigned). A padding lane carries disparity 0 and confidence 0. Bits above 20P
-are 0. The packet has H x B beats in raster order and ``tlast`` on the last.
+A result beat (``m_axis_tuser`` = 0) carries the disparity (12-bit two's
+complement, in 1/64 pixel) and the confidence (8 bits) of the P pixels of one
+input beat. A padding lane carries disparity 0 and confidence 0. The packet has
+H x B beats in raster order and ``tlast`` on the last.
 
-A grid beat (``m_axis_tuser`` = 1) carries four 16-bit iterates. Iterate
-number n = 8 i + b (cell index i, bin b, see the grid below) lies in beat
-n div 4, bits [16(n mod 4)+15:16(n mod 4)], as a two's complement disparity in
-1/64 pixel. The packet has 1,536 beats and ``tlast`` on the last.
+A grid beat (``m_axis_tuser`` = 1) carries four 16-bit iterates, in the order
+n = 8 i + b (cell index i, bin b, see the grid below). The packet has 1,536
+beats and ``tlast`` on the last, one beat at most every four cycles.
 
 Frame sequence
 ~~~~~~~~~~~~~~
@@ -143,7 +145,10 @@ Frames do not overlap the grid work. From the acceptance of a frame's last
 pixel beat (or its early ``tlast``), ``s_axis_tready`` stays low until the last
 beat of that frame's grid packet has been accepted on ``m_axis``. Within that
 gap the chain is flushed, the splat finishes, the solver runs its N + 1 passes
-and the grid packet is sent.
+and the grid packet is sent. With the sink always ready the gap is about
+45 + 8 + 30 + 12,316 (N + 1) + 6,144 cycles: the chain flush, the fit, the
+last flushes of the splat, the solver passes and the grid packet at one beat
+per four cycles.
 
 Within a frame, with the source always valid and the sink always ready,
 one pixel beat is accepted in every cycle (P pairs per cycle) at every width
@@ -160,6 +165,16 @@ emits two more rows (y = H and H + 1) from memory, so that the chain receives
 exactly H rows of B beats, centred on c = 0 to H - 1. Rows outside the frame
 (c - 2 < 0 or c + 2 >= H) are taken from whatever the memories hold. They reach
 no output, because such columns are never scored.
+
+Each half-image has four line memories (``fakeram_256x128`` behind
+``dpd_sram_256x128``), each holding one prior row. Input row y goes to memory
+y mod 4 of its half, so the memory it overwrites holds row y - 4, the oldest
+row of the column. A word holds 8 pixels at P = 1 or 2 and 12 pixels at P = 3
+(80 or 120 of its 128 bits), so that at P = 2 and 3 a word spans exactly four
+beats, and pixel x lives at address x div (pixels per word). Each complete
+word makes one access to the four memories of a half: all four are read at
+that address and the oldest is written in the same access, which relies on
+the macro returning the old word on a write.
 
 A column is five 10-bit values, row c - 2 in bits [9:0] up to row c + 2 in bits
 [49:40]. Each lane of each stream has five flags:
@@ -377,7 +392,11 @@ cycles.
 
 The sum runs over the in-grid neighbours (gx +- 1, gy, bin), (gx, gy +- 1,
 bin) and (gx, gy, bin +- 1), and n is their count (3 to 6). Neighbours outside
-the grid are left out and never wrapped. Pass p writes field p mod 2. Values
+the grid are left out and never wrapped. The solver holds the eight iterates of
+the previous, current and next cell in registers, and reads the iterates of the
+cells 32 before and 32 after (gy - 1 and gy + 1) from the two other banks. So
+each iterate word is read three times a pass, once as the next cell and once
+as each vertical neighbour, and a pass takes 769 x 16 + 12 = 12,316 cycles. Pass p writes field p mod 2. Values
 stay in 0 to 512. The numerator is below 2^24 and the denominator below 2^15.
 The last pass (pass N, or pass 0 when N = 0) writes 0 to each sum word after
 reading it, so the sum memories are clear for the next frame.
@@ -392,13 +411,15 @@ Reset and memory clear
 ----------------------
 
 ``rst_n`` is active low and synchronous to ``clk``. It is held for at least 16
-cycles. ``s_axis_tready`` and ``m_axis_tvalid`` are 0 in every cycle in which
-``rst_n`` is 0, and stay 0 while the six grid memories are cleared after it
-(2,048 cycles), so no transfer is accepted during reset. Both are gated
-directly by the ``rst_n`` port for this reason, which gives a path from
-``rst_n`` to each of them within the cycle (see the integration notes for its
-budget). ``s_axis_tready`` rises 2,051 cycles after the first cycle with
-``rst_n`` high. Reset returns the pending configuration to its reset values and
+cycles. ``s_axis_tready`` is 0 in every cycle in which ``rst_n`` is 0, so no
+input transfer is accepted during reset. It is gated directly by the ``rst_n``
+port for this reason, which makes a path from ``rst_n`` to ``s_axis_tready``
+within the cycle, kept short by placing the two pins side by side.
+``m_axis_tvalid`` falls one cycle into reset, from a register of ``rst_n`` next
+to the output port, because the output lies across the die. Both stay 0 while
+the six grid memories are cleared after reset (2,048 cycles).
+``s_axis_tready`` rises 2,051 cycles after the first cycle with ``rst_n``
+high. Reset returns the pending configuration to its reset values and
 drops any frame in progress, with its results and grid. The line memories are
 not cleared.
 
@@ -420,7 +441,19 @@ The chain moves in lockstep under one advance enable. The top computes it from
 the input FIFO, the output skid buffer, the splat's result queue and the frame
 state, registers it, and sends it through a retiming tree of equal depth to
 every tile's ``pipe_en``, so that all stages see it in the same cycle, Ls = 3
-cycles after it was computed. Datapath registers that only hold when stalled
+cycles after it was computed (``ADV_LAT`` in ``dpd_pkg``): one register in the
+pipe control, one near each tile's north edge and one inside the tile. The
+running-best records trail their left columns by ``BEST_LAG`` = 12 steps, the
+same in every tile. After a frame's last column the pipe control sends 45
+bubble steps (all flags 0), which is the feeder's two stages, 16 tile steps,
+``BEST_LAG`` and a margin, so that every result leaves ``u_tile_7``.
+
+The east units count what is still in flight. A decision to advance in cycle
+t loads a result into the output buffer or the splat's queue at the end of
+cycle t + 11 (3 cycles of enable, the chain step and 8 stages of fit), and
+the rooms that the pipe control reads are registered from the previous
+cycle, so 13 decisions are unaccounted at any time. Both queues hold 16 beats
+and report room while they hold at most 3. Datapath registers that only hold when stalled
 are enabled by ``pipe_en``. Registers with a reset take the reset whatever
 ``pipe_en`` is. Memory read data is captured by each wrapper one cycle after
 its own read strobe, never under ``pipe_en``. The memory clear, the solver and
