@@ -49,12 +49,11 @@ Parameters
      - frame height in rows
 
 ``LANES`` is a constant of the package ``dpd_pkg`` and is the same at both
-levels. B = ceil(W / P) is the number of beats in one row. The plan put P at 2
-and left it to be set after the first synthesis, so as to bring the tile
-nearest 38,000 cells and the top nearest 32,000. At P = 2 the first synthesis
-gave 19,844 cells for the tile and 30,068 for the top (placement run of
-commit 333b77b, see runs/), so P was raised to 3. The RTL and the model work at
-every P from 1 to 3.
+levels. B = ceil(W / P) is the number of beats in one row. P is chosen after
+the first synthesis to bring the tile nearest 38,000 cells and the top nearest
+32,000. At P = 2 the first synthesis gave 19,844 cells for the tile and 30,068
+for the top (commit 333b77b), so P is 3. The RTL and the model work at every P
+from 1 to 3.
 
 Streams
 -------
