@@ -1,0 +1,87 @@
+# Layout checks beyond the sign-off runs: neighbour nets, SLVT share, hold buffers, utilization and channels, scan
+# shift and flat timing. Included by the Makefile after the flow's variables.
+#
+#   make check-implementation                  all of them on the final layouts
+#   make check-implementation CHECK_STAGE=place  the same on another stage's files (flat timing aside)
+#   make check-flat-timing-placed              flat timing of the placed netlists, without parasitics
+#   make test-checks                           the checks' own tests, bad inputs included
+
+CHECK_STAGE ?= final
+CHECK_THREADS ?= 4
+CHECKS_BUILD := build/checks
+TILE_CHECK_LEFS = $(addprefix --lef ,$(LEFS))
+TOP_CHECK_LEFS = $(addprefix --lef ,$(LEFS) $(SRAM_LEFS) $(T)/dpd_tile.lef)
+SRAM_MODELS := models/fakeram_256x128.v models/fakeram7_2048x39.v
+
+.PHONY: check-implementation check-neighbour-nets check-slvt-share check-tile-slvt-share check-top-slvt-share \
+  check-hold-buffers check-tile-hold-buffers check-top-hold-buffers check-utilization check-tile-utilization \
+  check-top-utilization check-scan-shift check-tile-scan-shift check-top-scan-shift check-flat-timing \
+  check-flat-timing-placed test-checks
+
+check-implementation: check-neighbour-nets check-slvt-share check-hold-buffers check-utilization check-scan-shift \
+  check-flat-timing
+
+# Nets at tile pins: routed wire outside the tile outlines, or the pin distance before routing
+check-neighbour-nets: $(P)/$(CHECK_STAGE).done
+	$(PYTHON) scripts/check_neighbour_nets.py --def $(P)/dpd_top.$(CHECK_STAGE).def $(TOP_CHECK_LEFS) --limit 15
+
+# SLVT share of the cells, each level
+check-slvt-share: check-tile-slvt-share check-top-slvt-share
+
+check-tile-slvt-share: $(T)/$(CHECK_STAGE).done
+	$(PYTHON) scripts/check_slvt_share.py --def $(T)/dpd_tile.$(CHECK_STAGE).def $(TILE_CHECK_LEFS) --limit 35
+
+check-top-slvt-share: $(P)/$(CHECK_STAGE).done
+	$(PYTHON) scripts/check_slvt_share.py --def $(P)/dpd_top.$(CHECK_STAGE).def $(TOP_CHECK_LEFS) --limit 35
+
+# Hold buffers against cell area, each level; hold repair runs with the clock tree, so earlier stages have none.
+check-hold-buffers: check-tile-hold-buffers check-top-hold-buffers
+
+check-tile-hold-buffers: $(T)/$(CHECK_STAGE).done
+	$(PYTHON) scripts/check_hold_buffers.py --def $(T)/dpd_tile.$(CHECK_STAGE).def $(TILE_CHECK_LEFS) --limit 7
+
+check-top-hold-buffers: $(P)/$(CHECK_STAGE).done
+	$(PYTHON) scripts/check_hold_buffers.py --def $(P)/dpd_top.$(CHECK_STAGE).def $(TOP_CHECK_LEFS) --limit 7
+
+# Utilization for the record against the starting figure, and plain channels between hard blocks
+check-utilization: check-tile-utilization check-top-utilization
+
+check-tile-utilization: $(T)/$(CHECK_STAGE).done
+	$(PYTHON) scripts/check_utilization.py --def $(T)/dpd_tile.$(CHECK_STAGE).def $(TILE_CHECK_LEFS) \
+	  --start $(TILE_UTILISATION) --channel 10
+
+check-top-utilization: $(P)/$(CHECK_STAGE).done
+	$(PYTHON) scripts/check_utilization.py --def $(P)/dpd_top.$(CHECK_STAGE).def $(TOP_CHECK_LEFS) \
+	  --start $(TOP_UTILISATION) --channel 10
+
+# Scan shift in Verilator; the top runs with the tile's netlist of the same stage
+SCAN_ARGS = $(addprefix --lef ,$(LEFS) $(SRAM_LEFS)) $(addprefix --liberty ,$(TT_CELLS)) \
+  $(addprefix --model ,$(SRAM_MODELS)) --threads $(CHECK_THREADS)
+
+check-scan-shift: check-tile-scan-shift check-top-scan-shift
+
+check-tile-scan-shift: $(T)/$(CHECK_STAGE).done
+	$(PYTHON) scripts/check_scan_shift.py --top dpd_tile --netlist $(T)/dpd_tile.$(CHECK_STAGE).v $(SCAN_ARGS) \
+	  --work $(CHECKS_BUILD)/scan/dpd_tile.$(CHECK_STAGE)
+
+check-top-scan-shift: $(T)/$(CHECK_STAGE).done $(P)/$(CHECK_STAGE).done
+	$(PYTHON) scripts/check_scan_shift.py --top dpd_top --netlist $(P)/dpd_top.$(CHECK_STAGE).v \
+	  --netlist $(T)/dpd_tile.$(CHECK_STAGE).v $(SCAN_ARGS) --work $(CHECKS_BUILD)/scan/dpd_top.$(CHECK_STAGE)
+
+# Flat timing of the final netlists with their parasitics (extracted here when the flow wrote no SPEF)
+TIMING_LIBS = $(addprefix --ss-lib ,$(SS_CELLS) $(SRAM_LIBS)) $(addprefix --ff-lib ,$(FF_CELLS) $(SRAM_LIBS)) \
+  --sdc constraints/dpd_top.sdc --threads $(CHECK_THREADS)
+
+check-flat-timing: $(T)/final.done $(P)/final.done
+	$(PYTHON) scripts/check_flat_timing.py --top-netlist $(P)/dpd_top.final.v --tile-netlist $(T)/dpd_tile.final.v \
+	  --top-spef $(P)/dpd_top.final.spef --tile-spef $(T)/dpd_tile.final.spef --top-def $(P)/dpd_top.final.def \
+	  --tile-def $(T)/dpd_tile.final.def $(addprefix --lef ,$(LEFS) $(SRAM_LEFS)) --rules $(KIT)/rcx_patterns.rules \
+	  $(TIMING_LIBS) --work $(CHECKS_BUILD)/flat_timing/final
+
+check-flat-timing-placed: $(T)/place.done $(P)/place.done
+	$(PYTHON) scripts/check_flat_timing.py --top-netlist $(P)/dpd_top.place.v --tile-netlist $(T)/dpd_tile.place.v \
+	  --no-parasitics $(TIMING_LIBS) --work $(CHECKS_BUILD)/flat_timing/place
+
+test-checks:
+	$(PYTHON) -m pytest -q scripts/test_layout_checks.py scripts/test_check_scan_shift.py \
+	  scripts/test_check_flat_timing.py

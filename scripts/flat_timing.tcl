@@ -1,0 +1,119 @@
+# Flat timing of the top with each tile copy from the tile's own netlist and parasitics, one corner a session
+set started [clock seconds]
+proc elapsed {} { expr {[clock seconds] - $::started} }
+
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(TILE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design $::env(TOP)
+puts "flat timing: linked after [elapsed] s"
+
+# Parasitics: the top's own, then the tile's for each copy under its instance path
+set tiles $::env(TILES)
+if {$::env(TOP_SPEF) ne ""} {
+  read_spef $::env(TOP_SPEF)
+  foreach tile $tiles {
+    read_spef -path $tile $::env(TILE_SPEF)
+  }
+  puts "flat timing: parasitics read after [elapsed] s"
+
+  # Drivers left without parasitics: only those whose net has loads matter, since unused outputs get no wire.
+  # Partly annotated drivers are listed with their loads in a section of their own.
+  with_output_to_variable text { report_parasitic_annotation -report_unannotated }
+  set loaded {}
+  set open 0
+  set partial {}
+  set section none
+  suppress_msg 101
+  foreach line [split $text "\n"] {
+    if {[string match "Found * partially unannotated drivers*" $line]} {
+      set section partial
+    } elseif {[string match "Found * unannotated drivers*" $line]} {
+      set section whole
+    } elseif {[regexp {^ (\S.*)$} $line -> name]} {
+      if {$section eq "partial"} {
+        lappend partial $name
+        continue
+      }
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+      if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] > 0} {
+        lappend loaded $name
+      } else {
+        incr open
+      }
+    }
+  }
+  unsuppress_msg 101
+  set out [open $::env(REPORT).annotation w]
+  puts $out "unannotated drivers with loads [llength $loaded], without loads $open, partly annotated [llength $partial]"
+  foreach name [lrange [concat $loaded $partial] 0 19] {
+    puts $out "  $name"
+  }
+  close $out
+}
+
+# Constraints in the functional mode, against the built clock trees where they exist
+set ::env(SIGNOFF_MODE) func
+set ::clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
+read_sdc $::env(SDC)
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+puts "flat timing: constraints read after [elapsed] s"
+
+set report [open $::env(REPORT) w]
+set paths_file $::env(PATHS)
+file delete $paths_file
+
+# One line per group: check, group, slack (ps), start and end of its worst path; none when no path exists
+proc judge {check group args} {
+  global report paths_file
+  set ends [find_timing_paths -path_delay $check -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  if {[llength $ends] == 0} {
+    puts $report "$check\t$group\tnone"
+    return
+  }
+  set end [lindex $ends 0]
+  set slack [get_property $end slack]
+  set from [get_full_name [get_property $end startpoint]]
+  set to [get_full_name [get_property $end endpoint]]
+  puts $report "$check\t$group\t$slack\t$from\t$to"
+  flush $report
+  set out [open $paths_file a]
+  puts $out "# $check $group"
+  close $out
+  report_checks -path_delay $check -group_path_count 1 {*}$args -fields {fanout capacitance slew} -digits 1 \
+    >> $paths_file
+}
+
+set checks [expr {$::env(CHECKS) eq "both" ? {max min} : $::env(CHECKS)}]
+set count [llength $tiles]
+foreach check $checks {
+  # Neighbour paths: out of one tile's east side into the next tile. A second -through on the partner pin finds
+  # nothing, because both pins lie on one net.
+  for {set index 0} {$index < $count - 1} {incr index} {
+    set west [lindex $tiles $index]
+    set east [lindex $tiles [expr {$index + 1}]]
+    judge $check "neighbour $west $east" -through [get_pins "$west/east_* $west/scan_out*"] -to [get_cells $east/*]
+  }
+
+  # Top to tile: the first tile's west side and every tile's north-edge controls; tile to top: the last tile's east
+  # side
+  set first [lindex $tiles 0]
+  set last [lindex $tiles end]
+  judge $check "top to $first west" -through [get_pins "$first/west_* $first/scan_in*"]
+  foreach tile $tiles {
+    judge $check "top to $tile controls" -through [get_pins "$tile/pipe_en $tile/rst_n $tile/scan_en"]
+  }
+  judge $check "$last east to top" -through [get_pins "$last/east_* $last/scan_out*"]
+
+  # Inside: the worst path that ends in each tile, and the worst of the whole design
+  foreach tile $tiles {
+    judge $check "inside $tile" -to [get_cells $tile/*]
+  }
+  judge $check "whole design"
+  puts "flat timing: $check paths after [elapsed] s"
+}
+close $report

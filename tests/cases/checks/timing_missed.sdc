@@ -1,0 +1,4 @@
+# Test constraints for the flat timing check: a 20 ps clock
+create_clock -name clk -period 20 [get_ports clk]
+set_input_delay 40 -clock clk [all_inputs -no_clocks]
+set_output_delay 0 -clock clk [all_outputs]
