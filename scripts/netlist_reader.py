@@ -193,16 +193,20 @@ class Parser:
                 raise NetlistError(f"{self.path}: module {module.name}: unreadable statement at '{value}'")
 
 
+def parse(text, path, modules):
+    parser = Parser(tokens_of(text, path), path)
+    while parser.peek()[0] != "end":
+        module = parser.module()
+        if module.name in modules:
+            raise NetlistError(f"{path}: module {module.name} is defined twice")
+        modules[module.name] = module
+    return modules
+
+
 def read_netlist(paths):
     """Modules by name from one or more netlist files."""
     modules = {}
     for path in paths:
         with open(path) as file:
-            text = file.read()
-        parser = Parser(tokens_of(text, path), path)
-        while parser.peek()[0] != "end":
-            module = parser.module()
-            if module.name in modules:
-                raise NetlistError(f"{path}: module {module.name} is defined twice")
-            modules[module.name] = module
+            parse(file.read(), path, modules)
     return modules
