@@ -26,8 +26,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# One ICGx1 per enable; its test pin is joined to scan_en after synthesis.
-set_clock_gating -cells ICGx1_ASAP7_75t_L
+# One ICGx1 per enable; its test pin is joined to scan_en after synthesis. The frame configuration of the input
+# stream keeps its multiplexer: its enable comes straight from s_axis_tvalid, and its gate, drawn to the middle of
+# the die by the configuration's loads and clocked ahead of the registers, missed by 170 ps after the tree.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -except {u_stream_in.cfg_*}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 

@@ -7,4 +7,7 @@ SYNTHESIZE = gatesyn tools/synth.tcl
 LAYOUT = laypnr -exit
 
 # Versions, for the run logs
-TOOL_VERSIONS = gatesyn --version; laypnr -version
+TOOL_VERSIONS = gatesyn --version; laypnr -version; klayout -v
+
+# GDS: KLayout runs flow/stream.py in batch mode.
+STREAM = klayout -zz -r

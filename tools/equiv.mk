@@ -1,0 +1,78 @@
+# Equivalence of each level's final netlist with its RTL: eqcheck against gatesyn's reference, included by the Makefile
+#
+#   make equiv                 both levels
+#   make equiv-fails           a tile netlist with one output inverted, which must fail
+#
+# The scan outputs leave the reference (--remove-port) and a copy of the netlist, and scan_en is held at 0, so the
+# function is compared as the RTL has it. At the top the chains run through the top's own flops into u_tile_0, whose
+# scan inputs the copy takes from the scan_in ports again, as in the RTL, because the tiles' pins are compared too. eqcheck refuses paths through links and inputs in its working folder: it
+# runs in the real folder of the build, with its inputs one folder below. Only exit 0 passes.
+
+EQUIV := $(shell realpath -m $(BUILD))/equiv
+EQUIV_WALL ?= 3600
+
+.PHONY: equiv equiv-tile equiv-top equiv-fails
+
+equiv: equiv-tile equiv-top
+
+# $(1) level folder, $(2) design, $(3) Liberty files, $(4) sources, $(5) black boxes, $(6) netlist, $(7) work folder
+define equiv_job
+	@rm -rf $(7) && mkdir -p $(7)/in
+	@gatesyn ref --top $(2) $(addprefix --lib ,$(3)) $(addprefix --blackbox ,$(5)) --remove-port scan_out \
+	  --findings $(7)/in/findings.txt -o $(7)/in/ref.v -I rtl -y rtl +libext+.sv $(4) > $(7)/ref.log 2>&1 || \
+	  { tail -20 $(7)/ref.log; exit 1; }
+	@perl -0777 -pe 's/\n    scan_out,\n/\n/ or s/,\n    scan_out\);/);/; s/\n output (\[\d+:0\] )?scan_out;/\n wire $$1scan_out;/; \
+	  s/(\n dpd_tile u_tile_0 \(.*?\n    \.scan_in\()\{[^}]*\}\)/$$1scan_in)/s' $(6) > $(7)/in/net.v
+	@if grep -q 'output .*scan_out' $(7)/in/net.v; then echo "equiv: scan_out is still a port of $(6)"; exit 1; fi
+	@cp -r $(1)/synth/stages $(7)/in/st
+	@{ echo "input_paths:"; \
+	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	   echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	   echo "verilog_design1_top: '$(2)'"; \
+	   echo "verilog_design2_top: '$(2)'"; \
+	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(3),'$(realpath $(lib))')))]"; \
+	   echo "mode: replace"; \
+	   echo "golden_x: free"; \
+	   echo "coarse_cells: true"; \
+	   echo "clock: ['clk']"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "hints: ['in/st']"; \
+	   echo "budget_wall_s: $(EQUIV_WALL)"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "report_json: 'report.json'"; \
+	   echo "log_file: 'eqcheck.log'"; } > $(7)/job.yaml
+	@eqcheck --version > $(7)/eqcheck.out 2>&1
+	@cd $(7) && eqcheck --config job.yaml >> eqcheck.out 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.out | tail -1; \
+	  if [ $$status -ne 0 ]; then echo "equiv: $(2) failed, eqcheck exit $$status (log $(7)/eqcheck.out)"; exit 1; fi
+endef
+
+comma := ,
+empty :=
+space := $(empty) $(empty)
+TILE_EQUIV_SOURCES := rtl/dpd_pkg.sv rtl/dpd_tile.sv
+TOP_EQUIV_SOURCES := rtl/dpd_pkg.sv rtl/dpd_top.sv rtl/dpd_tile.sv
+
+equiv-tile: $(T)/final.done
+	@echo "equivalence: dpd_tile"
+	$(call equiv_job,$(T),dpd_tile,$(SS_CELLS),$(TILE_EQUIV_SOURCES),,$(T)/dpd_tile.final.v,$(EQUIV)/dpd_tile)
+
+equiv-top: $(P)/final.done
+	@echo "equivalence: dpd_top"
+	$(call equiv_job,$(P),dpd_top,$(SS_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ss.lib,$(TOP_EQUIV_SOURCES),dpd_tile,\
+	  $(P)/dpd_top.final.v,$(EQUIV)/dpd_top)
+
+# The first output buffer of the tile becomes an inverter; eqcheck must not pass that.
+equiv-fails: $(T)/final.done
+	@echo "equivalence: dpd_tile with one output inverted, which must fail"
+	@mkdir -p $(EQUIV)
+	@awk 'NR > 1 && !done && previous ~ /^ BUFx[0-9a-z]+_ASAP7_75t_L output[0-9]+ / { \
+	  sub(/BUFx[0-9a-z]+_ASAP7/, "INVx2_ASAP7", previous); done = 1 } \
+	  NR > 1 { print previous } { previous = $$0 } END { print previous }' $(T)/dpd_tile.final.v > $(EQUIV)/inverted.v
+	@if cmp -s $(T)/dpd_tile.final.v $(EQUIV)/inverted.v; then echo "equiv-fails: no output buffer to invert"; exit 1; fi
+	@if $(MAKE) --no-print-directory -s equiv-tile-inverted; then echo "equiv-fails: an inverted output passed"; exit 1; \
+	  else echo "equiv-fails: the inverted output failed, as it must"; fi
+
+.PHONY: equiv-tile-inverted
+equiv-tile-inverted:
+	$(call equiv_job,$(T),dpd_tile,$(SS_CELLS),$(TILE_EQUIV_SOURCES),,$(EQUIV)/inverted.v,$(EQUIV)/dpd_tile_inverted)
