@@ -1,13 +1,16 @@
-# sardinia-dpd implementation: synthesis, floorplan, power grid, scan and placement of dpd_tile and dpd_top
+# sardinia-dpd implementation: dpd_tile and dpd_top from RTL to routed layouts, GDS and hand-off views
 #
-#   make flow                  both levels through placement
-#   make tile-place            one level and stage (synth, floorplan, pdn, place; tile-views for the top)
+#   make flow                  both levels to the final layout and GDS
+#   make tile-place            one level and stage (synth floorplan pdn place cts route final gds views)
+#   make handoff               GDS, abstract, timing models, netlist, SPEF and SDC of both levels
+#   make signoff               all of it, then the sign-off runs and the project's own checks
 #   make check-floorplan       placed layouts against the floorplan and scan rules
 #
 # A stage runs again only when the content of one of its inputs or settings changes (signature files hold their
 # hashes), so touching a file does nothing. Results go to build/flow/LEVEL/.
 
-THREADS ?= 4
+# Fixed, because a run repeats exactly only at the same thread count
+THREADS := 8
 BUILD ?= build/flow
 KIT ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
@@ -50,16 +53,42 @@ TOP_LAYERS := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
 TILE_DENSITY ?= 0.70
 TOP_DENSITY ?= 0.62
 PLACE_SEED ?= 1
+# Clock tree: the layer whose values estimate clock wires, the skew limit (ps), leaf clusters (sinks, um)
+CLOCK_RC_LAYER ?= M5
+TILE_SKEW ?= 20
+TOP_SKEW ?= 30
+CLUSTER_SIZE ?= 20
+CLUSTER_DIAMETER ?= 30
+# Timing repair after the tree and on global routes: slack kept in hand (ps) against what the detailed routes and
+# extraction take back. Without the setup margin the top ended 12 ps short; the memories' 50 ps hold is in their
+# Liberty.
+SETUP_MARGIN ?= 15
+HOLD_MARGIN ?= 5
+# Routing: capacity cut by layer for global routing, the most iterations of detailed routing, fillers by size
+ROUTE_ADJUSTMENTS ?= M2 0.5 M3 0.3 M4-M7 0.2
+ROUTE_ITERATIONS ?= 64
+FILL_CELLS := $(foreach vt,L SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,\
+  $(cell)_ASAP7_75t_$(vt)))
+# GDS: the platform's layer map and the cells' layouts; the memories ship without one.
+LAYER_TECH := $(KIT)/KLayout/asap7.lyt
+CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
+EMPTY_CELLS := ^fakeram
+
+STAGE_ENV := CLOCK_RC_LAYER=$(CLOCK_RC_LAYER) CTS_CLUSTER_SIZE=$(CLUSTER_SIZE) \
+  CTS_CLUSTER_DIAMETER=$(CLUSTER_DIAMETER) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+  ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) FILL_CELLS="$(FILL_CELLS)"
 
 TILE_ENV := KIT=$(KIT) THREADS=$(THREADS) FLOW_DIR=flow DESIGN=dpd_tile RESULTS=$(T) SDC=constraints/dpd_tile.sdc \
   SS_LIBS="$(SS_CELLS)" FF_LIBS="$(FF_CELLS)" TT_LIBS="$(TT_CELLS)" MACRO_LEFS="" $(TILE_LAYERS) \
   UTILISATION=$(TILE_UTILISATION) ASPECT=$(TILE_ASPECT) TOP_READ_HEIGHT=$(TOP_READ_HEIGHT) \
-  TAP_DISTANCE=$(TAP_DISTANCE) PLACE_DENSITY=$(TILE_DENSITY) PLACE_SEED=$(PLACE_SEED)
+  TAP_DISTANCE=$(TAP_DISTANCE) PLACE_DENSITY=$(TILE_DENSITY) PLACE_SEED=$(PLACE_SEED) $(STAGE_ENV) \
+  CTS_SKEW=$(TILE_SKEW)
 
 TOP_ENV := KIT=$(KIT) THREADS=$(THREADS) FLOW_DIR=flow DESIGN=dpd_top RESULTS=$(P) SDC=constraints/dpd_top.sdc \
   SS_LIBS="$(SS_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ss.lib" FF_LIBS="$(FF_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ff.lib" \
-  MACRO_LEFS="$(SRAM_LEFS) $(T)/dpd_tile.lef" $(TOP_LAYERS) \
-  UTILISATION=$(TOP_UTILISATION) TAP_DISTANCE=$(TAP_DISTANCE) PLACE_DENSITY=$(TOP_DENSITY) PLACE_SEED=$(PLACE_SEED)
+  TT_LIBS="$(TT_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.tt.lib" MACRO_LEFS="$(SRAM_LEFS) $(T)/dpd_tile.lef" $(TOP_LAYERS) \
+  UTILISATION=$(TOP_UTILISATION) TAP_DISTANCE=$(TAP_DISTANCE) PLACE_DENSITY=$(TOP_DENSITY) PLACE_SEED=$(PLACE_SEED) \
+  $(STAGE_ENV) CTS_SKEW=$(TOP_SKEW)
 
 # Signature of a stage: hashes of its input files, then its settings and the tools' versions. The file is
 # rewritten only when that text changes, so its date moves only then.
@@ -72,19 +101,68 @@ run = mkdir -p $(@D) && { $(TOOL_VERSIONS); } > $(1) 2>&1 && \
   /usr/bin/time -f 'elapsed %e s, peak memory %M kB' -a -o $(1) $(2) >> $(1) 2>&1 || \
   { tail -20 $(1); echo "failed: see $(1)"; exit 1; }
 
-.PHONY: flow tile top tile-synth tile-floorplan tile-pdn tile-place tile-views top-synth top-floorplan top-pdn \
-  top-place check-floorplan check-tile-floorplan check-top-floorplan check-floorplan-fails clean-flow FORCE
+.PHONY: flow tile top handoff signoff tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route \
+  tile-final tile-gds tile-views top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-gds \
+  top-views check-floorplan check-tile-floorplan check-top-floorplan check-floorplan-fails check-layout \
+  check-clock-tree pictures clean-flow FORCE
 FORCE:
 
 flow: tile top
-tile: tile-place tile-views
-top: top-place
+tile: tile-gds tile-views
+top: top-gds top-views
+
+# Stages after placement: the database of the stage before, the constraints, the scripts and the views of the
+# hard blocks. $(1) results, $(2) design, $(3) settings, $(4) stage, $(5) stage before, $(6) script, $(7) views
+define after_place
+$(1)/$(4).sig: $(1)/$(5).done FORCE
+	@$$(call sign,$(1)/$(2).$(5).odb constraints/$(2).sdc flow/common.tcl flow/$(6).tcl $(7),$$($(3)))
+
+$(1)/$(4).done: $(1)/$(4).sig
+	@echo "$(4): $(2)"
+	@$$(call run,$(1)/$(4).log,env $$($(3)) STAGE_IN=$(1)/$(2).$(5).odb $$(LAYOUT) flow/$(6).tcl)
+	@touch $$@
+endef
+
+# GDS by KLayout from the final DEF: $(1) results, $(2) design, $(3) LEFs, $(4) layouts of cells and blocks
+define stream
+$(1)/gds.sig: $(1)/final.done FORCE
+	@$$(call sign,$(1)/$(2).final.def flow/stream.py $(3) $(4),$(LAYER_TECH) $(EMPTY_CELLS))
+
+$(1)/gds.done: $(1)/gds.sig
+	@echo "gds: $(2)"
+	@$$(call run,$(1)/gds.log,$$(STREAM) flow/stream.py -rd def=$(1)/$(2).final.def -rd out=$(1)/$(2).gds \
+	  -rd tech=$(LAYER_TECH) -rd lefs="$(3)" -rd gds="$(4)" -rd empty="$(EMPTY_CELLS)" -rd pins_as_metal=1)
+	@touch $$@
+endef
+
+# Abstract and timing views of a final layout: each corner in a session of its own, from the SDC without a driver
+# on the clock port. $(1) results, $(2) design, $(3) settings, $(4) views of the hard blocks
+define views
+$(1)/views.sig: $(1)/final.done FORCE
+	@$$(call sign,$(1)/$(2).final.odb $(1)/$(2).final.spef constraints/$(2).sdc flow/common.tcl \
+	  flow/views.tcl $(4),$$($(3)))
+
+$(1)/views.done: $(1)/views.sig
+	@echo "views: $(2)"
+	@$$(call run,$(1)/views.lef.log,env $$($(3)) STAGE_IN=$(1)/$(2).final.odb VIEW=lef $$(LAYOUT) flow/views.tcl)
+	@$$(call run,$(1)/views.ss.log,env $$($(3)) STAGE_IN=$(1)/$(2).final.odb SPEF=$(1)/$(2).final.spef VIEW=ss \
+	  $$(LAYOUT) flow/views.tcl)
+	@$$(call run,$(1)/views.ff.log,env $$($(3)) STAGE_IN=$(1)/$(2).final.odb SPEF=$(1)/$(2).final.spef VIEW=ff \
+	  $$(LAYOUT) flow/views.tcl)
+	@$$(call run,$(1)/views.tt.log,env $$($(3)) STAGE_IN=$(1)/$(2).final.odb SPEF=$(1)/$(2).final.spef VIEW=tt \
+	  $$(LAYOUT) flow/views.tcl)
+	@touch $$@
+endef
 
 # Tile
 tile-synth: $(T)/synth.done
 tile-floorplan: $(T)/floorplan.done
 tile-pdn: $(T)/pdn.done
 tile-place: $(T)/place.done
+tile-cts: $(T)/cts.done
+tile-route: $(T)/route.done
+tile-final: $(T)/final.done
+tile-gds: $(T)/gds.done
 tile-views: $(T)/views.done
 
 $(T)/synth.sig: FORCE
@@ -123,23 +201,22 @@ $(T)/place.done: $(T)/place.sig
 	@$(call run,$(T)/place.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.pdn.odb $(LAYOUT) flow/place.tcl)
 	@touch $@
 
-# Abstract and timing views of the placed tile for the top and for sign-off: each corner in a session of its own
-$(T)/views.sig: $(T)/place.done FORCE
-	@$(call sign,$(T)/dpd_tile.place.odb constraints/dpd_tile.sdc flow/common.tcl flow/views.tcl,$(TILE_ENV))
-
-$(T)/views.done: $(T)/views.sig
-	@echo "views: dpd_tile"
-	@$(call run,$(T)/views.lef.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.place.odb VIEW=lef $(LAYOUT) flow/views.tcl)
-	@$(call run,$(T)/views.ss.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.place.odb VIEW=ss $(LAYOUT) flow/views.tcl)
-	@$(call run,$(T)/views.ff.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.place.odb VIEW=ff $(LAYOUT) flow/views.tcl)
-	@$(call run,$(T)/views.tt.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.place.odb VIEW=tt $(LAYOUT) flow/views.tcl)
-	@touch $@
+$(eval $(call after_place,$(T),dpd_tile,TILE_ENV,cts,place,cts))
+$(eval $(call after_place,$(T),dpd_tile,TILE_ENV,route,cts,route))
+$(eval $(call after_place,$(T),dpd_tile,TILE_ENV,final,route,final))
+$(eval $(call stream,$(T),dpd_tile,$(LEFS),$(CELL_GDS)))
+$(eval $(call views,$(T),dpd_tile,TILE_ENV))
 
 # Top, with the tile as a hardened block
 top-synth: $(P)/synth.done
 top-floorplan: $(P)/floorplan.done
 top-pdn: $(P)/pdn.done
 top-place: $(P)/place.done
+top-cts: $(P)/cts.done
+top-route: $(P)/route.done
+top-final: $(P)/final.done
+top-gds: $(P)/gds.done
+top-views: $(P)/views.done
 
 $(P)/synth.sig: $(T)/views.done FORCE
 	@$(call sign,$(RTL) $(TOP_SOURCES) constraints/dpd_top.sdc tools/synth.tcl tools/tools.mk \
@@ -178,6 +255,26 @@ $(P)/place.done: $(P)/place.sig
 	@$(call run,$(P)/place.log,env $(TOP_ENV) STAGE_IN=$(P)/dpd_top.pdn.odb $(LAYOUT) flow/place.tcl)
 	@touch $@
 
+TILE_VIEWS := $(T)/dpd_tile.lef $(T)/dpd_tile.ss.lib $(T)/dpd_tile.ff.lib $(T)/dpd_tile.tt.lib
+$(eval $(call after_place,$(P),dpd_top,TOP_ENV,cts,place,cts,$(TILE_VIEWS)))
+$(eval $(call after_place,$(P),dpd_top,TOP_ENV,route,cts,route,$(TILE_VIEWS)))
+$(eval $(call after_place,$(P),dpd_top,TOP_ENV,final,route,final,$(TILE_VIEWS)))
+$(eval $(call stream,$(P),dpd_top,$(LEFS) $(SRAM_LEFS) $(T)/dpd_tile.lef,$(CELL_GDS) $(T)/dpd_tile.gds))
+$(eval $(call views,$(P),dpd_top,TOP_ENV,$(TILE_VIEWS)))
+
+# Hand-off: the files that the chip's integration takes, by level
+HANDOFF := $(BUILD)/handoff
+HANDOFF_FILES := gds lef ss.lib ff.lib tt.lib final.v final.spef final.sdc final.def
+handoff: $(foreach design,dpd_tile dpd_top,$(addprefix $(HANDOFF)/$(design)/$(design).,$(HANDOFF_FILES)))
+
+$(HANDOFF)/dpd_tile/dpd_tile.%: $(T)/gds.done $(T)/views.done
+	@mkdir -p $(@D)
+	cp $(T)/dpd_tile.$* $@
+
+$(HANDOFF)/dpd_top/dpd_top.%: $(P)/gds.done $(P)/views.done
+	@mkdir -p $(@D)
+	cp $(P)/dpd_top.$* $@
+
 # Floorplan and scan rules on the placed layouts
 check-floorplan: check-tile-floorplan check-top-floorplan
 
@@ -201,6 +298,50 @@ check-floorplan-fails: $(T)/place.done
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# Area, SLVT and hold-buffer shares of the final layouts
+KIT_LEFS := $(addprefix --lef ,$(LEFS))
+
+check-layout: $(T)/final.done $(P)/final.done
+	$(PYTHON) scripts/layout_figures.py --def $(T)/dpd_tile.final.def $(KIT_LEFS)
+	$(PYTHON) scripts/layout_figures.py --def $(P)/dpd_top.final.def $(KIT_LEFS) \
+	  $(addprefix --lef ,$(SRAM_LEFS) $(T)/dpd_tile.lef)
+
+# Clock skew and insertion delay across the hierarchy, from the arrivals on the extracted final layouts
+check-clock-tree: $(T)/final.done $(P)/final.done
+	@$(call run,$(T)/clock.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.final.odb SPEF=$(T)/dpd_tile.final.spef \
+	  $(LAYOUT) scripts/clock_arrivals.tcl)
+	@$(call run,$(P)/clock.log,env $(TOP_ENV) STAGE_IN=$(P)/dpd_top.final.odb SPEF=$(P)/dpd_top.final.spef \
+	  $(LAYOUT) scripts/clock_arrivals.tcl)
+	$(PYTHON) scripts/check_clock_tree.py --tile $(T)/dpd_tile.clock.tsv --top $(P)/dpd_top.clock.tsv
+
+# Pictures of the final layouts
+TILE_PICTURE_RESOLUTION ?= 0.1
+TOP_PICTURE_RESOLUTION ?= 0.5
+pictures: $(T)/dpd_tile.png $(P)/dpd_top.png
+
+$(T)/dpd_tile.png: $(T)/final.done flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen KIT=$(KIT) MACRO_LEFS="" DEF=$(T)/dpd_tile.final.def \
+	  RESOLUTION=$(TILE_PICTURE_RESOLUTION) PICTURE=$@ \
+	  openroad -gui -exit flow/picture.tcl > $(T)/picture.log 2>&1 || { tail $(T)/picture.log; exit 1; }
+
+$(P)/dpd_top.png: $(P)/final.done flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen KIT=$(KIT) MACRO_LEFS="$(SRAM_LEFS) $(T)/dpd_tile.lef" DEF=$(P)/dpd_top.final.def \
+	  RESOLUTION=$(TOP_PICTURE_RESOLUTION) PICTURE=$@ openroad -gui -exit flow/picture.tcl > $(P)/picture.log 2>&1 || \
+	  { tail $(P)/picture.log; exit 1; }
+
+# Equivalence of the final netlists with the RTL
+include tools/equiv.mk
+
+# Sign-off: every level rebuilt, the project's checks, then the sign-off runs, the tile's first, since the top's
+# run reads the tile's verdict. Each run writes to SIGNOFF_OUT/NAME.
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_THREADS ?= 8
+
+signoff: handoff pictures check-floorplan check-floorplan-fails check-layout check-clock-tree equiv equiv-fails
+	signoff run signoff/dpd_tile.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/dpd_tile -j $(SIGNOFF_THREADS)
+	signoff run signoff/dpd_top.toml -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile --out $(SIGNOFF_OUT)/dpd_top \
+	  -j $(SIGNOFF_THREADS)
 
 # Continuous integration steps, which use the targets above
 -include ci.mk

@@ -55,6 +55,9 @@ set_input_delay {*}$outside -min 20 $far_in
 # scan_en moves only between shift and capture, several cycles apart. In the flow's own mode it gets two cycles,
 # the first for the top's tree to reach the tile and the second for the tile's tree to reach the scan flops and
 # clock gates; the hold check stays on the launching edge.
+# Neither proof nor testbench assertion covers this: the two cycles rest on the test program, which changes
+# scan_en well ahead of the next capture or shift edge. Sign-off's modes hold scan_en by case analysis and keep
+# none of it.
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 741 [get_ports scan_en]
   set_input_delay {*}$outside -min 20 [get_ports scan_en]
@@ -64,13 +67,8 @@ if {$mode eq "flow"} {
 set_output_delay {*}$outside -max 566 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
 
-# Shift paths: in the flow's own mode, scan data runs at the functional clock so that it gets hold repair, but
-# shifting runs at 10 ns, so its setup checks get 13 cycles (9.6 ns) and its hold checks stay on the same edge.
-if {$mode eq "flow"} {
-  set shift_ends [concat [get_pins -quiet */SI] [get_ports scan_out*]]
-  set_multicycle_path 13 -setup -to $shift_ends
-  set_multicycle_path 12 -hold -to $shift_ends
-}
+# Shift paths are timed at the functional period in every mode, the flow's too: the scan flops' Liberty checks SI
+# whatever the enable, so sign-off's function mode times them at 741 ps, and a long hop of a chain needs buffers.
 
 # OCV
 set_timing_derate -early 0.95 -cell_delay

@@ -27,8 +27,12 @@ if {$mode eq "func"} {
 }
 
 # Drivers and loads: a BUFx4 stands for the flop or buffer of the neighbouring block, and for the clock's last
-# buffer outside, and 10 fF for a few um of wire and its input pins.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+# buffer outside, and 10 fF for a few um of wire and its input pins. The session that writes the timing views leaves
+# the clock undriven, because the model would count that driver into every arc.
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs -no_clocks]
+if {![info exists ::env(VIEW)]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports clk]
+}
 set_load 10 [all_outputs]
 
 set outside [at_mean_arrival clk]
@@ -51,14 +55,23 @@ set_input_delay {*}$outside -min 0 [get_ports {pt_in_data* pt_in_valid}]
 set_output_delay {*}$outside -max 300 [get_ports {pt_out_data* pt_out_valid}]
 set_output_delay {*}$outside -min 0 [get_ports {pt_out_data* pt_out_valid}]
 
-# Reset and scan from the chip's control block, at the north edge
-set_input_delay {*}$outside -max 300 [get_ports {rst_n scan_in*}]
-set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_in*}]
+# Reset from the last flop of the chip's reset synchronizer, which stands at the block's north-west corner: its
+# clock to output (about 55 ps at SS), a BUFx4 and 20 um of wire take 100 ps at most. rst_n gates s_axis_tready,
+# whose pin is a few um away, and crosses the die to the register of m_axis_tvalid's reset.
+set_input_delay {*}$outside -max 100 [get_ports rst_n]
+set_input_delay {*}$outside -min 0 [get_ports rst_n]
+
+# Scan from the chip's test controller, at the north edge
+set_input_delay {*}$outside -max 300 [get_ports scan_in*]
+set_input_delay {*}$outside -min 0 [get_ports scan_in*]
 set_output_delay {*}$outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # scan_en moves only between shift and capture, several cycles apart. In the flow's own mode it gets two cycles,
 # as the tiles' views expect: the first for the top's tree, the second for the trees inside the tiles. The hold
 # check stays on the launching edge.
+# Neither proof nor testbench assertion covers this: the two cycles rest on the test program, which changes
+# scan_en well ahead of the next capture or shift edge. Sign-off's modes hold scan_en by case analysis and keep
+# none of it.
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
@@ -66,13 +79,8 @@ if {$mode eq "flow"} {
   set_multicycle_path 1 -hold -from [get_ports scan_en]
 }
 
-# Shift paths: in the flow's own mode, scan data runs at the functional clock so that it gets hold repair, but
-# shifting runs at 10 ns, so its setup checks get 13 cycles (9.6 ns) and its hold checks stay on the same edge.
-if {$mode eq "flow"} {
-  set shift_ends [concat [get_pins -quiet */SI] [get_ports scan_out*] [get_pins -quiet u_tile_*/scan_in*]]
-  set_multicycle_path 13 -setup -to $shift_ends
-  set_multicycle_path 12 -hold -to $shift_ends
-}
+# Shift paths are timed at the functional period in every mode, the flow's too: the scan flops' Liberty checks SI
+# whatever the enable, so sign-off's function mode times them at 741 ps, and a long hop of a chain needs buffers.
 
 # OCV: 5% on cells and nets; the SRAM macros have only a typical view and get 10%.
 set_timing_derate -early 0.95 -cell_delay

@@ -24,8 +24,10 @@ proc read_physical {} {
   }
 }
 
-# Design from the netlist (first layout stage) or from the database of the stage before
-proc load_design {{corners {ss ff}}} {
+# Design from the netlist (first layout stage) or from the database of the stage before. Behind a built tree the
+# SDC is read with the clocks propagated and placement estimates in place, so that the port budgets count from the
+# registers' mean clock arrival.
+proc load_design {{corners {ss ff}} {tree ideal}} {
   global design kit
   define_corners {*}$corners
   if {[info exists ::env(STAGE_IN)]} {
@@ -38,11 +40,29 @@ proc load_design {{corners {ss ff}}} {
     read_verilog $::env(NETLIST)
     link_design $design
   }
-  read_sdc $::env(SDC)
   source $kit/setRC.tcl
+  if {$tree eq "built"} {
+    clock_wires
+    estimate_parasitics -placement
+    set ::clock_tree_built 1
+  }
+  read_sdc $::env(SDC)
   # Buffers and inverters for repair and clock trees come from LVT, which keeps the SLVT share under its limit.
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
     BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
+}
+
+# Clock wires are estimated on the layer of the tree's trunks, not at the platform's average of all layers.
+proc clock_wires {} {
+  set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
+}
+
+# Hold repair. The delay cells, barred elsewhere with the other weak sizes, give a hold buffer's delay at about a
+# third of its area, so they are free for this step alone.
+proc repair_hold {} {
+  unset_dont_use {HB*xp67_ASAP7_75t_L}
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  set_dont_use {HB*xp67_ASAP7_75t_L}
 }
 
 # Database, DEF and netlist of a finished stage
@@ -53,7 +73,7 @@ proc save_stage {stage} {
   write_verilog $results/$design.$stage.v
 }
 
-# Area, cells and setup slack at SS with ideal clocks
+# Area, cells, setup slack at SS and, behind the tree, hold slack at both corners, clock skew and latency
 proc report_stage {stage} {
   global design results
   set report $results/$design.$stage.rpt
@@ -66,4 +86,15 @@ proc report_stage {stage} {
   tee -append -file $report {report_checks -path_delay max -scenes ss -fields {fanout capacitance slew} -digits 1}
   tee -append -file $report [list report_checks -path_delay max -scenes ss -from [all_inputs -no_clocks] -format end]
   tee -append -file $report [list report_checks -path_delay max -scenes ss -to [all_outputs] -format end]
+  if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    tee -append -file $report {report_wns -min -digits 1}
+    tee -append -file $report {report_tns -min -digits 1}
+    foreach scene {ss ff} {
+      tee -append -file $report [list report_checks -path_delay min -scenes $scene -group_path_count 10 -format end]
+    }
+    tee -append -file $report {report_checks -path_delay min -scenes ff -fields {fanout capacitance slew} -digits 1}
+    tee -append -file $report {report_clock_skew -digits 1}
+    tee -append -file $report {report_clock_latency -digits 1}
+    tee -append -file $report {report_check_types -max_slew -max_capacitance -max_fanout -violators}
+  }
 }

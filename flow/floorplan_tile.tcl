@@ -38,15 +38,16 @@ puts [format "floorplan: cells %.1f um2, die %.3f x %.3f um" $area $width $heigh
 
 # Pins
 # Every west input stands at the height of the east output that it feeds at the neighbour, so neighbour nets are
-# straight wires across the gap. From the south: the pass-through bus in the lower third, then the ports that the
+# straight wires across the gap. From the south: the pass-through bus in the lower stretch, then the ports that the
 # top reads from the last tile (best records, centre rows and flags of the left stream) up to TOP_READ_HEIGHT, and
 # the rest of the datapath above. Scan ports spread over the height with one chain per band.
-set lanes 2
 set column 50
 set centre_row 2
 set pixel 10
 set record 68
 set flags 5
+set lanes [expr {[llength [lsearch -all -glob [lmap port [$block getBTerms] { $port getName }] {west_best\[*}]] / $record}]
+puts "floorplan: $lanes lanes"
 
 set passing [list west_pt_valid]
 for {set bit 0} {$bit < 256} {incr bit} {
@@ -78,12 +79,17 @@ for {set lane 0} {$lane < $lanes} {incr lane} {
   }
 }
 
-# Targets {name y}: each group evenly over its stretch of the edge, scan ports at the middle of their bands
+# Targets {name y}: each group evenly over its stretch of the edge, scan ports at the middle of their bands. The
+# pass-through takes the lower third, or less where the ports that the top reads would not fit under
+# TOP_READ_HEIGHT at three tracks apart (three lanes need 36 um there).
+set pitch 0.048
+set offset 0.012
+set spacing 3
 set edge_margin 1.0
-set third [expr {$height / 3.0}]
 set top_read $::env(TOP_READ_HEIGHT)
+set split [expr {min($height / 3.0, $top_read - ([llength $read_by_top] + 2) * $spacing * $pitch)}]
 set targets {}
-foreach {group low high} [list $passing $edge_margin $third $read_by_top $third $top_read \
+foreach {group low high} [list $passing $edge_margin $split $read_by_top $split $top_read \
                               $upper $top_read [expr {$height - $edge_margin}]] {
   set step [expr {($high - $low) / [llength $group]}]
   set y [expr {$low + $step / 2}]
@@ -98,9 +104,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # Tracks: each pin takes the first M4 track at or above its target and at least three tracks above the pin below
-set pitch 0.048
-set offset 0.012
-set spacing 3
 set last -100
 set placed {}
 foreach entry [lsort -real -index 1 $targets] {

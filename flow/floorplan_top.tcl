@@ -167,12 +167,14 @@ proc spread {names edge low high} {
     set y [expr {$y + $step}]
   }
 }
-set stream_in [list s_axis_tvalid s_axis_tready s_axis_tuser s_axis_tlast]
+# The input stream's handshake stands at the north end of its stretch, next to rst_n, which gates s_axis_tready.
+set stream_in {}
 set stream_out [list m_axis_tvalid m_axis_tready m_axis_tuser m_axis_tlast]
 for {set bit 0} {$bit < 64} {incr bit} {
   lappend stream_in "s_axis_tdata\[$bit\]"
   lappend stream_out "m_axis_tdata\[$bit\]"
 }
+lappend stream_in s_axis_tlast s_axis_tuser s_axis_tvalid s_axis_tready
 spread $stream_in west [expr {$line_y0 + 2.0}] [expr {$line_y0 + $line_height - 2.0}]
 spread $stream_out east [expr {$tile_y0 + $tile_height / 3.0 + 4.0}] [expr {$grid_y0 - 4.0}]
 
@@ -180,18 +182,25 @@ set north {}
 for {set bit 0} {$bit < 8} {incr bit} {
   lappend north "scan_in\[$bit\]"
 }
-lappend north rst_n clk scan_en
+lappend north clk scan_en
 for {set bit 0} {$bit < 8} {incr bit} {
   lappend north "scan_out\[$bit\]"
 }
 set line_end [expr {$tile_x0 + 4 * (2 * $line_width + $pin_channel)}]
 set x [expr {($line_end + $grid_x0) / 2 - [llength $north] / 2.0}]
-foreach name $north {
+proc place_north_pin {name x} {
+  global height pin_length
   set track [expr {round(($x - 0.012) / 0.048)}]
   place_pin -pin_name $name -layer M5 -location [list [expr {0.012 + $track * 0.048}] [expr {$height - $pin_length / 2}]] \
     -pin_size [list 0.024 $pin_length]
+}
+foreach name $north {
+  place_north_pin $name $x
   set x [expr {$x + 1.0}]
 }
+
+# rst_n at the west end of the north edge, beside the input stream, whose ready it gates in the first cycle of reset
+place_north_pin rst_n [expr {$margin + 1.0}]
 
 # Taps, with rows cut back around every hard block so that it keeps a halo free of cells
 set halo 1.08

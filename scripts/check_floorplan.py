@@ -413,6 +413,10 @@ def check_tile(design, lefs, args, check):
 
     pins = design["pins"]
     read_by_top = re.compile(r"^(west|east)_(best|left_flags)\[")
+    # The pass-through takes the lowest stretch of the side edges, at most the lower third.
+    passing = [pin["at"][1] / units for name, pin in pins.items() if "_pt_" in name]
+    split = max(passing) if passing else height / 3
+    check.expect(split <= height / 3, f"the pass-through reaches {split:.2f} um, above the lower third")
     for name, pin in pins.items():
         if pin["special"]:
             continue
@@ -429,10 +433,8 @@ def check_tile(design, lefs, args, check):
         if side in ("west", "east"):
             check.expect(pin["layer"] in ("M2", "M4", "M6"), f"{name} on {pin['layer']}, not a horizontal layer")
         y = pin["at"][1] / units
-        if "_pt_" in name:
-            check.expect(y <= height / 3, f"{name} at {y:.2f} um, above the lower third")
-        elif not name.startswith("scan") and side in ("west", "east"):
-            check.expect(y >= height / 3, f"{name} at {y:.2f} um, in the lower third")
+        if not name.startswith("scan") and "_pt_" not in name and side in ("west", "east"):
+            check.expect(y > split, f"{name} at {y:.2f} um, among the pass-through pins")
         centre_row = re.match(r"^(west|east)_left_col\[(\d+)\]", name)
         if read_by_top.match(name) or "_pt_" in name or (centre_row and int(centre_row.group(2)) % 50 // 10 == 2):
             check.expect(y <= args.top_read_height, f"{name} at {y:.2f} um, above {args.top_read_height} um")

@@ -2,10 +2,42 @@
 include = "signoff/dpd_tile.limits.toml"
 design = "designs/dpd_tile.json"
 
+# -D build=DIR judges a layout built elsewhere.
+[vars]
+build = "build/flow"
+
 [files]
-synth = "build/flow/dpd_tile/synth/dpd_tile.v"
-def = "build/flow/dpd_tile/dpd_tile.final.def"
-gds = "build/flow/dpd_tile/dpd_tile.gds"
+synth = "$build/dpd_tile/synth/dpd_tile.v"
+def = "$build/dpd_tile/dpd_tile.final.def"
+gds = "$build/dpd_tile/dpd_tile.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_tile.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_tile.sdc"]
+
+# Port budgets, derived in the SDC: a neighbour path of 716 ps, 150 ps of it inside each tile, and 300 ps inside
+# for the pass-through and scan inputs, which cross the tile
+[[timing.port]]
+name = ["west_left_col*", "west_left_flags*", "west_right_col*", "west_right_flags*", "west_best*", "pipe_en", "rst_n"]
+input_ns = [0.02, 0.566]
+
+[[timing.port]]
+name = ["west_pt_*", "scan_in*"]
+input_ns = [0.02, 0.416]
+
+[[timing.port]]
+name = ["east_*", "scan_out*"]
+output_ns = [0.0, 0.566]
+
+# The neighbour's flop or the top's buffer, a BUFx4, drives every input, clk too, and 10 fF loads every output.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
 
 [[macro]]
 name = "fakeram_256x128"

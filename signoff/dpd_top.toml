@@ -3,10 +3,68 @@ include = "signoff/dpd_top.limits.toml"
 design = "designs/dpd_top.json"
 patience = 3
 
+# -D build=DIR judges a layout built elsewhere, -D tile_run=DIR the tile's sign-off run in that folder.
+[vars]
+build = "build/flow"
+tile_run = "build/signoff/dpd_tile"
+
 [files]
-synth = "build/flow/dpd_top/synth/dpd_top.v"
-def = "build/flow/dpd_top/dpd_top.final.def"
-gds = "build/flow/dpd_top/dpd_top.gds"
+synth = "$build/dpd_top/synth/dpd_top.v"
+def = "$build/dpd_top/dpd_top.final.def"
+gds = "$build/dpd_top/dpd_top.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dpd_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dpd_top.sdc"]
+
+# The SDC's stream and pass-through budgets, in shift mode too, where the specification's entries do not reach
+[[timing.port]]
+name = ["s_axis_tdata*", "s_axis_tuser", "s_axis_tlast", "s_axis_tvalid"]
+input_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = "s_axis_tready"
+output_ns = [0.0, 0.330]
+
+[[timing.port]]
+name = ["m_axis_tdata*", "m_axis_tuser", "m_axis_tlast", "m_axis_tvalid"]
+output_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "m_axis_tready"
+input_ns = [0.0, 0.370]
+
+[[timing.port]]
+name = "pt_in_*"
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "pt_out_*"
+output_ns = [0.0, 0.300]
+
+# Reset from the chip's reset synchronizer, next to the north-west corner
+[[timing.port]]
+name = "rst_n"
+input_ns = [0.0, 0.100]
+
+# Scan from the chip's test controller
+[[timing.port]]
+name = "scan_in*"
+input_ns = [0.0, 0.300]
+
+[[timing.port]]
+name = "scan_out*"
+output_ns = [0.0, 0.300]
+
+# A BUFx4 drives every input, clk too, and 10 fF loads every output.
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
 
 [[macro]]
 name = "fakeram_256x128"
@@ -18,9 +76,17 @@ model = ["models/fakeram7_2048x39.v"]
 
 [[macro]]
 name = "dpd_tile"
-lef = "build/flow/dpd_tile/dpd_tile.lef"
-gds = "build/flow/dpd_tile/dpd_tile.gds"
-lib = { slow = "build/flow/dpd_tile/dpd_tile.ss.lib", fast = "build/flow/dpd_tile/dpd_tile.ff.lib" }
+lef = "$build/dpd_tile/dpd_tile.lef"
+gds = "$build/dpd_tile/dpd_tile.gds"
+lib = { slow = "$build/dpd_tile/dpd_tile.ss.lib", typical = "$build/dpd_tile/dpd_tile.tt.lib", fast = "$build/dpd_tile/dpd_tile.ff.lib" }
+report = "$tile_run/report.json"
+
+# A pixel beat carries 20 bits a lane and a configuration beat ends at bit 44, so with three lanes nothing reads
+# the top four bits; the interface ignores them.
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
+reason = "the interface ignores bits 63:20P of an input beat"
 
 [[inserted]]
 hold = { scan_en = 0 }

@@ -1,0 +1,27 @@
+# Clock tree, then setup and hold repair against it
+source $::env(FLOW_DIR)/common.tcl
+load_design
+
+# Tree
+# The memories stay on the clock net: the tree builder gives each a leaf buffer of the register tree and balances
+# it with the registers, as scripts/clock_arrivals.tcl shows. The tiles' clock pins count with the insertion delay
+# of their timing views.
+clock_wires
+clock_tree_synthesis -max_skew $::env(CTS_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
+
+# Timing against the tree: port budgets now count from the mean clock arrival at the registers
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_hold
+detailed_placement
+check_placement
+estimate_parasitics -placement
+
+save_stage cts
+report_stage cts
