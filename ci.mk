@@ -4,9 +4,13 @@ SIGNOFF_JOBS ?= 4
 CI := build/ci
 VERILATE = verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
 
-.PHONY: ci ci-python ci-units ci-function ci-flow ci-early ci-slack
+.PHONY: ci ci-python ci-units ci-function ci-flow ci-early ci-slack ci-layout-checks
 
-ci: ci-python ci-units ci-function ci-flow ci-early check-floorplan equiv ci-slack
+include tools/xcheck.mk
+include checks.mk
+
+ci: ci-python ci-units xcheck ci-function ci-flow ci-early check-floorplan check-floorplan-fails check-clock-tree \
+  equiv ci-slack ci-layout-checks
 	@echo "ci: all steps passed"
 
 ci-python:
@@ -44,5 +48,8 @@ ci-early: ci-flow
 
 # Negative slack of the last stage must stand in signoff/pending
 ci-slack: ci-flow
-	$(PYTHON) scripts/check_stage_slack.py --report $(T)/dpd_tile.place.rpt --key flow_slack_dpd_tile
-	$(PYTHON) scripts/check_stage_slack.py --report $(P)/dpd_top.place.rpt --key flow_slack_dpd_top
+	$(PYTHON) scripts/check_stage_slack.py --report $(T)/dpd_tile.final.rpt --key flow_slack_dpd_tile
+	$(PYTHON) scripts/check_stage_slack.py --report $(P)/dpd_top.final.rpt --key flow_slack_dpd_top
+
+# The project's own layout checks on the final layouts
+ci-layout-checks: ci-flow check-neighbour-nets check-slvt-share check-hold-buffers check-utilization check-scan-shift

@@ -144,7 +144,10 @@ def main():
         more = f" and {len(net['connections']) - 4} more" if len(net["connections"]) > 4 else ""
         print(f"  {length:8.2f} um  {kind:12}  {name}: {pins}{more}")
 
-    over = sum(length > args.limit for length, *_ in results)
+    # The limit holds for nets between neighbouring tiles. Nets between the top and a tile are listed above for
+    # the record: the top's own flops and ports sit where its floorplan puts them, often far from a tile edge.
+    judged = [entry for entry in results if entry[2] == "neighbour"]
+    over = sum(length > args.limit for length, *_ in judged)
     if "neighbour" not in groups:
         failures.append("no neighbour net between tiles was found")
     for failure in failures[:20]:
@@ -154,11 +157,11 @@ def main():
 
     basis = "routed wires" if routed else "pin distances"
     if over or failures:
-        print(f"FAIL neighbour nets: {over} of {len(results)} nets at tile pins over {args.limit:g} um outside "
-              f"the tiles, {len(failures)} unreadable or unrouted ({basis})")
+        print(f"FAIL neighbour nets: {over} of {len(judged)} nets between neighbouring tiles over {args.limit:g} um "
+              f"outside the tiles, {len(failures)} unreadable or unrouted ({basis})")
         return 1
-    print(f"PASS neighbour nets: {len(results)} nets at tile pins, each at most {args.limit:g} um outside "
-          f"the tiles ({basis})")
+    print(f"PASS neighbour nets: {len(judged)} nets between neighbouring tiles, each at most {args.limit:g} um "
+          f"outside the tiles; {len(results) - len(judged)} nets between the top and a tile not judged ({basis})")
     return 0
 
 

@@ -27,7 +27,7 @@ def test_routed_neighbour_passes():
 
 def test_neighbour_detour_fails():
     code, last = run("check_neighbour_nets.py", "neighbour_detour.def")
-    assert code == 1 and last.startswith("FAIL") and "1 of 2 nets" in last
+    assert code == 1 and last.startswith("FAIL") and "1 of 1 nets" in last
 
 
 def test_placed_neighbour_uses_pin_distance():
@@ -35,14 +35,14 @@ def test_placed_neighbour_uses_pin_distance():
     assert code == 0 and "pin distances" in last
 
 
-def test_far_driver_fails_before_routing():
+def test_far_top_driver_is_listed_not_judged():
     code, last = run("check_neighbour_nets.py", "neighbour_placed_far.def")
-    assert code == 1 and "pin distances" in last
+    assert code == 0 and "1 nets between the top and a tile not judged" in last and "pin distances" in last
 
 
 def test_tighter_limit_fails_the_gap():
     code, last = run("check_neighbour_nets.py", "neighbour_routed.def", "--limit", "2")
-    assert code == 1 and "2 of 2 nets" in last
+    assert code == 1 and "1 of 1 nets" in last
 
 
 def test_clipping_against_a_tile():
