@@ -457,3 +457,129 @@ are enabled by ``pipe_en``. Registers with a reset take the reset whatever
 ``pipe_en`` is. Memory read data is captured by each wrapper one cycle after
 its own read strobe, never under ``pipe_en``. The memory clear, the solver and
 the grid reader run on enables of their own.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - instances
+     - macro
+     - count
+     - contents
+   * - ``u_line_feeder`` line rows
+     - ``fakeram_256x128`` (16.72 x 84 um)
+     - 8
+     - one prior row of one half-image, 8 or 12 pixels a word
+   * - ``u_grid.u_sum_0`` to ``u_sum_2``
+     - ``fakeram7_2048x39`` (20.33 x 166.6 um)
+     - 3
+     - weight and weighted-disparity sums, one bank each
+   * - ``u_grid.u_iter_0`` to ``u_iter_2``
+     - ``fakeram7_2048x39``
+     - 3
+     - the two iterate fields, one bank each
+
+Every macro sits behind a wrapper (``dpd_sram_256x128``, ``dpd_sram_2048x39``)
+that registers the read data one cycle after each read and holds it, because
+the macro's output is undefined after a cycle without chip enable. Read data
+is therefore available two cycles after the request. The kit's simulation
+models OR each write into the old word, so the project has its own models in
+``models/`` with the same pins: a write replaces the word, a read returns the
+old word (also on a write), and the output is X after a cycle without chip
+enable. They serve every RTL and netlist simulation and sign-off.
+
+The macros have a typical-corner view only, so they are timed with a 10%
+derate. Their inputs need 50 ps of hold at every corner, which hold repair
+meets with delay cells.
+
+Clocking, reset and test
+------------------------
+
+There is one clock, ``clk``, and no crossing. Function mode runs it at 741 ps
+with ``scan_en`` at 0, and scan shift at 10 ns with ``scan_en`` at 1. The
+setup uncertainty is 25 ps and the hold uncertainty 8 ps, with 5% OCV at SS
+(0.63 V, 100 C) and FF. Port delays count from the mean clock arrival at the
+registers, so the clock tree's insertion delay is outside the port budgets.
+Across the hierarchy the clock skew must stay within 120 ps and the insertion
+delay within 650 ps.
+
+``rst_n`` is registered once for each tile at the top, and once more for the
+top's own units, so every level leaves reset in the same cycle. Each tile
+registers its ``rst_n`` and ``pipe_en`` again at its north edge.
+
+Scan is full. Every flop becomes a scan flop after the floorplan, and eight
+chains are stitched by location: each runs through its segment of the top's
+flops and then through the same chain of each tile, west to east (``scan_in``
+on the tile's west edge, ``scan_out`` on its east edge). The RTL writes plain
+enables, and synthesis turns them into ``ICGx1`` clock gates whose test enable
+is tied to ``scan_en`` after the floorplan. The RTL therefore has no
+clock-gate wrapper.
+
+Floorplan
+---------
+
+The tile and the top are sized from their synthesized netlists by the
+floorplan scripts, and ``flow/README.rst`` gives the rules. In short:
+
+* The tile starts at 62% utilization with a height three times its width. Its
+  pins sit on M4 on the west and east edges, each west input level with the
+  east output that feeds it, the pass-through bus lowest, the ports that the
+  top reads from ``u_tile_7`` below 85 um, and the rest of the datapath above.
+  ``clk``, ``rst_n``, ``pipe_en`` and ``scan_en`` are on the north edge. It
+  routes on M1 to M6 with its supply pins on M6.
+* The top places the eight tiles in one row along its south edge, 2.16 um
+  apart, all in the same orientation. The eight line memories stand as four
+  facing pairs above tiles 0 to 3, and the six grid memories as three facing
+  pairs east of tile 7 from about 95 um up, with the east logic below them.
+  The input stream and ``pt_in`` enter on the west edge, the output stream and
+  ``pt_out`` leave on the east edge, and ``rst_n`` sits at the west end of the
+  north edge beside ``s_axis_tready``. The top routes to M7, with its power
+  mesh on M8 and M9 and M7 straps over the tiles' M6 straps.
+
+Static IR drop is shared as 1.0% of the supply for the tile and 2.0% for the
+top, since the two add. At the top each ``fakeram_256x128`` counts 4 mW and
+each ``fakeram7_2048x39`` 3 mW, and each tile counts with the power of its
+own sign-off run on the workload.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - budget
+   * - cells
+     - tile ceiling 76,000, top ceiling 64,000 (twice the plan's 38,000 and
+       32,000)
+   * - neighbour paths
+     - flop to flop across the 2.16 um gap between tiles. The tile's port
+       budgets give 150 ps inside each tile at each end (566 ps outside at
+       741 ps less 25 ps of uncertainty)
+   * - pass-through
+     - 300 ps outside at the top's ports. In the tile the flop catches data
+       that has crossed the tile, with 300 ps inside (416 ps outside)
+   * - input stream
+     - 330 ps outside, then a flop near the west edge
+   * - output stream
+     - 370 ps outside, from a flop near the east edge
+   * - ``rst_n`` to ``s_axis_tready``
+     - 100 ps outside for ``rst_n`` (it comes from the chip's reset
+       synchronizer), 330 ps for ``s_axis_tready``, so about 286 ps for the
+       gate and the wire between two pins a few um apart
+   * - port registers
+     - within 30 ps of the mean clock arrival (sign-off's ASAP7 rule); the
+       insertion delay is published in the integration notes
+   * - memory read
+     - the macro's clock-to-output with 10% derate into the wrapper's register
+   * - memory inputs
+     - 50 ps of hold at every corner, met by hold repair
+   * - throughput
+     - P pairs per cycle within a frame at every width in range; a solver
+       pass is 12,316 cycles, within 12,500
+   * - Vt mix
+     - LVT by default, SLVT at most 35% of cells
+   * - hold buffers
+     - under 7% of cell area

@@ -39,6 +39,13 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
+# The tile's own bench drives one tile against the specification's arithmetic. A mutant of the tile's RTL sits in
+# all eight copies at the top, where an even number of inversions (of the pass-through, say) cancels out.
+[[extra_bench]]
+top = "dpd_tile_tb"
+files = ["tb/dpd_tile_tb.sv"]
+plusargs = ["+cases=tests/cases/tile"]
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
