@@ -89,8 +89,8 @@ First round
      - Tiles 2 um apart, the die derived from the measured tile and the
        memory column, and the ports the top reads from ``u_tile_7`` in the
        lower 85 um of the tile's east edge.
-     - floorplan check script at the top. The neighbour-net length script is
-       not written yet.
+     - floorplan check at both levels, and the neighbour-net check on the
+       routed top: every net between neighbouring tiles is 2.16 um long
    * - R9
      - Against the clock port, the 370 ps output budget leaves only about
        235 ps for clock insertion.
@@ -98,24 +98,27 @@ First round
      - Port budgets count from the mean clock arrival, port registers sit
        within 37 ps of it, and the integration notes give the insertion
        delay.
-     - sign-off clocks check (not run yet)
+     - sign-off clocks check, passed at both levels (port registers within
+       18.7 ps of the mean at the top); insertion of 483 ps in the
+       integration notes
    * - R10
      - Reading every neighbour per cell fills all three bank ports, and the
        divider write-back collides.
      - minor
      - The current and next cell's eight iterates are held in registers.
-     - ``FIGURE solver_iteration_cycles`` at most 12,500
+     - ``FIGURE solver_iteration_cycles``: 12,324, at most 12,500
    * - R11
      - Memory inputs need 50 ps hold at FF, about 1,000 hold buffers.
      - minor
      - Budgeted in the hold-buffer area, or the memories are clocked early.
-     - hold-buffer area script (not written yet)
+     - hold-buffer area check: 4.30% of cell area at the top, 1.71% in the
+       tile
    * - R12
      - The tiles' M6 straps and the top's M8 both run horizontally, so the
        mesh meets the tiles only where they happen to overlap.
      - minor
      - M7 straps over the tile row.
-     - sign-off grid and IR at the top (not run yet)
+     - sign-off grid and IR at the top, passed (1.57% against 2.0%)
    * - R13
      - Applying the reset rule to the pass-through would drop 2,064 beats of
        the denoiser, and without reset its valid is X after power-up.
@@ -153,4 +156,5 @@ Second round
      - serious
      - Each tile is loaded in the top's IR analysis with its own measured
        workload power, which sign-off takes from the tile's run.
-     - sign-off IR at the top (not run yet)
+     - sign-off IR at the top: 1.57% against 2.0%, with each tile at its own
+       run's power (13.2 mW)

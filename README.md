@@ -1,0 +1,98 @@
+# sardinia-dpd
+
+sardinia-dpd is the dual-pixel depth estimator of the ISP, built for ASAP7 at
+1.35 GHz (741 ps). Left and right half-pixels of a dual-pixel sensor enter on a
+64-bit AXI4-Stream at the west edge, three pairs per beat. A line feeder builds
+5-row columns, and a row of eight identical correlation tiles scores eight
+integer shifts by zero-mean normalized cross-correlation over 5 x 5 windows.
+The top fits subpixel disparity and confidence, streams them out on a 64-bit
+AXI4-Stream at the east edge, and smooths them in a 32 x 24 x 8 bilateral grid
+with a Jacobi solver after each frame. A 257-bit pass-through bus for the raw
+denoiser crosses the block in exactly 10 cycles.
+
+![dpd_top, routed](runs/dpd_top.png)
+
+The tile (`dpd_tile`) is hardened once and placed eight times in a row along
+the south edge of the top (`dpd_top`), beside eight line memories and six grid
+memories.
+
+## Targets and results
+
+Figures from the routed layouts of commit d50fb85 and the sign-off runs on
+them (runs/README.rst, runs/signoff.csv), and from a run of CI's steps on a
+clean clone of commit d5175c7 (same RTL and layout scripts).
+
+| target | limit | `dpd_tile` | `dpd_top` |
+|---|---|---|---|
+| clock | 741 ps, setup slack at SS with 5% OCV | +1.4 ps | +29.8 ps |
+| hold slack | at FF and SS, 8 ps uncertainty | +6.6 ps | +4.2 ps |
+| clock skew across the hierarchy | 120 ps | 65 ps | 65 ps |
+| insertion delay across the hierarchy | 650 ps | 483 ps | 483 ps |
+| port registers from the mean clock arrival | 30 ps (sign-off's ASAP7 rule) | passes | 18.7 ps |
+| synthesized cells | tile 76,000, top 64,000 (plan 38,000 and 32,000) | 32,126 | 37,159 of its own |
+| SLVT share | at most 35% of cells | 15.1% | 8.0% |
+| hold-buffer area | under 7% of cell area | 1.71% | 4.30% |
+| utilization | 62% at the start | 69.3% final | 65.1% final |
+| static IR drop | tile 1.0%, top 2.0% | passes | 1.57% |
+| router DRC, opens, shorts | none | none | none |
+| neighbour nets outside the tiles | 15 um | 2.16 um | |
+| sustained rate | 100% (P = 3 pairs a cycle) | 100% | 100% |
+| solver pass | 12,500 cycles | 12,324 | 12,324 |
+| pass-through latency, spread over 257 bits | 11 cycles, 0 | 10, 0 | 10, 0 |
+| power on the workload, SS | for the record | 13.2 mW | 232 mW |
+| sign-off | SIGNOFF PASS | PASS | FAIL (see Status) |
+
+## Status
+
+The tile is signed off: its sign-off run gave SIGNOFF PASS. The top is not
+signed off. Its last run failed four checks: `mutants` (23 of 30 caught in the
+'all' draw against a bar of 26; the seven survivors change no port, see
+runs/mutants.rst, and the item stands in `signoff/pending`), `structure` (four
+unread input bits above 20 P, since listed under `[[allow]]`), and `equiv` and
+`rtl`, which compared the rewired scan inputs of `u_tile_0` (since held at 0
+under `[[inserted]]`). The top has not been run again with those two
+configuration changes. The equivalence check of the top's final netlist in
+`make ci` did not decide (no relation between the registers was found), and is
+open.
+
+RTL freeze has not been declared. The scan chains are checked by our own shift
+simulation and the flat timing across both levels by our own script, outside
+the sign-off command. Flat timing on a routed trial build read 0.9 ps of hold
+short at FF on an input port path, which the top's own run did not show.
+
+## Building and testing
+
+The test command is `make ci`, which CI runs through `.ci/run`. It runs the
+model's and the scripts' tests, the unit benches, the four-state reset check,
+sign-off's function checks (testbench, coverage and mutants) at both levels,
+the layout flow at both levels from synthesis to GDS, sign-off's early checks
+of the placed layouts, the floorplan, clock-tree, slack and layout checks, and
+the equivalence of the final netlists with the RTL. On a clean clone it
+reached the top's equivalence step after 32 minutes.
+
+| target | does |
+|---|---|
+| `make flow` | both levels from synthesis through routing, GDS and the tile's views |
+| `make handoff` | the hand-off views of both levels: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC |
+| `make signoff` | rebuilds every level, runs the project's checks and then `signoff` on the tile and on the top |
+| `make check-implementation` | neighbour nets, SLVT share, hold buffers, utilization and channels, scan shift, flat timing |
+| `make xcheck` | the four-state reset check |
+
+The project needs the installed sign-off command `signoff` (its configuration
+is in `signoff/`), Verilator 5, OpenROAD, KLayout, Python 3.11 with numpy and
+pytest, and the ASAP7 platform of the OpenROAD flow scripts in `$FLOW_HOME`.
+The programs behind synthesis, layout, four-state simulation and equivalence,
+and which step each one runs, are listed in `tools/README.rst`. Build output
+goes to `build/`.
+
+## Documents
+
+| document | contents |
+|---|---|
+| `doc/specification.rst` | function, widths and rounding, memories, clocking, floorplan and budgets |
+| `doc/interface.rst` | ports, beat layouts, ordering and port timing of the top and the tile |
+| `doc/integration.rst` | what chip integration needs: views, clocks, pin order, port budgets |
+| `doc/verification.rst` | the model, the testbench runs and the unit benches |
+| `doc/design_review.rst` | findings of the design review, with fixes and the runs that cover them |
+| `flow/README.rst` | the layout flow, floorplans and constraints |
+| `runs/README.rst` | the table of runs and their records |
