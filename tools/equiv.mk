@@ -15,7 +15,8 @@ EQUIV_WALL ?= 3600
 
 equiv: equiv-tile equiv-top
 
-# $(1) level folder, $(2) design, $(3) Liberty files, $(4) sources, $(5) black boxes, $(6) netlist, $(7) work folder
+# $(1) level folder, $(2) design, $(3) Liberty files, $(4) sources, $(5) black boxes, $(6) netlist, $(7) work folder,
+# $(8) more job lines
 define equiv_job
 	@rm -rf $(7) && mkdir -p $(7)/in
 	@gatesyn ref --top $(2) $(addprefix --lib ,$(3)) $(addprefix --blackbox ,$(5)) --remove-port scan_out \
@@ -40,7 +41,8 @@ define equiv_job
 	   echo "budget_wall_s: $(EQUIV_WALL)"; \
 	   echo "threads: $(THREADS)"; \
 	   echo "report_json: 'report.json'"; \
-	   echo "log_file: 'eqcheck.log'"; } > $(7)/job.yaml
+	   echo "log_file: 'eqcheck.log'"; \
+	   $(if $(8),printf '%s\n' $(8);) } > $(7)/job.yaml
 	@eqcheck --version > $(7)/eqcheck.out 2>&1
 	@cd $(7) && eqcheck --config job.yaml >> eqcheck.out 2>&1; status=$$?; \
 	  grep -h 'Verdict' eqcheck.out | tail -1; \
@@ -52,6 +54,8 @@ empty :=
 space := $(empty) $(empty)
 TILE_EQUIV_SOURCES := rtl/dpd_pkg.sv rtl/dpd_tile.sv
 TOP_EQUIV_SOURCES := rtl/dpd_pkg.sv rtl/dpd_top.sv rtl/dpd_tile.sv
+# Without a named reset eqcheck found no relation between the top's registers; the design is always reset first.
+TOP_EQUIV_RESET := 'reset: {rst_n: 0}' 'reset_cycles: 16'
 
 equiv-tile: $(T)/final.done
 	@echo "equivalence: dpd_tile"
@@ -60,7 +64,7 @@ equiv-tile: $(T)/final.done
 equiv-top: $(P)/final.done
 	@echo "equivalence: dpd_top"
 	$(call equiv_job,$(P),dpd_top,$(SS_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ss.lib,$(TOP_EQUIV_SOURCES),dpd_tile,\
-	  $(P)/dpd_top.final.v,$(EQUIV)/dpd_top)
+	  $(P)/dpd_top.final.v,$(EQUIV)/dpd_top,$(TOP_EQUIV_RESET))
 
 # The first output buffer of the tile becomes an inverter; eqcheck must not pass that.
 equiv-fails: $(T)/final.done
