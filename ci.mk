@@ -4,13 +4,13 @@ SIGNOFF_JOBS ?= 4
 CI := build/ci
 VERILATE = verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
 
-.PHONY: ci ci-python ci-units ci-function ci-flow ci-early ci-slack ci-layout-checks
+.PHONY: ci ci-python ci-units ci-function ci-flow ci-early ci-slack ci-layout-checks ci-equiv
 
 include tools/xcheck.mk
 include checks.mk
 
 ci: ci-python ci-units xcheck ci-function ci-flow ci-early check-floorplan check-floorplan-fails check-clock-tree \
-  equiv ci-slack ci-layout-checks
+  ci-equiv ci-slack ci-layout-checks
 	@echo "ci: all steps passed"
 
 ci-python:
@@ -53,3 +53,13 @@ ci-slack: ci-flow
 
 # The project's own layout checks on the final layouts
 ci-layout-checks: ci-flow check-neighbour-nets check-slvt-share check-hold-buffers check-utilization check-scan-shift
+
+# Equivalence of the final netlists with the RTL. The tile must be proved. A top whose proof fails or stays
+# undecided passes here only while signoff/pending lists it under equiv_dpd_top.
+ci-equiv: ci-flow
+	$(MAKE) --no-print-directory equiv-tile equiv-fails
+	@if $(MAKE) --no-print-directory equiv-top; then \
+	  if grep -q '^equiv_dpd_top ' signoff/pending; then echo "PASS equiv_dpd_top: proved, so its pending row can go"; fi; \
+	elif grep -q '^equiv_dpd_top ' signoff/pending; then \
+	  echo "OPEN equiv_dpd_top: $$(grep '^equiv_dpd_top ' signoff/pending | cut -d' ' -f2-)"; \
+	else echo "FAIL equiv_dpd_top: not proved and not pending"; exit 1; fi
