@@ -52,10 +52,13 @@ unread input bits above 20 P, since listed under `[[allow]]`), and `equiv` and
 `rtl`, which compared the rewired scan inputs of `u_tile_0` (since held at 0
 under `[[inserted]]`). The top has not been run again with those two
 configuration changes. The equivalence check of the top's final netlist in
-`make ci` did not decide (no relation between the registers was found), and is
-open.
+`make ci` did not decide on a clean clone (no relation between the registers
+was found). It now names the reset, and stands in `signoff/pending` until it
+proves the top.
 
-RTL freeze has not been declared. The scan chains are checked by our own shift
+The RTL is frozen at commit f82ec4f, the RTL that both levels were built and
+signed off from. A later RTL change needs a reason from a report, a review or
+a failing test. The scan chains are checked by our own shift
 simulation and the flat timing across both levels by our own script, outside
 the sign-off command. Flat timing on a routed trial build read 0.9 ps of hold
 short at FF on an input port path, which the top's own run did not show.
