@@ -88,8 +88,10 @@ what = "unread_input"
 names = ["s_axis_tdata[60]", "s_axis_tdata[61]", "s_axis_tdata[62]", "s_axis_tdata[63]"]
 reason = "the interface ignores bits 63:20P of an input beat"
 
+# The top's chains run from scan_in through the top's own flops into u_tile_0, so its scan inputs have other
+# drivers than in the RTL. With scan_en at 0 the tiles' scan flops ignore them.
 [[inserted]]
-hold = { scan_en = 0 }
+hold = { scan_en = 0, "u_tile_0/scan_in*" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops and chains are added after the floorplan"
+reason = "scan flops and chains are added after the floorplan, and the chains enter the tiles through the top's flops"
