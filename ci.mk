@@ -55,10 +55,12 @@ ci-slack: ci-flow
 ci-layout-checks: ci-flow check-neighbour-nets check-slvt-share check-hold-buffers check-utilization check-scan-shift
 
 # Equivalence of the final netlists with the RTL. The tile must be proved. A top whose proof fails or stays
-# undecided passes here only while signoff/pending lists it under equiv_dpd_top.
+# undecided passes here only while signoff/pending lists it under equiv_dpd_top. The top's search is cut at
+# 20 minutes in CI, since a run of 25 minutes had not decided.
+CI_TOP_EQUIV_WALL ?= 1200
 ci-equiv: ci-flow
 	$(MAKE) --no-print-directory equiv-tile equiv-fails
-	@if $(MAKE) --no-print-directory equiv-top; then \
+	@if $(MAKE) --no-print-directory equiv-top EQUIV_WALL=$(CI_TOP_EQUIV_WALL); then \
 	  if grep -q '^equiv_dpd_top ' signoff/pending; then echo "PASS equiv_dpd_top: proved, so its pending row can go"; fi; \
 	elif grep -q '^equiv_dpd_top ' signoff/pending; then \
 	  echo "OPEN equiv_dpd_top: $$(grep '^equiv_dpd_top ' signoff/pending | cut -d' ' -f2-)"; \
