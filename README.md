@@ -40,24 +40,24 @@ clean clone of commit d5175c7 (same RTL and layout scripts).
 | solver pass | 12,500 cycles | 12,324 | 12,324 |
 | pass-through latency, spread over 257 bits | 11 cycles, 0 | 10, 0 | 10, 0 |
 | power on the workload, SS | for the record | 13.2 mW | 232 mW |
-| sign-off | SIGNOFF PASS | PASS | FAIL (see Status) |
+| sign-off | SIGNOFF PASS | PASS | not signed off (see Status) |
 
 ## Status
 
 The tile is signed off: its sign-off run gave SIGNOFF PASS. The top is not
-signed off. Its last run failed four checks: `mutants` (23 of 30 caught in the
-'all' draw against a bar of 26; the seven survivors change no port, see
-runs/mutants.rst, and the item stands in `signoff/pending`), `structure` (four
-unread input bits above 20 P, since listed under `[[allow]]`), and `equiv` and
-`rtl`, which compared the rewired scan inputs of `u_tile_0` (since held at 0
-under `[[inserted]]`). The top has not been run again with those two
-configuration changes. The equivalence check of the top's final netlist in
-`make ci` did not decide on a clean clone (no relation between the registers
-was found). It now names the reset, and stands in `signoff/pending` until it
-proves the top.
+signed off. Its first whole run failed `structure` (four unread input bits
+above 20 P), `equiv` and `rtl` (the scan inputs of `u_tile_0`, which the
+chains rewire), and `mutants`. The first three were answered in its
+configuration (`[[allow]]` and `[[inserted]]`), and in the second run they
+passed with every other check that had finished when this was written: all
+but `drc`, `mutants`, `levels` and `goals`. `mutants` caught 23 of 30 in the
+'all' draw against a bar of 26. The seven survivors change no port
+(runs/mutants.rst), so the item stands in `signoff/pending`, and the best the
+top can reach is SIGNOFF OPEN. The equivalence check of the top's final netlist
+in `make ci` stays undecided and stands in `signoff/pending` too.
 
-The RTL is frozen at commit f82ec4f, the RTL that both levels were built and
-signed off from. A later RTL change needs a reason from a report, a review or
+The RTL is frozen at commit f82ec4f, the RTL of the layouts and runs above.
+A later RTL change needs a reason from a report, a review or
 a failing test. The scan chains are checked by our own shift
 simulation and the flat timing across both levels by our own script, outside
 the sign-off command. Flat timing on a routed trial build read 0.9 ps of hold
