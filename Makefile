@@ -316,8 +316,8 @@ check-clock-tree: $(T)/final.done $(P)/final.done
 	$(PYTHON) scripts/check_clock_tree.py --tile $(T)/dpd_tile.clock.tsv --top $(P)/dpd_top.clock.tsv
 
 # Pictures of the final layouts
-TILE_PICTURE_RESOLUTION ?= 0.1
-TOP_PICTURE_RESOLUTION ?= 0.5
+TILE_PICTURE_RESOLUTION ?= 0.25
+TOP_PICTURE_RESOLUTION ?= 1.0
 pictures: $(T)/dpd_tile.png $(P)/dpd_top.png
 
 $(T)/dpd_tile.png: $(T)/final.done flow/picture.tcl

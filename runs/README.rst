@@ -1,0 +1,162 @@
+Implementation runs
+===================
+
+Each row is one build of both levels with ``make flow`` and, where it says
+so, a sign-off run of the result. Slacks are at SS on the extracted final
+layout as the flow reads it, hold at FF; sign-off's own figures stand in
+the last column. Overflow is that of global routing after its last round, in
+tracks over the derated capacity; DRC is the router's count of violations at
+the end of detailed routing. Cell area leaves out fillers and decaps and, at
+the top, the macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 18 7 9 9 7 8 5 8 25
+
+   * - run
+     - change
+     - level
+     - setup WNS (ps)
+     - setup TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cell area (um2)
+     - stage reached, sign-off
+   * - 1
+     - first routed build, two lanes
+     - tile
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - not kept
+     - final; a sign-off run was stopped when ``LANES`` changed under it
+   * - 1
+     - (memories on the register tree, ``rst_n`` at 100 ps)
+     - top
+     - met
+     - 0
+     - met
+     - not kept
+     - 0
+     - not kept
+     - final
+   * - 2
+     - three lanes, no setup margin
+     - tile
+     - -1.4
+     - -3.7
+     - met
+     - 0
+     - 0
+     - not kept
+     - final (`setup_margin.rst`_)
+   * - 2
+     -
+     - top
+     - -12.0
+     - -16.3
+     - met
+     - not kept
+     - 0
+     - not kept
+     - final
+   * - 3
+     - 15 ps of setup margin
+     - tile
+     - met
+     - 0
+     - met
+     - 0
+     - 0
+     - 5,668
+     - sign-off PASS but for the missing record
+   * - 3
+     -
+     - top
+     - met
+     - 0
+     - met
+     - not kept
+     - 0
+     - 8,040
+     - sign-off of slack: setup -192 ps on a scan hop (`shift_paths.rst`_)
+   * - 4
+     - shift paths at 741 ps in the flow
+     - top
+     - -98.9
+     - -2,240
+     - met
+     - not kept
+     - 0
+     - not kept
+     - final (`frame_configuration.rst`_)
+   * - 5
+     - input stream fenced at its pins
+     - top
+     - -53.1
+     - -3,909
+     - met
+     - not kept
+     - 0
+     - not kept
+     - final; dropped
+   * - 6
+     - frame configuration without a clock gate
+     - tile
+     - +1.4
+     - 0
+     - +6.5
+     - 0
+     - 0
+     - 5,667
+     - sign-off PASS, figures recorded
+   * - 6
+     -
+     - top
+     - +15.7
+     - 0
+     - +2.9
+     - 9
+     - 0
+     - 8,040
+     - sign-off FAIL: structure, equiv, rtl, mutants (`top_signoff.rst`_)
+   * - 7
+     - tile's own bench in its sign-off; top's unread bits and rewired scan
+       inputs in its configuration
+     - tile
+     - +1.4
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 5,667
+     - sign-off PASS (``signoff_tile.txt``)
+   * - 7
+     -
+     - top
+     - +15.7
+     - 0
+     - +2.9
+     - 9
+     - 0
+     - 8,040
+     - sign-off: structure, equiv and rtl now pass; drc, mutants, levels and
+       goals were still running when this table was last written
+
+.. _setup_margin.rst: setup_margin.rst
+.. _shift_paths.rst: shift_paths.rst
+.. _frame_configuration.rst: frame_configuration.rst
+.. _top_signoff.rst: top_signoff.rst
+
+The records of the runs that decided something are `reset_port.rst`_,
+`memory_clocks.rst`_ and those linked above. ``signoff.csv`` holds the figures
+of the last recorded sign-off runs; ``signoff run --record`` writes it. The
+pictures ``dpd_tile.png`` and ``dpd_top.png`` show the final layouts' cells
+and signal wires (``make pictures``), and ``signoff_tile.txt`` is an excerpt
+of the tile's last sign-off report (``scripts/signoff_excerpt.py``).
+
+.. _reset_port.rst: reset_port.rst
+.. _memory_clocks.rst: memory_clocks.rst
