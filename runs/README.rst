@@ -3,8 +3,8 @@ Implementation runs
 
 Each row is one build of both levels with ``make flow`` and, where it says
 so, a sign-off run of the result. Slacks are at SS on the extracted final
-layout as the flow reads it, hold at FF; sign-off's own figures stand in
-the last column. Overflow is that of global routing after its last round, in
+layout as the flow reads it, hold at FF, with sign-off's own figures in
+parentheses where it judged the same layout. Overflow is that of global routing after its last round, in
 tracks over the derated capacity; DRC is the router's count of violations at
 the end of detailed routing. Cell area leaves out fillers and decaps and, at
 the top, the macros.
@@ -145,6 +145,27 @@ the top, the macros.
      - 8,040
      - sign-off: structure, equiv and rtl now pass; drc, mutants, levels and
        goals were still running when this table was last written
+
+   * - 7
+     - tile pins that the top reads kept under 85 um for three lanes
+     - tile
+     - +0.4 (sign-off +2.6)
+     - 0
+     - +5.9 (sign-off +6.3)
+     - 0
+     - 0
+     - 5,662
+     - sign-off PASS (``signoff_tile.txt``)
+   * - 7
+     - (scan inputs of ``u_tile_0`` held, unread bits allowed)
+     - top
+     - +24.5 (sign-off +27.0)
+     - 0
+     - +7.0 (sign-off +6.5)
+     - 10
+     - 0
+     - 8,175
+     - sign-off OPEN: mutants, on the pending list (``signoff_top.txt``)
 
 .. _setup_margin.rst: setup_margin.rst
 .. _shift_paths.rst: shift_paths.rst

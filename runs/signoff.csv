@@ -19,15 +19,15 @@ dpd_top,bench_passthrough_latency_cycles,10
 dpd_top,bench_passthrough_latency_spread_cycles,0
 dpd_top,bench_solver_iteration_cycles,12323.7
 dpd_top,bench_sustained_rate_pct,100
-dpd_top,cell_area_um2,8040.17
+dpd_top,cell_area_um2,8175.4
 dpd_top,core_area_um2,168488
 dpd_top,die_area_um2,170436
 dpd_top,excepted_endpoints,0
 dpd_top,exceptions,2
-dpd_top,hold_slack_ns,0.00424
+dpd_top,hold_slack_ns,0.006532
 dpd_top,period_ns,0.741
-dpd_top,power_mw,232.46
-dpd_top,setup_slack_ns,0.029813
-dpd_top,synth_cells,37159
+dpd_top,power_mw,232.623
+dpd_top,setup_slack_ns,0.026993
+dpd_top,synth_cells,37043
 dpd_top,timed_endpoints,65940
-dpd_top,wire_length_um,506721
+dpd_top,wire_length_um,560538
