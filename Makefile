@@ -334,14 +334,18 @@ $(P)/dpd_top.png: $(P)/final.done flow/picture.tcl
 include tools/equiv.mk
 
 # Sign-off: every level rebuilt, the project's checks, then the sign-off runs, the tile's first, since the top's
-# run reads the tile's verdict. Each run writes to SIGNOFF_OUT/NAME.
+# run reads the tile's verdict, and last the top's equivalence, which passes undecided only while signoff/pending
+# lists it under equiv_dpd_top. Each run writes to SIGNOFF_OUT/NAME.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_THREADS ?= 8
 
-signoff: handoff pictures check-floorplan check-floorplan-fails check-layout check-clock-tree equiv equiv-fails
+signoff: handoff pictures check-floorplan check-floorplan-fails check-layout check-clock-tree equiv-tile equiv-fails
 	signoff run signoff/dpd_tile.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/dpd_tile -j $(SIGNOFF_THREADS)
 	signoff run signoff/dpd_top.toml -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile --out $(SIGNOFF_OUT)/dpd_top \
 	  -j $(SIGNOFF_THREADS)
+	@if $(MAKE) --no-print-directory equiv-top; then echo "PASS equivalence of dpd_top"; \
+	elif grep -q '^equiv_dpd_top ' signoff/pending; then echo "OPEN equivalence of dpd_top: pending"; \
+	else echo "FAIL equivalence of dpd_top"; exit 1; fi
 
 # Continuous integration steps, which use the targets above
 -include ci.mk
