@@ -40,21 +40,19 @@ clean clone of commit d5175c7 (same RTL and layout scripts).
 | solver pass | 12,500 cycles | 12,324 | 12,324 |
 | pass-through latency, spread over 257 bits | 11 cycles, 0 | 10, 0 | 10, 0 |
 | power on the workload, SS | for the record | 13.2 mW | 232 mW |
-| sign-off | SIGNOFF PASS | PASS | not signed off (see Status) |
+| sign-off | SIGNOFF PASS | PASS | OPEN (see Status) |
 
 ## Status
 
 The tile is signed off: its sign-off run gave SIGNOFF PASS. The top is not
-signed off. Its first whole run failed `structure` (four unread input bits
-above 20 P), `equiv` and `rtl` (the scan inputs of `u_tile_0`, which the
-chains rewire), and `mutants`. The first three were answered in its
-configuration (`[[allow]]` and `[[inserted]]`), and in the second run they
-passed with every other check that had finished when this was written: all
-but `drc`, `mutants`, `levels` and `goals`. `mutants` caught 23 of 30 in the
-'all' draw against a bar of 26. The seven survivors change no port
-(runs/mutants.rst), so the item stands in `signoff/pending`, and the best the
-top can reach is SIGNOFF OPEN. The equivalence check of the top's final netlist
-in `make ci` stays undecided and stands in `signoff/pending` too.
+signed off: its second whole run (run 7 in runs/README.rst) gave SIGNOFF OPEN,
+with 28 checks passed and one failure on the pending list. That is `mutants`,
+23 of 30 caught in the 'all' draw against a bar of 26. The seven survivors
+change no port (runs/mutants.rst), so no test can catch them. The first run's
+failures in `structure`, `equiv` and `rtl` were answered in the top's
+configuration (`[[allow]]` and `[[inserted]]`) and pass in run 7. The
+equivalence check of the top's final netlist in `make ci` stays undecided in
+every setup tried and stands in `signoff/pending`.
 
 The RTL is frozen at commit f82ec4f, the RTL of the layouts and runs above.
 A later RTL change needs a reason from a report, a review or
