@@ -118,7 +118,7 @@ First round
        mesh meets the tiles only where they happen to overlap.
      - minor
      - M7 straps over the tile row.
-     - sign-off grid and IR at the top, passed (1.57% against 2.0%)
+     - sign-off grid and IR at the top, passed (1.69% against 2.0% (run 7))
    * - R13
      - Applying the reset rule to the pass-through would drop 2,064 beats of
        the denoiser, and without reset its valid is X after power-up.
@@ -156,5 +156,5 @@ Second round
      - serious
      - Each tile is loaded in the top's IR analysis with its own measured
        workload power, which sign-off takes from the tile's run.
-     - sign-off IR at the top: 1.57% against 2.0%, with each tile at its own
+     - sign-off IR at the top: 1.69% against 2.0% (run 7), with each tile at its own
        run's power (13.2 mW)

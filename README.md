@@ -18,29 +18,32 @@ memories.
 
 ## Targets and results
 
-Figures from the routed layouts of commit d50fb85 and the sign-off runs on
-them (runs/README.rst, runs/signoff.csv), and from a run of CI's steps on a
-clean clone of commit d5175c7 (same RTL and layout scripts).
+Every figure comes from run 7 (runs/README.rst): the layouts built by the
+flow scripts of commit d50fb85 from the RTL frozen at f82ec4f, with the
+sign-off runs of both levels recorded at commit d536368 (runs/signoff.csv,
+runs/signoff_tile.txt, runs/signoff_top.txt). The SLVT, hold-buffer,
+utilization, neighbour-net and clock-tree figures are from the project's own
+checks on the same flow, run by CI's steps on a clean clone of commit d5175c7.
 
 | target | limit | `dpd_tile` | `dpd_top` |
 |---|---|---|---|
-| clock | 741 ps, setup slack at SS with 5% OCV | +1.4 ps | +29.8 ps |
-| hold slack | at FF and SS, 8 ps uncertainty | +6.6 ps | +4.2 ps |
+| clock | 741 ps, setup slack at SS with 5% OCV | +2.6 ps | +27.0 ps |
+| hold slack | at FF and SS, 8 ps uncertainty | +6.3 ps | +6.5 ps |
 | clock skew across the hierarchy | 120 ps | 65 ps | 65 ps |
 | insertion delay across the hierarchy | 650 ps | 483 ps | 483 ps |
-| port registers from the mean clock arrival | 30 ps (sign-off's ASAP7 rule) | passes | 18.7 ps |
-| synthesized cells | tile 76,000, top 64,000 (plan 38,000 and 32,000) | 32,126 | 37,159 of its own |
+| port registers from the mean clock arrival | 30 ps (sign-off's ASAP7 rule) | 11.6 ps | 19.4 ps |
+| synthesized cells | tile 76,000, top 64,000 (plan 38,000 and 32,000) | 32,126 | 37,043 of its own |
 | SLVT share | at most 35% of cells | 15.1% | 8.0% |
 | hold-buffer area | under 7% of cell area | 1.71% | 4.30% |
 | utilization | 62% at the start | 69.3% final | 65.1% final |
-| static IR drop | tile 1.0%, top 2.0% | passes | 1.57% |
+| static IR drop | tile 1.0%, top 2.0% | 0.45% | 1.69% |
 | router DRC, opens, shorts | none | none | none |
 | neighbour nets outside the tiles | 15 um | 2.16 um | |
 | sustained rate | 100% (P = 3 pairs a cycle) | 100% | 100% |
 | solver pass | 12,500 cycles | 12,324 | 12,324 |
 | pass-through latency, spread over 257 bits | 11 cycles, 0 | 10, 0 | 10, 0 |
-| power on the workload, SS | for the record | 13.2 mW | 232 mW |
-| sign-off | SIGNOFF PASS | PASS | OPEN (see Status) |
+| power on the workload, SS | for the record | 13.2 mW | 232.6 mW |
+| sign-off | SIGNOFF PASS | PASS (closed) | OPEN: mutants pending (see Status) |
 
 ## Status
 
