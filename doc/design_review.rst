@@ -118,7 +118,7 @@ First round
        mesh meets the tiles only where they happen to overlap.
      - minor
      - M7 straps over the tile row.
-     - sign-off grid and IR at the top, passed (1.69% against 2.0% (run 7))
+     - sign-off grid and IR at the top, passed (1.69% against 2.0%, run 7)
    * - R13
      - Applying the reset rule to the pass-through would drop 2,064 beats of
        the denoiser, and without reset its valid is X after power-up.
