@@ -21,3 +21,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.025]
+
+# Outline at the specification's starting utilization of 62%, from the netlist of the frozen RTL
+# (54.4 x 159.8 um), with room for rounding to the placement grid
+[[goal]]
+figure = "die_area_um2"
+max = 8800

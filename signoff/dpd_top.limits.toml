@@ -60,3 +60,9 @@ max = 11
 [[goal]]
 figure = "bench_passthrough_latency_spread_cycles"
 max = 0
+
+# Outline at the specification's starting utilization of 62%: eight tiles, fourteen memories and the
+# top's own cells of the frozen RTL, about 108,500 um2 in all
+[[goal]]
+figure = "die_area_um2"
+max = 175000
