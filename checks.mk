@@ -70,7 +70,7 @@ check-top-scan-shift: $(T)/$(CHECK_STAGE).done $(P)/$(CHECK_STAGE).done
 
 # Flat timing of the final netlists with their parasitics (extracted here when the flow wrote no SPEF)
 TIMING_LIBS = $(addprefix --ss-lib ,$(SS_CELLS) $(SRAM_LIBS)) $(addprefix --ff-lib ,$(FF_CELLS) $(SRAM_LIBS)) \
-  --sdc constraints/dpd_top.sdc --threads $(CHECK_THREADS)
+  --sdc constraints/dpd_top.sdc --copies 8 --threads $(CHECK_THREADS)
 
 check-flat-timing: $(T)/final.done $(P)/final.done
 	$(PYTHON) scripts/check_flat_timing.py --top-netlist $(P)/dpd_top.final.v --tile-netlist $(T)/dpd_tile.final.v \

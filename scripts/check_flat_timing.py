@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Flat timing of the top with its tiles: setup at SS, hold at SS and FF, on neighbour, top-to-tile and inner paths."""
+"""Flat timing of the top with its tiles: setup at SS, hold at SS and FF, on neighbour, top-to-tile, port and inner
+paths."""
 
 import argparse
 import os
@@ -29,9 +30,43 @@ def tile_instances(netlist, tile):
     return sorted(names, key=lambda name: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)])
 
 
+def port_buses(netlist, top):
+    """Input and output buses of the top module, by name."""
+    buses = {"input": [], "output": []}
+    inside = False
+    with open(netlist) as file:
+        for line in file:
+            if re.match(rf"\s*module\s+{top}\b", line):
+                inside = True
+            elif inside and re.match(r"\s*endmodule\b", line):
+                break
+            elif inside:
+                match = re.match(r"\s*(input|output)\s+(?:\[\d+:\d+\]\s*)?([^;]+);", line)
+                if match:
+                    buses[match.group(1)] += [name.strip().lstrip("\\") for name in match.group(2).split(",")]
+    return buses
+
+
 def run(command, log, environment):
+    """Exit code, seconds and peak memory (GB) of one session."""
+    started = time.time()
     with open(log, "w") as file:
-        return subprocess.run(command, stdout=file, stderr=subprocess.STDOUT, env=environment).returncode
+        process = subprocess.Popen(command, stdout=file, stderr=subprocess.STDOUT, env=environment)
+        _, status, usage = os.wait4(process.pid, 0)
+        process.returncode = os.waitstatus_to_exitcode(status)
+    return process.returncode, time.time() - started, usage.ru_maxrss / 1e6
+
+
+def expected_groups(tiles, buses):
+    groups = [f"neighbour {west} {east}" for west, east in zip(tiles, tiles[1:])]
+    groups.append(f"top to {tiles[0]} west")
+    groups += [f"top to {tile} controls" for tile in tiles]
+    groups.append(f"{tiles[-1]} east to top")
+    groups += [f"{direction} {bus}" for direction in ("input", "output") for bus in buses[direction]]
+    groups.append("inside top")
+    groups += [f"inside {tile}" for tile in tiles]
+    groups.append("whole design")
+    return groups
 
 
 def main():
@@ -51,6 +86,7 @@ def main():
     parser.add_argument("--sdc", required=True)
     parser.add_argument("--top", default="dpd_top")
     parser.add_argument("--tile", default="dpd_tile")
+    parser.add_argument("--copies", type=int, help="tile copies the top must hold")
     parser.add_argument("--work", required=True)
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
@@ -65,6 +101,14 @@ def main():
     if not tiles:
         print(f"FAIL flat timing: no {args.tile} instance in {args.top_netlist}")
         return 1
+    if args.copies is not None and len(tiles) != args.copies:
+        print(f"FAIL flat timing: {len(tiles)} copies of {args.tile} in {args.top_netlist}, not {args.copies}")
+        return 1
+    buses = port_buses(args.top_netlist, args.top)
+    if not buses["input"] or not buses["output"]:
+        print(f"FAIL flat timing: no ports of {args.top} in {args.top_netlist}")
+        return 1
+    groups = expected_groups(tiles, buses)
 
     # Parasitics: the flow's SPEF, else extraction from the final DEF with the kit's rules
     environment = dict(os.environ)
@@ -83,8 +127,8 @@ def main():
             script.write_text(EXTRACT.format(definition=definition, rules=args.rules, spef=extracted))
             environment["LEFS"] = " ".join(args.lef)
             print(f"flat timing: extracting the {level} from {definition}")
-            code = run(["openroad", "-no_init", "-threads", str(args.threads), "-exit", str(script)],
-                       work / f"extract_{level}.log", environment)
+            code, _, _ = run(["openroad", "-no_init", "-threads", str(args.threads), "-exit", str(script)],
+                             work / f"extract_{level}.log", environment)
             if code != 0 or not extracted.exists():
                 print(f"FAIL flat timing: extraction of the {level} failed, see {work / f'extract_{level}.log'}")
                 return 1
@@ -99,6 +143,8 @@ def main():
     # One session per corner: setup and hold at SS, hold at FF
     results = {}
     failures = []
+    notes = []
+    sessions = []
     for corner, libs, checks in (("ss", args.ss_lib, "both"), ("ff", args.ff_lib, "min")):
         environment.update({
             "TOP": args.top, "TOP_NETLIST": args.top_netlist, "TILE_NETLIST": args.tile_netlist, "TOP_SPEF": spefs[0],
@@ -106,20 +152,20 @@ def main():
             "CLOCKS": "ideal" if args.no_parasitics else "propagated", "TILES": " ".join(tiles),
             "REPORT": str(work / f"{corner}.tsv"), "PATHS": str(work / f"{corner}.paths"),
         })
-        started = time.time()
-        code = run(["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit", str(SCRIPT)],
-                   work / f"{corner}.log", environment)
-        print(f"flat timing: {corner} session took {time.time() - started:.0f} s, log {work / f'{corner}.log'}")
+        log = work / f"{corner}.log"
+        code, seconds, memory = run(["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",
+                                     str(SCRIPT)], log, environment)
+        sessions.append(f"{corner} session {seconds:.0f} s, peak {memory:.2f} GB")
+        print(f"flat timing: {sessions[-1]}, log {log}")
         if code != 0:
-            print(f"FAIL flat timing: the {corner} session stopped, see {work / f'{corner}.log'}")
+            print(f"FAIL flat timing: the {corner} session stopped, see {log}")
             return 1
 
         # Parasitics that name pins, nets or instances the netlists lack mean the two do not belong together.
-        log = (work / f"{corner}.log").read_text()
-        mismatches = len(re.findall(r"^Warning 16(48|49|50|51|52)\b", log, re.M))
+        text = log.read_text()
+        mismatches = len(re.findall(r"^Warning 16(48|49|50|51|52)\b", text, re.M))
         if mismatches:
-            print(f"FAIL flat timing: {mismatches} parasitic entries match nothing in the netlists, "
-                  f"see {work / f'{corner}.log'}")
+            print(f"FAIL flat timing: {mismatches} parasitic entries match nothing in the netlists, see {log}")
             return 1
         if spefs[0]:
             annotation = (work / f"{corner}.tsv.annotation").read_text()
@@ -133,34 +179,61 @@ def main():
             if loaded or partial:
                 failures.append(f"{corner}: {loaded + partial} loaded nets lack parasitics, see "
                                 f"{work / f'{corner}.tsv.annotation'}")
-        expected = (len(tiles) - 1 + 2 + 2 * len(tiles) + 1) * (2 if checks == "both" else 1)
-        lines = (work / f"{corner}.tsv").read_text().splitlines()
-        if len(lines) != expected:
-            print(f"FAIL flat timing: the {corner} session reported {len(lines)} of {expected} groups")
-            return 1
-        for line in lines:
-            fields = line.split("\t")
-            check, group = fields[0], fields[1]
-            label = ("setup" if check == "max" else "hold") + f" {corner.upper()}"
-            if fields[2] == "none":
-                results[(group, label)] = None
-                if group.startswith("neighbour"):
-                    failures.append(f"{label}: no path between {group[10:]}")
-                continue
-            slack = float(fields[2])
-            results[(group, label)] = (slack, fields[3], fields[4])
-            if slack < 0:
-                failures.append(f"{label} {group}: {slack:.1f} ps, {fields[3]} to {fields[4]}")
 
+        # Every group of every check once, each with a path, unless it is the clock or held by case analysis
+        wanted = [(check, group) for check in (("max", "min") if checks == "both" else ("min",)) for group in groups]
+        found = {}
+        for line in (work / f"{corner}.tsv").read_text().splitlines():
+            fields = line.split("\t")
+            if len(fields) < 3 or (fields[0], fields[1]) in found:
+                print(f"FAIL flat timing: unreadable or repeated line in {work / f'{corner}.tsv'}: {line}")
+                return 1
+            found[(fields[0], fields[1])] = fields[2:]
+        missing = [f"{check} {group}" for check, group in wanted if (check, group) not in found]
+        stray = [f"{check} {group}" for check, group in found if (check, group) not in wanted]
+        if missing or stray:
+            print(f"FAIL flat timing: the {corner} session reported {len(found)} groups against {len(wanted)}; "
+                  f"missing {missing[:5]}, unexpected {stray[:5]}")
+            return 1
+        for (check, group), fields in found.items():
+            label = ("setup" if check == "max" else "hold") + f" {corner.upper()}"
+            if fields[0] == "clock" and group.startswith("input "):
+                results[(group, label)] = "clock"
+                continue
+            if fields[0] == "held" and group.startswith(("input ", "output ")):
+                results[(group, label)] = f"held {fields[1]}"
+                notes.append(f"{label} {group}: held at {fields[1]} by case analysis, no paths")
+                continue
+            if fields[0] == "none":
+                results[(group, label)] = None
+                failures.append(f"{label} {group}: no path")
+                continue
+            slack, endpoints, failing = float(fields[0]), int(fields[1]), int(fields[2])
+            results[(group, label)] = (slack, endpoints, failing, fields[3], fields[4])
+            if slack < 0:
+                failures.append(f"{label} {group}: {slack:.1f} ps, {failing} of {endpoints} endpoints, "
+                                f"{fields[3]} to {fields[4]}")
+
+    # Worst slack (ps) and failing endpoints of each group
     labels = ["setup SS", "hold SS", "hold FF"]
-    groups = list(dict.fromkeys(group for group, _ in results))
-    print(f"{'worst slack (ps)':34}" + "".join(f"{label:>11}" for label in labels))
+    lines = [f"{'group':34}" + "".join(f"{label:>22}" for label in labels)]
     for group in groups:
         cells = []
         for label in labels:
             entry = results.get((group, label))
-            cells.append(f"{'no path' if entry is None else f'{entry[0]:.1f}':>11}")
-        print(f"{group:34}" + "".join(cells))
+            if entry is None:
+                cell = "no path"
+            elif isinstance(entry, str):
+                cell = entry
+            else:
+                cell = f"{entry[0]:.1f} ({entry[2]}/{entry[1]})"
+            cells.append(f"{cell:>22}")
+        lines.append(f"{group:34}" + "".join(cells))
+    lines.append("slack in ps (failing endpoints/endpoints); " + "; ".join(sessions))
+    (work / "summary.txt").write_text("\n".join(lines) + "\n")
+    print("\n".join(lines))
+    for note in notes:
+        print(f"  {note}")
     for failure in failures:
         print(f"  {failure}")
     trial = " (trial without parasitics)" if args.no_parasitics else ""

@@ -67,29 +67,77 @@ set report [open $::env(REPORT) w]
 set paths_file $::env(PATHS)
 file delete $paths_file
 
-# One line per group: check, group, slack (ps), start and end of its worst path; none when no path exists
+# One line per group: check, group, worst slack (ps), endpoints, failing endpoints, start and end of the worst path;
+# none when the group has no path. Path groups (clk, asynchronous checks) come back one after the other, so the
+# worst is taken over all of them.
 proc judge {check group args} {
   global report paths_file
-  set ends [find_timing_paths -path_delay $check -group_path_count 1 -endpoint_path_count 1 {*}$args]
+  set ends [find_timing_paths -path_delay $check -group_path_count 10000000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint {*}$args]
   if {[llength $ends] == 0} {
     puts $report "$check\t$group\tnone"
+    flush $report
     return
   }
-  set end [lindex $ends 0]
-  set slack [get_property $end slack]
-  set from [get_full_name [get_property $end startpoint]]
-  set to [get_full_name [get_property $end endpoint]]
-  puts $report "$check\t$group\t$slack\t$from\t$to"
+  set worst ""
+  set failing 0
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {$slack < 0} {
+      incr failing
+    }
+    if {$worst eq "" || $slack < [get_property $worst slack]} {
+      set worst $end
+    }
+  }
+  set from [get_full_name [get_property $worst startpoint]]
+  set to [get_full_name [get_property $worst endpoint]]
+  puts $report [join [list $check $group [get_property $worst slack] [llength $ends] $failing $from $to] "\t"]
   flush $report
   set out [open $paths_file a]
   puts $out "# $check $group"
   close $out
-  report_checks -path_delay $check -group_path_count 1 {*}$args -fields {fanout capacitance slew} -digits 1 \
-    >> $paths_file
+  report_checks -path_delay $check -group_path_count 1 -sort_by_slack {*}$args -format full_clock_expanded \
+    -fields {fanout capacitance slew input_pin} -digits 1 >> $paths_file
+}
+
+# Top ports by bus, the clock aside. A bus held by case analysis in this mode has no paths and says so.
+proc port_buses {ports} {
+  set buses {}
+  foreach port $ports {
+    dict lappend buses [regsub {\[\d+\]$} [get_full_name $port] ""] $port
+  }
+  return $buses
+}
+
+proc judge_ports {check direction buses} {
+  global report
+  dict for {bus ports} $buses {
+    set held [lmap port $ports { sta::pin_case_logic_value [sta::get_port_pin $port] }]
+    if {[lsearch -exact $held X] < 0} {
+      puts $report "$check\t$direction $bus\theld\t[lindex $held 0]"
+      flush $report
+      continue
+    }
+    if {$direction eq "input"} {
+      judge $check "$direction $bus" -from $ports
+    } else {
+      judge $check "$direction $bus" -to $ports
+    }
+  }
 }
 
 set checks [expr {$::env(CHECKS) eq "both" ? {max min} : $::env(CHECKS)}]
 set count [llength $tiles]
+set top_cells {}
+foreach cell [get_cells *] {
+  if {[get_full_name $cell] ni $tiles} {
+    lappend top_cells $cell
+  }
+}
+set inputs [port_buses [all_inputs -no_clocks]]
+set outputs [port_buses [all_outputs]]
+set clocks [dict keys [dict remove [port_buses [all_inputs]] {*}[dict keys $inputs]]]
 foreach check $checks {
   # Neighbour paths: out of one tile's east side into the next tile. A second -through on the partner pin finds
   # nothing, because both pins lie on one net.
@@ -109,7 +157,15 @@ foreach check $checks {
   }
   judge $check "$last east to top" -through [get_pins "$last/east_* $last/scan_out*"]
 
-  # Inside: the worst path that ends in each tile, and the worst of the whole design
+  # Top ports
+  foreach bus $clocks {
+    puts $report "$check\tinput $bus\tclock"
+  }
+  judge_ports $check input $inputs
+  judge_ports $check output $outputs
+
+  # Inside: the top's own cells, the paths that end in each tile, and the whole design
+  judge $check "inside top" -from $top_cells -to $top_cells
   foreach tile $tiles {
     judge $check "inside $tile" -to [get_cells $tile/*]
   }

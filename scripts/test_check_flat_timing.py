@@ -1,4 +1,5 @@
-"""Flat timing check on a small top with two tiles: met and missed clocks, and good, short or missing parasitics."""
+"""Flat timing check on a small top with two tiles: met and missed clocks, groups without paths, and good, short or
+missing parasitics."""
 import os
 import subprocess
 import sys
@@ -28,6 +29,8 @@ module timing_tile (clk, west_data, east_data, pipe_en, rst_n, scan_en, scan_in,
   wire enable_qn;
   wire reset_qn;
   wire both;
+  wire scan_mode;
+  wire mode_qn;
 
   DFFHQNx1_ASAP7_75t_L west (.CLK(clk), .D(west_data), .QN(west_qn));
   INVx1_ASAP7_75t_L turn (.A(west_qn), .Y(middle));
@@ -36,11 +39,13 @@ module timing_tile (clk, west_data, east_data, pipe_en, rst_n, scan_en, scan_in,
   DFFHQNx1_ASAP7_75t_L enable (.CLK(clk), .D(pipe_en), .QN(enable_qn));
   DFFHQNx1_ASAP7_75t_L reset (.CLK(clk), .D(rst_n), .QN(reset_qn));
   AND2x2_ASAP7_75t_L join (.A(enable_qn), .B(reset_qn), .Y(both));
+  AND2x2_ASAP7_75t_L test (.A(both), .B(scan_en), .Y(scan_mode));
+  DFFHQNx1_ASAP7_75t_L mode (.CLK(clk), .D(scan_mode), .QN(mode_qn));
   BUFx2_ASAP7_75t_L pass (.A(scan_in), .Y(scan_out));
 endmodule
 """
 
-# A top flop, two tiles in a row and a top flop after them
+# A top flop, two tiles in a row, a top flop after them and one beside
 TOP = """\
 module timing_top (clk, data_in, data_out, pipe_en, rst_n, scan_en, scan_in, scan_out);
   input clk;
@@ -55,6 +60,7 @@ module timing_top (clk, data_in, data_out, pipe_en, rst_n, scan_en, scan_in, sca
   wire between;
   wire last;
   wire scan_between;
+  wire echo_qn;
 
   DFFHQNx1_ASAP7_75t_L feed (.CLK(clk), .D(data_in), .QN(feed_qn));
   timing_tile u_tile_0 (.clk(clk), .west_data(feed_qn), .east_data(between), .pipe_en(pipe_en), .rst_n(rst_n),
@@ -62,6 +68,7 @@ module timing_top (clk, data_in, data_out, pipe_en, rst_n, scan_en, scan_in, sca
   timing_tile u_tile_1 (.clk(clk), .west_data(between), .east_data(last), .pipe_en(pipe_en), .rst_n(rst_n),
     .scan_en(scan_en), .scan_in(scan_between), .scan_out(scan_out));
   DFFHQNx1_ASAP7_75t_L collect (.CLK(clk), .D(last), .QN(data_out));
+  DFFHQNx1_ASAP7_75t_L echo (.CLK(clk), .D(feed_qn), .QN(echo_qn));
 endmodule
 """
 OUTPUTS = {"QN", "Y", "east_data", "scan_out", "data_out"}
@@ -97,8 +104,8 @@ def spef(text, drop=(), extra=()):
     return "\n".join(lines) + "\n"
 
 
-def run(tmp_path, sdc, *extra):
-    (tmp_path / "top.v").write_text(TOP)
+def run(tmp_path, sdc, *extra, top=TOP):
+    (tmp_path / "top.v").write_text(top)
     (tmp_path / "tile.v").write_text(TILE)
     command = [sys.executable, str(SCRIPT), "--top", "timing_top", "--tile", "timing_tile", "--work",
                str(tmp_path / "work"), "--top-netlist", str(tmp_path / "top.v"), "--tile-netlist",
@@ -110,16 +117,54 @@ def run(tmp_path, sdc, *extra):
     return result.returncode, result.stdout
 
 
+def constraints(tmp_path, *lines):
+    """The met clock's constraints with lines added."""
+    path = tmp_path / "added.sdc"
+    path.write_text((CASES / "timing_met.sdc").read_text() + "\n".join(lines) + "\n")
+    return str(path)
+
+
 def test_met_clock_passes(tmp_path):
     code, text = run(tmp_path, "timing_met.sdc", "--no-parasitics")
     assert code == 0, text
-    assert "neighbour u_tile_0 u_tile_1" in text
+    table = text.split("group", 1)[1]
+    for group in ("neighbour u_tile_0 u_tile_1", "top to u_tile_0 west", "top to u_tile_1 controls",
+                  "u_tile_1 east to top", "input data_in", "input scan_en", "output data_out", "output scan_out",
+                  "inside top", "inside u_tile_1", "whole design"):
+        assert group in table
+    assert "no path" not in table
 
 
 def test_missed_clock_fails(tmp_path):
     code, text = run(tmp_path, "timing_missed.sdc", "--no-parasitics")
     assert code == 1
     assert "setup SS neighbour u_tile_0 u_tile_1" in text
+    assert "setup SS input data_in" in text
+
+
+def test_missed_hold_fails(tmp_path):
+    sdc = constraints(tmp_path, "set_clock_uncertainty -hold 300 [get_clocks clk]")
+    code, text = run(tmp_path, sdc, "--no-parasitics")
+    assert code == 1
+    assert "hold FF neighbour u_tile_0 u_tile_1" in text and "hold SS top to u_tile_1 controls" in text
+
+
+def test_held_port_has_no_paths(tmp_path):
+    sdc = constraints(tmp_path, "set_case_analysis 0 [get_ports scan_en]")
+    code, text = run(tmp_path, sdc, "--no-parasitics")
+    assert code == 0, text
+    assert "hold FF input scan_en: held at 0 by case analysis" in text
+
+
+def test_port_without_paths_fails(tmp_path):
+    code, text = run(tmp_path, "timing_met.sdc", "--no-parasitics", top=TOP.replace(".D(data_in)", ".D(1'b0)"))
+    assert code == 1
+    assert "setup SS input data_in: no path" in text and "hold FF input data_in: no path" in text
+
+
+def test_wrong_copy_count_fails(tmp_path):
+    code, text = run(tmp_path, "timing_met.sdc", "--no-parasitics", "--copies", "3")
+    assert code == 1 and "2 copies of timing_tile" in text
 
 
 def parasitics(tmp_path, **changes):
