@@ -1,108 +1,397 @@
 Integration notes
 =================
 
-sardinia-dpd is delivered as one hard macro, ``dpd_top``, which holds eight
-copies of the hardened tile ``dpd_tile``. This page gives what the chip's
-integration needs beyond the port list of the interface description. The
-figures come from the routed layouts of the flow (runs/README.rst) and the
-sign-off runs recorded in runs/signoff.csv.
+sardinia-dpd is delivered as one hard macro, ``dpd_top``. It holds eight copies
+of the hardened tile ``dpd_tile`` in a row along its south edge, ``u_tile_0``
+at the west end, and fourteen SRAM macros. This page gives what the chip's
+integration needs beyond the port list of the interface description.
+
+Every figure below comes from run 7 of the run table (runs/README.rst): the
+layouts of three lanes and the sign-off runs of both levels on them, recorded
+in runs/signoff.csv, runs/signoff_tile.txt and runs/signoff_top.txt. Figures
+taken from the flow's own timing of that build name the flow notes (Results)
+as their source. On run 7 the tile's sign-off gave PASS and the top's OPEN,
+with only the testbench's mutant score on the pending list (README).
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``dpd_top``
+     - ``dpd_tile``
+   * - outline
+     - 636.336 x 267.840 um (170,436 um2)
+     - 54.432 x 159.840 um (8,700 um2)
+   * - signal routing
+     - M2 to M7
+     - M2 to M6
+   * - supply pins
+     - VDD and VSS on M9 straps, 1.6 um wide every 21.6 um
+     - VDD and VSS on M6 straps
+   * - ports
+     - 669 signal ports and two supply ports
+     - 1,602 signal ports and two supply ports
+
+The outlines are from the flow notes (Results), the areas from
+runs/signoff.csv and the port counts from the sign-off runs' LVS. The top's
+pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - layer
+   * - west
+     - ``pt_in_data``, ``pt_in_valid`` in the lowest stretch, level with
+       ``u_tile_0``'s west pass-through pins. ``s_axis_tdata``,
+       ``s_axis_tuser``, ``s_axis_tlast``, ``s_axis_tvalid`` and
+       ``s_axis_tready`` beside the line memories, with the handshake at
+       the north end of that stretch.
+     - M4
+   * - east
+     - ``pt_out_data``, ``pt_out_valid`` level with ``u_tile_7``'s east
+       pass-through pins. ``m_axis_tvalid``, ``m_axis_tready``,
+       ``m_axis_tuser``, ``m_axis_tlast`` and ``m_axis_tdata`` below the grid
+       memories.
+     - M4
+   * - north
+     - ``rst_n`` at the west end, a few um from ``s_axis_tready``.
+       ``scan_in``, ``clk``, ``scan_en`` and ``scan_out`` at the middle, 1 um
+       apart.
+     - M5
+   * - south
+     - none
+     -
+
+The LEF and DEF give every pin's exact place.
+
+Pass-through pin order
+----------------------
+
+The 257-bit pass-through bus crosses the block straight: each bit leaves the
+east edge at the height at which it entered the west edge, so the blocks on
+either side can keep one bit order. The rule:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - rule
+   * - order
+     - from the south: ``valid``, then ``data[0]``, ``data[1]`` up to
+       ``data[255]``, at both edges
+   * - ends
+     - ``pt_in_X`` on the west edge and ``pt_out_X`` on the east edge, on
+       M4 at one height
+   * - tiles
+     - bit X passes ``west_pt_X`` and ``east_pt_X`` of ``u_tile_0`` to
+       ``u_tile_7`` in that order, at the same height and on M4
+   * - registers
+     - one flop at the top's west edge, one in each tile and one at the
+       top's east edge, 10 cycles in all, with no inversion, no enable and
+       no reset
+   * - pin places
+     - ``dpd_top.passthrough.csv`` in the hand-off folder, one row a bit
+       from the south: both ports with edge, layer and x and y (um), the
+       tile's pin names and the x and y of both pins on every tile
+
+``scripts/passthrough_pins.py`` checks the rule on the top's final DEF, the
+tile's LEF and the tile's final DEF, following each bit through the netlist
+from port to port, and writes the table only when every bit holds to it.
+Sign-off's bench measured the latency as 10 cycles on every bit (spread 0,
+runs/signoff.csv).
+
+Clock
+-----
+
+``clk`` is the only clock: 741 ps in function mode, 10 ns in scan shift. The
+constraints take 25 ps of setup and 8 ps of hold uncertainty. The top's tree
+is built against the tiles' own trees, whose insertion delay the tile's timing
+view gives, and the top's timing views give the block's insertion in the same
+way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+     - source
+   * - mean arrival from the ``clk`` pin at the top's 763 port registers
+     - 458.0 ps
+     - 345.4 ps
+     - 280.4 ps
+     - top sign-off, clocks
+   * - furthest port register from that mean (limit 37.05 ps)
+     - 19.4 ps
+     - 14.5 ps
+     - 12.4 ps
+     - top sign-off, clocks
+   * - skew of the top's own tree
+     - 59.3 ps
+     -
+     -
+     - top sign-off, figures (``clock_skew_ns``)
+   * - insertion to any register, across the hierarchy (limit 650 ps)
+     - 483.2 ps
+     - to be measured
+     - 297.8 ps
+     - flow notes, Results
+   * - skew across the hierarchy (limit 120 ps)
+     - 64.9 ps
+     - to be measured
+     - 57.1 ps
+     - flow notes, Results
+
+Port budgets count from the mean arrival at the port registers, so the
+insertion delay lies outside them. A neighbouring block that talks to these
+ports should balance its own port registers to the same arrival: counted from
+the point where its tree and ours part, its clock should reach them 458 ps
+(SS) or 280 ps (FF) after the clock reaches our ``clk`` pin. Every picosecond
+by which its registers are early or late comes off the setup or hold budget of
+the ports between us. The memories' clock pins lie within 15 ps of the
+registers' mean at both corners (``make check-clock-tree``, run 7).
+
+Port budgets
+------------
+
+Each budget is the delay outside the block, counted from the mean clock
+arrival at the port registers, as max / min. Inputs are driven by a
+``BUFx4_ASAP7_75t_L``, ``clk`` too, and every output drives 10 fF. The
+figures are those of ``constraints/dpd_top.sdc`` and the ``[[timing.port]]``
+entries of the top's sign-off configuration, which apply in both modes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - dir
+     - func (741 ps)
+     - shift (10 ns)
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``s_axis_tvalid``
+     - in
+     - 330 / 0 ps
+     - 330 / 0 ps
+   * - ``s_axis_tready``
+     - out
+     - 330 / 0 ps
+     - 330 / 0 ps
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``,
+       ``m_axis_tvalid``
+     - out
+     - 370 / 0 ps
+     - 370 / 0 ps
+   * - ``m_axis_tready``
+     - in
+     - 370 / 0 ps
+     - 370 / 0 ps
+   * - ``pt_in_data``, ``pt_in_valid``
+     - in
+     - 300 / 0 ps
+     - 300 / 0 ps
+   * - ``pt_out_data``, ``pt_out_valid``
+     - out
+     - 300 / 0 ps
+     - 300 / 0 ps
+   * - ``rst_n``
+     - in
+     - 100 / 0 ps
+     - 100 / 0 ps
+   * - ``scan_in``
+     - in
+     - 300 / 0 ps
+     - 300 / 0 ps
+   * - ``scan_out``
+     - out
+     - 300 / 0 ps
+     - 300 / 0 ps
+   * - ``scan_en`` (one cycle at 741 ps, see Scan)
+     - in
+     - see ``constraints/dpd_top.sdc``
+     - see ``constraints/dpd_top.sdc``
+
+``rst_n`` gets only 100 ps because it gates ``s_axis_tready`` within the
+cycle. It must come from the last flop of the chip's reset synchronizer,
+placed at the block's north-west corner, with no more than a buffer and about
+20 um of wire between.
+
+Reset
+-----
+
+``rst_n`` is active low and synchronous to ``clk``, which must run
+throughout. Hold it low for at least 16 cycles with ``scan_en`` at 0, since
+with ``scan_en`` at 1 the flops take their scan inputs and the reset does not
+reach them. Reset drops any frame in progress with its results and grid and
+returns the pending configuration to its reset values. The line memories are
+not cleared. After ``rst_n`` rises the block clears its six grid memories
+(2,048 cycles).
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - with ``rst_n`` low
+     - after ``rst_n`` rises
+   * - ``s_axis_tready``
+     - 0 in every cycle, gated by ``rst_n`` itself
+     - 0 until 2,051 cycles after the first cycle with ``rst_n`` high
+   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
+       ``s_axis_tvalid``
+     - ignored
+     - ignored until ``s_axis_tready`` rises. A frame without a
+       configuration beat ahead of it runs with the reset values.
+   * - ``m_axis_tvalid``
+     - 0 from the second cycle, from a register of ``rst_n`` next to the
+       port, so a sink can still take one beat in the first cycle
+     - 0 until the first result beat of the next frame
+   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``
+     - undefined, since ``m_axis_tvalid`` is 0
+     - undefined while ``m_axis_tvalid`` is 0
+   * - ``m_axis_tready``
+     - matters only in the first cycle, while ``m_axis_tvalid`` can still
+       be 1
+     - as usual
+   * - ``pt_in_*``, ``pt_out_*``
+     - no reset: ``pt_out`` carries ``pt_in`` of 10 cycles earlier
+     - the same. After power-up ``pt_out`` is defined once 10 cycles of
+       defined input have passed.
+   * - ``scan_in``, ``scan_out``
+     - no function in reset
+     - no function in function mode
+
+Scan
+----
+
+Every flop of both levels is a scan flop. Eight chains run from ``scan_in[i]``
+through one band of the top's own flops, from east to west, then through chain
+i of ``u_tile_0`` to ``u_tile_7`` in turn, and leave on ``scan_out[i]``. The
+fourteen memories are not on the chains. Each scan flop stores the inverse of
+its scan input, so a chain inverts at every stage, and pattern tools must take
+the chains from the final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - chains
+     - 8
+   * - registers of the top's own, all on the chains
+     - 12,006 (top sign-off, equiv)
+   * - registers of one tile, all on the chains
+     - 5,157 (tile sign-off, equiv)
+   * - length of each chain, port to port
+     - to be measured
+   * - shift clock
+     - 10 ns, ``scan_en`` at 1
+   * - capture
+     - function mode, 741 ps, ``scan_en`` at 0
+   * - ``scan_en``
+     - must settle within one cycle at 741 ps; input budget: see
+       ``constraints/dpd_top.sdc``
+   * - ``scan_in``, ``scan_out``
+     - 300 ps outside, in both modes (Port budgets)
+
+``scan_en`` reaches every scan flop and the test enable of every clock gate
+through a buffer tree at each level. The chain hops are timed at 741 ps as
+well, because the scan flops' Liberty checks the scan input whatever the
+enable.
+
+Power and IR drop
+-----------------
+
+Power on the testbench's workload run, function mode at 741 ps, corner TT:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power
+     - source
+   * - ``dpd_tile``, one copy
+     - 13.21 mW
+     - tile sign-off, power
+   * - ``dpd_top``, the whole block
+     - 232.6 mW
+     - top sign-off, power
+
+Static IR drop is shared between the levels, and the two add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the supply
+     - VDD drop
+     - VSS drop
+   * - ``dpd_tile``
+     - 1.0%
+     - 0.45% (3.17 mV)
+     - 0.37% (2.62 mV)
+   * - ``dpd_top``
+     - 2.0%
+     - 1.44% (10.1 mV)
+     - 1.69% (11.8 mV)
+
+The top's analysis loads each tile with its own run's 13.2 mW, each
+``fakeram_256x128`` with 4 mW and each ``fakeram7_2048x39`` with 3 mW. For a
+cell in a tile the worst case is the sum of both levels, 1.89% of the supply
+on VDD and 2.06% on VSS below the top's supply pins. The chip's own grid down
+to those pins is outside both shares.
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels to ``build/handoff/LEVEL/``:
+``make handoff`` writes the views of both levels to
+``build/flow/handoff/LEVEL/``:
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
+     - made from
    * - layout
-     - ``LEVEL.gds`` (the top's holds the tile's and the memories' layouts)
+     - ``LEVEL.gds``
+     - the final DEF, drawn with the kit's layer map and cell layouts, the
+       top's with the tile's GDS. The kit has no layout of the memories, so
+       they are empty cells, and the block's DRC and LVS do not cover them.
    * - abstract
      - ``LEVEL.lef``
+     - the final database, every occupied layer blocked over the outline
    * - timing
-     - ``LEVEL.ss.lib``, ``LEVEL.ff.lib`` and ``LEVEL.tt.lib``, each written
-       in a session with only that corner loaded, from constraints without a
-       driving cell on the clock
+     - ``LEVEL.ss.lib``, ``LEVEL.ff.lib``, ``LEVEL.tt.lib``
+     - the final database and SPEF, each corner in a session of its own, from
+       the constraints without a driver on ``clk``
    * - netlist
-     - ``LEVEL.final.v`` (fillers and decaps left out)
+     - ``LEVEL.final.v``
+     - the final database, fillers and decaps left out
    * - parasitics
      - ``LEVEL.final.spef``
+     - extraction with the platform's rules
    * - constraints
      - ``LEVEL.final.sdc``
+     - ``constraints/LEVEL.sdc`` as the final stage applied it
    * - placement and routing
      - ``LEVEL.final.def``
+     - the final database
+   * - pass-through pins
+     - ``dpd_top.passthrough.csv``
+     - ``scripts/passthrough_pins.py`` on the final DEFs and the tile's LEF
 
-The timing views of the top count its own paths only. Paths inside the tiles
-are timed in the tile's own sign-off. Flat timing of both levels together is
-run by ``make check-flat-timing``.
+The top's timing views count its own paths only, with each tile as its own
+view. Paths inside the tiles are timed in the tile's sign-off.
 
-Clock
------
-
-``clk`` is the only clock. The top's tree is balanced against the tiles' own
-trees, whose insertion delay the tile's timing view gives. On the routed
-layouts at SS the insertion delay from the ``clk`` pin to the registers is
-483 ps across the hierarchy, with 65 ps of skew (limits 650 ps and 120 ps,
-``make check-clock-tree``). A neighbouring block's clock should be balanced to
-that insertion delay. Port budgets are counted from the mean clock arrival at
-the port registers, which sit within 30 ps of that mean.
-
-Ports
------
-
-.. list-table::
-   :header-rows: 1
-
-   * - ports
-     - budget outside the block at 741 ps
-   * - ``s_axis_tdata``, ``s_axis_tuser``, ``s_axis_tlast``,
-       ``s_axis_tvalid``
-     - 330 ps input delay
-   * - ``s_axis_tready``
-     - 330 ps output delay
-   * - ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast``,
-       ``m_axis_tvalid``
-     - 370 ps output delay
-   * - ``m_axis_tready``
-     - 370 ps input delay
-   * - ``pt_in_data``, ``pt_in_valid``
-     - 300 ps input delay
-   * - ``pt_out_data``, ``pt_out_valid``
-     - 300 ps output delay
-   * - ``rst_n``
-     - 100 ps input delay, because it gates ``s_axis_tready`` within the
-       cycle. It must come from a flop of the reset synchronizer close to the
-       block's north-west corner.
-   * - ``scan_in``, ``scan_out``, ``scan_en``
-     - see ``constraints/dpd_top.sdc``
-
-Pins
-----
-
-The input stream and ``pt_in`` are on the west edge, the output stream and
-``pt_out`` on the east edge. ``clk``, ``rst_n`` and the scan ports are on the
-north edge, with ``rst_n`` at its west end. Bit k of ``pt_in_data`` stands
-level with bit k of the first tile's west pass-through pins, and bit k of
-``pt_out_data`` level with bit k of the last tile's east pins, so the
-pass-through pin order is the same at both ends and both follow the tile's.
-The LEF and DEF of the top give every pin's place.
-
-Reset
------
-
-Hold ``rst_n`` low for at least 16 cycles. ``s_axis_tready`` is 0 in every
-cycle with ``rst_n`` low. ``m_axis_tvalid`` is 0 from the second such cycle,
-so a sink can still take one beat in the first cycle of a reset. After
-``rst_n`` rises the block clears its grid memories and raises
-``s_axis_tready`` 2,051 cycles later. The pass-through has no reset and
-carries data through reset.
-
-Power
------
-
-On the testbench's workload at the SS corner, sign-off measured 13.2 mW for
-one tile (runs/signoff.csv). The top's own run, with the eight tiles counted
-at that power, read 232 mW. Static IR drop is shared as 1.0% for the tile
-and 2.0% for the top. Both levels' runs passed their share.
+The memories have a typical-corner view only and are timed at SS and FF with
+a 10% derate. The following therefore rest on that model and are estimates:
+every SS and FF figure of a path that starts or ends at a memory, in the top's
+sign-off and in ``dpd_top.ss.lib`` and ``dpd_top.ff.lib``, the memories' 50 ps
+of input hold, the memories' part of the top's 232.6 mW, and the top's IR
+drop, which counts each memory at a fixed power. The tile holds no memory, so
+its views and figures do not depend on them.
