@@ -26,40 +26,19 @@
     "sync": true
   },
   "bench": {
-    "top": "dpd_tb",
+    "top": "dpd_tile_tb",
     "files": [
-      "models/fakeram_256x128.v",
-      "models/fakeram7_2048x39.v",
-      "rtl/dpd_grid.sv",
-      "rtl/dpd_grid_out.sv",
-      "rtl/dpd_line_feeder.sv",
-      "rtl/dpd_pipe_ctrl.sv",
-      "rtl/dpd_solver.sv",
-      "rtl/dpd_splat.sv",
-      "rtl/dpd_sram_2048x39.sv",
-      "rtl/dpd_sram_256x128.sv",
-      "rtl/dpd_stream_in.sv",
-      "rtl/dpd_stream_out.sv",
-      "rtl/dpd_subpixel.sv",
-      "rtl/dpd_top.sv",
-      "tb/dpd_tb_passthrough.sv",
-      "tb/dpd_tb.sv"
+      "tb/dpd_tile_tb.sv"
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/tile"
     ],
     "seconds": 40,
-    "instance": "dut.u_tile_3",
     "plusargs": [
       "+test=workload",
-      "+test=widths",
-      "+test=backpressure +seed=1",
-      "+test=reset",
-      "+test=malformed",
-      "+test=shifts",
-      "+test=bases",
-      "+test=grid"
+      "+test=mixed",
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,4 +1,4 @@
-# Correlation tile, tested where it stands in the top's bench
+# Correlation tile, tested on its own
 include = "signoff/dpd_tile.limits.toml"
 design = "designs/dpd_tile.json"
 
@@ -39,12 +39,8 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
 
-# The tile's own bench drives one tile against the specification's arithmetic. A mutant of the tile's RTL sits in
-# all eight copies at the top, where an even number of inversions (of the pass-through, say) cancels out.
-[[extra_bench]]
-top = "dpd_tile_tb"
-files = ["tb/dpd_tile_tb.sv"]
-plusargs = ["+cases=tests/cases/tile"]
+# The design bench is the tile's own, so no extra bench is needed. It drives one tile against the specification's
+# arithmetic, and its workload run, tile 3 through the top's workload frame, gives power its activity.
 
 [[macro]]
 name = "fakeram_256x128"
