@@ -364,7 +364,8 @@ Hand-off views
        they are empty cells, and the block's DRC and LVS do not cover them.
    * - abstract
      - ``LEVEL.lef``
-     - the final database, every occupied layer blocked over the outline
+     - the final database, with every layer that the level uses (M1 to M9
+       at the top) blocked over the whole outline
    * - timing
      - ``LEVEL.ss.lib``, ``LEVEL.ff.lib``, ``LEVEL.tt.lib``
      - the final database and SPEF, each corner in a session of its own, from
