@@ -143,6 +143,7 @@ module dpd_tile_tb;
   endfunction
 
   task automatic load_case(output bit loaded);
+    bit stray;
     loaded = 1'b0;
     foreach (length_words[i])
       length_words[i] = '0;
@@ -176,8 +177,14 @@ module dpd_tile_tb;
     $readmemh(case_file("control"), control_lines, 0, cycles);
     $readmemh(case_file("west"), west_lines, 0, steps);
     $readmemh(case_file("east"), east_lines, 0, events);
-    if (!control_lines[cycles][2] || control_lines[cycles-1][2] || !west_lines[steps][IN_W]
-        || west_lines[steps-1][IN_W] || !east_lines[events][OUT_W] || east_lines[events-1][OUT_W]) begin
+    stray = 1'b0;
+    for (int i = 0; i < cycles; i++)
+      stray |= control_lines[i][2];
+    for (int i = 0; i < steps; i++)
+      stray |= west_lines[i][IN_W];
+    for (int i = 0; i < events; i++)
+      stray |= east_lines[i][OUT_W];
+    if (stray || !control_lines[cycles][2] || !west_lines[steps][IN_W] || !east_lines[events][OUT_W]) begin
       fail($sformatf("test %s: case files do not match their lengths (%0d cycles, %0d steps, %0d events)",
                      test, cycles, steps, events));
       return;
