@@ -88,6 +88,90 @@ Figures printed by the testbench:
    * - ``passthrough_latency_spread_cycles``
      - largest minus smallest latency over the 257 bits
 
+Tile testbench
+--------------
+
+``tb/dpd_tile_tb.sv`` drives one ``dpd_tile`` through its ports and is the
+design bench of the tile's sign-off. ``tests/gen_tile_cases.py`` writes its
+cases to ``tests/cases/tile/RUN/``: ``rst_n`` and ``pipe_en`` for every cycle,
+the west inputs for every step, and the east outputs expected after every
+event. The expected outputs follow the scoring and running-best rules of the
+specification and the tile's port timing in the interface description. The
+generator computes them on the column stream and knows nothing of the RTL's
+stages. In the workload run it also compares every score of the tile with the
+reference model's.
+
+The bench follows the tile's registered ``rst_n`` and ``pipe_en`` to count
+steps and events. An event is an edge at which the tile steps or at which a
+reset first acts, and every output must hold between events. In every cycle
+the bench checks:
+
+* the east flags, which a reset clears until new columns arrive
+* the east columns from the second step on, also through resets, because the
+  column registers have no reset
+* the east records from the second step on. The record of the first step
+  after a reset is skipped, since its score may have been complete before the
+  reset. A column that was inside the tile when the reset came meets its
+  record with MIN.
+* the pass-through, one cycle behind on every bit, also during reset
+
+``scan_out`` is not compared, because scan insertion connects it to the
+chains in the final netlist. The west inputs carry random values in cycles
+without a step, except in the workload run, where they hold as a neighbour's
+outputs do.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - what it covers
+   * - ``workload``
+     - tile 3 (shift -1) through the top's workload frame: 36,864 columns and
+       45 bubble steps at one step per cycle, with the records of tiles 0 to 2
+       from the model's scores. Power takes its activity from this run.
+   * - ``mixed``
+     - 3,000 steps of random and structured columns with every pair of flag
+       values, flat, faint, sparse and full-scale windows, random stalls, and
+       random ``pipe_en`` during the first reset
+   * - ``reset``
+     - nine resets in mid-stream with ``pipe_en`` low, high or random while
+       ``rst_n`` is low, so that some resets take one more step as they start.
+       Mostly empty records meet the first scores after each reset.
+
+Over the three runs the valid windows reach every leading bit of a variance
+from 4 to 27 and all 192 mantissas of the root table, in every lane and on
+both sides, and the generator stops if one is missing. No other leading bit
+occurs, because a nonzero variance is at least 24 and stays below 2^28.
+Without ``+test`` the bench runs all three in turn, as CI's unit bench does.
+
+Note that the workload keeps the tile busy for the whole run, so the tile's
+power is a full-rate figure. In the top's workload run the tiles are idle for
+most of the time, while the solver passes run.
+
+The tile's sign-off function checks on commit 9931d72 gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - bench
+     - all three runs pass, in 0.52 s (workload), 0.14 s (mixed) and 0.08 s
+       (reset) of simulation
+   * - coverage
+     - 100% of 240 lines and of 87 branches
+   * - mutants
+     - 28 of 30 over all modules and 20 of 20 in control logic
+
+Both survivors hold the ``flat`` flag at 0, once in lane 2's normalization and
+once in lane 0's score. They change no output. A variance of 0 gives the
+mantissa 0, whose root in the table is 0, so the two products give the score
+0 just as the flag does. The proof step did not settle them within its time.
+Two other draws (``--seed`` 2 and 3) caught 29 of 30 and 20 of 20, and each
+left one survivor of the same kind. The reset run also failed on hand-made
+copies of the tile without the reset of the enable, of the window's valid bits
+or of the score's last valid bit.
+
 Unit benches
 ------------
 
@@ -97,10 +181,7 @@ Unit benches
    * - bench
      - checks
    * - ``tb/dpd_tile_tb.sv``
-     - the tile against the specification's arithmetic, computed in
-       ``tests/gen_tile_cases.py``: random and structured columns with every
-       flag combination and random stalls, every mantissa of the root table
-       and every reachable shift
+     - the tile's design bench (see above), all three runs in turn
    * - ``tb/dpd_sram_tb.sv``
      - one word written twice and read back through each memory wrapper
    * - ``tb/dpd_grid_tb.sv``
