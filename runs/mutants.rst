@@ -3,81 +3,122 @@ Mutants at the top
 
 Sign-off draws 30 mutants over all modules of ``dpd_top`` (26 must be
 caught) and 20 in control logic (14 must be caught). The first run, on the
-RTL of commit 333b77b with the first testbench, caught 22 of the 30:
+first testbench, caught 22 of the 30 and showed three gaps, each of which got
+a test: a reset in the middle of a grid packet (``reset`` segment 3), a frame
+against its own negative for the low score clamp and a low-contrast frame for
+variances below 2^8 (both in ``shifts``).
+
+The present figures come from the mutants step of sign-off 1.6d on the RTL
+and bench of commit 356e338 (run ``top_p20``, ``--only mutants -j 4``):
 
 .. code-block:: text
 
-   FAIL  mutants      1 of 2 items passed, 628 s
-         fail all: 73.333 % (at least 85), 22 of 30 caught (0 others proved equivalent)
+   OPEN  mutants      1 of 2 items passed, 1099 s
+         fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
 
-Three survivors showed real gaps in the tests, and each got a better test:
+The control draw caught all 20 (2 more were proved equivalent). A second step
+on the same inputs (run ``top_p100``) gave the same verdict for every mutant.
 
-.. list-table::
-   :header-rows: 1
-
-   * - survivor
-     - gap
-     - new test
-   * - ``dpd_grid_out.sv``: reset of ``reserved`` stuck off
-     - no run reset the design during a grid packet
-     - ``reset`` segment 3, cut after 768 of 1,536 grid beats with the sink
-       stalled, and segment 4 after it
-   * - ``dpd_tile_score.sv``: bit 12 of the low clamp
-     - no window was anti-correlated
-     - a frame against its own negative in ``shifts`` (457 wrong beats under
-       the mutant, as the model predicted)
-   * - ``dpd_tile_normalize.sv``: bit 3 of the shift amount
-     - no valid window had a variance below 2^8
-     - a low-contrast frame in ``shifts`` (4,376 wrong beats under the mutant)
-
-The ``reset`` run also moved its mid-frame cut from 50% to 90% of the input,
-so that sums lie in every grid row when the reset comes. A hand-made mutant
-that clears only the lower half of the sum memories passes the old cut and
-fails the new one.
-
-After the tile's products were split across stages (commit cb95131) the draw
-changed. The run on commit bff558e caught 24 of 30 in the 'all' draw and 18 of
-20 in control logic (2 proved equivalent). The six survivors change nothing
-that a port can show, and the proof step did not settle them within its time:
+No port sequence shows any of the seven survivors, so no test was added.
+Sign-off settles such a mutant in one of two ways. A proof may show that no
+output changes. Otherwise it may be set aside when all it changes is a
+memory's pins while idle, reads that no output uses, or one address bit at
+every access. Sign-off runs a proof step and a spread step on each survivor,
+and neither finished within its CPU limit. The proof step has 20 s and left
+all seven of its logs empty. The spread step has 50 s and was cut in these
+frames of its search in ``top_p20``:
 
 .. list-table::
    :header-rows: 1
+   :widths: 4 22 16 12 46
 
-   * - survivor
+   * - no.
+     - change
+     - rule that would settle it
+     - spread step
      - why no port shows it
-   * - ``dpd_grid.sv``: bit 10 of the clear address inverted
-     - the clear still writes all 2,048 addresses, upper half first, and
-       nothing reads the memories during the clear
-   * - ``dpd_solver.sv``: a write-data bit during a down-neighbour fetch
-     - write enable is 0 in that cycle
-   * - ``dpd_sram_2048x39.sv``: sum bank 2's read register also loads after
-       writes
-     - the splat uses read data in the first cycle it is valid, and the
-       solver's only access in between is its own write to the same address,
-       which returns the same word
-   * - ``dpd_tile_best.sv``: bit 11 of p1 in tile 0's incoming record
-     - it survives only while every score is MIN, and then the fit gives
-       disparity 0 and confidence 0 whatever p1 holds
-   * - ``dpd_grid_out.sv``: iterate reads enabled on all three banks
-     - the extra reads only change held read data that is read again before
-       use
-   * - ``dpd_tile_variance.sv``: bit 30 of a partial covariance difference
-     - variances stay below 2^28, so the normalization shift is at most 26
-       and bit 30 never reaches the 18-bit scaled covariance
+   * - 7
+     - ``dpd_grid.sv``: bit 10 of the clear address inverted
+     - proof only, since no set-aside case fits (the addresses of the
+       clear's writes change)
+     - frame 24, 29.5 s
+     - The clear still writes 0 to each of the 2,048 addresses once, upper
+       half first. ``s_axis_tready`` is low for the whole clear and every
+       unit is reset with it, so nothing else uses the memories. A reset
+       during the clear starts it again from address 0.
+   * - 9
+     - ``dpd_solver.sv``: bit 2 of the write data set in a down-neighbour
+       fetch
+     - set aside, pins while idle (write data with write enable 0, while
+       the memory reads)
+     - frame 24, 29.9 s
+     - The memory takes write data only with write enable high, and the bit
+       is 0 again in the next cycle.
+   * - 11
+     - ``dpd_tile_normalize.sv``: bit 1 of the scale for the lowest bit
+       pair (tile 5)
+     - proof
+     - frame 20, 29.9 s
+     - It changes the right scale only for a variance below 16 (0 to 2, or 1
+       to 3). The variance 25 Sum(x^2) - (Sum x)^2 equals the sum of
+       (xi - xj)^2 over all pixel pairs, so a non-zero one is at least 24,
+       with one pixel a step off the other 24. A variance of 0 makes the
+       window flat, with score 0 and covariance 0. An invalid window scores
+       MIN.
+   * - 12
+     - ``dpd_sram_2048x39.sv``: sum bank 2's read register also loads after a
+       write
+     - proof, since no memory pin changes (the extra loads are reads that
+       no output uses)
+     - frame 11, 37.1 s
+     - The splat's old-sum capture and the solver's weight capture both
+       sample the register in the cycle after their own read loaded it. A
+       memory makes one access a cycle, so a load after a write never falls
+       in such a cycle. The solver's last pass writes 0 right after reading
+       the same address, and that write returns the word just read.
+   * - 14
+     - ``dpd_tile_best.sv``: bit 11 of p1 stuck at 1 in tile 0's incoming
+       record
+     - proof
+     - frame 13, 37.6 s
+     - Tile 0 starts from the empty record, and p1 is replaced as soon as a
+       score beats the best. The bit therefore survives only when all eight
+       scores of a column are MIN. Then c0 is MIN, and the fit gives
+       disparity 0 and confidence 0 whatever p1 holds.
+   * - 22
+     - ``dpd_grid_out.sv``: iterate reads on all three banks
+     - set aside, reads that no output uses
+     - frame 32, 30.5 s
+     - The two other banks read address 0. The grid reader only uses the word
+       of its own read. The next solver's first pass cancels held iterates
+       (lambda 0, neighbour sum 0), and later passes fetch every iterate
+       they use.
+   * - 27
+     - ``dpd_tile_variance.sv``: bit 30 of the partial covariance
+       difference stuck at 0 (tile 5)
+     - proof
+     - frame 24, 34.4 s
+     - It can only flip covariance bit 30. The largest variance is
+       12 x 13 x 1023^2 = 163,258,524, below 2^28, so each scale is at most
+       13 and the shift at most 26. The 18 bits kept then reach covariance
+       bit 28 at most.
 
-At three lanes (commit bb6e33c, in a run of CI's steps on a clean clone) the
-draw caught 23 of 30. The seventh survivor is in the tile's normalization:
-bit 1 of the scale constant for the lowest bit pair, which only a right-window
-variance below 16 would select. Every non-zero variance is at least 24 (it is
-the sum of (xi - xj)^2 over all pixel pairs, and a(25 - a) >= 24 for the count
-a of the most common value), and a variance of 0 forces the score to 0
-whatever the scale. A patched copy of the model showed no change over 40
-sparse low-contrast frames.
+We also went through a reset during the clear, a frame offered during the
+clear or the solver passes (``s_axis_tready`` stays low in both), a read
+right after a write to the same address (survivor 12), constant and
+one-pixel-off windows (survivor 11), windows of full contrast (survivor 27)
+and tile 0's record (survivor 14). None of them shows a survivor.
 
-The 'all' draw therefore stays at 23 of 30 and stands in ``signoff/pending``.
-The design was not changed for any mutant.
+The ``top_p100`` step was started with a larger patience setting. Its proof
+and spread steps had the same CPU limits, 20 s and 50 s, and the spread
+steps stopped at the same frames (26.9 to 39.8 s). The 'all' draw therefore
+stays at 23 of 30 and stands in ``signoff/pending``. Survivor 7 fits none
+of the set-aside cases, and a proof of it would have to show that the order
+of the clear's writes never reaches a port. Survivor 9 fits only if a cycle
+in which the memory reads counts as idle for its write-data pins. The design
+was not changed for any mutant.
 
 At the tile level the same RTL passes both draws. A mutant of the tile sits in
 all eight copies at the top, so an inverted pass-through valid cancels out
-there. The tile's own bench (``tb/dpd_tile_tb.sv``) therefore runs as an extra
+there. The tile's own bench (``tb/dpd_tile_tb.sv``) is therefore the design
 bench of the tile's sign-off.
