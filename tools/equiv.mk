@@ -1,12 +1,13 @@
 # Equivalence of each level's final netlist with its RTL: eqcheck against gatesyn's reference, included by the Makefile
 #
 #   make equiv                 both levels
-#   make equiv-fails           a tile netlist with one output inverted, which must fail
+#   make equiv-fails           a netlist of each level with one output inverted, each of which must fail
 #
 # The scan outputs leave the reference (--remove-port) and a copy of the netlist, and scan_en is held at 0, so the
 # function is compared as the RTL has it. At the top the chains run through the top's own flops into u_tile_0, whose
-# scan inputs the copy takes from the scan_in ports again, as in the RTL, because the tiles' pins are compared too. eqcheck refuses paths through links and inputs in its working folder: it
-# runs in the real folder of the build, with its inputs one folder below. Only exit 0 passes.
+# scan inputs the copy takes from the scan_in ports again, as in the RTL, because the tiles' pins are compared too.
+# eqcheck refuses paths through links and inputs in its working folder: it runs in the real folder of the build, with
+# its inputs one folder below. Only exit 0 passes.
 
 EQUIV := $(shell realpath -m $(BUILD))/equiv
 EQUIV_WALL ?= 3600
@@ -33,7 +34,6 @@ define equiv_job
 	   echo "verilog_design2_top: '$(2)'"; \
 	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(3),'$(realpath $(lib))')))]"; \
 	   echo "mode: replace"; \
-	   echo "golden_x: free"; \
 	   echo "coarse_cells: true"; \
 	   echo "clock: ['clk']"; \
 	   echo "constants: {scan_en: 0}"; \
@@ -54,29 +54,60 @@ empty :=
 space := $(empty) $(empty)
 TILE_EQUIV_SOURCES := rtl/dpd_pkg.sv rtl/dpd_tile.sv
 TOP_EQUIV_SOURCES := rtl/dpd_pkg.sv rtl/dpd_top.sv rtl/dpd_tile.sv
-# Without a named reset eqcheck found no relation between the top's registers; the design is always reset first.
-TOP_EQUIV_RESET := 'reset: {rst_n: 0}' 'reset_cycles: 16'
+TILE_EQUIV_JOB := 'golden_x: free'
+# The top's RTL reads past the ends of arrays in the line feeder, splat, solver and grid output (SV-276, x in the
+# findings), where simulation gives x and synthesis any value. Under golden_x: free the netlist has to agree with
+# every value of these x's, so no relation between the registers was found (u_line_feeder.left_col, which rests on
+# one, failed first) and the check ended undecided. dont_care lets such an x take the netlist's value; all other
+# bits are compared as before.
+TOP_EQUIV_JOB := 'golden_x: dont_care'
 
 equiv-tile: $(T)/final.done
 	@echo "equivalence: dpd_tile"
-	$(call equiv_job,$(T),dpd_tile,$(SS_CELLS),$(TILE_EQUIV_SOURCES),,$(T)/dpd_tile.final.v,$(EQUIV)/dpd_tile)
+	$(call equiv_job,$(T),dpd_tile,$(SS_CELLS),$(TILE_EQUIV_SOURCES),,$(T)/dpd_tile.final.v,$(EQUIV)/dpd_tile,\
+	  $(TILE_EQUIV_JOB))
 
 equiv-top: $(P)/final.done
 	@echo "equivalence: dpd_top"
 	$(call equiv_job,$(P),dpd_top,$(SS_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ss.lib,$(TOP_EQUIV_SOURCES),dpd_tile,\
-	  $(P)/dpd_top.final.v,$(EQUIV)/dpd_top,$(TOP_EQUIV_RESET))
+	  $(P)/dpd_top.final.v,$(EQUIV)/dpd_top,$(TOP_EQUIV_JOB))
 
-# The first output buffer of the tile becomes an inverter; eqcheck must not pass that.
-equiv-fails: $(T)/final.done
+equiv-fails: equiv-tile-fails equiv-top-fails
+
+# The first output buffer of the tile becomes an inverter; eqcheck must find the difference.
+equiv-tile-fails: $(T)/final.done
 	@echo "equivalence: dpd_tile with one output inverted, which must fail"
 	@mkdir -p $(EQUIV)
 	@awk 'NR > 1 && !done && previous ~ /^ BUFx[0-9a-z]+_ASAP7_75t_L output[0-9]+ / { \
 	  sub(/BUFx[0-9a-z]+_ASAP7/, "INVx2_ASAP7", previous); done = 1 } \
 	  NR > 1 { print previous } { previous = $$0 } END { print previous }' $(T)/dpd_tile.final.v > $(EQUIV)/inverted.v
 	@if cmp -s $(T)/dpd_tile.final.v $(EQUIV)/inverted.v; then echo "equiv-fails: no output buffer to invert"; exit 1; fi
-	@if $(MAKE) --no-print-directory -s equiv-tile-inverted; then echo "equiv-fails: an inverted output passed"; exit 1; \
-	  else echo "equiv-fails: the inverted output failed, as it must"; fi
+	@if $(MAKE) --no-print-directory -s equiv-tile-inverted; then echo "equiv-fails: an inverted output passed"; exit 1; fi
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV)/dpd_tile_inverted/eqcheck.out || \
+	  { echo "equiv-fails: the inverted output of dpd_tile was not found as a difference"; exit 1; }
+	@echo "equiv-fails: the inverted output of dpd_tile failed, as it must"
 
-.PHONY: equiv-tile-inverted
+# The buffer before s_axis_tready becomes an inverter. That output is 0 in every state while rst_n is 0, so the
+# difference needs no trace. An inverted m_axis_tdata[0] ended undecided instead (exit 2): its register has no reset,
+# so the RTL may start from the complement, and only a trace that loads it shows the difference.
+equiv-top-fails: $(P)/final.done
+	@echo "equivalence: dpd_top with s_axis_tready inverted, which must fail"
+	@mkdir -p $(EQUIV)
+	@awk 'NR > 1 && !done && $$0 ~ /^    \.Y\(s_axis_tready\)\);/ && previous ~ /^ BUFx[0-9a-z]+_ASAP7_75t_[A-Z]+ / { \
+	  sub(/BUFx[0-9a-z]+_ASAP7/, "INVx2_ASAP7", previous); done = 1 } \
+	  NR > 1 { print previous } { previous = $$0 } END { print previous }' $(P)/dpd_top.final.v > $(EQUIV)/top_inverted.v
+	@if cmp -s $(P)/dpd_top.final.v $(EQUIV)/top_inverted.v; then echo "equiv-fails: no buffer drives s_axis_tready"; \
+	  exit 1; fi
+	@if $(MAKE) --no-print-directory -s equiv-top-inverted; then echo "equiv-fails: an inverted output passed"; exit 1; fi
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV)/dpd_top_inverted/eqcheck.out || \
+	  { echo "equiv-fails: the inverted output of dpd_top was not found as a difference"; exit 1; }
+	@echo "equiv-fails: the inverted output of dpd_top failed, as it must"
+
+.PHONY: equiv-tile-fails equiv-top-fails equiv-tile-inverted equiv-top-inverted
 equiv-tile-inverted:
-	$(call equiv_job,$(T),dpd_tile,$(SS_CELLS),$(TILE_EQUIV_SOURCES),,$(EQUIV)/inverted.v,$(EQUIV)/dpd_tile_inverted)
+	$(call equiv_job,$(T),dpd_tile,$(SS_CELLS),$(TILE_EQUIV_SOURCES),,$(EQUIV)/inverted.v,$(EQUIV)/dpd_tile_inverted,\
+	  $(TILE_EQUIV_JOB))
+
+equiv-top-inverted:
+	$(call equiv_job,$(P),dpd_top,$(SS_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ss.lib,$(TOP_EQUIV_SOURCES),dpd_tile,\
+	  $(EQUIV)/top_inverted.v,$(EQUIV)/dpd_top_inverted,$(TOP_EQUIV_JOB))
