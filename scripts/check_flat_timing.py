@@ -63,8 +63,8 @@ def expected_groups(tiles, buses):
     groups += [f"top to {tile} controls" for tile in tiles]
     groups.append(f"{tiles[-1]} east to top")
     groups += [f"{direction} {bus}" for direction in ("input", "output") for bus in buses[direction]]
-    groups.append("inside top")
-    groups += [f"inside {tile}" for tile in tiles]
+    groups.append("ending in top")
+    groups += [f"ending in {tile}" for tile in tiles]
     groups.append("whole design")
     return groups
 
@@ -179,6 +179,13 @@ def main():
             if loaded or partial:
                 failures.append(f"{corner}: {loaded + partial} loaded nets lack parasitics, see "
                                 f"{work / f'{corner}.tsv.annotation'}")
+
+        # The register that the port budgets count from, as the constraints chose it in this session
+        constraints = (work / f"{corner}.tsv.sdc").read_text()
+        references = sorted(set(re.findall(r"-reference_pin \[get_pins (?:\{([^}]*)\}|(\S+))\]", constraints)))
+        references = [braced or plain for braced, plain in references]
+        print(f"flat timing: {corner}: port budgets count from "
+              f"{', '.join(references) if references else 'the clock edge, without a reference register'}")
 
         # Every group of every check once, each with a path, unless it is the clock or held by case analysis
         wanted = [(check, group) for check in (("max", "min") if checks == "both" else ("min",)) for group in groups]

@@ -63,42 +63,60 @@ if {$::clock_tree_built} {
 }
 puts "flat timing: constraints read after [elapsed] s"
 
+write_sdc $::env(REPORT).sdc
+
 set report [open $::env(REPORT) w]
 set paths_file $::env(PATHS)
 file delete $paths_file
 
+# Paths as plain records {slack startpoint endpoint endpoint-pin}, one per endpoint. The path objects themselves
+# are freed by the next search, so nothing keeps them.
+proc find_ends {check args} {
+  set ends {}
+  foreach end [find_timing_paths -path_delay $check -group_path_count 100000000 -endpoint_path_count 1 \
+    -unique_paths_to_endpoint {*}$args] {
+    set pin [get_property $end endpoint]
+    lappend ends [list [get_property $end slack] [get_full_name [get_property $end startpoint]] [get_full_name $pin] \
+      $pin]
+  }
+  return $ends
+}
+
 # One line per group: check, group, worst slack (ps), endpoints, failing endpoints, start and end of the worst path;
-# none when the group has no path. Path groups (clk, asynchronous checks) come back one after the other, so the
-# worst is taken over all of them.
-proc judge {check group args} {
+# none when the group has no path. The worst is taken over all path groups (clk and asynchronous checks). Its path
+# goes to the paths file, searched again with the group's own pins or with its endpoint alone.
+proc summarize {check group ends args} {
   global report paths_file
-  set ends [find_timing_paths -path_delay $check -group_path_count 10000000 -endpoint_path_count 1 \
-    -unique_paths_to_endpoint {*}$args]
   if {[llength $ends] == 0} {
     puts $report "$check\t$group\tnone"
     flush $report
     return
   }
-  set worst ""
+  set ends [lsort -real -index 0 $ends]
+  lassign [lindex $ends 0] slack from to endpoint
   set failing 0
   foreach end $ends {
-    set slack [get_property $end slack]
-    if {$slack < 0} {
-      incr failing
+    if {[lindex $end 0] >= 0} {
+      break
     }
-    if {$worst eq "" || $slack < [get_property $worst slack]} {
-      set worst $end
-    }
+    incr failing
   }
-  set from [get_full_name [get_property $worst startpoint]]
-  set to [get_full_name [get_property $worst endpoint]]
-  puts $report [join [list $check $group [get_property $worst slack] [llength $ends] $failing $from $to] "\t"]
+  puts $report [join [list $check $group $slack [llength $ends] $failing $from $to] "\t"]
   flush $report
   set out [open $paths_file a]
   puts $out "# $check $group"
   close $out
+  if {[llength $args] == 0} {
+    set args [list -to $endpoint]
+  }
   report_checks -path_delay $check -group_path_count 1 -sort_by_slack {*}$args -format full_clock_expanded \
     -fields {fanout capacitance slew input_pin} -digits 1 >> $paths_file
+  puts "flat timing: $check $group after [elapsed] s"
+}
+
+# Groups that pass given pins or start at given ports are searched on their own.
+proc judge {check group args} {
+  summarize $check $group [find_ends $check {*}$args] {*}$args
 }
 
 # Top ports by bus, the clock aside. A bus held by case analysis in this mode has no paths and says so.
@@ -110,31 +128,13 @@ proc port_buses {ports} {
   return $buses
 }
 
-proc judge_ports {check direction buses} {
-  global report
-  dict for {bus ports} $buses {
-    set held [lmap port $ports { sta::pin_case_logic_value [sta::get_port_pin $port] }]
-    if {[lsearch -exact $held X] < 0} {
-      puts $report "$check\t$direction $bus\theld\t[lindex $held 0]"
-      flush $report
-      continue
-    }
-    if {$direction eq "input"} {
-      judge $check "$direction $bus" -from $ports
-    } else {
-      judge $check "$direction $bus" -to $ports
-    }
-  }
+proc held {ports} {
+  set values [lmap port $ports { sta::pin_case_logic_value [sta::get_port_pin $port] }]
+  expr {[lsearch -exact $values X] < 0 ? [lindex $values 0] : ""}
 }
 
 set checks [expr {$::env(CHECKS) eq "both" ? {max min} : $::env(CHECKS)}]
 set count [llength $tiles]
-set top_cells {}
-foreach cell [get_cells *] {
-  if {[get_full_name $cell] ni $tiles} {
-    lappend top_cells $cell
-  }
-}
 set inputs [port_buses [all_inputs -no_clocks]]
 set outputs [port_buses [all_outputs]]
 set clocks [dict keys [dict remove [port_buses [all_inputs]] {*}[dict keys $inputs]]]
@@ -157,19 +157,47 @@ foreach check $checks {
   }
   judge $check "$last east to top" -through [get_pins "$last/east_* $last/scan_out*"]
 
-  # Top ports
+  # Input ports
   foreach bus $clocks {
     puts $report "$check\tinput $bus\tclock"
   }
-  judge_ports $check input $inputs
-  judge_ports $check output $outputs
-
-  # Inside: the top's own cells, the paths that end in each tile, and the whole design
-  judge $check "inside top" -from $top_cells -to $top_cells
-  foreach tile $tiles {
-    judge $check "inside $tile" -to [get_cells $tile/*]
+  dict for {bus ports} $inputs {
+    set value [held $ports]
+    if {$value ne ""} {
+      puts $report "$check\tinput $bus\theld\t$value"
+    } else {
+      judge $check "input $bus" -from $ports
+    }
   }
-  judge $check "whole design"
+
+  # Groups by endpoint, from one search of the whole design: output ports, the top's cells and each tile's cells
+  set ends [find_ends $check]
+  set by_endpoint {}
+  foreach end $ends {
+    lassign $end slack from name pin
+    if {[get_property $pin is_port]} {
+      set group "output [regsub {\[\d+\]$} $name {}]"
+    } elseif {[regexp {^([^/]+)/} $name -> instance] && $instance in $tiles} {
+      set group "ending in $instance"
+    } else {
+      set group "ending in top"
+    }
+    dict lappend by_endpoint $group $end
+  }
+  dict for {bus ports} $outputs {
+    set value [held $ports]
+    if {$value ne ""} {
+      puts $report "$check\toutput $bus\theld\t$value"
+    } else {
+      dict lappend by_endpoint "output $bus"
+      summarize $check "output $bus" [dict get $by_endpoint "output $bus"]
+    }
+  }
+  foreach group [list "ending in top" {*}[lmap tile $tiles { string cat "ending in " $tile }]] {
+    dict lappend by_endpoint $group
+    summarize $check $group [dict get $by_endpoint $group]
+  }
+  summarize $check "whole design" $ends
   puts "flat timing: $check paths after [elapsed] s"
 }
 close $report

@@ -130,7 +130,7 @@ def test_met_clock_passes(tmp_path):
     table = text.split("group", 1)[1]
     for group in ("neighbour u_tile_0 u_tile_1", "top to u_tile_0 west", "top to u_tile_1 controls",
                   "u_tile_1 east to top", "input data_in", "input scan_en", "output data_out", "output scan_out",
-                  "inside top", "inside u_tile_1", "whole design"):
+                  "ending in top", "ending in u_tile_1", "whole design"):
         assert group in table
     assert "no path" not in table
 
