@@ -1,4 +1,4 @@
-"""Scan shift check on small netlists: good chains, and chains broken in the netlist or in simulation."""
+"""Scan shift check on small netlists: good chains, chains broken in the netlist or in simulation, scan_en too late."""
 import os
 import subprocess
 import sys
@@ -70,8 +70,8 @@ endmodule
 """
 
 
-def run(tmp_path, top, *netlists):
-    command = [sys.executable, str(SCRIPT), "--top", top, "--chains", "2", "--work", str(tmp_path / "work"),
+def run(tmp_path, top, *netlists, options=()):
+    command = [sys.executable, str(SCRIPT), "--top", top, "--chains", "2", "--work", str(tmp_path / "work"), *options,
                "--lef", str(KIT / "lef" / "asap7sc7p5t_28_L_1x_220121a.lef"),
                "--lef", str(KIT / "lef" / "asap7sc7p5t_28_SL_1x_220121a.lef")]
     command += [argument for name in LIBERTY for argument in ("--liberty", str(KIT / "lib" / "NLDM" / name))]
@@ -87,6 +87,21 @@ def test_good_block_shifts(tmp_path):
     code, text = run(tmp_path, "scan_block", BLOCK)
     assert code == 0, text
     assert "chain 0: 129 of 129 bits as expected after 2 flops" in text
+    assert "scan_en: 1 at 20.000 ns, 0 at 680.000 ns, 1 at 700.000 ns, 0 at 1340.000 ns" in text
+    assert "at least 5.000 ns before each of 130 rising clk edges" in text
+
+
+def test_scan_en_two_cycles_ahead_passes(tmp_path):
+    code, text = run(tmp_path, "scan_block", BLOCK, options=("--scan-en-lead", "1.482"))
+    assert code == 0, text
+    assert "at least 1.482 ns before each of 130 rising clk edges" in text
+
+
+def test_scan_en_one_cycle_ahead_fails(tmp_path):
+    code, text = run(tmp_path, "scan_block", BLOCK, options=("--scan-en-lead", "0.741"))
+    assert code == 1, text
+    assert "scan_en changed 0.741 ns before the rising clk edge at 20.741 ns, less than SCAN_EN_LEAD_NS" in text
+    assert "FAIL scan shift: the bench stopped on an error" in text
 
 
 def test_enable_tied_low_fails_in_simulation(tmp_path):
