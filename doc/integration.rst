@@ -211,10 +211,10 @@ entries of the top's sign-off configuration, which apply in both modes.
      - out
      - 300 / 0 ps
      - 300 / 0 ps
-   * - ``scan_en`` (one cycle at 741 ps, see Scan)
+   * - ``scan_en`` (see Scan)
      - in
-     - see ``constraints/dpd_top.sdc``
-     - see ``constraints/dpd_top.sdc``
+     - changes 1.482 ns or more before the next rising edge
+     - changes 1.482 ns or more before the next rising edge
 
 ``rst_n`` gets only 100 ps because it gates ``s_axis_tready`` within the
 cycle. It must come from the last flop of the chip's reset synchronizer,
@@ -293,15 +293,32 @@ the chains from the final netlist.
    * - capture
      - function mode, 741 ps, ``scan_en`` at 0
    * - ``scan_en``
-     - must settle within one cycle at 741 ps; input budget: see
-       ``constraints/dpd_top.sdc``
+     - changed at least two cycles at 741 ps (1.482 ns) before the next
+       rising edge of ``clk``, in shift and before and after a capture
    * - ``scan_in``, ``scan_out``
      - 300 ps outside, in both modes (Port budgets)
 
 ``scan_en`` reaches every scan flop and the test enable of every clock gate
-through a buffer tree at each level. The chain hops are timed at 741 ps as
-well, because the scan flops' Liberty checks the scan input whatever the
-enable.
+through a buffer tree at each level. The top's tree spans the die and feeds a
+tree in every tile, and together they take more than one cycle at 741 ps. The
+layout flow therefore times both trees in two cycles, with the hold check on
+the launching edge, which gives the rule for ``scan_en`` in the table above.
+Going into a capture, the first 741 ps edge comes at least two cycles after
+``scan_en`` falls, and going back to shift, the first shift edge comes at
+least two cycles after it rises.
+Sign-off's function and shift modes hold ``scan_en`` at 0 and 1 by case
+analysis, so they do not time it.
+
+The scan shift simulation (``make check-scan-shift``) drives ``scan_en`` as
+the test program does. It raises it, shifts, lowers and raises it again in a
+pause with the clock stopped, shifts on and lowers it at the end. An assertion
+in its bench fails the run on any rising edge of ``clk`` less than 1.482 ns
+after a change of ``scan_en``, and the check's test sees it fail when the
+bench changes ``scan_en`` only one cycle ahead. The bench clocks no capture,
+so nothing simulates the spacing around one.
+
+The chain hops are timed at 741 ps as well, because the scan flops' Liberty
+checks the scan input whatever the enable.
 
 Power and IR drop
 -----------------
