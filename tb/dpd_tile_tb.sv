@@ -10,7 +10,8 @@ module dpd_tile_tb;
   localparam int MAX_CYCLES = 1 << 14;
   localparam int MAX_STEPS = 1 << 14;
   localparam int MAX_EVENTS = 1 << 14;
-  localparam int WATCHDOG_CYCLES = 1 << 16;
+  localparam int MAX_IDLE = 1 << 16;
+  localparam int WATCHDOG_CYCLES = 1 << 17;
   localparam int REPORT_LIMIT = 10;
   localparam int REPORT_W = LANES * REC_W;
   localparam int HOLD_WEST = 1;
@@ -123,11 +124,12 @@ module dpd_tile_tb;
   logic [2:0]     control_lines [MAX_CYCLES+1];
   logic [IN_W:0]  west_lines [MAX_STEPS+1];
   logic [OUT_W:0] east_lines [MAX_EVENTS+1];
-  logic [32:0]    length_words [5];
+  logic [32:0]    length_words [6];
   int cycles;
   int steps;
   int events;
   int options;
+  int idle;
 
   function automatic bit file_exists(string name);
     int fd;
@@ -160,17 +162,22 @@ module dpd_tile_tb;
     end
 
     $readmemh(case_file("length"), length_words);
-    if (!length_words[4][32]) begin
-      fail($sformatf("test %s: no end line in %s", test, case_file("length")));
+    stray = 1'b0;
+    for (int i = 0; i < 5; i++)
+      stray |= length_words[i][32];
+    if (stray || !length_words[5][32]) begin
+      fail($sformatf("test %s: %s does not hold five words and an end line", test, case_file("length")));
       return;
     end
     cycles = int'(length_words[0][31:0]);
     steps = int'(length_words[1][31:0]);
     events = int'(length_words[2][31:0]);
     options = int'(length_words[3][31:0]);
+    idle = int'(length_words[4][31:0]);
     if (cycles < 2 || cycles > MAX_CYCLES || steps < 1 || steps > MAX_STEPS || events < 1
-        || events > MAX_EVENTS) begin
-      fail($sformatf("test %s: bad lengths %0d cycles, %0d steps, %0d events", test, cycles, steps, events));
+        || events > MAX_EVENTS || idle < 0 || idle > MAX_IDLE) begin
+      fail($sformatf("test %s: bad lengths %0d cycles, %0d steps, %0d events, %0d idle cycles", test, cycles,
+                     steps, events, idle));
       return;
     end
 
@@ -187,6 +194,10 @@ module dpd_tile_tb;
     if (stray || !control_lines[cycles][2] || !west_lines[steps][IN_W] || !east_lines[events][OUT_W]) begin
       fail($sformatf("test %s: case files do not match their lengths (%0d cycles, %0d steps, %0d events)",
                      test, cycles, steps, events));
+      return;
+    end
+    if (idle > 0 && east_lines[events-1][OUT_W-1 -: 3] != 3'b111) begin
+      fail($sformatf("test %s: the outputs that must hold through the idle cycles are not all compared", test));
       return;
     end
     loaded = 1'b1;
@@ -281,7 +292,7 @@ module dpd_tile_tb;
     pt_data_sent = west_pt_data;
     pt_valid_sent = west_pt_valid;
 
-    for (int edge_index = 0; edge_index < cycles; edge_index++) begin
+    for (int edge_index = 0; edge_index < cycles + idle; edge_index++) begin
       @(posedge clk);
       #(period_ns / 4.0);
 
@@ -314,9 +325,11 @@ module dpd_tile_tb;
       if (done_events > 0)
         check_east(done_events - 1);
 
-      // inputs for the next cycle
+      // inputs for the next cycle, idle after the control lines
       if (edge_index + 1 < cycles)
         {rst_n, pipe_en} = control_lines[edge_index+1][1:0];
+      else
+        {rst_n, pipe_en} = 2'b10;
       if (enable && done_steps < steps)
         drive_west(west_lines[done_steps][IN_W-1:0]);
       else if (!(options & HOLD_WEST))
@@ -327,9 +340,9 @@ module dpd_tile_tb;
       pt_valid_sent = west_pt_valid;
     end
 
-    $display("test %s: %0d cycles, %0d steps, %0d events; %0d flag, %0d left, %0d right, %0d record and %0d pass-through checks, %0d errors",
-             test, cycles, done_steps, done_events, flag_checks, left_checks, right_checks, record_checks,
-             passthrough_checks, errors - errors_before);
+    $display("test %s: %0d cycles (%0d idle), %0d steps, %0d events; %0d flag, %0d left, %0d right, %0d record and %0d pass-through checks, %0d errors",
+             test, cycles + idle, idle, done_steps, done_events, flag_checks, left_checks, right_checks,
+             record_checks, passthrough_checks, errors - errors_before);
     if (done_steps != steps || done_events != events)
       fail($sformatf("test %s: %0d steps and %0d events, the case has %0d and %0d", test, done_steps, done_events,
                      steps, events));
@@ -354,7 +367,7 @@ module dpd_tile_tb;
         break;
       run_case();
       if (test == "workload")
-        $display("FIGURE cycles %0d", cycles);
+        $display("FIGURE cycles %0d", cycles + idle);
     end
     finish_bench();
   end

@@ -39,6 +39,18 @@ HOLD_WEST = 1
 RESET_CYCLES = 16
 FLUSH_STEPS = 45
 
+# frame gap after the last pixel beat, sink always ready (specification, Frame sequence)
+FIT_CYCLES = 8
+SPLAT_FLUSH_CYCLES = 30
+SOLVER_PASS_CYCLES = 769 * 16 + 12
+GRID_PACKET_CYCLES = 4 * dpd.GRID_BEATS
+
+
+def frame_gap(iterations):
+    """Cycles from a frame's last pixel beat to the last beat of its grid packet, for N = `iterations`."""
+    return (FLUSH_STEPS + FIT_CYCLES + SPLAT_FLUSH_CYCLES + SOLVER_PASS_CYCLES * (iterations + 1)
+            + GRID_PACKET_CYCLES)
+
 
 def read_package(path=PACKAGE):
     """Integer constants of the package, in order, with SV integer division."""
@@ -509,6 +521,8 @@ class Case:
     stream: Stream
     records: list  # per step, LANES records
     hold_west: bool = False
+    idle: int = 0  # cycles after the control lines with rst_n high and pipe_en low, played by the bench
+    gap_note: str = ""
     model_scores: list = field(default_factory=list)  # (position, score) from the reference model
     lines: list = field(default_factory=list)
 
@@ -789,12 +803,27 @@ def workload_run(tile):
 
     records = [[record_for((n - BEST_LAG) * lanes + lane) for lane in range(lanes)] for n in range(steps)]
 
-    control = reset_control(None, RESET_CYCLES) + [(1, 0)] * 4 + [(1, 1)] * steps + [(1, 0)] * 6
-    plan = schedule(control)
+    # The frame gap opens with the bubble steps. After them the pipe control has no column to send, so pipe_en
+    # stays low until the grid packet has gone.
+    gap = frame_gap(config.iterations)
+    idle = gap - FLUSH_STEPS
+    control = reset_control(None, RESET_CYCLES) + [(1, 0)] * 4 + [(1, 1)] * steps
+    plan = schedule(control + [(1, 0)] * idle)
     assert len(plan.step_edges) == steps
+    gap_note = (f"frame gap {gap:,} cycles = {FLUSH_STEPS} + {FIT_CYCLES} + {SPLAT_FLUSH_CYCLES} + "
+                f"{SOLVER_PASS_CYCLES:,} x ({config.iterations} + 1) + {GRID_PACKET_CYCLES:,} "
+                f"(specification, Frame sequence, N = {config.iterations} from the configuration beat), "
+                f"of which the last {idle:,} are idle")
     summary = (f"Tile {tile} (shift {base + tile}) through the top's workload frame (width {width} after clamping, "
                f"height {height}, base {base}): {columns:,} columns and {FLUSH_STEPS} bubble steps at one step per "
-               "cycle, with the records of the tiles to its west. The west inputs hold between steps.")
+               "cycle, with the records of the tiles to its west, then the rest of the frame gap with the tile "
+               "idle. The specification (Frame sequence) gives the gap from the frame's last pixel beat as "
+               f"{FLUSH_STEPS} + {FIT_CYCLES} + {SPLAT_FLUSH_CYCLES} + {SOLVER_PASS_CYCLES:,} (N + 1) + "
+               f"{GRID_PACKET_CYCLES:,} cycles, {gap:,} with N = {config.iterations} from the configuration beat. "
+               f"The bubble steps are its first {FLUSH_STEPS} cycles. The bench plays the other {idle:,} with "
+               "rst_n high and pipe_en low, since the pipe control has no column to send, and every east output "
+               "must hold through them. The west inputs hold between steps.")
+
     # the tile's own scores must agree with the model's for every real column
     checked = []
     for p in range(steps * lanes):
@@ -803,7 +832,8 @@ def workload_run(tile):
             c, x = divmod(q, span)
             if x < width:
                 checked.append((p, int(model_scores[tile, c, x])))
-    case = Case("workload", summary, control, stream, records, hold_west=True, model_scores=checked)
+    case = Case("workload", summary, control, stream, records, hold_west=True, model_scores=checked, idle=idle,
+                gap_note=gap_note)
     return case, plan
 
 
@@ -832,8 +862,8 @@ for ``LANES`` = {lanes} and ``BEST_LAG`` = {best_lag}.
      - contents
    * - ``length.hex``
      - item
-     - cycles, steps, events and options (bit 0: the west inputs hold between
-       steps, else they carry random values)
+     - control lines, steps, events, options (bit 0: the west inputs hold
+       between steps, else they carry random values) and idle cycles
    * - ``control.hex``
      - cycle
      - ``rst_n`` (bit 1) and ``pipe_en`` (bit 0) for that cycle
@@ -847,11 +877,13 @@ for ``LANES`` = {lanes} and ``BEST_LAG`` = {best_lag}.
      - the east outputs after that event in the same order, then a mask
        (left columns, right columns, records) of what is compared
 
-Every file ends with a sentinel line with the bit above the data set. An event
-is an edge at which the tile steps or at which a reset first acts. The flags
-are compared after every event. The columns are not compared before the first
-two steps, and the records are not compared before the second step or at the
-first step after a reset, whose score may predate it.
+Every file ends with a sentinel line with the bit above the data set. After
+the control lines the bench plays the idle cycles with ``rst_n`` high and
+``pipe_en`` low, and the outputs must hold at those of the last event, all of
+which are compared. An event is an edge at which the tile steps or at which a
+reset first acts. The flags are compared after every event. The columns are not
+compared before the first two steps, and the records are not compared before
+the second step or at the first step after a reset, whose score may predate it.
 
 Runs
 ----
@@ -861,6 +893,7 @@ Runs
 
    * - run
      - cycles
+     - idle
      - steps
      - resets
      - valid windows
@@ -879,17 +912,26 @@ def write_case(case, plan, folder, tally):
     assert len(west) == len(plan.step_edges)
     options = HOLD_WEST if case.hold_west else 0
 
-    def write(name, lines, bits):
+    # the idle cycles are checked against the last event, so it must compare every output
+    if case.idle:
+        assert case.control[-1][0] == 1
+        assert case.lines[-1] >> (out_bits - 3) == CHECK_LEFT | CHECK_RIGHT | CHECK_BEST
+
+    def write(name, lines, bits, note=""):
         digits = hex_digits(bits + 1)
-        text = header + "".join(f"{line:0{digits}x}\n" for line in lines) + f"{1 << bits:0{digits}x}\n"
+        text = header + note + "".join(f"{line:0{digits}x}\n" for line in lines) + f"{1 << bits:0{digits}x}\n"
         (folder / name).write_text(text)
 
     write("control.hex", [rst_n << 1 | pipe_en for rst_n, pipe_en in case.control], 2)
     write("west.hex", west, in_bits)
     write("east.hex", case.lines, out_bits)
-    write("length.hex", [len(case.control), len(west), len(case.lines), options], 32)
+    note = "// control lines, steps, events, options, idle cycles after the control lines\n"
+    if case.gap_note:
+        note += f"// idle cycles: {case.gap_note}\n"
+    write("length.hex", [len(case.control), len(west), len(case.lines), options, case.idle], 32, note)
     records = sum(1 for line in case.lines if line >> (out_bits - 3) & CHECK_BEST)
-    return (case.name, len(case.control), len(west), len(plan.reset_edges), tally.valid, records)
+    return (case.name, len(case.control) + case.idle, case.idle, len(west), len(plan.reset_edges), tally.valid,
+            records)
 
 
 def main():
@@ -921,7 +963,8 @@ def main():
                                                           subsequent_indent="   ") + "\n")
         overall.merge(tally)
         leading, mantissas = tally.everywhere()
-        print(f"{case.name:9s} {len(case.control):6d} cycles {len(plan.step_edges):6d} steps "
+        print(f"{case.name:9s} {len(case.control) + case.idle:6d} cycles ({case.idle} idle) "
+              f"{len(plan.step_edges):6d} steps "
               f"{len(plan.reset_edges):3d} resets {tally.valid:6d} valid windows ({tally.flat} flat, "
               f"{tally.clamped_high} clamped high, {tally.clamped_low} low), {len(leading)} leading bits and "
               f"{len(mantissas)} mantissas in every lane and side")
@@ -936,8 +979,8 @@ def main():
         sys.exit("the runs miss a reachable leading bit or mantissa of a variance")
 
     text = README_HEAD.format(generator=GENERATOR, lanes=LANES, best_lag=BEST_LAG)
-    for name, cycles, steps, resets, valid, records in rows:
-        text += (f"   * - {name}\n     - {cycles:,}\n     - {steps:,}\n     - {resets}\n"
+    for name, cycles, idle, steps, resets, valid, records in rows:
+        text += (f"   * - {name}\n     - {cycles:,}\n     - {idle:,}\n     - {steps:,}\n     - {resets}\n"
                  f"     - {valid:,}\n     - {records:,}\n")
     text += "\n" + textwrap.fill(
         "The first reset of every run is the one at its start. Over all runs the valid windows give every leading "
