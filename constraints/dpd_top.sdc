@@ -69,9 +69,8 @@ set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 # scan_en moves only between shift and capture, several cycles apart. In the flow's own mode it gets two cycles,
 # as the tiles' views expect: the first for the top's tree, the second for the trees inside the tiles. The hold
 # check stays on the launching edge.
-# Neither proof nor testbench assertion covers this: the two cycles rest on the test program, which changes
-# scan_en well ahead of the next capture or shift edge. Sign-off's modes hold scan_en by case analysis and keep
-# none of it.
+# The test program must change scan_en at least two cycles before the next clock edge, as the integration notes
+# state; the scan shift simulation drives it so and asserts that. Sign-off's modes hold scan_en by case analysis.
 if {$mode eq "flow"} {
   set_input_delay {*}$outside -max 0 [get_ports scan_en]
   set_input_delay {*}$outside -min 0 [get_ports scan_en]
