@@ -2,16 +2,26 @@
 
 SIGNOFF_JOBS ?= 4
 CI := build/ci
-VERILATE = verilator --binary --timing -j $(THREADS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique
+CI_THREADS ?= 4
+VERILATE = verilator --binary --timing -j $(CI_THREADS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
+  --x-assign unique
 
-.PHONY: ci ci-python ci-units ci-function ci-flow ci-early ci-slack ci-layout-checks ci-equiv
+.PHONY: ci ci-steps ci-python ci-units ci-function ci-function-tile ci-function-top ci-flow ci-early ci-slack \
+  ci-layout-checks ci-equiv
 
 include tools/xcheck.mk
 include checks.mk
 
-ci: ci-python ci-units xcheck ci-function ci-flow ci-early check-floorplan check-floorplan-fails check-clock-tree \
-  ci-equiv ci-slack ci-layout-checks
+# Three steps at a time: the flow (8 threads) beside sign-off's function checks (4 each) and the short steps.
+# The long ones come first, so that they start first.
+CI_JOBS ?= 3
+
+ci:
+	$(MAKE) --no-print-directory -j $(CI_JOBS) -Otarget ci-steps
 	@echo "ci: all steps passed"
+
+ci-steps: ci-flow ci-function-top ci-function-tile ci-python ci-units xcheck ci-early check-floorplan \
+  check-floorplan-fails check-clock-tree ci-equiv ci-slack ci-layout-checks
 
 ci-python:
 	$(PYTHON) -m pytest -q model scripts
@@ -34,9 +44,13 @@ $(CI)/%.pass: FORCE
 	@touch $@
 
 # Sign-off's function checks: the bench on the RTL at both levels, coverage and mutants
-ci-function:
+ci-function: ci-function-tile ci-function-top
+
+ci-function-tile:
 	signoff lock
 	signoff run signoff/dpd_tile.toml --only lock,design,bench,coverage,mutants --out $(CI)/dpd_tile.function -j $(SIGNOFF_JOBS)
+
+ci-function-top:
 	signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/dpd_top.function -j $(SIGNOFF_JOBS)
 
 ci-flow: flow
@@ -54,14 +68,6 @@ ci-slack: ci-flow
 # The project's own layout checks on the final layouts
 ci-layout-checks: ci-flow check-neighbour-nets check-slvt-share check-hold-buffers check-utilization check-scan-shift
 
-# Equivalence of the final netlists with the RTL. The tile must be proved. A top whose proof fails or stays
-# undecided passes here only while signoff/pending lists it under equiv_dpd_top. The top's search is cut at
-# 20 minutes in CI, since a run of 25 minutes had not decided.
-CI_TOP_EQUIV_WALL ?= 1200
+# Equivalence of both final netlists with the RTL, and the inverted outputs that must fail
 ci-equiv: ci-flow
-	$(MAKE) --no-print-directory equiv-tile equiv-fails
-	@if $(MAKE) --no-print-directory equiv-top EQUIV_WALL=$(CI_TOP_EQUIV_WALL); then \
-	  if grep -q '^equiv_dpd_top ' signoff/pending; then echo "PASS equiv_dpd_top: proved, so its pending row can go"; fi; \
-	elif grep -q '^equiv_dpd_top ' signoff/pending; then \
-	  echo "OPEN equiv_dpd_top: $$(grep '^equiv_dpd_top ' signoff/pending | cut -d' ' -f2-)"; \
-	else echo "FAIL equiv_dpd_top: not proved and not pending"; exit 1; fi
+	$(MAKE) --no-print-directory equiv equiv-fails
