@@ -3,7 +3,8 @@
 #   make flow                  both levels to the final layout and GDS
 #   make tile-place            one level and stage (synth floorplan pdn place cts route final gds views)
 #   make handoff               GDS, abstract, timing models, netlist, SPEF and SDC of both levels
-#   make signoff               all of it, then the sign-off runs and the project's own checks
+#   make signoff               all of it, then the sign-off runs beside the project's own checks
+#   make release               the release bars of sign-off at both levels, on the build that make signoff judged
 #   make check-floorplan       placed layouts against the floorplan and scan rules
 #
 # A stage runs again only when the content of one of its inputs or settings changes (signature files hold their
@@ -265,7 +266,8 @@ $(eval $(call views,$(P),dpd_top,TOP_ENV,$(TILE_VIEWS)))
 # Hand-off: the files that the chip's integration takes, by level
 HANDOFF := $(BUILD)/handoff
 HANDOFF_FILES := gds lef ss.lib ff.lib tt.lib final.v final.spef final.sdc final.def
-handoff: $(foreach design,dpd_tile dpd_top,$(addprefix $(HANDOFF)/$(design)/$(design).,$(HANDOFF_FILES)))
+handoff: $(foreach design,dpd_tile dpd_top,$(addprefix $(HANDOFF)/$(design)/$(design).,$(HANDOFF_FILES))) \
+  $(HANDOFF)/dpd_top/dpd_top.passthrough.csv
 
 $(HANDOFF)/dpd_tile/dpd_tile.%: $(T)/gds.done $(T)/views.done
 	@mkdir -p $(@D)
@@ -274,6 +276,12 @@ $(HANDOFF)/dpd_tile/dpd_tile.%: $(T)/gds.done $(T)/views.done
 $(HANDOFF)/dpd_top/dpd_top.%: $(P)/gds.done $(P)/views.done
 	@mkdir -p $(@D)
 	cp $(P)/dpd_top.$* $@
+
+# Pass-through pin order of the top, checked on the final layouts, as a table for the chip's integration
+$(HANDOFF)/dpd_top/dpd_top.passthrough.csv: $(P)/final.done $(T)/final.done $(T)/views.done scripts/passthrough_pins.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/passthrough_pins.py --def $(P)/dpd_top.final.def --tile-def $(T)/dpd_tile.final.def \
+	  --lef $(T)/dpd_tile.lef $(addprefix --liberty ,$(SS_CELLS)) --out $@
 
 # Floorplan and scan rules on the placed layouts
 check-floorplan: check-tile-floorplan check-top-floorplan
@@ -333,19 +341,33 @@ $(P)/dpd_top.png: $(P)/final.done flow/picture.tcl
 # Equivalence of the final netlists with the RTL
 include tools/equiv.mk
 
-# Sign-off: every level rebuilt, the project's checks, then the sign-off runs, the tile's first, since the top's
-# run reads the tile's verdict, and last the top's equivalence, which passes undecided only while signoff/pending
-# lists it under equiv_dpd_top. Each run writes to SIGNOFF_OUT/NAME.
+# Sign-off: every level rebuilt, then two jobs side by side. One writes the hand-off views and runs sign-off, the
+# tile's first, since the top's run reads the tile's verdict. The other runs the project's own checks: floorplan,
+# layout figures, clock tree, neighbour nets, SLVT, hold buffers, utilization, scan shift, flat timing and the
+# equivalence of both levels. SIGNOFF_ARGS goes to both sign-off runs (--record, say). make release then runs the
+# release bars on the same build. Each run writes to SIGNOFF_OUT/NAME.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_THREADS ?= 8
+SIGNOFF_ARGS ?=
 
-signoff: handoff pictures check-floorplan check-floorplan-fails check-layout check-clock-tree equiv-tile equiv-fails
-	signoff run signoff/dpd_tile.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/dpd_tile -j $(SIGNOFF_THREADS)
+.PHONY: signoff-runs signoff-checks release
+
+signoff: flow
+	$(MAKE) --no-print-directory -j 2 --output-sync=line signoff-runs signoff-checks
+
+signoff-runs: handoff
+	signoff run signoff/dpd_tile.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/dpd_tile -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 	signoff run signoff/dpd_top.toml -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile --out $(SIGNOFF_OUT)/dpd_top \
+	  -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+signoff-checks: pictures check-floorplan check-floorplan-fails check-layout check-clock-tree check-implementation \
+  equiv equiv-fails
+
+release:
+	signoff run signoff/dpd_tile.toml --release -D build=$(BUILD) --out $(SIGNOFF_OUT)/dpd_tile.release \
 	  -j $(SIGNOFF_THREADS)
-	@if $(MAKE) --no-print-directory equiv-top; then echo "PASS equivalence of dpd_top"; \
-	elif grep -q '^equiv_dpd_top ' signoff/pending; then echo "OPEN equivalence of dpd_top: pending"; \
-	else echo "FAIL equivalence of dpd_top"; exit 1; fi
+	signoff run signoff/dpd_top.toml --release -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile.release \
+	  --out $(SIGNOFF_OUT)/dpd_top.release -j $(SIGNOFF_THREADS)
 
 # Continuous integration steps, which use the targets above
 -include ci.mk
