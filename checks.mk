@@ -16,7 +16,7 @@ SRAM_MODELS := models/fakeram_256x128.v models/fakeram7_2048x39.v
 .PHONY: check-implementation check-neighbour-nets check-slvt-share check-tile-slvt-share check-top-slvt-share \
   check-hold-buffers check-tile-hold-buffers check-top-hold-buffers check-utilization check-tile-utilization \
   check-top-utilization check-scan-shift check-tile-scan-shift check-top-scan-shift check-flat-timing \
-  check-flat-timing-placed test-checks
+  check-flat-timing-placed flat-timing-by-views test-checks
 
 check-implementation: check-neighbour-nets check-slvt-share check-hold-buffers check-utilization check-scan-shift \
   check-flat-timing
@@ -81,6 +81,19 @@ check-flat-timing: $(T)/final.done $(P)/final.done
 check-flat-timing-placed: $(T)/place.done $(P)/place.done
 	$(PYTHON) scripts/check_flat_timing.py --top-netlist $(P)/dpd_top.place.v --tile-netlist $(T)/dpd_tile.place.v \
 	  --no-parasitics $(TIMING_LIBS) --work $(CHECKS_BUILD)/flat_timing/place
+
+# For comparison, no check: the top's boundary and port groups with the tiles and memories by their timing views
+VIEWS_ENV = KIT=$(KIT) TOP_NETLIST=$(P)/dpd_top.final.v TOP_SPEF=$(P)/dpd_top.final.spef SDC=constraints/dpd_top.sdc \
+  MACRO_LEFS="$(SRAM_LEFS) $(T)/dpd_tile.lef" OUT=$(CHECKS_BUILD)/flat_timing/views
+
+flat-timing-by-views: $(T)/views.done $(P)/final.done
+	mkdir -p $(CHECKS_BUILD)/flat_timing/views
+	env $(VIEWS_ENV) CORNER=ss CHECKS="max min" LIBS="$(SS_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ss.lib" \
+	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/top_timing_by_views.tcl \
+	  > $(CHECKS_BUILD)/flat_timing/views/ss.log 2>&1
+	env $(VIEWS_ENV) CORNER=ff CHECKS=min LIBS="$(FF_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ff.lib" \
+	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/top_timing_by_views.tcl \
+	  > $(CHECKS_BUILD)/flat_timing/views/ff.log 2>&1
 
 test-checks:
 	$(PYTHON) -m pytest -q scripts/test_layout_checks.py scripts/test_check_scan_shift.py \
