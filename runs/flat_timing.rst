@@ -156,10 +156,17 @@ The port budgets are agreed against the top's own registers. Sign-off times
 the top with its macros by their Liberty, one session per corner, as the
 views session does, so the flat figures of the port groups are off by the
 amounts above, pessimistic for input hold and output setup and optimistic for
-the other two. The 0.9 ps of hold short at FF on an
-input port that a routed trial build showed, and that the top's own run did
-not, fits this cause, but that build is no longer there and was not timed
-again.
+the other two.
+
+The 0.9 ps of hold short at FF on an input port path that an earlier trial
+showed is not this offset. ``make check-flat-timing-placed`` on the placed
+netlists of the same build reads exactly that figure, from ``pt_in_valid``
+through its input buffer to ``pt_west_valid``, with ideal clocks, no wires
+and no hold buffers, since hold repair runs with the clock tree. On the final
+layout the same path has +28.3 ps flat and +30.6 ps by the views. The placed
+trial also reads -20.1 ps of hold at FF into the memories' inputs (887
+endpoints), for the same reason, so it is a placement-stage figure and no
+sign-off check.
 
 To fix it, the flat session should count the port budgets from the top's own
 register at each corner. The constraints would take that register from the
