@@ -128,7 +128,8 @@ outputs do.
    * - ``workload``
      - tile 3 (shift -1) through the top's workload frame: 36,864 columns and
        45 bubble steps at one step per cycle, with the records of tiles 0 to 2
-       from the model's scores. Power takes its activity from this run.
+       from the model's scores, then 43,130 idle cycles for the rest of the
+       frame gap. Power takes its activity from this run.
    * - ``mixed``
      - 3,000 steps of random and structured columns with every pair of flag
        values, flat, faint, sparse and full-scale windows, random stalls, and
@@ -144,11 +145,34 @@ both sides, and the generator stops if one is missing. No other leading bit
 occurs, because a nonzero variance is at least 24 and stays below 2^28.
 Without ``+test`` the bench runs all three in turn, as CI's unit bench does.
 
-Note that the workload keeps the tile busy for the whole run, so the tile's
-power is a full-rate figure. In the top's workload run the tiles are idle for
-most of the time, while the solver passes run.
+The workload run follows the tile's duty cycle in the top's workload, since
+power takes its activity from it. In the top a frame is followed by a gap in
+which ``s_axis_tready`` is low, and the specification (Frame sequence) gives
+it as 45 + 8 + 30 + 12,316 (N + 1) + 6,144 cycles from the frame's last pixel
+beat. The workload frame's configuration beat sets N = 2, so the gap is 43,175
+cycles. Its first 45 cycles are the chain flush, which the run already takes
+as bubble steps. After them the pipe control has no column to send (Advance
+enable), so the tile stays idle until the grid packet has gone. The generator
+computes the gap from the configuration beat and writes the remaining 43,130
+cycles into the case, and the bench plays them after the control lines with
+``rst_n`` high and ``pipe_en`` low. The west inputs hold, as a neighbour's
+outputs do, and the pass-through carries a new random word every cycle, as it
+does in the top testbench. Every east output is compared with the last step's
+in each idle cycle, and the bench refuses a case whose last step leaves an
+output uncompared.
 
-The tile's sign-off function checks on commit 9931d72 gave:
+Sign-off's power check on run 7's tile layout (commit eb457ca, corner TT)
+gave 14.18 mW on this run of 41.1 us, where the frame alone had given
+44.78 mW. The idle cycles draw about 5.4 mW, more than half of it in the clock
+tree and its gates and about 0.9 mW in the pass-through flops. The top's
+workload run, in which the tile drew 13.21 mW, lasts 46.0 us. It holds about
+6,600 idle cycles more: the memory clear after reset (2,051), the top
+testbench's drain window after the grid packet (4,096), and about 500 more,
+close to the 512 cycles of the frame's first two rows, which give the chain no
+columns. At 5.4 mW these cost about 26 nJ, and the tile's energy in the two
+runs differs by 25 nJ (583 against 608 nJ).
+
+The tile's sign-off function checks on commit eb457ca gave:
 
 .. list-table::
    :header-rows: 1
@@ -156,8 +180,8 @@ The tile's sign-off function checks on commit 9931d72 gave:
    * - check
      - result
    * - bench
-     - all three runs pass, in 0.52 s (workload), 0.14 s (mixed) and 0.08 s
-       (reset) of simulation
+     - all three runs pass, in 0.64 s (workload, 55,485 cycles), 0.13 s
+       (mixed) and 0.03 s (reset) of simulation
    * - coverage
      - 100% of 240 lines and of 87 branches
    * - mutants
@@ -170,7 +194,9 @@ mantissa 0, whose root in the table is 0, so the two products give the score
 Two other draws (``--seed`` 2 and 3) caught 29 of 30 and 20 of 20, and each
 left one survivor of the same kind. The reset run also failed on hand-made
 copies of the tile without the reset of the enable, of the window's valid bits
-or of the score's last valid bit.
+or of the score's last valid bit. The workload run failed on a copy whose
+record register clears after 20,000 cycles without a step, which the run
+without the gap had passed.
 
 Unit benches
 ------------
