@@ -88,6 +88,12 @@ set pin_channel 10.0
 set east_margin 10.0
 set north_margin 2.16
 set grid_base 95.0
+# The strip between the tiles and the line memories is the only way west for the feeder's 330 column bits into the
+# first tile, and the M5 straps' via stacks there take about a third of M4 at every strap. At 20 um it overflowed
+# global routing at the strap columns; 26 um does not. The memories start 10 um east of the first tile, so that
+# the columns can turn down into the west strip above its corner.
+set feeder_strip 26.0
+set line_offset 10.0
 
 set tile_x0 [snap_x $west_strip]
 set tile_y0 [snap_y 2.16]
@@ -96,7 +102,7 @@ set tiles_end [expr {$tile_x0 + 7 * $tile_pitch + $tile_width}]
 set pair_width [expr {2 * $grid_width + $pin_channel}]
 set grid_x0 [snap_x [expr {$tiles_end + $east_gap}]]
 set width [snap_x [expr {$grid_x0 + 3 * $pair_width + $east_margin}]]
-set height [snap_y [expr {max($grid_base + $grid_height, $tile_y0 + $tile_height + 20.0 + $line_height) + $north_margin}]]
+set height [snap_y [expr {max($grid_base + $grid_height, $tile_y0 + $tile_height + $feeder_strip + $line_height) + $north_margin}]]
 set grid_y0 [expr {floor(($height - $north_margin - $grid_height) / 0.048) * 0.048}]
 set line_y0 [expr {floor(($height - $north_margin - $line_height) / 0.048) * 0.048}]
 
@@ -127,7 +133,8 @@ proc place_pairs {memories x0 y0 width channel} {
   }
 }
 place_pairs $grid_memories $grid_x0 $grid_y0 $grid_width $pin_channel
-place_pairs $line_memories $tile_x0 $line_y0 $line_width $pin_channel
+set line_x0 [snap_x [expr {$tile_x0 + $line_offset}]]
+place_pairs $line_memories $line_x0 $line_y0 $line_width $pin_channel
 foreach inst [concat $tiles $line_memories $grid_memories] {
   $inst setPlacementStatus FIRM
 }
@@ -186,7 +193,7 @@ lappend north clk scan_en
 for {set bit 0} {$bit < 8} {incr bit} {
   lappend north "scan_out\[$bit\]"
 }
-set line_end [expr {$tile_x0 + 4 * (2 * $line_width + $pin_channel)}]
+set line_end [expr {$line_x0 + 4 * (2 * $line_width + $pin_channel)}]
 set x [expr {($line_end + $grid_x0) / 2 - [llength $north] / 2.0}]
 proc place_north_pin {name x} {
   global height pin_length

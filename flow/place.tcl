@@ -85,6 +85,24 @@ if {$design eq "dpd_tile"} {
   fence_at_edge pass_east pt_out_*
 }
 
+# Corners of the tile row, where the wires of the first tile's west pins and the last tile's east pins turn into
+# the strip above the tiles. Dense logic there took the M2 they need and overflowed global routing, so soft
+# blockages of 16 um keep it out and leave the corners to buffers.
+if {$design eq "dpd_top"} {
+  set corner [expr {16 * $dbu}]
+  set first [[$block findInst u_tile_0] getBBox]
+  set last [[$block findInst u_tile_7] getBBox]
+  set core [$block getCoreArea]
+  foreach box [list \
+      [list [$core xMin] [$first yMax] [expr {[$first xMin] + $corner}] [expr {[$first yMax] + $corner}]] \
+      [list [$core xMin] [expr {[$first yMax] - $corner}] [$first xMin] [$first yMax]] \
+      [list [expr {[$last xMax] - $corner}] [$last yMax] [expr {[$last xMax] + $corner}] [expr {[$last yMax] + $corner}]] \
+      [list [$last xMax] [expr {[$last yMax] - $corner}] [expr {[$last xMax] + $corner}] [$last yMax]]] {
+    set blockage [odb::dbBlockage_create $block {*}$box]
+    $blockage setSoft
+  }
+}
+
 # Scan chains by the first placement
 global_placement -skip_io -density $density -random_seed $seed
 stitch_chains 8 2.0
@@ -93,9 +111,11 @@ stitch_chains 8 2.0
 buffer_ports -buffer_cell BUFx3_ASAP7_75t_L
 global_placement -timing_driven -density $density -random_seed $seed
 
-# Slew, load and fan-out repair, which also builds the scan_en tree
+# Slew, load and fan-out repair, which also builds the scan_en tree, then setup repair against ideal clocks, so
+# that the placed slack can judge the placement
 estimate_parasitics -placement
 repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 detailed_placement
 check_placement
 estimate_parasitics -placement
