@@ -6,12 +6,13 @@ of the hardened tile ``dpd_tile`` in a row along its south edge, ``u_tile_0``
 at the west end, and fourteen SRAM macros. This page gives what the chip's
 integration needs beyond the port list of the interface description.
 
-Every figure below comes from run 7 of the run table (runs/README.rst): the
-layouts of three lanes and the sign-off runs of both levels on them, recorded
-in runs/signoff.csv, runs/signoff_tile.txt and runs/signoff_top.txt. Figures
-taken from the flow's own timing of that build name the flow notes (Results)
-as their source. On run 7 the tile's sign-off gave PASS and the top's OPEN,
-with only the testbench's mutant score on the pending list (README).
+Every figure below comes from run 9 of the run table (Implementation runs),
+the release build of commit 219add4: the layouts of three lanes, the project's
+checks on them and the sign-off runs of both levels, whose figures are
+recorded in runs/signoff.csv. Figures from one of the project's checks name
+that check as their source. On run 9 the tile's sign-off gave PASS and the
+top's OPEN, with only the testbench's mutant score open, which is on the
+pending list (README).
 
 Outline and pins
 ----------------
@@ -23,7 +24,7 @@ Outline and pins
      - ``dpd_top``
      - ``dpd_tile``
    * - outline
-     - 636.336 x 267.840 um (170,436 um2)
+     - 636.336 x 274.320 um (174,560 um2)
      - 54.432 x 159.840 um (8,700 um2)
    * - signal routing
      - M2 to M7
@@ -35,8 +36,8 @@ Outline and pins
      - 669 signal ports and two supply ports
      - 1,602 signal ports and two supply ports
 
-The outlines are from the flow notes (Results), the areas from
-runs/signoff.csv and the port counts from the sign-off runs' LVS. The top's
+The outlines are from the floorplan check, the areas from runs/signoff.csv
+and the port counts from the sign-off runs' LVS. The top's
 pins:
 
 .. list-table::
@@ -123,39 +124,41 @@ way.
      - FF
      - source
    * - mean arrival from the ``clk`` pin at the top's 763 port registers
-     - 458.0 ps
-     - 345.4 ps
-     - 280.4 ps
+     - 479.9 ps
+     - 359.3 ps
+     - 290.0 ps
      - top sign-off, clocks
-   * - furthest port register from that mean (limit 37.05 ps)
-     - 19.4 ps
-     - 14.5 ps
-     - 12.4 ps
+   * - furthest port register from that mean (limit 37.05 ps, 5% of the
+       period)
+     - 26.64 ps
+     - 21.45 ps
+     - 18.74 ps
      - top sign-off, clocks
    * - skew of the top's own tree
-     - 59.3 ps
-     -
-     -
+     - 41.4 ps
+     - not measured
+     - not measured
      - top sign-off, figures (``clock_skew_ns``)
    * - insertion to any register, across the hierarchy (limit 650 ps)
-     - 483.2 ps
-     - to be measured
-     - 297.8 ps
-     - flow notes, Results
+     - 503.5 ps
+     - not measured
+     - 310.2 ps
+     - clock-tree check
    * - skew across the hierarchy (limit 120 ps)
-     - 64.9 ps
-     - to be measured
-     - 57.1 ps
-     - flow notes, Results
+     - 53.6 ps
+     - not measured
+     - 48.7 ps
+     - clock-tree check
 
 Port budgets count from the mean arrival at the port registers, so the
 insertion delay lies outside them. A neighbouring block that talks to these
 ports should balance its own port registers to the same arrival: counted from
-the point where its tree and ours part, its clock should reach them 458 ps
-(SS) or 280 ps (FF) after the clock reaches our ``clk`` pin. Every picosecond
+the point where its tree and ours part, its clock should reach them 480 ps
+(SS) or 290 ps (FF) after the clock reaches our ``clk`` pin. Every picosecond
 by which its registers are early or late comes off the setup or hold budget of
-the ports between us. The memories' clock pins lie within 15 ps of the
-registers' mean at both corners (``make check-clock-tree``, run 7).
+the ports between us. The memories' clock pins lie within 14.7 ps of the
+mean arrival at the top's own registers at SS and within 10.0 ps at FF
+(``make check-clock-tree``).
 
 Port budgets
 ------------
@@ -287,7 +290,8 @@ the chains from the final netlist.
    * - registers of one tile, all on the chains
      - 5,157 (tile sign-off, equiv)
    * - length of each chain, port to port
-     - to be measured
+     - 6,652 to 6,661 flops, of which 644 or 645 in each tile (scan shift
+       simulation)
    * - shift clock
      - 10 ns, ``scan_en`` at 1
    * - capture
@@ -332,10 +336,10 @@ Power on the testbench's workload run, function mode at 741 ps, corner TT:
      - power
      - source
    * - ``dpd_tile``, one copy
-     - 13.21 mW
+     - 14.22 mW
      - tile sign-off, power
    * - ``dpd_top``, the whole block
-     - 232.6 mW
+     - 240.3 mW
      - top sign-off, power
 
 Static IR drop is shared between the levels, and the two add:
@@ -349,17 +353,19 @@ Static IR drop is shared between the levels, and the two add:
      - VSS drop
    * - ``dpd_tile``
      - 1.0%
-     - 0.45% (3.17 mV)
-     - 0.37% (2.62 mV)
+     - 0.47% (3.31 mV)
+     - 0.35% (2.47 mV)
    * - ``dpd_top``
      - 2.0%
-     - 1.44% (10.1 mV)
-     - 1.69% (11.8 mV)
+     - 1.81% (12.6 mV)
+     - 1.51% (10.6 mV)
 
-The top's analysis loads each tile with its own run's 13.2 mW, each
-``fakeram_256x128`` with 4 mW and each ``fakeram7_2048x39`` with 3 mW. For a
-cell in a tile the worst case is the sum of both levels, 1.89% of the supply
-on VDD and 2.06% on VSS below the top's supply pins. The chip's own grid down
+The top's analysis loads each tile with its own run's 14.2 mW. Each memory
+counts with its power on the workload from its Liberty view (about 3.8 mW)
+plus a fixed 4 mW for a ``fakeram_256x128`` and 3 mW for a
+``fakeram7_2048x39``, so about 7.8 mW and 6.8 mW. For a cell in a tile the
+worst case is the sum of both levels, 2.28% of the supply on VDD and 1.86% on
+VSS below the top's supply pins. The chip's own grid down
 to those pins is outside both shares.
 
 Hand-off views
@@ -410,6 +416,6 @@ The memories have a typical-corner view only and are timed at SS and FF with
 a 10% derate. The following therefore rest on that model and are estimates:
 every SS and FF figure of a path that starts or ends at a memory, in the top's
 sign-off and in ``dpd_top.ss.lib`` and ``dpd_top.ff.lib``, the memories' 50 ps
-of input hold, the memories' part of the top's 232.6 mW, and the top's IR
-drop, which counts each memory at a fixed power. The tile holds no memory, so
+of input hold, the memories' part of the top's 240.3 mW, and the top's IR
+drop, which counts each memory at that power. The tile holds no memory, so
 its views and figures do not depend on them.
