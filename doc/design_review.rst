@@ -90,7 +90,8 @@ First round
        memory column, and the ports the top reads from ``u_tile_7`` in the
        lower 85 um of the tile's east edge.
      - floorplan check at both levels, and the neighbour-net check on the
-       routed top: every net between neighbouring tiles is 2.16 um long
+       routed top: every one of the 5,593 nets between neighbouring tiles
+       is at most 2.16 um long (run 9)
    * - R9
      - Against the clock port, the 370 ps output budget leaves only about
        235 ps for clock insertion.
@@ -99,8 +100,8 @@ First round
        within 37 ps of it, and the integration notes give the insertion
        delay.
      - sign-off clocks check, passed at both levels (port registers within
-       18.7 ps of the mean at the top); insertion of 483 ps in the
-       integration notes
+       26.6 ps of the mean at the top at SS, run 9); insertion of 503.5 ps
+       in the integration notes
    * - R10
      - Reading every neighbour per cell fills all three bank ports, and the
        divider write-back collides.
@@ -111,14 +112,14 @@ First round
      - Memory inputs need 50 ps hold at FF, about 1,000 hold buffers.
      - minor
      - Budgeted in the hold-buffer area, or the memories are clocked early.
-     - hold-buffer area check: 4.30% of cell area at the top, 1.71% in the
-       tile
+     - hold-buffer area check: 4.14% of cell area at the top, 1.52% in the
+       tile (run 9)
    * - R12
      - The tiles' M6 straps and the top's M8 both run horizontally, so the
        mesh meets the tiles only where they happen to overlap.
      - minor
      - M7 straps over the tile row.
-     - sign-off grid and IR at the top, passed (1.69% against 2.0%, run 7)
+     - sign-off grid and IR at the top, passed (1.81% against 2.0%, run 9)
    * - R13
      - Applying the reset rule to the pass-through would drop 2,064 beats of
        the denoiser, and without reset its valid is X after power-up.
@@ -156,5 +157,5 @@ Second round
      - serious
      - Each tile is loaded in the top's IR analysis with its own measured
        workload power, which sign-off takes from the tile's run.
-     - sign-off IR at the top: 1.69% against 2.0% (run 7), with each tile at its own
-       run's power (13.2 mW)
+     - sign-off IR at the top: 1.81% against 2.0% (run 9), with each tile at
+       its own run's power (14.2 mW)
