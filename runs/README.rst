@@ -166,11 +166,60 @@ the top, the macros.
      - 0
      - 8,175
      - sign-off OPEN: mutants, on the pending list (``signoff_top.txt``)
+   * - 8
+     - run 7's flow rebuilt on a new machine (commit 8022587)
+     - tile
+     - +0.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 5,662
+     - final; flat timing, scan shift and equivalence trials
+       (`flat_timing.rst`_, `scan_enable.rst`_)
+   * - 8
+     -
+     - top
+     - +24.5
+     - 0
+     - +7.0
+     - 10, then 39 after the repair
+     - 0
+     - 8,175
+     - final; placed WNS -270.5 ps (`placed_timing.rst`_,
+       `global_route.rst`_)
+   * - 9
+     - release 1.0 (commit 219add4): setup repair at placement, feeder strip
+       26 um, blockages at the tile row's corners, tile bench with its frame
+       gap
+     - tile
+     - +1.9 (sign-off +3.9)
+     - 0
+     - +4.5 (sign-off +3.9)
+     - 0
+     - 0
+     - 5,637
+     - sign-off PASS, also with ``--release`` (`release.rst`_)
+   * - 9
+     -
+     - top
+     - +18.9 (sign-off +26.1)
+     - 0
+     - +5.6 (sign-off +4.4)
+     - 0, then 2 after the repair
+     - 0
+     - 8,080
+     - sign-off OPEN: mutants, on the pending list (`release.rst`_)
 
 .. _setup_margin.rst: setup_margin.rst
 .. _shift_paths.rst: shift_paths.rst
 .. _frame_configuration.rst: frame_configuration.rst
 .. _top_signoff.rst: top_signoff.rst
+.. _flat_timing.rst: flat_timing.rst
+.. _scan_enable.rst: scan_enable.rst
+.. _placed_timing.rst: placed_timing.rst
+.. _global_route.rst: global_route.rst
+.. _release.rst: release.rst
 
 The records of the runs that decided something are `reset_port.rst`_,
 `memory_clocks.rst`_ and those linked above. ``signoff.csv`` holds the figures

@@ -34,22 +34,23 @@ with the same 15 ps in hand as the later repairs (``flow/place.tcl``).
      - final (flow's report)
    * - tile, run 8 (no repair at placement)
      - -29.0
-     - not kept
      - met
+     - +0.4
    * - tile, run 9
-     - 0.0
-     - -26.8
-     - +1.9
+     - +21.1
+     - +1.7
+     - +1.9 (sign-off +3.9)
    * - top, run 8 (no repair at placement)
      - -270.5
      - -95.2
-     - met
+     - +24.5
    * - top, run 9
-     - see runs/README.rst
-     - see runs/README.rst
-     - see runs/README.rst
+     - -18.6
+     - -54.1
+     - +18.9 (sign-off +26.1)
 
-The placed slack of the top now lies within a few percent of the period of
-the final one. The tree step reads worse than placement because its repair
-starts from the tree's real skew and the 25 ps uncertainty on every path,
-while placement sees a balanced ideal clock.
+The placed slack of the top now lies 37.5 ps (5.1% of the period) below the
+flow's final figure and 44.7 ps (6.0%) below sign-off's, against 295 ps (40%)
+in run 8. The tree step reads worse than placement, since the built tree's
+skew replaces the ideal clock, and its repair and the later ones close the
+difference.
