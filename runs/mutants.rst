@@ -111,7 +111,10 @@ and tile 0's record (survivor 14). None of them shows a survivor.
 
 The ``top_p100`` step was started with a larger patience setting. Its proof
 and spread steps had the same CPU limits, 20 s and 50 s, and the spread
-steps stopped at the same frames (26.9 to 39.8 s). The 'all' draw therefore
+steps stopped at the same frames (26.9 to 39.8 s). The sign-off run of the
+release build (run 9, at the configuration's patience of 3) drew the same 30,
+caught the same 23 and gave its proof and spread steps the same 20 s and 50 s,
+so the patience setting does not reach those limits. The 'all' draw therefore
 stays at 23 of 30 and stands in ``signoff/pending``. Survivor 7 fits none
 of the set-aside cases, and a proof of it would have to show that the order
 of the clear's writes never reaches a port. Survivor 9 fits only if a cycle

@@ -16,70 +16,97 @@ The tile (`dpd_tile`) is hardened once and placed eight times in a row along
 the south edge of the top (`dpd_top`), beside eight line memories and six grid
 memories.
 
+## Release 1.0
+
+Release 1.0 is commit 219add4, built from a clean clone on an empty `build/`
+with `make signoff` (run 9 in `runs/README.rst`, recorded in
+`runs/release.rst`). The tile is signed off: SIGNOFF PASS, also with the
+release bars. The top is **not signed off**: its sign-off is OPEN, with one
+item on the pending list, the mutant score of its testbench (23 of 30 against
+26). Every other check of the top passes, and the release goes out from this
+build with that item open.
+
 ## Targets and results
 
-Every figure comes from run 7 (runs/README.rst): the layouts built by the
-flow scripts of commit d50fb85 from the RTL frozen at f82ec4f, with the
-sign-off runs of both levels recorded at commit d536368 (runs/signoff.csv,
-runs/signoff_tile.txt, runs/signoff_top.txt). The SLVT, hold-buffer,
-utilization, neighbour-net and clock-tree figures are from the project's own
-checks on the same flow, run by CI's steps on a clean clone of commit d5175c7.
+Every figure comes from run 9: the sign-off runs of both levels
+(`runs/signoff.csv`, `runs/signoff_tile.txt`, `runs/signoff_top.txt`) and the
+project's own checks in the same `make signoff`. Slacks are sign-off's, setup
+at SS and hold at the worse of SS and FF, with 5% OCV.
 
 | target | limit | `dpd_tile` | `dpd_top` |
 |---|---|---|---|
-| clock | 741 ps, setup slack at SS with 5% OCV | +2.6 ps | +27.0 ps |
-| hold slack | at FF and SS, 8 ps uncertainty | +6.3 ps | +6.5 ps |
-| clock skew across the hierarchy | 120 ps | 65 ps | 65 ps |
-| insertion delay across the hierarchy | 650 ps | 483 ps | 483 ps |
-| port registers from the mean clock arrival | 30 ps (sign-off's ASAP7 rule) | 11.6 ps | 19.4 ps |
-| synthesized cells | tile 76,000, top 64,000 (plan 38,000 and 32,000) | 32,126 | 37,043 of its own |
-| SLVT share | at most 35% of cells | 15.1% | 8.0% |
-| hold-buffer area | under 7% of cell area | 1.71% | 4.30% |
-| utilization | 62% at the start | 69.3% final | 65.1% final |
-| static IR drop | tile 1.0%, top 2.0% | 0.45% | 1.69% |
+| setup slack at 741 ps | at least 0 | +3.9 ps | +26.1 ps |
+| hold slack | at least 0 | +3.9 ps | +4.4 ps |
+| flat timing of both levels, setup / hold at SS / hold at FF | at least 0 | | +17.8 / +21.0 / +4.4 ps |
+| clock skew, insertion across the hierarchy (SS) | 120 ps, 650 ps | 23.2 ps inside | 53.6 ps, 503.5 ps |
+| port registers from the mean clock arrival | 37.05 ps (5% of the period) | 11.5 ps | 26.6 ps |
+| die area | goal: tile 8,800 um2, top 175,000 um2 | 8,700 um2 | 174,560 um2 |
+| synthesized cells | tile 76,000, top 64,000 (plan 38,000 and 32,000) | 32,126 | 37,076 of its own |
+| SLVT share | at most 35% of cells | 13.1% | 8.7% |
+| hold-buffer area | under 7% of cell area | 1.52% | 4.14% |
+| utilization | 62% at the start | 69.0% final | 63.5% final |
+| static IR drop | tile 1.0%, top 2.0% | 0.47% | 1.81% |
 | router DRC, opens, shorts | none | none | none |
-| neighbour nets outside the tiles | 15 um | 2.16 um | |
-| sustained rate | 100% (P = 3 pairs a cycle) | 100% | 100% |
-| solver pass | 12,500 cycles | 12,324 | 12,324 |
-| pass-through latency, spread over 257 bits | 11 cycles, 0 | 10, 0 | 10, 0 |
-| power on the workload, SS | for the record | 13.2 mW | 232.6 mW |
-| sign-off | SIGNOFF PASS | PASS (closed) | OPEN: mutants pending (see Status) |
+| global routing overflow before detailed routing | none | none | 2 tracks on 2 edges, with free tracks |
+| placed setup slack (ideal clocks) | close to the final | +21.1 ps | -18.6 ps (final +18.9 ps in the flow) |
+| power on the workload, TT | for the record | 14.22 mW | 240.3 mW |
+| sign-off | SIGNOFF PASS | PASS, release PASS | OPEN: mutants pending |
+
+### Exit criteria
+
+| criterion | result | met |
+|---|---|---|
+| both levels signed off with nothing pending | tile PASS; top OPEN with `dpd_top:mutants:all` pending | no |
+| every neighbour net at most 15 um outside the tiles | 5,593 nets, each 2.16 um | yes |
+| pass-through latency equal on all 257 bits and within 11 cycles | 10 cycles on every bit, spread 0 (testbench) | yes |
+| P = 3 pairs per cycle sustained | 100% on the workload and every width (testbench) | yes |
 
 ## Status
 
-The tile is signed off: its sign-off run gave SIGNOFF PASS. The top is not
-signed off: its second whole run (run 7 in runs/README.rst) gave SIGNOFF OPEN,
-with 28 checks passed and one failure on the pending list. That is `mutants`,
-23 of 30 caught in the 'all' draw against a bar of 26. The seven survivors
-change no port (runs/mutants.rst), so no test can catch them. The first run's
-failures in `structure`, `equiv` and `rtl` were answered in the top's
-configuration (`[[allow]]` and `[[inserted]]`) and pass in run 7. The
-equivalence check of the top's final netlist in `make ci` stays undecided in
-every setup tried and stands in `signoff/pending`.
+Closed in this release: equivalence of both final netlists with the RTL (our
+own check, which proves each level in under a minute), flat timing across both
+levels on the final layouts, the scan shift of every chain with the `scan_en`
+spacing of the flow's two-cycle constraint asserted, placement that repairs
+setup so that placed slack judges a layout, and a tile testbench that carries
+the tile's sign-off alone.
 
-The RTL is frozen at commit f82ec4f, the RTL of the layouts and runs above.
-A later RTL change needs a reason from a report, a review or
-a failing test. The scan chains are checked by our own shift
-simulation and the flat timing across both levels by our own script, outside
-the sign-off command. Flat timing on a routed trial build read 0.9 ps of hold
-short at FF on an input port path, which the top's own run did not show.
+Open:
+
+- The top's mutant score, 23 of 30 in the 'all' draw against 26. No port
+  sequence shows any of the seven survivors, and sign-off's proof and spread
+  steps stopped undecided on each, with the same time limits at patience 3
+  and 20 (`runs/mutants.rst`). The item stands in `signoff/pending`.
+- Global routing at the top ends its first route without overflow, and the
+  repair's incremental update leaves 2 tracks on 2 edges, both with free
+  tracks, which detailed routing takes without a violation
+  (`runs/global_route.rst`).
+- The top's equivalence takes the RTL's nine reads past the end of an array as
+  don't-care, so it does not cover the netlist's value there (`tools/README.rst`).
+- The memories have typical views only, so the top's power and IR drop are
+  estimates (`doc/integration.rst`).
+
+The RTL is frozen at commit f82ec4f. A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Building and testing
 
-The test command is `make ci`, which CI runs through `.ci/run`. It runs the
-model's and the scripts' tests, the unit benches, the four-state reset check,
-sign-off's function checks (testbench, coverage and mutants) at both levels,
-the layout flow at both levels from synthesis to GDS, sign-off's early checks
-of the placed layouts, the floorplan, clock-tree, slack and layout checks, and
-the equivalence of the final netlists with the RTL. On a clean clone it
-reached the top's equivalence step after 32 minutes.
+The test command is `make ci`, which CI runs through `.ci/run`. It runs three
+steps at a time: the model's and the scripts' tests, the unit benches, the
+four-state reset check, sign-off's function checks (testbench, coverage and
+mutants) at both levels, the layout flow at both levels to GDS, sign-off's
+early checks of the placed layouts, the floorplan, clock-tree, slack and
+layout checks with the scan shift, and the equivalence of both final netlists
+with their failing cases. On a clean clone with an empty `HOME` it took 21
+minutes.
 
 | target | does |
 |---|---|
-| `make flow` | both levels from synthesis through routing, GDS and the tile's views |
-| `make handoff` | the hand-off views of both levels: GDS, LEF, SS and FF Liberty, netlist, SPEF, SDC |
-| `make signoff` | rebuilds every level, runs the project's checks and then `signoff` on the tile and on the top |
+| `make flow` | both levels from synthesis through routing, GDS and views |
+| `make handoff` | GDS, LEF, SS, FF and TT Liberty, netlist, DEF, SPEF and SDC of both levels, and the pass-through pin table |
+| `make signoff` | rebuilds every level, then the sign-off runs beside the project's own checks (about two hours) |
+| `make release` | sign-off's release bars at both levels, on the build that `make signoff` judged |
 | `make check-implementation` | neighbour nets, SLVT share, hold buffers, utilization and channels, scan shift, flat timing |
+| `make equiv` | equivalence of both final netlists with the RTL |
 | `make xcheck` | the four-state reset check |
 
 The project needs the installed sign-off command `signoff` (its configuration
@@ -95,7 +122,7 @@ goes to `build/`.
 |---|---|
 | `doc/specification.rst` | function, widths and rounding, memories, clocking, floorplan and budgets |
 | `doc/interface.rst` | ports, beat layouts, ordering and port timing of the top and the tile |
-| `doc/integration.rst` | what chip integration needs: views, clocks, pin order, port budgets |
+| `doc/integration.rst` | what chip integration needs: views, clocks, pin order, port budgets, reset, scan, power |
 | `doc/verification.rst` | the model, the testbench runs and the unit benches |
 | `doc/design_review.rst` | findings of the design review, with fixes and the runs that cover them |
 | `flow/README.rst` | the layout flow, floorplans and constraints |
