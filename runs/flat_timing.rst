@@ -179,6 +179,52 @@ constraints, so it is not done here. Until then, the check prints the
 reference register of each session, and a port miss within the offsets above
 should be read against the views session first.
 
+Release build
+-------------
+
+``make signoff`` of the release build (run 9, commit 219add4) ran the same
+check on its final layouts, with 4 threads beside the sign-off runs. It
+passed in two sessions of 470 s (SS) and 455 s (FF), 5.0 GB at most:
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - setup SS
+     - hold SS
+     - hold FF
+   * - neighbours, 7 pairs
+     - +415.5
+     - +51.7
+     - +18.3
+   * - top to ``u_tile_0`` west side
+     - +149.0
+     - +79.2
+     - +27.1
+   * - ``u_tile_7`` east side to top
+     - +125.8
+     - +43.5
+     - +25.1
+   * - input ``s_axis_tdata``
+     - +62.9
+     - +26.7
+     - +10.0
+   * - ending in the top
+     - +27.9
+     - +21.2
+     - +5.6
+   * - ending in each tile
+     - +17.8
+     - +21.0
+     - +4.4
+   * - whole design, 114,386 endpoints
+     - +17.8
+     - +21.0
+     - +4.4
+
+No endpoint fails and no group is missing. The tile's own sign-off read
++3.9 ps of hold at FF inside the tile, and flat timing +4.4 ps.
+
 Not covered
 -----------
 
