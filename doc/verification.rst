@@ -163,7 +163,7 @@ output uncompared.
 
 Sign-off's power check on run 7's tile layout (commit eb457ca, corner TT)
 gave 14.18 mW on this run of 41.1 us, where the frame alone had given
-44.78 mW. The idle cycles draw about 5.4 mW, more than half of it in the clock
+44.78 mW, and on the release layout (run 9) 14.22 mW. The idle cycles draw about 5.4 mW, more than half of it in the clock
 tree and its gates and about 0.9 mW in the pass-through flops. The top's
 workload run, in which the tile drew 13.21 mW, lasts 46.0 us. It holds about
 6,600 idle cycles more: the memory clear after reset (2,051), the top
