@@ -50,7 +50,7 @@ at SS and hold at the worse of SS and FF, with 5% OCV.
 | global routing overflow before detailed routing | none | none | 2 tracks on 2 edges, with free tracks |
 | placed setup slack (ideal clocks) | close to the final | +21.1 ps | -18.6 ps (final +18.9 ps in the flow) |
 | power on the workload, TT | for the record | 14.22 mW | 240.3 mW |
-| sign-off | SIGNOFF PASS | PASS, release PASS | OPEN: mutants pending |
+| sign-off | SIGNOFF PASS | PASS, release PASS | OPEN: mutants pending; release FAIL on mutants alone |
 
 ### Exit criteria
 
