@@ -28,9 +28,12 @@ build with that item open.
 
 ## Targets and results
 
-Every figure comes from run 9: the sign-off runs of both levels
-(`runs/signoff.csv`, `runs/signoff_tile.txt`, `runs/signoff_top.txt`) and the
-project's own checks in the same `make signoff`. Slacks are sign-off's, setup
+Every figure comes from run 9, the release build of commit 219add4: the
+sign-off runs of both levels (`runs/signoff.csv`, `runs/signoff_tile.txt`,
+`runs/signoff_top.txt`), the project's own checks in the same `make signoff`
+(`runs/release.rst`) and, for placed slack and overflow, the flow's reports of
+that build. The bench figures below are those of the top's sign-off bench in
+that run. Slacks are sign-off's, setup
 at SS and hold at the worse of SS and FF, with 5% OCV.
 
 | target | limit | `dpd_tile` | `dpd_top` |
@@ -47,7 +50,7 @@ at SS and hold at the worse of SS and FF, with 5% OCV.
 | utilization | 62% at the start | 69.0% final | 63.5% final |
 | static IR drop | tile 1.0%, top 2.0% | 0.47% | 1.81% |
 | router DRC, opens, shorts | none | none | none |
-| global routing overflow before detailed routing | none | none | 2 tracks on 2 edges, with free tracks |
+| global routing overflow before detailed routing | none | none | 2 tracks on 2 edges, with free tracks (pending) |
 | placed setup slack (ideal clocks) | close to the final | +21.1 ps | -18.6 ps (final +18.9 ps in the flow) |
 | power on the workload, TT | for the record | 14.22 mW | 240.3 mW |
 | sign-off | SIGNOFF PASS | PASS, release PASS | OPEN: mutants pending; release FAIL on mutants alone |
@@ -79,7 +82,7 @@ Open:
 - Global routing at the top ends its first route without overflow, and the
   repair's incremental update leaves 2 tracks on 2 edges, both with free
   tracks, which detailed routing takes without a violation
-  (`runs/global_route.rst`).
+  (`runs/global_route.rst`). It stands in `signoff/pending`.
 - The top's equivalence takes the RTL's nine reads past the end of an array as
   don't-care, so it does not cover the netlist's value there (`tools/README.rst`).
 - The memories have typical views only, so the top's power and IR drop are
