@@ -2,8 +2,9 @@
 """Clock skew and insertion delay across the hierarchy, from the arrival tables of the routed tile and top.
 
 A tile register's arrival is the top's arrival at that tile's clock pin plus the register's arrival inside the
-tile, counted from the tile's own clock pin. Fails when the skew or the insertion delay at any corner is over its
-limit, or when a table lacks a corner or a tile.
+tile, counted from the tile's own clock pin. The top's own tree (its registers and memories, without the tiles) is
+reported beside it. Fails when the skew or the insertion delay across the hierarchy at any corner is over its limit,
+or when a table lacks a corner, a tile or a memory.
 """
 import argparse
 import csv
@@ -39,7 +40,9 @@ def corner_figures(tile_rows, top_rows):
         "blocks": spread(list(blocks.values())),
         "memories": spread(memories) if memories else None,
         "all": spread(everywhere),
+        "own": spread(top + memories),
         "tiles": len(blocks),
+        "memory_pins": len(memories),
         "tile_skew": high - low,
     }
 
@@ -49,15 +52,18 @@ def main():
     parser.add_argument("--tile", required=True, help="arrival table of the routed tile")
     parser.add_argument("--top", required=True, help="arrival table of the routed top")
     parser.add_argument("--tiles", type=int, default=8, help="tile instances that the top must clock")
+    parser.add_argument("--memories", type=int, default=14, help="memory clock pins that the top must have")
+    parser.add_argument("--corners", default="ss,ff,tt", help="corners that both tables must hold, in order")
     parser.add_argument("--skew", type=float, default=120.0, help="largest skew across the hierarchy, ps")
     parser.add_argument("--insertion", type=float, default=650.0, help="largest insertion delay, ps")
     args = parser.parse_args()
 
     try:
         tile, top = read_table(args.tile), read_table(args.top)
-        corners = sorted(set(tile) | set(top))
-        if set(tile) != set(top) or not corners:
-            raise ValueError(f"corners differ: tile {sorted(tile)}, top {sorted(top)}")
+        corners = [corner for corner in args.corners.split(",") if corner]
+        missing = [corner for corner in corners if corner not in tile or corner not in top]
+        if missing or not corners:
+            raise ValueError(f"corner {', '.join(missing)} missing: tile has {sorted(tile)}, top {sorted(top)}")
         figures = {corner: corner_figures(tile[corner], top[corner]) for corner in corners}
     except (OSError, KeyError, ValueError) as error:
         print(f"FAIL clock tree: {error}")
@@ -75,12 +81,23 @@ def main():
         skew = high - low
         print(f"{corner:6} skew across the hierarchy {skew:.1f} ps (limit {args.skew:g}), insertion {high:.1f} ps "
               f"(limit {args.insertion:g}), inside the tile {found['tile_skew']:.1f} ps")
+        own_low, _, own_high = found["own"]
+        print(f"{corner:6} top's own tree (registers and memories) skew {own_high - own_low:.1f} ps, insertion "
+              f"{own_high:.1f} ps")
         if found["tiles"] != args.tiles:
             failures.append(f"{corner}: {found['tiles']} tile clock pins, not {args.tiles}")
+        if found["memory_pins"] != args.memories:
+            failures.append(f"{corner}: {found['memory_pins']} memory clock pins, not {args.memories}")
         if skew > args.skew:
             failures.append(f"{corner}: skew {skew:.1f} ps over {args.skew:g}")
         if high > args.insertion:
             failures.append(f"{corner}: insertion {high:.1f} ps over {args.insertion:g}")
+
+    print(f"\n{'corner':6} {'hierarchy skew':>15} {'insertion':>10} {'own tree skew':>14} {'insertion':>10}")
+    for corner, found in figures.items():
+        low, _, high = found["all"]
+        own_low, _, own_high = found["own"]
+        print(f"{corner:6} {high - low:15.1f} {high:10.1f} {own_high - own_low:14.1f} {own_high:10.1f}")
     for failure in failures:
         print(f"FAIL {failure}")
     if not failures:

@@ -1,8 +1,9 @@
-# Clock arrival at every register and macro clock pin of a layout, at SS and FF, on the extracted wires of SPEF
+# Clock arrival at every register and macro clock pin of a layout, at SS, FF and TT, on the extracted wires of SPEF
 # (placement estimates without it). Writes RESULTS/DESIGN.clock.tsv: corner, pin, kind (register, memory or block)
 # and arrival in ps, midway between early and late, counted from the clock port.
 source $::env(FLOW_DIR)/common.tcl
-load_design {ss ff} built
+set corners {ss ff tt}
+load_design $corners built
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 }
@@ -17,7 +18,7 @@ proc arrival {scene pin} {
 
 set out [open $results/$design.clock.tsv w]
 puts $out "corner\tpin\tkind\tarrival_ps"
-foreach scene {ss ff} {
+foreach scene $corners {
   set origin [arrival $scene [get_ports clk]]
   foreach pin [all_registers -clock_pins -edge_triggered] {
     set cell [get_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
