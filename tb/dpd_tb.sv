@@ -204,6 +204,7 @@ module dpd_tb;
   int pending_width;
   int pending_height;
   int pending_iterations;
+  int pending_base;
   bit frame_open;
   bit dropping;
   bit input_closed;
@@ -213,6 +214,9 @@ module dpd_tb;
   int frames_ended;
   int frame_iterations [MAX_FRAMES];
   int frame_first [MAX_FRAMES];
+  int frame_width [MAX_FRAMES];
+  int frame_height [MAX_FRAMES];
+  int frame_base [MAX_FRAMES];
 
   // output packets
   int packets_done;
@@ -227,6 +231,15 @@ module dpd_tb;
   int rate_frames = 0;
   real solver_highest = 0.0;
   int solver_frames = 0;
+
+  // frame gap
+  bit frame_stalled;
+  bit gap_open;
+  int gap_frame;
+  int gap_start;
+  int gap_grid_end;
+  int gap_filled;
+  int gaps_measured = 0;
 
   task automatic clear_segment_state();
     in_index = 0;
@@ -243,6 +256,7 @@ module dpd_tb;
     pending_width = MIN_WIDTH;
     pending_height = 32;
     pending_iterations = 2;
+    pending_base = -4;
     frame_open = 1'b0;
     dropping = 1'b0;
     input_closed = 1'b0;
@@ -256,6 +270,8 @@ module dpd_tb;
     grids_done = 0;
     awaiting_grid = 1'b0;
     last_result_cycle = 0;
+    frame_stalled = 1'b0;
+    gap_open = 1'b0;
   endtask
 
   function automatic int clamp(int value, int low, int high);
@@ -372,6 +388,8 @@ module dpd_tb;
     if (m_axis_tuser && m_axis_tlast) begin
       grids_done++;
       input_closed = 1'b0;
+      if (gap_open)
+        gap_grid_end = cycle;
     end
     out_index++;
   endtask
@@ -386,6 +404,12 @@ module dpd_tb;
     frames_ended++;
     if (frame >= MAX_FRAMES)
       return;
+
+    gap_open = 1'b1;
+    gap_frame = frame;
+    gap_start = cycle;
+    gap_grid_end = -1;
+    gap_filled = frame_length - frame_beats;
 
     // accepted pixel beats over the cycles from first to last, inclusive
     rate = 100.0 * real'(frame_beats) / real'(cycle - frame_first[frame] + 1);
@@ -409,6 +433,7 @@ module dpd_tb;
       pending_width = clamp(int'(s_axis_tdata[11:0]), MIN_WIDTH, 2048);
       pending_height = clamp(int'(s_axis_tdata[22:12]), 24, 1536);
       pending_iterations = int'(s_axis_tdata[35:32]);
+      pending_base = clamp(int'($signed(s_axis_tdata[44:40])), -8, 8);
       return;
     end
 
@@ -422,16 +447,63 @@ module dpd_tb;
     if (!frame_open) begin
       frame_open = 1'b1;
       frame_beats = 0;
+      frame_stalled = 1'b0;
       frame_length = pending_height * ((pending_width + LANES - 1) / LANES);
       if (frames_started < MAX_FRAMES) begin
         frame_iterations[frames_started] = pending_iterations;
         frame_first[frames_started] = cycle;
+        frame_width[frames_started] = pending_width;
+        frame_height[frames_started] = pending_height;
+        frame_base[frames_started] = pending_base;
       end
       frames_started++;
     end
     frame_beats++;
     if (s_axis_tlast || frame_beats == frame_length)
       end_frame(frames_started - 1);
+  endtask
+
+  // Frame gap
+
+  // Cycles with s_axis_tready low after a frame's last pixel beat. The
+  // latency term gathers the input register and feeder (6), the chain and fit
+  // (41), the splat's last flush (14), the solver start (1), the grid read-out
+  // (5) and the ready handshake (2).
+  localparam int SOLVER_PASS_CYCLES = 12316;
+  localparam int GRID_PACKET_CYCLES = 4 * GRID_BEATS;
+  localparam int GAP_LATENCY = 69;
+
+  function automatic int expected_gap(int frame);
+    int row_beats;
+    int left_delay;
+    row_beats = (frame_width[frame] + LANES - 1) / LANES;
+    left_delay = frame_base[frame] < 0 ? (LANES - 1 - frame_base[frame]) / LANES : 0;
+    return 2 * row_beats + left_delay + SOLVER_PASS_CYCLES * (frame_iterations[frame] + 1) + GRID_PACKET_CYCLES +
+           GAP_LATENCY;
+  endfunction
+
+  task automatic close_gap();
+    int gap;
+    int expected;
+    string note;
+    gap_open = 1'b0;
+    gap = cycle - gap_start - 1;
+    expected = expected_gap(gap_frame) + gap_filled;
+    note = "";
+    if (gap_filled > 0)
+      note = $sformatf(", %0d beats made up", gap_filled);
+    if (frame_stalled)
+      note = {note, ", sink stalled"};
+    $display("FRAME_GAP segment %0d frame %0d: %0d x %0d, N %0d, base %0d, last pixel beat at cycle %0d, last grid beat %0d cycles later, s_axis_tready low for %0d cycles, expected %0d%s",
+             segment, gap_frame, frame_width[gap_frame], frame_height[gap_frame], frame_iterations[gap_frame],
+             frame_base[gap_frame], gap_start, gap_grid_end - gap_start, gap, expected, note);
+    gaps_measured++;
+
+    // Sink stalls from the frame's first beat on can only lengthen the gap,
+    // so such a frame is held to the figure as a lower bound.
+    if (frame_stalled ? gap < expected : gap != expected)
+      fail($sformatf("segment %0d: frame %0d kept s_axis_tready low for %0d cycles after its last pixel beat, %s %0d",
+                     segment, gap_frame, gap, frame_stalled ? "at least" : "expected", expected));
   endtask
 
   // Source and sink
@@ -538,6 +610,11 @@ module dpd_tb;
     if (rst_n && m_axis_tvalid && !m_axis_tready)
       stalls_seen++;
 
+    if ((frame_open || gap_open) && rst_n && m_axis_tvalid && !m_axis_tready)
+      frame_stalled = 1'b1;
+    if (gap_open && rst_n && s_axis_tready && gap_grid_end >= 0)
+      close_gap();
+
     plan_source(s_fire, next_valid, next_beat);
     next_ready = plan_sink();
 
@@ -634,6 +711,9 @@ module dpd_tb;
     // drain window, any beat now is one too many
     repeat (DRAIN_CYCLES)
       tick();
+    if (gap_open && gap_grid_end >= 0)
+      fail($sformatf("segment %0d: s_axis_tready still low %0d cycles after the grid packet of frame %0d",
+                     segment, cycle - gap_grid_end, gap_frame));
     $display("[cycle %0d] segment %0d done: %0d source gaps, %0d sink stalls, %0d cycles of a source beat waiting",
              cycle, segment, gaps_seen, stalls_seen, waits_seen);
   endtask
@@ -706,6 +786,8 @@ module dpd_tb;
     if (test == "workload") begin
       if (solver_frames == 0)
         fail("no frame to measure the solver on");
+      if (gaps_measured == 0)
+        fail("no frame to measure the frame gap on");
       $display("FIGURE sustained_rate_pct %0.2f", $floor(rate_lowest * 100.0) / 100.0);
       $display("FIGURE solver_iteration_cycles %0.1f", $ceil(solver_highest * 10.0) / 10.0);
     end
