@@ -1,7 +1,7 @@
 # sardinia-dpd implementation: dpd_tile and dpd_top from RTL to routed layouts, GDS and hand-off views
 #
 #   make flow                  both levels to the final layout and GDS
-#   make tile-place            one level and stage (synth floorplan pdn place cts route final gds views)
+#   make tile-place            one level and stage (synth floorplan pdn spares place cts route final gds views)
 #   make handoff               GDS, abstract, timing models, netlist, SPEF and SDC of both levels
 #   make signoff               all of it, then the sign-off runs beside the project's own checks
 #   make release               the release bars of sign-off at both levels, on the build that make signoff judged
@@ -54,6 +54,10 @@ TOP_LAYERS := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
 TILE_DENSITY ?= 0.70
 TOP_DENSITY ?= 0.62
 PLACE_SEED ?= 1
+# Spares: the share of the function's cell area on the regular grid (percent), and the focus registers that earn one
+# more group beside them
+SPARE_GRID_SHARE ?= 1.0
+SPARE_FOCUS_REGISTERS ?= 40
 # Clock tree: the layer whose values estimate clock wires, the skew limit (ps), leaf clusters (sinks, um)
 CLOCK_RC_LAYER ?= M5
 TILE_SKEW ?= 20
@@ -76,7 +80,8 @@ CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL
 EMPTY_CELLS := ^fakeram
 
 STAGE_ENV := CLOCK_RC_LAYER=$(CLOCK_RC_LAYER) CTS_CLUSTER_SIZE=$(CLUSTER_SIZE) \
-  CTS_CLUSTER_DIAMETER=$(CLUSTER_DIAMETER) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+  CTS_CLUSTER_DIAMETER=$(CLUSTER_DIAMETER) SPARE_GRID_SHARE=$(SPARE_GRID_SHARE) \
+  SPARE_FOCUS_REGISTERS=$(SPARE_FOCUS_REGISTERS) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
   ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) FILL_CELLS="$(FILL_CELLS)"
 
 TILE_ENV := KIT=$(KIT) THREADS=$(THREADS) FLOW_DIR=flow DESIGN=dpd_tile RESULTS=$(T) SDC=constraints/dpd_tile.sdc \
@@ -102,8 +107,8 @@ run = mkdir -p $(@D) && { $(TOOL_VERSIONS); } > $(1) 2>&1 && \
   /usr/bin/time -f 'elapsed %e s, peak memory %M kB' -a -o $(1) $(2) >> $(1) 2>&1 || \
   { tail -20 $(1); echo "failed: see $(1)"; exit 1; }
 
-.PHONY: flow tile top handoff signoff tile-synth tile-floorplan tile-pdn tile-place tile-cts tile-route \
-  tile-final tile-gds tile-views top-synth top-floorplan top-pdn top-place top-cts top-route top-final top-gds \
+.PHONY: flow tile top handoff signoff tile-synth tile-floorplan tile-pdn tile-spares tile-place tile-cts tile-route \
+  tile-final tile-gds tile-views top-synth top-floorplan top-pdn top-spares top-place top-cts top-route top-final top-gds \
   top-views check-floorplan check-tile-floorplan check-top-floorplan check-floorplan-fails check-layout \
   check-clock-tree pictures clean-flow FORCE
 FORCE:
@@ -159,6 +164,7 @@ endef
 tile-synth: $(T)/synth.done
 tile-floorplan: $(T)/floorplan.done
 tile-pdn: $(T)/pdn.done
+tile-spares: $(T)/spares.done
 tile-place: $(T)/place.done
 tile-cts: $(T)/cts.done
 tile-route: $(T)/route.done
@@ -193,13 +199,22 @@ $(T)/pdn.done: $(T)/pdn.sig
 	@$(call run,$(T)/pdn.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.floorplan.odb $(LAYOUT) flow/pdn_tile.tcl)
 	@touch $@
 
-$(T)/place.sig: $(T)/pdn.done FORCE
-	@$(call sign,$(T)/dpd_tile.pdn.odb constraints/dpd_tile.sdc flow/common.tcl flow/scan.tcl \
+$(T)/spares.sig: $(T)/pdn.done FORCE
+	@$(call sign,$(T)/dpd_tile.pdn.odb constraints/dpd_tile.sdc flow/common.tcl flow/scan.tcl flow/fences.tcl \
+	  flow/spares.tcl,$(TILE_ENV))
+
+$(T)/spares.done: $(T)/spares.sig
+	@echo "first placement and spares: dpd_tile"
+	@$(call run,$(T)/spares.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.pdn.odb $(LAYOUT) flow/spares.tcl)
+	@touch $@
+
+$(T)/place.sig: $(T)/spares.done FORCE
+	@$(call sign,$(T)/dpd_tile.spares.odb constraints/dpd_tile.sdc flow/common.tcl flow/scan.tcl \
 	  flow/place.tcl,$(TILE_ENV))
 
 $(T)/place.done: $(T)/place.sig
 	@echo "placement: dpd_tile"
-	@$(call run,$(T)/place.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.pdn.odb $(LAYOUT) flow/place.tcl)
+	@$(call run,$(T)/place.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.spares.odb $(LAYOUT) flow/place.tcl)
 	@touch $@
 
 $(eval $(call after_place,$(T),dpd_tile,TILE_ENV,cts,place,cts))
@@ -212,6 +227,7 @@ $(eval $(call views,$(T),dpd_tile,TILE_ENV))
 top-synth: $(P)/synth.done
 top-floorplan: $(P)/floorplan.done
 top-pdn: $(P)/pdn.done
+top-spares: $(P)/spares.done
 top-place: $(P)/place.done
 top-cts: $(P)/cts.done
 top-route: $(P)/route.done
@@ -247,13 +263,22 @@ $(P)/pdn.done: $(P)/pdn.sig
 	@$(call run,$(P)/pdn.log,env $(TOP_ENV) STAGE_IN=$(P)/dpd_top.floorplan.odb $(LAYOUT) flow/pdn_top.tcl)
 	@touch $@
 
-$(P)/place.sig: $(P)/pdn.done FORCE
-	@$(call sign,$(P)/dpd_top.pdn.odb constraints/dpd_top.sdc flow/common.tcl flow/scan.tcl \
+$(P)/spares.sig: $(P)/pdn.done FORCE
+	@$(call sign,$(P)/dpd_top.pdn.odb constraints/dpd_top.sdc flow/common.tcl flow/scan.tcl flow/fences.tcl \
+	  flow/spares.tcl,$(TOP_ENV))
+
+$(P)/spares.done: $(P)/spares.sig
+	@echo "first placement and spares: dpd_top"
+	@$(call run,$(P)/spares.log,env $(TOP_ENV) STAGE_IN=$(P)/dpd_top.pdn.odb $(LAYOUT) flow/spares.tcl)
+	@touch $@
+
+$(P)/place.sig: $(P)/spares.done FORCE
+	@$(call sign,$(P)/dpd_top.spares.odb constraints/dpd_top.sdc flow/common.tcl flow/scan.tcl \
 	  flow/place.tcl,$(TOP_ENV))
 
 $(P)/place.done: $(P)/place.sig
 	@echo "placement: dpd_top"
-	@$(call run,$(P)/place.log,env $(TOP_ENV) STAGE_IN=$(P)/dpd_top.pdn.odb $(LAYOUT) flow/place.tcl)
+	@$(call run,$(P)/place.log,env $(TOP_ENV) STAGE_IN=$(P)/dpd_top.spares.odb $(LAYOUT) flow/place.tcl)
 	@touch $@
 
 TILE_VIEWS := $(T)/dpd_tile.lef $(T)/dpd_tile.ss.lib $(T)/dpd_tile.ff.lib $(T)/dpd_tile.tt.lib
