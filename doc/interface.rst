@@ -222,7 +222,10 @@ Timing at the ports
 
 Reset must be held for at least 16 cycles. Reset drops a frame in progress
 with its results and grid, and returns the pending configuration to its reset
-values.
+values. Note that the reset value of the iteration count N is 3 in release
+1.1 and 2 in release 1.0. A frame sent after reset without a configuration
+beat therefore gets one more solver pass and another grid packet from release
+1.1, while its result packet is the same.
 
 Tile ports
 ----------

@@ -95,7 +95,7 @@ at once, and its ``tlast`` is ignored.
    * - [35:32]
      - Jacobi iterations N
      - 0 to 15
-     - 2
+     - 3 (2 in release 1.0)
    * - [44:40]
      - shift base, two's complement
      - -8 to +8
@@ -108,6 +108,11 @@ configuration when the first pixel beat of a frame is accepted, so a
 configuration beat in the middle of a frame applies to the next frame. Every
 later step of that frame (scoring, fit, splat, solver and grid packet) uses the
 frame configuration.
+
+Release 1.1 raises the reset value of N from 2 to 3 by an ECO. Release 1.0
+and the frozen RTL that the ECO is applied to reset N to 2, while release 1.1's
+top and the ECO's patched copy of the sources reset it to 3. The other reset
+values are unchanged.
 
 Malformed frames
 ~~~~~~~~~~~~~~~~
@@ -142,12 +147,53 @@ Frame sequence
 
 Frames do not overlap the grid work. From the acceptance of a frame's last
 pixel beat (or its early ``tlast``), ``s_axis_tready`` stays low until the last
-beat of that frame's grid packet has been accepted on ``m_axis``. Within that
-gap the chain is flushed, the splat finishes, the solver runs its N + 1 passes
-and the grid packet is sent. With the sink always ready the gap is about
-45 + 8 + 30 + 12,316 (N + 1) + 6,144 cycles: the chain flush, the fit, the
-last flushes of the splat, the solver passes and the grid packet at one beat
-per four cycles.
+beat of that frame's grid packet has been accepted on ``m_axis``, and it rises
+two cycles after that beat. Within this frame gap the line feeder sends its two
+rows after the last input row, the chain is flushed, the splat finishes, the
+solver runs its N + 1 passes and the grid packet is sent. With the sink always
+ready, ``s_axis_tready`` is low for
+
+.. code-block:: text
+
+   G = 2B + D + 12,316 (N + 1) + 6,213 cycles
+
+after the cycle that accepts the last pixel beat. D = ceil(-b / P) for a base
+b < 0 and 0 otherwise, and B, b and N are those of the frame configuration.
+The height does not enter. The parts are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - cycles
+     - workload frame
+   * - rows y = H and H + 1, which the line feeder builds from its memories
+     - 2B
+     - 512
+   * - the feeder's delay of the left stream for a negative base
+     - D
+     - 2
+   * - solver passes
+     - 12,316 (N + 1)
+     - 36,948
+   * - grid packet, one beat every four cycles
+     - 6,144
+     - 6,144
+   * - latencies: input register and feeder 6, chain and fit 41, the splat's
+       last flushes 14, solver start 1, grid read-out 5, ready handshake 2
+     - 69
+     - 69
+   * - gap G
+     -
+     - 43,675
+
+The workload frame is 768 x 48 after clamping (B = 256) with b = -4 and N = 2.
+The top testbench measured its gap as 43,675 cycles (commit 54c51d4, run
+``workload``) and asserts G on every frame. The chain flush of 46 bubble
+steps overlaps the splat and is not on this path. After an early ``tlast``
+each made-up beat adds one cycle, and sink stalls lengthen the gap. With a
+source that is always valid, the next beat is accepted G + 1 cycles after the
+last pixel beat, so a frame occupies the input for H B + G cycles.
 
 Within a frame, with the source always valid and the sink always ready,
 one pixel beat is accepted in every cycle (P pairs per cycle) at every width
