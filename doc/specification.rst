@@ -183,17 +183,17 @@ The height does not enter. The parts are:
        last flushes 14, solver start 1, grid read-out 5, ready handshake 2
      - 69
      - 69
-   * - gap G
-     -
+   * - total
+     - G
      - 43,675
 
 The workload frame is 768 x 48 after clamping (B = 256) with b = -4 and N = 2.
 The top testbench measured its gap as 43,675 cycles (commit 54c51d4, run
-``workload``) and asserts G on every frame. The chain flush of 46 bubble
-steps overlaps the splat and is not on this path. After an early ``tlast``
-each made-up beat adds one cycle, and sink stalls lengthen the gap. With a
-source that is always valid, the next beat is accepted G + 1 cycles after the
-last pixel beat, so a frame occupies the input for H B + G cycles.
+``workload``) and asserts G on every frame. The chain's bubble steps overlap
+the splat's last flushes and do not add to G. After an early ``tlast`` each
+made-up beat adds one cycle, and sink stalls lengthen the gap. With a source
+that is always valid, the next beat is accepted G + 1 cycles after the last
+pixel beat, so a frame occupies the input for H B + G cycles.
 
 Within a frame, with the source always valid and the sink always ready,
 one pixel beat is accepted in every cycle (P pairs per cycle) at every width
