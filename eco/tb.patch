@@ -24,10 +24,10 @@ The bench's own reset value of N, the reset_iters run, and the cases folder from
    endfunction
  
    function automatic bit file_exists(string name);
-@@ -245 +251 @@
+@@ -258 +264 @@
 -    pending_iterations = 2;
 +    pending_iterations = 3;
-@@ -670,7 +676,8 @@
+@@ -750,7 +756,8 @@
        seed = 1;
      void'($urandom(seed));
  
