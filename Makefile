@@ -396,3 +396,4 @@ release:
 
 # Continuous integration steps, which use the targets above
 -include ci.mk
+include eco.mk
