@@ -40,16 +40,20 @@ RESET_CYCLES = 16
 FLUSH_STEPS = 45
 
 # frame gap after the last pixel beat, sink always ready (specification, Frame sequence)
-FIT_CYCLES = 8
-SPLAT_FLUSH_CYCLES = 30
 SOLVER_PASS_CYCLES = 769 * 16 + 12
 GRID_PACKET_CYCLES = 4 * dpd.GRID_BEATS
+GAP_LATENCY_CYCLES = 69
 
 
-def frame_gap(iterations):
-    """Cycles from a frame's last pixel beat to the last beat of its grid packet, for N = `iterations`."""
-    return (FLUSH_STEPS + FIT_CYCLES + SPLAT_FLUSH_CYCLES + SOLVER_PASS_CYCLES * (iterations + 1)
-            + GRID_PACKET_CYCLES)
+def left_delay_beats(base, lanes):
+    """D, the beats by which the feeder delays the left stream: ceil(-b / P) for b < 0, else 0."""
+    return -(base // lanes) if base < 0 else 0
+
+
+def frame_gap(row_beats, base, iterations, lanes):
+    """Cycles with s_axis_tready low after a frame's last pixel beat, for B = `row_beats`, base b and N."""
+    return (2 * row_beats + left_delay_beats(base, lanes) + SOLVER_PASS_CYCLES * (iterations + 1)
+            + GRID_PACKET_CYCLES + GAP_LATENCY_CYCLES)
 
 
 def read_package(path=PACKAGE):
@@ -803,26 +807,30 @@ def workload_run(tile):
 
     records = [[record_for((n - BEST_LAG) * lanes + lane) for lane in range(lanes)] for n in range(steps)]
 
-    # The frame gap opens with the bubble steps. After them the pipe control has no column to send, so pipe_en
-    # stays low until the grid packet has gone.
-    gap = frame_gap(config.iterations)
-    idle = gap - FLUSH_STEPS
+    # The run spans one frame period of the top, H B + G cycles from the first step. After the bubble steps the
+    # pipe control has no column to send, so pipe_en stays low for the rest of it.
+    row_beats = dpd.row_beats(width, lanes)
+    delay = left_delay_beats(base, lanes)
+    gap = frame_gap(row_beats, base, config.iterations, lanes)
+    period = height * row_beats + gap
+    idle = period - steps
     control = reset_control(None, RESET_CYCLES) + [(1, 0)] * 4 + [(1, 1)] * steps
     plan = schedule(control + [(1, 0)] * idle)
     assert len(plan.step_edges) == steps
-    gap_note = (f"frame gap {gap:,} cycles = {FLUSH_STEPS} + {FIT_CYCLES} + {SPLAT_FLUSH_CYCLES} + "
-                f"{SOLVER_PASS_CYCLES:,} x ({config.iterations} + 1) + {GRID_PACKET_CYCLES:,} "
-                f"(specification, Frame sequence, N = {config.iterations} from the configuration beat), "
-                f"of which the last {idle:,} are idle")
+    gap_note = (f"frame period {period:,} cycles = {height} x {row_beats} beats + frame gap {gap:,} "
+                f"(2 x {row_beats} + {delay} + {SOLVER_PASS_CYCLES:,} x ({config.iterations} + 1) + "
+                f"{GRID_PACKET_CYCLES:,} + {GAP_LATENCY_CYCLES}, specification, Frame sequence), "
+                f"of which {steps:,} steps and the last {idle:,} idle")
     summary = (f"Tile {tile} (shift {base + tile}) through the top's workload frame (width {width} after clamping, "
                f"height {height}, base {base}): {columns:,} columns and {FLUSH_STEPS} bubble steps at one step per "
-               "cycle, with the records of the tiles to its west, then the rest of the frame gap with the tile "
-               "idle. The specification (Frame sequence) gives the gap from the frame's last pixel beat as "
-               f"{FLUSH_STEPS} + {FIT_CYCLES} + {SPLAT_FLUSH_CYCLES} + {SOLVER_PASS_CYCLES:,} (N + 1) + "
-               f"{GRID_PACKET_CYCLES:,} cycles, {gap:,} with N = {config.iterations} from the configuration beat. "
-               f"The bubble steps are its first {FLUSH_STEPS} cycles. The bench plays the other {idle:,} with "
-               "rst_n high and pipe_en low, since the pipe control has no column to send, and every east output "
-               "must hold through them. The west inputs hold between steps.")
+               "cycle, with the records of the tiles to its west, then the tile idle for the rest of the top's "
+               "frame period. In the top a frame takes H B + G cycles, and the specification (Frame sequence) "
+               f"gives the frame gap as G = 2B + D + {SOLVER_PASS_CYCLES:,} (N + 1) + "
+               f"{GRID_PACKET_CYCLES + GAP_LATENCY_CYCLES:,} cycles, {gap:,} with B = {row_beats}, D = {delay} "
+               f"and N = {config.iterations} from the configuration beat. The run spans {period:,} cycles from its "
+               f"first step, {steps:,} of them steps. The bench plays the other {idle:,} with rst_n high and "
+               "pipe_en low, since the pipe control has no column to send, and every east output must hold "
+               "through them. The west inputs hold between steps.")
 
     # the tile's own scores must agree with the model's for every real column
     checked = []
