@@ -219,3 +219,11 @@ Unit benches
 
 Each bench ends with ``BENCH PASS`` on success, and each was seen to fail on a
 deliberately broken copy of the design.
+
+The top's equivalence check takes the value of an array read past its end as
+don't-care, and ``tb/dpd_range_checks.sv`` asserts for each of the nine such
+reads that its index stays in range wherever the read is used. CI's grid unit
+bench runs these checks in the splat, solver and grid reader, and the eight
+runs of the top testbench passed with all of them (run record "Range checks"),
+but sign-off's bench cannot include the file, because sign-off refuses a
+bench that binds into the design.
