@@ -134,21 +134,41 @@ way.
      - 21.45 ps
      - 18.74 ps
      - top sign-off, clocks
-   * - skew of the top's own tree
+   * - skew of the top's own tree, as sign-off gives it
      - 41.4 ps
      - not measured
      - not measured
      - top sign-off, figures (``clock_skew_ns``)
+   * - skew of the top's own tree, its registers and memories without the
+       tiles
+     - 39.5 ps
+     - 35.0 ps
+     - 34.9 ps
+     - clock-tree check
+   * - insertion of the top's own tree, its registers and memories
+     - 489.4 ps
+     - 365.8 ps
+     - 296.4 ps
+     - clock-tree check
    * - insertion to any register, across the hierarchy (limit 650 ps)
      - 503.5 ps
-     - not measured
+     - 380.0 ps
      - 310.2 ps
      - clock-tree check
    * - skew across the hierarchy (limit 120 ps)
      - 53.6 ps
-     - not measured
+     - 49.2 ps
      - 48.7 ps
      - clock-tree check
+
+The clock-tree check's figures were measured on the final layouts and
+extracted wires of run 9 (release build of commit 219add4) with the two steps
+of ``make check-clock-tree`` at commit 6ae76c4: ``scripts/clock_arrivals.tcl``
+on each level, then ``scripts/check_clock_tree.py`` on both tables. The tiles
+enter the top's timing at TT through their TT timing view, as at SS and FF.
+At SS and FF the figures equal those of the release run, which measured no
+TT. ``make signoff`` measures them again on the next release build, and those
+are the final figures.
 
 Port budgets count from the mean arrival at the port registers, so the
 insertion delay lies outside them. A neighbouring block that talks to these
@@ -157,8 +177,8 @@ the point where its tree and ours part, its clock should reach them 480 ps
 (SS) or 290 ps (FF) after the clock reaches our ``clk`` pin. Every picosecond
 by which its registers are early or late comes off the setup or hold budget of
 the ports between us. The memories' clock pins lie within 14.7 ps of the
-mean arrival at the top's own registers at SS and within 10.0 ps at FF
-(``make check-clock-tree``).
+mean arrival at the top's own registers at SS, within 11.7 ps at TT and
+within 10.0 ps at FF (``make check-clock-tree``).
 
 Port budgets
 ------------
