@@ -479,4 +479,16 @@ module dpd_solver (
 
   assign write_valid = stage_valid[STAGES-1];
 
+  // Bank indexes inside the read data wherever a read is used; the set copies have no reset
+  always @(posedge clk) begin
+    if (rst_n && track_fetch[TRACK-2]) begin
+      assert (fetch_set <= 2'd2)
+        else $error("iter_rdata index fetch_set %0d outside [2:0]", fetch_set);
+    end
+    if (rst_n && track_compute[TRACK-1]) begin
+      assert (here_set <= 2'd2)
+        else $error("sum_rdata index here_set %0d outside [2:0]", here_set);
+    end
+  end
+
 endmodule
