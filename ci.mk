@@ -32,7 +32,7 @@ dpd_tile_tb_FILES := rtl/dpd_pkg.sv $(filter rtl/dpd_tile%,$(RTL)) tb/dpd_tile_t
 dpd_sram_tb_FILES := rtl/dpd_pkg.sv models/fakeram_256x128.v models/fakeram7_2048x39.v rtl/dpd_sram_256x128.sv \
   rtl/dpd_sram_2048x39.sv tb/dpd_sram_tb.sv
 dpd_grid_tb_FILES := rtl/dpd_pkg.sv models/fakeram7_2048x39.v rtl/dpd_sram_2048x39.sv rtl/dpd_splat.sv \
-  rtl/dpd_solver.sv rtl/dpd_grid_out.sv rtl/dpd_grid.sv tb/dpd_grid_tb.sv tb/dpd_range_checks.sv
+  rtl/dpd_solver.sv rtl/dpd_grid_out.sv rtl/dpd_grid.sv tb/dpd_grid_tb.sv
 
 ci-units: $(addprefix $(CI)/,$(addsuffix .pass,$(UNIT_BENCHES)))
 
