@@ -35,6 +35,11 @@ between segments, and checks in every run:
 * AXI4-Stream stability while the sink stalls
 * ``s_axis_tready`` stays 0 from a frame's last beat until its grid packet's
   last beat has been taken
+* the frame gap of every frame, the cycles with ``s_axis_tready`` low after
+  its last pixel beat: exactly G of the specification (Frame sequence) for the
+  frame's width, base and N, plus the made-up beats after an early ``tlast``,
+  and at least that when the sink stalled during the frame. Each gap is
+  printed on a ``FRAME_GAP`` line.
 * no output ahead of its input, and none after the last expected beat
 * the pass-through latency of each of the 257 bits, also through reset
 
@@ -128,8 +133,8 @@ outputs do.
    * - ``workload``
      - tile 3 (shift -1) through the top's workload frame: 36,864 columns and
        45 bubble steps at one step per cycle, with the records of tiles 0 to 2
-       from the model's scores, then 43,130 idle cycles for the rest of the
-       frame gap. Power takes its activity from this run.
+       from the model's scores, then 43,628 idle cycles for the rest of the
+       top's frame period. Power takes its activity from this run.
    * - ``mixed``
      - 3,000 steps of random and structured columns with every pair of flag
        values, flat, faint, sparse and full-scale windows, random stalls, and
@@ -146,31 +151,41 @@ occurs, because a nonzero variance is at least 24 and stays below 2^28.
 Without ``+test`` the bench runs all three in turn, as CI's unit bench does.
 
 The workload run follows the tile's duty cycle in the top's workload, since
-power takes its activity from it. In the top a frame is followed by a gap in
-which ``s_axis_tready`` is low, and the specification (Frame sequence) gives
-it as 45 + 8 + 30 + 12,316 (N + 1) + 6,144 cycles from the frame's last pixel
-beat. The workload frame's configuration beat sets N = 2, so the gap is 43,175
-cycles. Its first 45 cycles are the chain flush, which the run already takes
-as bubble steps. After them the pipe control has no column to send (Advance
-enable), so the tile stays idle until the grid packet has gone. The generator
-computes the gap from the configuration beat and writes the remaining 43,130
-cycles into the case, and the bench plays them after the control lines with
-``rst_n`` high and ``pipe_en`` low. The west inputs hold, as a neighbour's
+power takes its activity from it. In the top a frame occupies the input for
+H B + G cycles, where G is the frame gap of the specification (Frame
+sequence), the cycles with ``s_axis_tready`` low after the frame's last pixel
+beat. The workload frame has B = 256, and its configuration beat sets base -4
+and N = 2, so G is 43,675 cycles, as the top testbench measured on this frame
+(commit 54c51d4), and the frame period is 55,963 cycles. The run spans that
+period from its first step. Its 12,335 steps carry the frame's 12,288 column
+beats, two beats of the left stream's delay and the 45 bubble steps. After
+them the pipe control has no column to send (Advance enable), so the tile
+stays idle until the grid packet has gone. The generator computes G from the
+configuration beat and writes the remaining 43,628 cycles into the case, and
+the bench plays them after the control lines with ``rst_n`` high and
+``pipe_en`` low. The west inputs hold, as a neighbour's
 outputs do, and the pass-through carries a new random word every cycle, as it
 does in the top testbench. Every east output is compared with the last step's
 in each idle cycle, and the bench refuses a case whose last step leaves an
 output uncompared.
 
-Sign-off's power check on run 7's tile layout (commit eb457ca, corner TT)
-gave 14.18 mW on this run of 41.1 us, where the frame alone had given
-44.78 mW, and on the release layout (run 9) 14.22 mW. The idle cycles draw about 5.4 mW, more than half of it in the clock
-tree and its gates and about 0.9 mW in the pass-through flops. The top's
-workload run, in which the tile drew 13.21 mW, lasts 46.0 us. It holds about
-6,600 idle cycles more: the memory clear after reset (2,051), the top
-testbench's drain window after the grid packet (4,096), and about 500 more,
-close to the 512 cycles of the frame's first two rows, which give the chain no
-columns. At 5.4 mW these cost about 26 nJ, and the tile's energy in the two
-runs differs by 25 nJ (583 against 608 nJ).
+Up to commit 9795b71 the run took the gap as 43,175 cycles, from a formula
+that left out the line feeder's two rows after the last input row, and played
+43,130 idle cycles (41.1 us in all). On that run sign-off's power check gave
+14.18 mW on run 7's tile layout (commit eb457ca, corner TT), where the frame
+alone had given 44.78 mW, and 14.22 mW on the release layout (run 9). The idle
+cycles draw about 5.4 mW, more than half of it in the clock tree and its gates
+and about 0.9 mW in the pass-through flops. The run with the corrected gap
+lasts 41.5 us (55,983 cycles). On a later tile layout with spare cells, from a
+flow run that matches no commit (run record "Frame gap"), sign-off's power
+check gave 14.31 mW on it (commit 22ee05b) against 14.39 mW on the earlier
+run, so the 498 extra idle cycles cost 2.0 nJ, 5.4 mW while they last. The
+release layout's figure with the corrected gap has not been measured. The
+top's workload run, in which the tile drew 13.21 mW, lasts 46.0 us (62,131
+cycles). It now holds 6,148 cycles more than the tile's run, all but one of
+them in the memory clear after reset (2,051) and the top testbench's drain
+window after the grid packet (4,096). Before the correction the difference was
+about 6,600 cycles.
 
 The tile's sign-off function checks on commit eb457ca gave:
 
@@ -197,6 +212,10 @@ copies of the tile without the reset of the enable, of the window's valid bits
 or of the score's last valid bit. The workload run failed on a copy whose
 record register clears after 20,000 cycles without a step, which the run
 without the gap had passed.
+
+With the corrected gap (commit 22ee05b) the bench check passes again, its
+workload run now 55,983 cycles long, and coverage stays at 100% of 240 lines
+and of 87 branches. The mutants were not drawn again.
 
 Unit benches
 ------------
