@@ -240,9 +240,12 @@ Each bench ends with ``BENCH PASS`` on success, and each was seen to fail on a
 deliberately broken copy of the design.
 
 The top's equivalence check takes the value of an array read past its end as
-don't-care, and ``tb/dpd_range_checks.sv`` asserts for each of the nine such
-reads that its index stays in range wherever the read is used. CI's grid unit
-bench runs these checks in the splat, solver and grid reader, and the eight
-runs of the top testbench passed with all of them (run record "Range checks"),
-but sign-off's bench cannot include the file, because sign-off refuses a
-bench that binds into the design.
+don't-care. The RTL asserts for each of the nine such reads that its index
+stays in range wherever the read is used, so every bench run on the RTL
+carries the checks: the eight runs of the top testbench, in sign-off's bench
+and coverage too, the grid unit bench and the four-state reset check. The
+mutant runs, which simulate a rewritten copy of the design, and the
+gate-level runs do not. The four-state reset check currently fails on three
+of these checks before the first reset, while the sets are still unknown, and
+the top testbench does so with some seeds of random start values (run record
+"Range checks").

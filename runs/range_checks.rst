@@ -6,65 +6,79 @@ array, in the line feeder, the splat, the solver and the grid reader. Where
 the index is past the end, simulation gives x and a netlist any value, so the
 top's equivalence check takes such a read as don't-care. That is safe only if
 the design never uses a read whose index is out of range.
-``tb/dpd_range_checks.sv`` states this for each read as an immediate assertion
-in a checker module, which ``bind`` places inside the module that holds the
-read, so the RTL is unchanged. A failure is an ``$error`` naming the array
-and the index value.
+
+Since commit f126c44 the RTL states this itself. Each of the four modules
+ends with an ``always`` block of immediate assertions, and a failure is an
+``$error`` that names the array, the index value and the range. The first
+version of these checks (commit 5840850) was a checker file that ``bind``
+placed inside the modules. Sign-off's design check refuses a bench that
+reaches inside the design (``fail bench/inside``), so that file could never
+run in sign-off's bench. It was removed in commit ef93b67, together with its
+entry in the grid unit bench's file list.
 
 The nine reads
 --------------
 
-Line numbers are those of commit 5840850, where the RTL is that of release
-1.0. ``j`` is the lane (0 to 2).
+Line numbers are those of commit f126c44. ``j`` is the lane (0 to 2). The
+simulator's messages give the line of the ``$error`` that follows each
+assertion.
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 30 10 38
+   :widths: 30 9 9 52
 
-   * - file and line
-     - read
+   * - read
      - array
+     - assertion
      - asserted premise
-   * - ``dpd_line_feeder.sv:490``
-     - ``main_tap_col[9 + j - main_distance]``
+   * - ``main_tap_col[9 + j - main_distance]``, ``dpd_line_feeder.sv:490``
      - [0:11]
-     - index from 0 to 11 in every lane whenever ``chain_en`` is high
-   * - ``dpd_line_feeder.sv:491``
-     - ``main_tap_flags[9 + j - main_distance]``
+     - 522
+     - index from 0 to 11 in every lane whenever ``rst_n`` and ``chain_en``
+       are high
+   * - ``main_tap_flags[9 + j - main_distance]``, ``dpd_line_feeder.sv:491``
      - [0:11]
+     - 524
      - the same
-   * - ``dpd_line_feeder.sv:492``
-     - ``other_tap_col[3 + j - other_distance]``
+   * - ``other_tap_col[3 + j - other_distance]``, ``dpd_line_feeder.sv:492``
      - [0:5]
-     - index from 0 to 5 in every lane whenever ``chain_en`` is high
-   * - ``dpd_line_feeder.sv:493``
-     - ``other_tap_flags[3 + j - other_distance]``
+     - 526
+     - index from 0 to 5 in every lane whenever ``rst_n`` and ``chain_en``
+       are high
+   * - ``other_tap_flags[3 + j - other_distance]``, ``dpd_line_feeder.sv:493``
      - [0:5]
+     - 528
      - the same
-   * - ``dpd_splat.sv:219``
-     - ``set_ready[cell_set]`` and ``set_ready[next_set]``
+   * - ``set_ready[cell_set]``, ``dpd_splat.sv:219``
      - [2:0]
-     - both sets at most 2 in every cycle
-   * - ``dpd_solver.sv:278``
-     - ``iter_rdata[fetch_set]``
+     - 484
+     - ``cell_set`` at most 2 whenever ``rst_n`` is high
+   * - ``set_ready[next_set]``, ``dpd_splat.sv:219``
      - [2:0]
-     - ``fetch_set`` at most 2 whenever ``track_fetch[2]`` is high
-   * - ``dpd_solver.sv:328``
-     - ``sum_rdata[here_set]``
+     - 486
+     - ``next_set`` at most 2 whenever ``rst_n`` is high
+   * - ``iter_rdata[fetch_set]``, ``dpd_solver.sv:278``
      - [2:0]
-     - ``here_set`` at most 2 whenever ``track_compute[3]`` is high
-   * - ``dpd_grid_out.sv:116``
-     - ``iter_rdata[read_set[2]]``
+     - 485
+     - ``fetch_set`` at most 2 whenever ``rst_n`` and ``track_fetch[2]`` are
+       high
+   * - ``sum_rdata[here_set]``, ``dpd_solver.sv:328``
      - [2:0]
-     - ``read_set[2]`` at most 2 whenever ``read_valid[2]`` is high
-   * - ``dpd_grid_out.sv:177``
-     - ``fifo[read_ptr]``
+     - 489
+     - ``here_set`` at most 2 whenever ``rst_n`` and ``track_compute[3]`` are
+       high
+   * - ``iter_rdata[read_set[2]]``, ``dpd_grid_out.sv:116``
+     - [2:0]
+     - 183
+     - ``read_set[2]`` at most 2 whenever ``rst_n`` and ``read_valid[2]`` are
+       high
+   * - ``fifo[read_ptr]``, ``dpd_grid_out.sv:177``
      - [0:2]
-     - ``read_ptr`` at most 2 in every cycle
+     - 187
+     - ``read_ptr`` at most 2 whenever ``rst_n`` is high
 
 The splat's line holds two reads of ``set_ready`` under one finding, so it
-has two assertions, ten in all. Every check starts one cycle after the first
-clock edge with the module's own reset low.
+has two assertions, ten in all.
 
 The premise is "whenever the read is used" where the index comes from a
 register without reset. The line feeder registers its distances from the
@@ -72,36 +86,99 @@ frame's base every cycle, and its taps reach the tiles only when ``chain_en``
 loads them. The solver and the grid reader carry a cell's set down a pipeline
 without reset beside a valid bit with reset, and that valid bit marks the
 read that is kept (the fetch into ``next_z``, the entry into the compute
-pipeline, the iterate that becomes a grid value). The pipeline copies hold
-any value after power-up. In the grid unit bench ``here_set`` was 3 in the
-second to fourth cycle of the first reset, with ``track_compute[3]`` low, so
-an unqualified check would have failed there. The splat's sets and the
+pipeline, the iterate that becomes a grid value). The splat's sets and the
 FIFO's read pointer have a reset and wrap after 2, so their premise is every
-cycle.
+cycle with ``rst_n`` high.
 
 The reads stay in range by construction. The configuration clamps the base to
-the range -8 to +8, and base -8 rounds up to ``main_distance`` 9, which puts lane 0 at
-exactly tap 0. ``other_distance`` is the rounding remainder, 0 to 2. All sets
-in the grid count 0, 1, 2 and wrap.
+the range -8 to +8, and base -8 rounds up to ``main_distance`` 9, which puts
+lane 0 at exactly tap 0. ``other_distance`` is the rounding remainder, 0 to 2.
+All sets in the grid count 0, 1, 2 and wrap.
 
-Passing runs
-------------
+The checks in the RTL have one premise fewer than the bound checks had. Those
+started one cycle after the first clock edge with the module's reset low,
+while these hold in every cycle with ``rst_n`` high, before the first reset
+too. The grid unit bench drives the modules' ``rst_n`` itself and starts it
+low. Sign-off's bench starts every register at 0, so the top's copy of the
+reset is low at the first edge as well. A run that starts from unknown or
+random values can fail before the first reset (see "Open").
 
-All ten assertions were built with the design and the bench of commit
-5840850 (an export of that commit, with Verilator 5.046):
+Where they run
+--------------
+
+Immediate assertions are on by default in Verilator 5.046. A scratch module
+with a failing ``assert`` stopped with its ``$error`` and exit status 1 when
+built with ``verilator --binary --timing`` alone, and ran to ``$finish`` when
+built with ``--no-assert`` as well. All runs below are on the RTL of commit
+f126c44, in the tree of commit ef93b67, whose RTL, benches and cases had no
+uncommitted change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 22 48
+
+   * - run
+     - checks carried
+     - result
+   * - top testbench, all eight runs, built as sign-off builds it
+     - all ten
+     - every run ends with ``BENCH PASS``, no assertion fails
+   * - sign-off's design and bench checks
+     - all ten, in its build
+     - design 14 of 14, bench 11 of 11
+   * - sign-off's coverage
+     - all ten, in its build
+     - pass, with 1,277 of 1,283 lines and 496 of 499 branches, and no
+       uncovered one in the four modules
+   * - sign-off's mutants
+     - none
+     - 23 of 30 and 20 of 20, as before
+   * - grid unit bench (``make ci-units``)
+     - the splat's, solver's and grid reader's six
+     - ``BENCH PASS``
+   * - four-state reset check (``make xcheck``)
+     - all ten
+     - **fails** before the first reset
+   * - tile testbench
+     - none
+     - the tile holds none of the reads
+   * - gate-level runs
+     - none
+     - the netlists contain cells only
+
+The mutant step simulates its own flattened copy of ``dpd_top``, and neither
+that copy nor the build of its bench holds any message of the checks, so no
+mutant run carries them. Sign-off's bench, coverage and mutant results come
+from one run in its own folder:
 
 .. code-block:: text
 
-   verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
-     --x-initial unique --x-assign unique --top-module dpd_tb -Itb -Irtl \
-     models/fakeram_256x128.v models/fakeram7_2048x39.v (design and bench files) tb/dpd_range_checks.sv
-   Vdpd_tb +verilator+seed+1 +verilator+rand+reset+2 (plusargs of the run) +period_ns=0.741
+   signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants --out (scratch folder) -j 4
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        11 of 11 items passed, 87 s
+   PASS  coverage     3 of 3 items passed, 88 s
+   OPEN  mutants      1 of 2 items passed, 928 s
 
-Every run ended with BENCH PASS and no assertion failed. A second build with
-a probe (not kept) counted the cycles in which each premise held and the
-range of the index there, to show that no check is vacuous. The columns
-count the cycles with ``chain_en``, ``track_fetch[2]``, ``track_compute[3]``
-and ``read_valid[2]`` high, and give lane 0's tap indexes in the line feeder:
+The top testbench was also built outside sign-off, from an export of commit
+ef93b67, with the design and bench files of the design's description in its
+order, and run from the export's root:
+
+.. code-block:: text
+
+   verilator --binary --timing -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+     -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY -DFUNCTIONAL -DUNIT_DELAY= --x-initial unique \
+     --x-assign unique --top-module dpd_tb -Itb -Irtl models/fakeram7_2048x39.v models/fakeram_256x128.v \
+     (design and bench files)
+   Vdpd_tb +verilator+seed+1 (plusargs of the run) +period_ns=0.741
+
+All eight runs passed, and again with ``+verilator+rand+reset+2``, which
+gives the registers without reset random start values. A second build with a
+probe (not kept) counted the cycles in which each premise held and the range
+of the index there, to show that no check is vacuous. The columns count the
+cycles with ``rst_n`` high and ``chain_en``, ``track_fetch[2]``,
+``track_compute[3]`` or ``read_valid[2]`` high, and give lane 0's tap indexes
+in the line feeder:
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +213,7 @@ and ``read_valid[2]`` high, and give lane 0's tap indexes in the line feeder:
      - 12,288
      - 6,144
    * - reset
-     - 31,821
+     - 31,820
      - 3 to 6
      - 1 to 3
      - 49,216
@@ -171,85 +248,107 @@ and ``read_valid[2]`` high, and give lane 0's tap indexes in the line feeder:
      - 67,584
      - 24,576
 
-The sets of the splat and the read pointer took 0 to 2 in every run. The
-lowest tap index, 0, is reached in ``bases`` (base -8) and in ``malformed``
-(base -12, clamped to -8).
+The splat's sets and the read pointer took 0 to 2 in every cycle with
+``rst_n`` high (62,108 such cycles in the workload run). The lowest tap
+index, 0, is reached in ``bases`` (base -8) and in ``malformed`` (base -12,
+clamped to -8). The reset run counts one ``chain_en`` cycle fewer than the
+bound checks did at commit 5840850, whose premise also took cycles with
+``rst_n`` low after the first reset.
 
-CI's rule for the grid unit bench (``make ci-units``) at commit 5840850, with
-``+verilator+rand+reset+2`` as CI gives it, passed with the checks of the
-splat, solver and grid reader. The line feeder is not in that bench, and its
-checks are inert there.
-
-A sign-off run of lock, design and bench with ``tb/dpd_range_checks.sv``
-added to the design's bench files passed all eight bench runs with the
-checks, but failed the design check:
-
-.. code-block:: text
-
-   FAIL  design       13 of 14 items passed, 2 s
-           fail bench/inside: 4 places where the bench reaches inside the design: tb/dpd_range_checks.sv:129 bind dpd_line_feeder, ...
-   PASS  bench        11 of 11 items passed, 27 s
-   SIGNOFF FAIL dpd_top (not signed off): 2 passed; failed: design; ...
-
-The file therefore stays out of the design's bench list, and the same run
-without it gave SIGNOFF PARTIAL with lock, design and bench passed. Both
-runs read the working tree, with the checks as committed in 5840850 and with
-uncommitted changes to ``tb/dpd_tb.sv``.
+The grid unit bench was run with CI's rule and ``+verilator+rand+reset+2``.
+The line feeder is not in that bench.
 
 Failing runs
 ------------
 
-Each check was seen to fail once on a scratch copy of the RTL, built as above,
-in which a plusarg turns on one change. Without any of these plusargs the
-copy passed the workload run. Lost clamp and wrap changes are the kind of
-error the checks are meant for. ``other_distance`` cannot leave its range
-through any base, so it was forced. The line feeder's runs used
-``+verilator+error+limit+2`` to show both reads of one index.
+Each check was seen to fail on a scratch copy of the RTL of commit f126c44 in
+which a plusarg turns on one change, built exactly as above. Without any of
+these plusargs the copy passed all eight runs, with and without random start
+values. Lost clamp and wrap changes are the kind of error the checks are meant
+for. ``other_distance`` cannot leave its range through any base, so it was
+forced. The simulator stops at its first error by default, so the line
+feeder's runs were repeated with ``+verilator+error+limit+2`` to show the
+second read of the same index.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 12 54
+   :widths: 30 14 56
 
    * - change in the scratch copy
-     - run
+     - runs failed
      - first message
    * - stream input: no lower clamp of the base
-     - malformed
-     - ``line feeder main_tap_col index -3 outside [0:11] (lane 0, main_distance 12)``
-       and the same for ``main_tap_flags``, at 57.507 us
+     - malformed only
+     - ``main_tap_col index -3 outside [0:11]`` at 57.507 us, then
+       ``main_tap_flags index -3 outside [0:11]``
    * - line feeder: ``other_distance`` forced to 4
-     - workload
-     - ``line feeder other_tap_col index -1 outside [0:5] (lane 0, other_distance 4)``
-       and the same for ``other_tap_flags``, at 1.923 us
+     - all eight
+     - ``other_tap_col index -1 outside [0:5]`` at 1.923 us in workload, then
+       ``other_tap_flags index -1 outside [0:5]``
    * - splat: ``down_set`` wraps from 0 to 3
-     - workload
-     - ``splat set_ready index cell_set 3 outside [2:0]``
+     - all eight
+     - ``set_ready index cell_set 3 outside [2:0]`` at 2.333 us in workload
    * - splat: ``next_set`` wraps after 3
-     - workload
-     - ``splat set_ready index next_set 3 outside [2:0]``
+     - all eight
+     - ``set_ready index next_set 3 outside [2:0]`` at 1.966 us in workload
    * - solver: the walk's ``cell_set`` wraps after 3
-     - workload
-     - ``solver sum_rdata index here_set 3 outside [2:0]``
+     - all eight
+     - ``sum_rdata index here_set 3 outside [2:0]`` at 11.084 us in workload
    * - solver: ``fetch_set`` wraps after 3
-     - workload
-     - ``solver iter_rdata index fetch_set 3 outside [2:0]``
+     - all eight
+     - ``iter_rdata index fetch_set 3 outside [2:0]`` at 11.071 us in workload
    * - grid reader: ``cell_set`` wraps after 3
-     - workload
-     - ``grid reader iter_rdata index read_set 3 outside [2:0]``
+     - all eight
+     - ``iter_rdata index read_set 3 outside [2:0]`` at 38.468 us in workload
    * - grid reader: ``read_ptr`` wraps after 3
-     - workload
-     - ``grid reader fifo index read_ptr 3 outside [0:2]``
+     - all eight
+     - ``fifo index read_ptr 3 outside [0:2]`` at 38.460 us in workload
 
-Every failing run exited with status 1 and without BENCH PASS. The six
+The workload run with the ``next_set`` change ends:
+
+.. code-block:: text
+
+   [1966000] %Error: dpd_splat.sv:487: Assertion failed in dpd_tb.dut.u_grid.u_splat: set_ready index next_set 3 outside [2:0]
+   %Error: .../dpd_splat.sv:487: Verilog $stop
+   Aborting...
+
+Every failing run exited with status 1 and without ``BENCH PASS``. The six
 changes in the splat, solver and grid reader also failed the grid unit bench
-with the same messages.
+with the same messages, and that bench passed on the copy without a plusarg.
 
-Not covered
------------
+Open
+----
+
+The checks in the RTL fire before the first reset wherever a run starts with
+unknown or random values, because their only premise is the modules'
+``rst_n``. In ``dpd_top`` that is ``rst_top_n``, two registers after the
+port, without reset, so it can be high at the first clock edges while the
+sets are still unknown or random.
+
+* The four-state reset check fails at commit f126c44, so ``make ci`` fails at
+  its ``xcheck`` step. Its bench holds ``rst_n`` high for the first cycles
+  from an unknown start, on purpose, and an immediate assertion whose
+  expression is unknown fails. The splat's two checks and the read pointer's
+  check fired at each of the five clock edges before the reset reached them,
+  with ``set_ready index cell_set x outside [2:0]``, ``set_ready index
+  next_set x outside [2:0]`` and ``fifo index read_ptr x outside [0:2]``. The
+  simulator exited with status 1, so the target failed although the bench's
+  own verdict was ``BENCH PASS``. The check passed on the RTL of the commit
+  before f126c44.
+* The top testbench built as above, with ``+verilator+rand+reset+2``, failed
+  the workload run with 6 of the seeds 1 to 24 (``+verilator+seed+N``) at
+  time 0, with ``fifo index read_ptr 3``, ``iter_rdata index read_set 3`` or
+  ``sum_rdata index here_set 3``. Seed 1 passed. Sign-off's bench starts
+  every register at 0, where ``rst_top_n`` is low, so it is not affected.
+
+A fix needs an RTL change, which this record does not make. A scratch copy in
+which each of the four blocks checks only after a first clock edge with
+``rst_n`` low, as the bound checks did (a flag that starts at 0 and is set by
+that edge), passed the four-state reset check with no error, the workload run
+with all 24 seeds and all eight runs, and failed with each of the eight
+changes above (one run each). It was not run through synthesis.
 
 No check fired in a normal run, so none of the nine reads was seen out of
-range. The checks judge only the states that the benches reach, and no proof
-covers every reachable state. Sign-off's bench does not carry them (see
-above), nor do the gate-level runs, whose netlists are flat, so that no
-module matches a ``bind``. The four-state reset check and the tile bench do
-not include the file.
+range. The checks judge only the states that the runs reach, and no proof
+covers every reachable state. The mutant runs and the gate-level runs do not
+carry them.
