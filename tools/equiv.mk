@@ -60,11 +60,11 @@ TILE_EQUIV_JOB := 'golden_x: free'
 # every value of these x's, so no relation between the registers was found (u_line_feeder.left_col, which rests on
 # one, failed first) and the check ended undecided. dont_care lets such an x take the netlist's value; all other
 # bits are compared as before.
-# What backs this is simulation alone. tb/dpd_range_checks.sv asserts, for each of the nine reads, that its index is
-# in range wherever the read is used (for the splat's sets and the grid FIFO's read pointer, in every cycle after
-# reset). All eight runs of the top bench passed with these checks at commit 5840850 (run record "Range checks"), and
-# CI's grid unit bench runs those of the splat, solver and grid reader. Sign-off's bench does not carry them, because
-# it refuses a bench that binds into the design, and neither the gate-level runs (flat netlists) nor xcheck run them.
+# What backs this is simulation alone. The RTL asserts, for each of the nine reads, that its index is in range
+# wherever the read is used (the splat's sets and the grid FIFO's read pointer in every cycle with rst_n high).
+# Every bench run on the RTL carries these assertions: the eight runs of the top bench, in sign-off's bench and
+# coverage too, CI's grid unit bench and xcheck, which fails on them before the first reset at commit f126c44 (run
+# record "Range checks"). The mutant runs, on a rewritten copy of the design, and the gate-level runs do not.
 # They judge only the states these runs reach, and no proof covers every reachable state.
 TOP_EQUIV_JOB := 'golden_x: dont_care'
 
