@@ -85,6 +85,8 @@ Open:
   (`runs/global_route.rst`). It stands in `signoff/pending`.
 - The top's equivalence takes the RTL's nine reads past the end of an array as
   don't-care, so it does not cover the netlist's value there (`tools/README.rst`).
+  The RTL asserts each of these reads in range, and every bench run on the RTL
+  carries the assertions.
 - The memories have typical views only, so the top's power and IR drop are
   estimates (`doc/integration.rst`).
 
