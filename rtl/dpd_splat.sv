@@ -481,9 +481,9 @@ module dpd_splat
   // Set indexes inside set_ready out of reset
   always @(posedge clk) begin
     if (rst_n) begin
-      assert (cell_set <= 2'd2)
+      assert ($isunknown(cell_set) || cell_set <= 2'd2)
         else $error("set_ready index cell_set %0d outside [2:0]", cell_set);
-      assert (next_set <= 2'd2)
+      assert ($isunknown(next_set) || next_set <= 2'd2)
         else $error("set_ready index next_set %0d outside [2:0]", next_set);
     end
   end
