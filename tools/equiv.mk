@@ -11,6 +11,8 @@
 
 EQUIV := $(shell realpath -m $(BUILD))/equiv
 EQUIV_WALL ?= 3600
+# Folder of the RTL that the reference reads; the ECO's targets read the patched copy
+EQUIV_RTL = rtl
 
 .PHONY: equiv equiv-tile equiv-top equiv-fails
 
@@ -21,7 +23,7 @@ equiv: equiv-tile equiv-top
 define equiv_job
 	@rm -rf $(7) && mkdir -p $(7)/in
 	@gatesyn ref --top $(2) $(addprefix --lib ,$(3)) $(addprefix --blackbox ,$(5)) --remove-port scan_out \
-	  --findings $(7)/in/findings.txt -o $(7)/in/ref.v -I rtl -y rtl +libext+.sv $(4) > $(7)/ref.log 2>&1 || \
+	  --findings $(7)/in/findings.txt -o $(7)/in/ref.v -I $(EQUIV_RTL) -y $(EQUIV_RTL) +libext+.sv $(4) > $(7)/ref.log 2>&1 || \
 	  { tail -20 $(7)/ref.log; exit 1; }
 	@perl -0777 -pe 's/\n    scan_out,\n/\n/ or s/,\n    scan_out\);/);/; s/\n output (\[\d+:0\] )?scan_out;/\n wire $$1scan_out;/; \
 	  s/(\n dpd_tile u_tile_0 \(.*?\n    \.scan_in\()\{[^}]*\}\)/$$1scan_in)/s' $(6) > $(7)/in/net.v
@@ -117,3 +119,76 @@ equiv-tile-inverted:
 equiv-top-inverted:
 	$(call equiv_job,$(P),dpd_top,$(SS_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ss.lib,$(TOP_EQUIV_SOURCES),dpd_tile,\
 	  $(EQUIV)/top_inverted.v,$(EQUIV)/dpd_top_inverted,$(TOP_EQUIV_JOB))
+
+# ECO of release 1.1
+#
+#   make eco-points            the registers that the patched copy changes, found by eqcheck
+#   make eco-points-fails      the same reports against a wrong list of registers, which must fail
+#   make equiv-eco             the ECO's final netlist against the patched RTL
+#   make equiv-eco-fails       the base's final netlist against the patched RTL, which must fail
+#
+# The base's synthesis and the patched copy's are compared register by register, after the type suffix that
+# gatesyn appends (it carries the reset value) is taken off every register's name. A sweep lists every compare point
+# that differs or stays open, and a proof must show the differences by a trace; tools/eco_points.py writes the list
+# only if nothing is open and it is exactly ECO_EXPECTED.
+ECO_POINTS_WORK := $(EQUIV)/eco_points
+STRIP_SUFFIX := s/^\( *[A-Za-z0-9_]* \\[^ ]*\)\$$_[A-Z0-9_]*_ /\1 /
+ECO_LIBS = $(SS_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ss.lib
+
+# $(1) report file, $(2) more job lines
+define eco_points_job
+	{ echo "input_paths: ['in/patched.v', 'in/base.v']"; \
+	  echo "verilog_design1_top: 'dpd_top'"; \
+	  echo "verilog_design2_top: 'dpd_top'"; \
+	  echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(ECO_LIBS),'$(realpath $(lib))')))]"; \
+	  echo "registers: paired"; \
+	  echo "clock: ['clk']"; \
+	  echo "budget_wall_s: 1800"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: '$(1)'"; \
+	  echo "log_file: '$(1:.json=.log)'"; \
+	  $(if $(2),printf '%s\n' $(2);) }
+endef
+
+$(E)/points.txt: $(P)/synth.done $(E)/synth.done tools/eco_points.py
+	@echo "eco points: dpd_top"
+	@rm -rf $(ECO_POINTS_WORK) && mkdir -p $(ECO_POINTS_WORK)/in
+	@sed '$(STRIP_SUFFIX)' $(P)/synth/dpd_top.v > $(ECO_POINTS_WORK)/in/base.v
+	@sed '$(STRIP_SUFFIX)' $(E)/synth/dpd_top.v > $(ECO_POINTS_WORK)/in/patched.v
+	@if grep -q '^ *[A-Za-z0-9_]*DFF[^ ]* \\[^ ]*\$$_' $(ECO_POINTS_WORK)/in/base.v; then \
+	  echo "eco points: a register name still has its suffix"; exit 1; fi
+	@$(call eco_points_job,sweep.json,'search: points' 'max_reported_differences: 64') > $(ECO_POINTS_WORK)/sweep.yaml
+	@$(call eco_points_job,proof.json) > $(ECO_POINTS_WORK)/proof.yaml
+	@cd $(ECO_POINTS_WORK) && { eqcheck --version; eqcheck --config sweep.yaml; } > sweep.out 2>&1; status=$$?; \
+	  if [ $$status -ne 2 ]; then echo "eco points: the sweep ended with exit $$status, not 2 (points left)"; \
+	  tail -5 sweep.out; exit 1; fi
+	@cd $(ECO_POINTS_WORK) && { eqcheck --version; eqcheck --config proof.yaml; } > proof.out 2>&1; status=$$?; \
+	  if [ $$status -ne 1 ]; then echo "eco points: the proof ended with exit $$status, not 1 (not equivalent)"; \
+	  tail -5 proof.out; exit 1; fi
+	@$(PYTHON) tools/eco_points.py --sweep $(ECO_POINTS_WORK)/sweep.json --proof $(ECO_POINTS_WORK)/proof.json \
+	  --expected $(ECO_EXPECTED) --out $@
+
+eco-points-fails: $(E)/points.txt
+	@if $(PYTHON) tools/eco_points.py --sweep $(ECO_POINTS_WORK)/sweep.json --proof $(ECO_POINTS_WORK)/proof.json \
+	  --expected $(firstword $(ECO_EXPECTED)) --out $(ECO_POINTS_WORK)/wrong.txt; then \
+	  echo "eco-points-fails: a list without $(lastword $(ECO_EXPECTED)) passed"; exit 1; fi
+	@echo "eco-points-fails: a list without $(lastword $(ECO_EXPECTED)) failed, as it must"
+
+equiv-eco: EQUIV_RTL = $(ECO_SRC)/rtl
+equiv-eco: $(E)/final.done
+	@echo "equivalence: dpd_top after the ECO, against the patched RTL"
+	$(call equiv_job,$(E),dpd_top,$(ECO_LIBS),$(ECO_TOP_SOURCES),dpd_tile,$(E)/dpd_top.final.v,$(EQUIV)/dpd_top_eco,\
+	  $(TOP_EQUIV_JOB))
+
+equiv-eco-fails: $(E)/final.done
+	@echo "equivalence: the base's dpd_top against the patched RTL, which must fail"
+	@if $(MAKE) --no-print-directory -s equiv-eco-base; then echo "equiv-eco-fails: the base netlist passed"; exit 1; fi
+	@grep -q 'Verdict: NOT-EQUIVALENT' $(EQUIV)/dpd_top_eco_base/eqcheck.out || \
+	  { echo "equiv-eco-fails: the base netlist was not found to differ"; exit 1; }
+	@echo "equiv-eco-fails: the base's netlist differs from the patched RTL, as it must"
+
+.PHONY: eco-points-fails equiv-eco equiv-eco-fails equiv-eco-base
+equiv-eco-base: EQUIV_RTL = $(ECO_SRC)/rtl
+equiv-eco-base:
+	$(call equiv_job,$(P),dpd_top,$(ECO_LIBS),$(ECO_TOP_SOURCES),dpd_tile,$(P)/dpd_top.final.v,\
+	  $(EQUIV)/dpd_top_eco_base,$(TOP_EQUIV_JOB))
