@@ -288,6 +288,50 @@ $(eval $(call after_place,$(P),dpd_top,TOP_ENV,final,route,final,$(TILE_VIEWS)))
 $(eval $(call stream,$(P),dpd_top,$(LEFS) $(SRAM_LEFS) $(T)/dpd_tile.lef,$(CELL_GDS) $(T)/dpd_tile.gds))
 $(eval $(call views,$(P),dpd_top,TOP_ENV,$(TILE_VIEWS)))
 
+include eco.mk
+
+# ECO of release 1.1 on the top's final layout. The patched copy of the sources (eco.mk) is synthesized as the base
+# was; the equivalence of the two syntheses names the changed registers, and the stage goes on only if they are
+# exactly the expected ones. flow/eco.tcl then builds the computed patch from spares and routes the touched nets.
+E := $(BUILD)/dpd_top_eco
+ECO_ENV = $(TOP_ENV) RESULTS=$(E)
+ECO_EXPECTED := u_stream_in.pending_iters[0] u_stream_in.cfg_iters[0]
+ECO_TOP_SOURCES = $(addprefix $(ECO_SRC)/,$(TOP_SOURCES))
+
+.PHONY: eco eco-synth eco-points eco-layout
+eco: $(E)/gds.done $(E)/views.done
+eco-synth: $(E)/synth.done
+eco-points: $(E)/points.txt
+eco-layout: $(E)/final.done
+
+$(E)/synth.sig: $(ECO_BUILD)/src.done $(T)/views.done FORCE
+	@$(call sign,$(ECO_TOP_SOURCES) $(wildcard $(ECO_SRC)/rtl/*.sv) constraints/dpd_top.sdc tools/synth.tcl \
+	  tools/tools.mk $(T)/dpd_tile.ss.lib,$(SS_CELLS) $(SRAM_LIBS))
+
+$(E)/synth.done: $(E)/synth.sig
+	@echo "synthesis: dpd_top, patched"
+	@$(call run,$(E)/synth.log,env SYNTH_LIBS="$(SS_CELLS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS) $(T)/dpd_tile.ss.lib" \
+	  SYNTH_INCLUDE=$(ECO_SRC)/rtl SYNTH_LIBRARY=$(ECO_SRC)/rtl SYNTH_SOURCES="$(ECO_TOP_SOURCES)" \
+	  SYNTH_SDC=constraints/dpd_top.sdc SYNTH_BLACKBOXES=dpd_tile $(SYNTHESIZE) dpd_top $(E)/synth $(THREADS))
+	@touch $@
+
+$(E)/final.sig: $(P)/final.done $(E)/synth.done $(E)/points.txt FORCE
+	@$(call sign,$(P)/dpd_top.final.odb $(P)/dpd_top.final.v $(P)/dpd_top.final.spef $(E)/synth/dpd_top.v $(E)/points.txt \
+	  scripts/eco_patch.py constraints/dpd_top.sdc flow/common.tcl flow/eco.tcl $(TILE_VIEWS),$(ECO_ENV))
+
+$(E)/final.done: $(E)/final.sig
+	@echo "eco: dpd_top"
+	@$(call run,$(E)/patch.log,$(PYTHON) scripts/eco_patch.py --netlist $(E)/synth/dpd_top.v \
+	  --base $(P)/dpd_top.final.v --top dpd_top \
+	  $(addprefix --liberty ,$(SS_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ss.lib) --points $(E)/points.txt \
+	  --out $(E)/patch.tcl)
+	@$(call run,$(E)/eco.log,env $(ECO_ENV) STAGE_IN=$(P)/dpd_top.final.odb BASE_SPEF=$(P)/dpd_top.final.spef \
+	  PATCH=$(E)/patch.tcl $(LAYOUT) flow/eco.tcl)
+	@touch $@
+
+$(eval $(call stream,$(E),dpd_top,$(LEFS) $(SRAM_LEFS) $(T)/dpd_tile.lef,$(CELL_GDS) $(T)/dpd_tile.gds))
+$(eval $(call views,$(E),dpd_top,ECO_ENV,$(TILE_VIEWS)))
+
 # Hand-off: the files that the chip's integration takes, by level
 HANDOFF := $(BUILD)/handoff
 HANDOFF_FILES := gds lef ss.lib ff.lib tt.lib final.v final.spef final.sdc final.def
@@ -298,22 +342,25 @@ $(HANDOFF)/dpd_tile/dpd_tile.%: $(T)/gds.done $(T)/views.done
 	@mkdir -p $(@D)
 	cp $(T)/dpd_tile.$* $@
 
-$(HANDOFF)/dpd_top/dpd_top.%: $(P)/gds.done $(P)/views.done
+$(HANDOFF)/dpd_top/dpd_top.%: $(E)/gds.done $(E)/views.done
 	@mkdir -p $(@D)
-	cp $(P)/dpd_top.$* $@
+	cp $(E)/dpd_top.$* $@
 
 # Pass-through pin order of the top, checked on the final layouts, as a table for the chip's integration
-$(HANDOFF)/dpd_top/dpd_top.passthrough.csv: $(P)/final.done $(T)/final.done $(T)/views.done scripts/passthrough_pins.py
+$(HANDOFF)/dpd_top/dpd_top.passthrough.csv: $(E)/final.done $(T)/final.done $(T)/views.done scripts/passthrough_pins.py
 	@mkdir -p $(@D)
-	$(PYTHON) scripts/passthrough_pins.py --def $(P)/dpd_top.final.def --tile-def $(T)/dpd_tile.final.def \
+	$(PYTHON) scripts/passthrough_pins.py --def $(E)/dpd_top.final.def --tile-def $(T)/dpd_tile.final.def \
 	  --lef $(T)/dpd_tile.lef $(addprefix --liberty ,$(SS_CELLS)) --out $@
 
 # Floorplan and scan rules on the placed layouts
 check-floorplan: check-tile-floorplan check-top-floorplan
 
-CHECK_TILE = $(PYTHON) scripts/check_floorplan.py --level tile --limits signoff/dpd_tile.limits.toml \
-  $(addprefix --lef ,$(LEFS)) --utilisation $(TILE_UTILISATION) --aspect $(TILE_ASPECT) \
-  --top-read-height $(TOP_READ_HEIGHT) --signal-layers M2-M6
+# Outlines of release 1.0, which the spares of 1.1 must keep (um)
+TILE_OUTLINE := 54.432 159.840
+TOP_OUTLINE := 636.336 274.320
+CHECK_TILE_ARGS = --level tile --limits signoff/dpd_tile.limits.toml $(addprefix --lef ,$(LEFS)) \
+  --utilisation $(TILE_UTILISATION) --aspect $(TILE_ASPECT) --top-read-height $(TOP_READ_HEIGHT) --signal-layers M2-M6
+CHECK_TILE = $(PYTHON) scripts/check_floorplan.py $(CHECK_TILE_ARGS) --outline $(TILE_OUTLINE)
 
 check-tile-floorplan: $(T)/place.done
 	$(CHECK_TILE) --def $(T)/dpd_tile.place.def
@@ -321,13 +368,16 @@ check-tile-floorplan: $(T)/place.done
 check-top-floorplan: $(P)/place.done
 	$(PYTHON) scripts/check_floorplan.py --level top --limits signoff/dpd_top.limits.toml \
 	  $(addprefix --lef ,$(LEFS) $(SRAM_LEFS) $(T)/dpd_tile.lef) --utilisation $(TOP_UTILISATION) \
-	  --signal-layers M2-M7 --def $(P)/dpd_top.place.def
+	  --signal-layers M2-M7 --outline $(TOP_OUTLINE) --def $(P)/dpd_top.place.def
 
-# The check must fail on a tile whose first east best-record pin has moved 5 um up, off its west partner.
+# The check must fail on a tile whose first east best-record pin has moved 5 um up, off its west partner, and on an
+# outline one site wider than the tile's die.
 check-floorplan-fails: $(T)/place.done
 	awk '/^    - east_best\[0\] /{moved=1} moved && /FIXED/{$$5 = $$5 + 5000; moved=0} {print}' \
 	  $(T)/dpd_tile.place.def > $(T)/dpd_tile.moved_pin.def
 	if $(CHECK_TILE) --def $(T)/dpd_tile.moved_pin.def; then echo "the check passed a moved pin"; exit 1; fi
+	if $(PYTHON) scripts/check_floorplan.py $(CHECK_TILE_ARGS) --outline 54.486 159.840 --def $(T)/dpd_tile.place.def; \
+	  then echo "the check passed an outline one site wider than the die"; exit 1; fi
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -335,65 +385,109 @@ clean-flow:
 # Area, SLVT and hold-buffer shares of the final layouts
 KIT_LEFS := $(addprefix --lef ,$(LEFS))
 
-check-layout: $(T)/final.done $(P)/final.done
+check-layout: $(T)/final.done $(E)/final.done
 	$(PYTHON) scripts/layout_figures.py --def $(T)/dpd_tile.final.def $(KIT_LEFS)
-	$(PYTHON) scripts/layout_figures.py --def $(P)/dpd_top.final.def $(KIT_LEFS) \
+	$(PYTHON) scripts/layout_figures.py --def $(E)/dpd_top.final.def $(KIT_LEFS) \
 	  $(addprefix --lef ,$(SRAM_LEFS) $(T)/dpd_tile.lef)
 
 # Clock skew and insertion delay across the hierarchy, from the arrivals on the extracted final layouts
-check-clock-tree: $(T)/final.done $(P)/final.done
+check-clock-tree: $(T)/final.done $(E)/final.done
 	@$(call run,$(T)/clock.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.final.odb SPEF=$(T)/dpd_tile.final.spef \
 	  $(LAYOUT) scripts/clock_arrivals.tcl)
-	@$(call run,$(P)/clock.log,env $(TOP_ENV) STAGE_IN=$(P)/dpd_top.final.odb SPEF=$(P)/dpd_top.final.spef \
+	@$(call run,$(E)/clock.log,env $(ECO_ENV) STAGE_IN=$(E)/dpd_top.final.odb SPEF=$(E)/dpd_top.final.spef \
 	  $(LAYOUT) scripts/clock_arrivals.tcl)
-	$(PYTHON) scripts/check_clock_tree.py --tile $(T)/dpd_tile.clock.tsv --top $(P)/dpd_top.clock.tsv
+	$(PYTHON) scripts/check_clock_tree.py --tile $(T)/dpd_tile.clock.tsv --top $(E)/dpd_top.clock.tsv
 
 # Pictures of the final layouts
 TILE_PICTURE_RESOLUTION ?= 0.25
 TOP_PICTURE_RESOLUTION ?= 1.0
-pictures: $(T)/dpd_tile.png $(P)/dpd_top.png
+pictures: $(T)/dpd_tile.png $(E)/dpd_top.png
 
 $(T)/dpd_tile.png: $(T)/final.done flow/picture.tcl
 	env QT_QPA_PLATFORM=offscreen KIT=$(KIT) MACRO_LEFS="" DEF=$(T)/dpd_tile.final.def \
 	  RESOLUTION=$(TILE_PICTURE_RESOLUTION) PICTURE=$@ \
 	  openroad -gui -exit flow/picture.tcl > $(T)/picture.log 2>&1 || { tail $(T)/picture.log; exit 1; }
 
-$(P)/dpd_top.png: $(P)/final.done flow/picture.tcl
-	env QT_QPA_PLATFORM=offscreen KIT=$(KIT) MACRO_LEFS="$(SRAM_LEFS) $(T)/dpd_tile.lef" DEF=$(P)/dpd_top.final.def \
-	  RESOLUTION=$(TOP_PICTURE_RESOLUTION) PICTURE=$@ openroad -gui -exit flow/picture.tcl > $(P)/picture.log 2>&1 || \
-	  { tail $(P)/picture.log; exit 1; }
+$(E)/dpd_top.png: $(E)/final.done flow/picture.tcl
+	env QT_QPA_PLATFORM=offscreen KIT=$(KIT) MACRO_LEFS="$(SRAM_LEFS) $(T)/dpd_tile.lef" DEF=$(E)/dpd_top.final.def \
+	  RESOLUTION=$(TOP_PICTURE_RESOLUTION) PICTURE=$@ openroad -gui -exit flow/picture.tcl > $(E)/picture.log 2>&1 || \
+	  { tail $(E)/picture.log; exit 1; }
 
 # Equivalence of the final netlists with the RTL
 include tools/equiv.mk
 
-# Sign-off: every level rebuilt, then two jobs side by side. One writes the hand-off views and runs sign-off, the
-# tile's first, since the top's run reads the tile's verdict. The other runs the project's own checks: floorplan,
-# layout figures, clock tree, neighbour nets, SLVT, hold buffers, utilization, scan shift, flat timing and the
-# equivalence of both levels. SIGNOFF_ARGS goes to both sign-off runs (--record, say). make release then runs the
+# Sign-off: every level rebuilt and the ECO applied, then two jobs side by side. One writes the hand-off views and
+# runs sign-off: the tile's first, since the tops' runs read the tile's verdict, then the base top and the ECO's top
+# beside each other. The other runs the project's own checks: floorplan, layout figures, clock tree, neighbour nets,
+# SLVT, hold buffers, utilization, scan shift, flat timing, the equivalence of both levels and of the ECO, and the
+# ECO's checks that must fail. SIGNOFF_ARGS goes to every sign-off run (--record, say). make release then runs the
 # release bars on the same build. Each run writes to SIGNOFF_OUT/NAME.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_THREADS ?= 8
+TOP_SIGNOFF_THREADS ?= 4
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-runs signoff-checks release
+.PHONY: signoff-runs signoff-checks signoff-tile signoff-tops signoff-top signoff-top-eco release release-tile \
+  release-tops release-top release-top-eco frozen-fails
 
-signoff: flow
+signoff: flow eco
 	$(MAKE) --no-print-directory -j 2 --output-sync=line signoff-runs signoff-checks
 
 signoff-runs: handoff
+	$(MAKE) --no-print-directory signoff-tile
+	$(MAKE) --no-print-directory -j 2 --output-sync=line signoff-tops
+
+signoff-tile:
 	signoff run signoff/dpd_tile.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/dpd_tile -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+signoff-tops: signoff-top signoff-top-eco
+
+signoff-top:
 	signoff run signoff/dpd_top.toml -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile --out $(SIGNOFF_OUT)/dpd_top \
-	  -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+	  -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+
+signoff-top-eco:
+	signoff run signoff/dpd_top_eco.toml -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile \
+	  --out $(SIGNOFF_OUT)/dpd_top_eco -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-checks: pictures check-floorplan check-floorplan-fails check-layout check-clock-tree check-implementation \
-  equiv equiv-fails
+  equiv equiv-fails equiv-eco equiv-eco-fails eco-points-fails frozen-fails eco-bench eco-bench-base-fails
 
 release:
+	$(MAKE) --no-print-directory release-tile
+	$(MAKE) --no-print-directory -j 2 --output-sync=line release-tops
+
+release-tile:
 	signoff run signoff/dpd_tile.toml --release -D build=$(BUILD) --out $(SIGNOFF_OUT)/dpd_tile.release \
 	  -j $(SIGNOFF_THREADS)
+
+release-tops: release-top release-top-eco
+
+release-top:
 	signoff run signoff/dpd_top.toml --release -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile.release \
-	  --out $(SIGNOFF_OUT)/dpd_top.release -j $(SIGNOFF_THREADS)
+	  --out $(SIGNOFF_OUT)/dpd_top.release -j $(TOP_SIGNOFF_THREADS)
+
+release-top-eco:
+	signoff run signoff/dpd_top_eco.toml --release -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile.release \
+	  --out $(SIGNOFF_OUT)/dpd_top_eco.release -j $(TOP_SIGNOFF_THREADS)
+
+# The ECO's frozen check must fail on a copy of its DEF with one cell of the base moved by one site: the first
+# logic cell of the COMPONENTS section that is no spare, filler or tap.
+MOVED := $(BUILD)/dpd_top_eco_moved
+frozen-fails: $(E)/final.done
+	@rm -rf $(MOVED) && mkdir -p $(MOVED)
+	cp $(E)/frozen.toml $(MOVED)/
+	awk '/^COMPONENTS/{inside=1} /^END COMPONENTS/{inside=0} \
+	  inside && !moved && /^ *- / && $$2 !~ /^spare_/ && $$3 !~ /^(FILLER|DECAP|TAPCELL)/ && / \+ (PLACED|FIXED) \( /{ \
+	  for (i = 1; i <= NF; i++) if ($$i == "(") { $$(i+1) += 54; moved = $$2; break } } \
+	  {print} END {if (!moved) exit 1; print "moved " moved > "/dev/stderr"}' $(E)/dpd_top.final.def > $(MOVED)/dpd_top.final.def
+	@if signoff run signoff/dpd_top_eco.toml --only frozen -D build=$(BUILD) -D eco=$(notdir $(MOVED)) \
+	  --out $(SIGNOFF_OUT)/dpd_top_eco.moved -j $(TOP_SIGNOFF_THREADS) > $(MOVED)/signoff.log 2>&1; then \
+	  echo "frozen-fails: a moved cell passed the frozen check"; exit 1; fi
+	@grep -q 'fail placement' $(MOVED)/signoff.log || { tail -20 $(MOVED)/signoff.log; \
+	  echo "frozen-fails: the frozen check did not fail on placement"; exit 1; }
+	@grep 'fail placement' $(MOVED)/signoff.log
+	@echo "frozen-fails: the moved cell failed the frozen check, as it must"
 
 # Continuous integration steps, which use the targets above
 -include ci.mk
-include eco.mk

@@ -7,6 +7,8 @@
 #   make test-checks                           the checks' own tests, bad inputs included
 
 CHECK_STAGE ?= final
+# The top's final layout of the release is the ECO's; other stages are the base's
+TOP_STAGE_DIR = $(if $(filter final,$(CHECK_STAGE)),$(E),$(P))
 CHECK_THREADS ?= 4
 CHECKS_BUILD := build/checks
 TILE_CHECK_LEFS = $(addprefix --lef ,$(LEFS))
@@ -22,8 +24,8 @@ check-implementation: check-neighbour-nets check-slvt-share check-hold-buffers c
   check-flat-timing
 
 # Nets at tile pins: routed wire outside the tile outlines, or the pin distance before routing
-check-neighbour-nets: $(P)/$(CHECK_STAGE).done
-	$(PYTHON) scripts/check_neighbour_nets.py --def $(P)/dpd_top.$(CHECK_STAGE).def $(TOP_CHECK_LEFS) --limit 15
+check-neighbour-nets: $(TOP_STAGE_DIR)/$(CHECK_STAGE).done
+	$(PYTHON) scripts/check_neighbour_nets.py --def $(TOP_STAGE_DIR)/dpd_top.$(CHECK_STAGE).def $(TOP_CHECK_LEFS) --limit 15
 
 # SLVT share of the cells, each level
 check-slvt-share: check-tile-slvt-share check-top-slvt-share
@@ -31,8 +33,8 @@ check-slvt-share: check-tile-slvt-share check-top-slvt-share
 check-tile-slvt-share: $(T)/$(CHECK_STAGE).done
 	$(PYTHON) scripts/check_slvt_share.py --def $(T)/dpd_tile.$(CHECK_STAGE).def $(TILE_CHECK_LEFS) --limit 35
 
-check-top-slvt-share: $(P)/$(CHECK_STAGE).done
-	$(PYTHON) scripts/check_slvt_share.py --def $(P)/dpd_top.$(CHECK_STAGE).def $(TOP_CHECK_LEFS) --limit 35
+check-top-slvt-share: $(TOP_STAGE_DIR)/$(CHECK_STAGE).done
+	$(PYTHON) scripts/check_slvt_share.py --def $(TOP_STAGE_DIR)/dpd_top.$(CHECK_STAGE).def $(TOP_CHECK_LEFS) --limit 35
 
 # Hold buffers against cell area, each level; hold repair runs with the clock tree, so earlier stages have none.
 check-hold-buffers: check-tile-hold-buffers check-top-hold-buffers
@@ -40,8 +42,8 @@ check-hold-buffers: check-tile-hold-buffers check-top-hold-buffers
 check-tile-hold-buffers: $(T)/$(CHECK_STAGE).done
 	$(PYTHON) scripts/check_hold_buffers.py --def $(T)/dpd_tile.$(CHECK_STAGE).def $(TILE_CHECK_LEFS) --limit 7
 
-check-top-hold-buffers: $(P)/$(CHECK_STAGE).done
-	$(PYTHON) scripts/check_hold_buffers.py --def $(P)/dpd_top.$(CHECK_STAGE).def $(TOP_CHECK_LEFS) --limit 7
+check-top-hold-buffers: $(TOP_STAGE_DIR)/$(CHECK_STAGE).done
+	$(PYTHON) scripts/check_hold_buffers.py --def $(TOP_STAGE_DIR)/dpd_top.$(CHECK_STAGE).def $(TOP_CHECK_LEFS) --limit 7
 
 # Utilization for the record against the starting figure, and plain channels between hard blocks
 check-utilization: check-tile-utilization check-top-utilization
@@ -50,8 +52,8 @@ check-tile-utilization: $(T)/$(CHECK_STAGE).done
 	$(PYTHON) scripts/check_utilization.py --def $(T)/dpd_tile.$(CHECK_STAGE).def $(TILE_CHECK_LEFS) \
 	  --start $(TILE_UTILISATION) --channel 10
 
-check-top-utilization: $(P)/$(CHECK_STAGE).done
-	$(PYTHON) scripts/check_utilization.py --def $(P)/dpd_top.$(CHECK_STAGE).def $(TOP_CHECK_LEFS) \
+check-top-utilization: $(TOP_STAGE_DIR)/$(CHECK_STAGE).done
+	$(PYTHON) scripts/check_utilization.py --def $(TOP_STAGE_DIR)/dpd_top.$(CHECK_STAGE).def $(TOP_CHECK_LEFS) \
 	  --start $(TOP_UTILISATION) --channel 10
 
 # Scan shift in Verilator; the top runs with the tile's netlist of the same stage
@@ -64,17 +66,17 @@ check-tile-scan-shift: $(T)/$(CHECK_STAGE).done
 	$(PYTHON) scripts/check_scan_shift.py --top dpd_tile --netlist $(T)/dpd_tile.$(CHECK_STAGE).v $(SCAN_ARGS) \
 	  --work $(CHECKS_BUILD)/scan/dpd_tile.$(CHECK_STAGE)
 
-check-top-scan-shift: $(T)/$(CHECK_STAGE).done $(P)/$(CHECK_STAGE).done
-	$(PYTHON) scripts/check_scan_shift.py --top dpd_top --netlist $(P)/dpd_top.$(CHECK_STAGE).v \
+check-top-scan-shift: $(T)/$(CHECK_STAGE).done $(TOP_STAGE_DIR)/$(CHECK_STAGE).done
+	$(PYTHON) scripts/check_scan_shift.py --top dpd_top --netlist $(TOP_STAGE_DIR)/dpd_top.$(CHECK_STAGE).v \
 	  --netlist $(T)/dpd_tile.$(CHECK_STAGE).v $(SCAN_ARGS) --work $(CHECKS_BUILD)/scan/dpd_top.$(CHECK_STAGE)
 
 # Flat timing of the final netlists with their parasitics (extracted here when the flow wrote no SPEF)
 TIMING_LIBS = $(addprefix --ss-lib ,$(SS_CELLS) $(SRAM_LIBS)) $(addprefix --ff-lib ,$(FF_CELLS) $(SRAM_LIBS)) \
   --sdc constraints/dpd_top.sdc --copies 8 --threads $(CHECK_THREADS)
 
-check-flat-timing: $(T)/final.done $(P)/final.done
-	$(PYTHON) scripts/check_flat_timing.py --top-netlist $(P)/dpd_top.final.v --tile-netlist $(T)/dpd_tile.final.v \
-	  --top-spef $(P)/dpd_top.final.spef --tile-spef $(T)/dpd_tile.final.spef --top-def $(P)/dpd_top.final.def \
+check-flat-timing: $(T)/final.done $(E)/final.done
+	$(PYTHON) scripts/check_flat_timing.py --top-netlist $(E)/dpd_top.final.v --tile-netlist $(T)/dpd_tile.final.v \
+	  --top-spef $(E)/dpd_top.final.spef --tile-spef $(T)/dpd_tile.final.spef --top-def $(E)/dpd_top.final.def \
 	  --tile-def $(T)/dpd_tile.final.def $(addprefix --lef ,$(LEFS) $(SRAM_LEFS)) --rules $(KIT)/rcx_patterns.rules \
 	  $(TIMING_LIBS) --work $(CHECKS_BUILD)/flat_timing/final
 
@@ -83,10 +85,10 @@ check-flat-timing-placed: $(T)/place.done $(P)/place.done
 	  --no-parasitics $(TIMING_LIBS) --work $(CHECKS_BUILD)/flat_timing/place
 
 # For comparison, no check: the top's boundary and port groups with the tiles and memories by their timing views
-VIEWS_ENV = KIT=$(KIT) TOP_NETLIST=$(P)/dpd_top.final.v TOP_SPEF=$(P)/dpd_top.final.spef SDC=constraints/dpd_top.sdc \
+VIEWS_ENV = KIT=$(KIT) TOP_NETLIST=$(E)/dpd_top.final.v TOP_SPEF=$(E)/dpd_top.final.spef SDC=constraints/dpd_top.sdc \
   MACRO_LEFS="$(SRAM_LEFS) $(T)/dpd_tile.lef" OUT=$(CHECKS_BUILD)/flat_timing/views
 
-flat-timing-by-views: $(T)/views.done $(P)/final.done
+flat-timing-by-views: $(T)/views.done $(E)/final.done
 	mkdir -p $(CHECKS_BUILD)/flat_timing/views
 	env $(VIEWS_ENV) CORNER=ss CHECKS="max min" LIBS="$(SS_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ss.lib" \
 	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/top_timing_by_views.tcl \

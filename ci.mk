@@ -7,7 +7,7 @@ VERILATE = verilator --binary --timing -j $(CI_THREADS) -Wno-fatal -Wno-lint -Wn
   --x-assign unique
 
 .PHONY: ci ci-steps ci-python ci-units ci-function ci-function-tile ci-function-top ci-flow ci-early ci-slack \
-  ci-layout-checks ci-equiv
+  ci-layout-checks ci-equiv ci-eco
 
 include tools/xcheck.mk
 include checks.mk
@@ -21,7 +21,7 @@ ci:
 	@echo "ci: all steps passed"
 
 ci-steps: ci-flow ci-function-top ci-function-tile ci-python ci-units xcheck ci-early check-floorplan \
-  check-floorplan-fails check-clock-tree ci-equiv ci-slack ci-layout-checks
+  check-floorplan-fails check-clock-tree ci-equiv ci-slack ci-layout-checks ci-eco
 
 ci-python:
 	$(PYTHON) -m pytest -q model scripts
@@ -54,6 +54,13 @@ ci-function-top:
 	signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/dpd_top.function -j $(SIGNOFF_JOBS)
 
 ci-flow: flow
+
+# The ECO of release 1.1: the patched copy's model tests and bench runs, the one that must fail on the frozen RTL,
+# the changed registers, the layout ECO and the equivalence of its netlist, with the checks that must fail
+ci-eco: ci-flow
+	$(MAKE) --no-print-directory eco-bench eco-bench-base-fails
+	$(MAKE) --no-print-directory eco-layout eco-points-fails equiv-eco equiv-eco-fails
+	$(PYTHON) scripts/check_stage_slack.py --report $(E)/dpd_top.final.rpt --key flow_slack_dpd_top_eco
 
 # Constraints and taps on each placed layout
 ci-early: ci-flow

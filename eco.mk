@@ -1,5 +1,5 @@
-# Release 1.1's ECO on the frozen sources, in a patched copy under build/eco/src. Included by the Makefile after
-# ci.mk, whose Verilator command the benches share.
+# Release 1.1's ECO on the frozen sources, in a patched copy under build/eco/src. Included by the Makefile ahead of
+# the layout ECO; the benches share the Verilator command of ci.mk.
 #
 #   make eco-source              the copy with every patch in eco/ and its cases written by the patched model
 #   make eco-model               the model's tests on the copy

@@ -332,11 +332,16 @@ def check_common(design, lefs, limits, args, check):
     width = (x1 - x0) / units
     height = (y1 - y0) / units
     print(f"die {width:.3f} x {height:.3f} um")
+    if args.outline:
+        check.expect(abs(width - args.outline[0]) < 0.0005 and abs(height - args.outline[1]) < 0.0005,
+                     f"die {width:.3f} x {height:.3f} um, not the outline {args.outline[0]:.3f} x "
+                     f"{args.outline[1]:.3f} um")
 
     # Utilisation of the rows by standard cells and taps
     row_height = 0.27 * units
     row_area = sum(length * count * row_height for _, _, length, count in design["rows"]) / units ** 2
     cell_area = 0.0
+    spare_area = 0.0
     cells = 0
     slvt = 0
     for name, comp in design["components"].items():
@@ -346,11 +351,15 @@ def check_common(design, lefs, limits, args, check):
         if lef["class"].startswith("BLOCK"):
             continue
         cell_area += lef["size"][0] * lef["size"][1]
+        if name.startswith("spare_"):
+            spare_area += lef["size"][0] * lef["size"][1]
         if not lef["class"].startswith("CORE WELLTAP"):
             cells += 1
             slvt += comp["master"].endswith("_SL")
     utilisation = 100 * cell_area / row_area
     print(f"utilisation {utilisation:.1f}% of {row_area:.0f} um2 of rows, {cells} cells, SLVT {100 * slvt / cells:.1f}%")
+    print(f"spares {100 * spare_area / row_area:.2f}% of the rows ({spare_area:.1f} um2), so "
+          f"{utilisation - 100 * spare_area / row_area:.1f}% without them")
     low, high = args.utilisation - 2, args.utilisation + args.growth
     if args.level == "tile":
         check.expect(low <= utilisation <= high, f"utilisation {utilisation:.1f}% lies outside {low}% to {high}%")
@@ -568,6 +577,8 @@ def main():
                                                                       "from its edge, um")
     parser.add_argument("--channel", type=float, default=10.0)
     parser.add_argument("--window", type=float, default=20.0, help="side of the top's utilisation windows, um")
+    parser.add_argument("--outline", type=float, nargs=2, metavar=("WIDTH", "HEIGHT"),
+                        help="the die that the level must keep, um")
     args = parser.parse_args()
 
     with open(args.limits, "rb") as file:
