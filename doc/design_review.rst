@@ -159,3 +159,72 @@ Second round
        workload power, which sign-off takes from the tile's run.
      - sign-off IR at the top: 1.81% against 2.0% (run 9), with each tile at
        its own run's power (14.2 mW)
+
+Release 1.1: spares and the ECO
+-------------------------------
+
+The plan for spare cells and a metal-only ECO of the top went through the same
+review before its scripts were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - The new reset value of N committed to the RTL makes the flow build
+       N = 3 directly, so no N = 2 base is left to patch. The base top's bench
+       (a frame after reset with no configuration beat) and the RTL
+       comparison then fail on the base layout.
+     - serious
+     - The RTL, model and test changes are patches in ``eco/`` applied to a
+       copy under ``build/``. The base keeps its configuration, and the ECO
+       has its own with the same limits, a frozen table and its own goals.
+     - base sign-off unchanged (``signoff/dpd_top.toml``), ECO sign-off on
+       the patched copy (``signoff/dpd_top_eco.toml``), runs/eco.rst
+   * - E2
+     - Synthesis appends a type suffix that holds the reset value, so the two
+       changed bits change their names, and a comparison by name sees one
+       flop removed and one added. Gate names differ between syntheses too.
+     - serious
+     - The changed registers are found by function: the equivalence check of
+       the base's synthesis against the patched one, names without the
+       suffix, and the stage stops unless exactly the expected two differ.
+       The patch is computed at the D inputs from truth tables of both cones.
+     - ``make eco-points`` (and ``eco-points-fails`` with a wrong list),
+       runs/eco.rst
+   * - E3
+     - Sign-off cannot read the layout tool's database, so a frozen check
+       from it fails. An ECO that overwrites the base's files compares a file
+       with itself, and one that writes elsewhere leaves the hand-off and the
+       checks on the base.
+     - serious
+     - The frozen start is the base's final DEF, the ECO writes to its own
+       folder, and the top's hand-off and checks read that folder.
+     - ``make frozen-fails`` (a copy of the ECO's DEF with one cell moved
+       fails ``frozen``), runs/eco.rst
+   * - E4
+     - The floorplan check wants every scan flop on a chain with its enable
+       from ``scan_en``, and the scan shift check fails on a scan flop on no
+       chain, so tied spare flops fail both. Waiving them would leave a used
+       spare outside the chains.
+     - serious
+     - Spare flops are stitched into the chains with ``scan_en`` as their
+       test enable, D tied low and the ungated clock.
+     - floorplan and scan shift checks unchanged, chain lengths in
+       runs/spares.rst
+   * - E5
+     - The die-area goals leave about 1% (tile) and 0.25% (top) of room. One
+       placement-grid step of the tile widens the top by 3.5 um (about
+       950 um2), so spares counted in the 62% start push both past their
+       goals.
+     - serious
+     - The floorplan still sizes from the function's netlist, the spares go
+       inside release 1.0's outlines, and the floorplan check fails on any
+       other outline. Utilization is reported as the start plus the spares.
+     - ``make check-floorplan`` (and ``check-floorplan-fails`` with an
+       outline one site wider), runs/spares.rst
