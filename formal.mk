@@ -1,45 +1,64 @@
 # Formal checks of the top's surviving mutants, included by the Makefile
 #
-#   make mutant-proofs         every proof and every must-fail case
+#   make mutant-proofs         every proof and every must-fail case, then the premises on the top's bench
 #
-# Each survivor NN has a patch that rebuilds sign-off's mutant in the RTL (formal/mutants/mNN.patch), a second patch
-# at the same place that does change an output (mNN_fail.patch) and a check that runs both copies side by side under
-# the survivor's premise (check_mNN.sv, mNN.sby). Three runs each:
+# Each case has a patch that rebuilds sign-off's mutant in the RTL (formal/mutants/mNN.patch), a second patch at the
+# same place that does change an output (mNN_fail.patch) and a check that runs the RTL and the mutant side by side
+# under the survivor's premise (check_mNN.sv, mNN.sby). Survivor 12 has two cases, the solver's side (m12) and the
+# splat's (m12s). Three runs each:
 #   proof     the mutant equals the RTL at the unit's outputs, by induction; must pass
-#   fail      the same proof on the second patch; must fail
+#   fail      the proof's assertions on the second patch; must fail
 #   observe   a bounded search on the second patch with the outputs compared alone; must fail on the outputs
 # An undecided proof, a time-out or a crash fails the target, and so does a must-fail case that passes.
 
 FORMAL := build/formal
-MUTANT_CASES := m11 m14 m27
+MUTANT_CASES := m11 m12 m12s m14 m22 m27
 
 m11_SOURCE := rtl/dpd_tile_normalize.sv
+m12_SOURCE := rtl/dpd_sram_2048x39.sv
+m12s_SOURCE := rtl/dpd_sram_2048x39.sv
 m14_SOURCE := rtl/dpd_tile_best.sv
+m22_SOURCE := rtl/dpd_grid_out.sv
 m27_SOURCE := rtl/dpd_tile_variance.sv
 
 .PHONY: mutant-proofs
 
-mutant-proofs: $(foreach case,$(MUTANT_CASES),$(addprefix $(FORMAL)/$(case)/,proof.pass fail.pass observe.pass))
+# A search of the solver's outputs alone must compare two dividers and does not end, so survivor 12's solver side
+# has no observe run; its fail run stops where the mutant's register hands the solver the word of an idle cycle.
+OBSERVED_CASES := $(filter-out m12,$(MUTANT_CASES))
+
+mutant-proofs: $(foreach case,$(MUTANT_CASES),$(addprefix $(FORMAL)/$(case)/,proof.pass fail.pass)) \
+  $(foreach case,$(OBSERVED_CASES),$(FORMAL)/$(case)/observe.pass)
 	@echo "mutant-proofs: $(words $(MUTANT_CASES)) proofs passed, and their must-fail cases failed"
+
+# RTL as the proofs read it. yosys-slang has no $isunknown, so the RTL's range assertions are read as always true,
+# which leaves the logic as synthesis reads it.
+FORMAL_RTL := $(patsubst rtl/%,$(FORMAL)/rtl/%,$(wildcard rtl/*.sv))
+UNKNOWN_AS_TRUE := sed -E 's/\$$isunknown\(([^()]|\([^()]*\))*\)/1'\''b1/g'
+
+$(FORMAL)/rtl/%.sv: rtl/%.sv
+	@mkdir -p $(@D)
+	$(UNKNOWN_AS_TRUE) $< > $@
 
 # Mutant sources: the patch applied to a copy of the RTL file, whose module is renamed to sit beside the original
 mutant_module = $(basename $(notdir $($(1)_SOURCE)))
 
 define mutant_source
-$(FORMAL)/$(1)/gate_$(2).sv: $($(1)_SOURCE) formal/mutants/$(1)$(3).patch
+$(FORMAL)/$(1)/gate_$(2).sv: $($(1)_SOURCE) $(3) formal.mk
 	@mkdir -p $(FORMAL)/$(1)
-	patch -s -o - $($(1)_SOURCE) formal/mutants/$(1)$(3).patch > $$@.patched
-	sed 's/^module $(call mutant_module,$(1))$$$$/module mutant_$(call mutant_module,$(1))/' $$@.patched > $$@.tmp
-	@grep -q '^module mutant_$(call mutant_module,$(1))$$$$' $$@.tmp \
+	patch -s -o - $($(1)_SOURCE) $(3) > $$@.patched
+	$$(UNKNOWN_AS_TRUE) $$@.patched \
+	  | sed 's/^module $(call mutant_module,$(1))\b/module mutant_$(call mutant_module,$(1))/' > $$@.tmp
+	@grep -q '^module mutant_$(call mutant_module,$(1))\b' $$@.tmp \
 	  || { echo "$(1): the $(2) mutant has no module to rename"; exit 1; }
 	@mv $$@.tmp $$@
 endef
-$(foreach case,$(MUTANT_CASES),$(eval $(call mutant_source,$(case),proof,)))
-$(foreach case,$(MUTANT_CASES),$(eval $(call mutant_source,$(case),fail,_fail)))
+$(foreach case,$(MUTANT_CASES),$(eval $(call mutant_source,$(case),proof,formal/mutants/$(subst m12s,m12,$(case)).patch)))
+$(foreach case,$(MUTANT_CASES),$(eval $(call mutant_source,$(case),fail,formal/mutants/$(case)_fail.patch)))
 
 
 # sby exits with 0 on PASS and 2 on FAIL; anything else (undecided, time-out, error) fails both kinds of run.
-$(FORMAL)/%/proof.pass: $(FORMAL)/%/gate_proof.sv FORCE
+$(FORMAL)/%/proof.pass: $(FORMAL)/%/gate_proof.sv $(FORMAL_RTL) FORCE
 	@rm -f $@
 	@sby -f -d $(FORMAL)/$*/proof formal/mutants/$*.sby proof > $(FORMAL)/$*/proof.log 2>&1; status=$$?; \
 	tail -n 3 $(FORMAL)/$*/proof.log; \
@@ -48,7 +67,7 @@ $(FORMAL)/%/proof.pass: $(FORMAL)/%/gate_proof.sv FORCE
 	fi
 	@touch $@
 
-$(FORMAL)/%/fail.pass: $(FORMAL)/%/gate_fail.sv FORCE
+$(FORMAL)/%/fail.pass: $(FORMAL)/%/gate_fail.sv $(FORMAL_RTL) FORCE
 	@rm -f $@
 	@sby -f -d $(FORMAL)/$*/fail formal/mutants/$*.sby fail > $(FORMAL)/$*/fail.log 2>&1; status=$$?; \
 	grep 'failed assertion' $(FORMAL)/$*/fail.log | head -n 1; \
@@ -57,7 +76,7 @@ $(FORMAL)/%/fail.pass: $(FORMAL)/%/gate_fail.sv FORCE
 	fi
 	@touch $@
 
-$(FORMAL)/%/observe.pass: $(FORMAL)/%/gate_fail.sv FORCE
+$(FORMAL)/%/observe.pass: $(FORMAL)/%/gate_fail.sv $(FORMAL_RTL) FORCE
 	@rm -f $@
 	@sby -f -d $(FORMAL)/$*/observe formal/mutants/$*.sby observe > $(FORMAL)/$*/observe.log 2>&1; status=$$?; \
 	grep 'failed assertion' $(FORMAL)/$*/observe.log | head -n 1; \
