@@ -21,15 +21,16 @@ m14_SOURCE := rtl/dpd_tile_best.sv
 m22_SOURCE := rtl/dpd_grid_out.sv
 m27_SOURCE := rtl/dpd_tile_variance.sv
 
-.PHONY: mutant-proofs
+.PHONY: mutant-proofs premise-checks premise-fails
 
 # A search of the solver's outputs alone must compare two dividers and does not end, so survivor 12's solver side
 # has no observe run; its fail run stops where the mutant's register hands the solver the word of an idle cycle.
 OBSERVED_CASES := $(filter-out m12,$(MUTANT_CASES))
 
 mutant-proofs: $(foreach case,$(MUTANT_CASES),$(addprefix $(FORMAL)/$(case)/,proof.pass fail.pass)) \
-  $(foreach case,$(OBSERVED_CASES),$(FORMAL)/$(case)/observe.pass)
-	@echo "mutant-proofs: $(words $(MUTANT_CASES)) proofs passed, and their must-fail cases failed"
+  $(foreach case,$(OBSERVED_CASES),$(FORMAL)/$(case)/observe.pass) premise-checks premise-fails
+	@echo "mutant-proofs: $(words $(MUTANT_CASES)) proofs passed, their must-fail cases failed, the premises held \
+	on every run of the top's bench and each premise check fired on its bad input"
 
 # RTL as the proofs read it. yosys-slang has no $isunknown, so the RTL's range assertions are read as always true,
 # which leaves the logic as synthesis reads it.
@@ -84,6 +85,34 @@ $(FORMAL)/%/observe.pass: $(FORMAL)/%/gate_fail.sv $(FORMAL_RTL) FORCE
 	  echo "$*: the must-fail mutant showed no output change (sby status $$status, log $(FORMAL)/$*/observe.log)"; \
 	  exit 1; \
 	fi
+	@touch $@
+
+# Premises on the top's bench. Sign-off's design check refuses a bench that binds into the design, so the premise
+# checks run in a build of their own: the design's bench files and runs with tb/dpd_premise_checks.sv added.
+PYTHON ?= python3
+PREMISE_CASES := p11 p12 p14 p14i p22 p27
+PREMISE_RUN := +test=workload
+p11_RUN := +test=shifts
+p11_EXPECT := premise 11:
+p12_EXPECT := premise 12:
+p14_EXPECT := premise 14: tile 0's west record
+p14i_EXPECT := premise 14: tile 0's incoming record
+p22_EXPECT := premise 22:
+p27_EXPECT := premise 27:
+
+premise-checks:
+	$(PYTHON) formal/premise_bench.py --out $(FORMAL)/premises/design
+
+# Each bad input is a patch to one RTL file that breaks one premise, and the run must stop on that premise's check.
+premise-fails: $(addprefix $(FORMAL)/premises/,$(addsuffix .failed,$(PREMISE_CASES)))
+
+$(FORMAL)/premises/%.failed: formal/premises/%.patch FORCE
+	@rm -rf $(FORMAL)/premises/$* $@
+	@mkdir -p $(FORMAL)/premises/$*/rtl
+	@source=$$(sed -n 's#^--- a/##p' $<); \
+	patch -s -o - $$source $< > $(FORMAL)/premises/$*/rtl/$$(basename $$source)
+	$(PYTHON) formal/premise_bench.py --rtl $(FORMAL)/premises/$*/rtl --out $(FORMAL)/premises/$* --threads 2 \
+	  --run "$(or $($*_RUN),$(PREMISE_RUN))" --expect "$($*_EXPECT)"
 	@touch $@
 
 FORCE:
