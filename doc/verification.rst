@@ -93,6 +93,16 @@ Figures printed by the testbench:
    * - ``passthrough_latency_spread_cycles``
      - largest minus smallest latency over the 257 bits
 
+Five of the top's surviving mutants (11, 12, 14, 22 and 27) change no port
+that a test could reach, and sign-off's own proof does not finish on them. We
+prove each with sby against the RTL in the smallest unit where its argument
+holds, under a stated premise, and make each proof fail on a mutant at the
+same place that does change an output (``make mutant-proofs``). Every premise
+is asserted in ``tb/dpd_premise_checks.sv``, bound into the design. Because
+sign-off's bench may not bind into the design, that file runs in a build of
+the top's bench of its own, over all eight runs. The run record "Mutants at
+the top" lists the units, the premises and what the proofs leave out.
+
 Tile testbench
 --------------
 

@@ -86,13 +86,14 @@ frames of its search in ``top_p20``:
        scores of a column are MIN. Then c0 is MIN, and the fit gives
        disparity 0 and confidence 0 whatever p1 holds.
    * - 22
-     - ``dpd_grid_out.sv``: iterate reads on all three banks
+     - ``dpd_grid_out.sv``: bank 0's comparison ``cell_set == 2'(k)``
+       stuck at 1, so bank 0 reads at every issue of the grid reader
      - set aside, reads that no output uses
      - frame 32, 30.5 s
-     - The two other banks read address 0. The grid reader only uses the word
-       of its own read. The next solver's first pass cancels held iterates
-       (lambda 0, neighbour sum 0), and later passes fetch every iterate
-       they use.
+     - Bank 0 reads address 0 while the walk is in bank 1 or 2. The grid
+       reader only uses the word of its own read. The next solver's first
+       pass cancels held iterates (lambda 0, neighbour sum 0), and later
+       passes fetch every iterate they use.
    * - 27
      - ``dpd_tile_variance.sv``: bit 30 of the partial covariance
        difference stuck at 0 (tile 5)
@@ -113,13 +114,230 @@ The ``top_p100`` step was started with a larger patience setting. Its proof
 and spread steps had the same CPU limits, 20 s and 50 s, and the spread
 steps stopped at the same frames (26.9 to 39.8 s). The sign-off run of the
 release build (run 9, at the configuration's patience of 3) drew the same 30,
-caught the same 23 and gave its proof and spread steps the same 20 s and 50 s,
-so the patience setting does not reach those limits. The 'all' draw therefore
-stays at 23 of 30 and stands in ``signoff/pending``. Survivor 7 fits none
-of the set-aside cases, and a proof of it would have to show that the order
-of the clear's writes never reaches a port. Survivor 9 fits only if a cycle
-in which the memory reads counts as idle for its write-data pins. The design
-was not changed for any mutant.
+caught the same 23 and gave its proof and spread steps the same 20 s and 50 s.
+The design was not changed for any mutant.
+
+Patience and sign-off's limits
+------------------------------
+
+Two more mutants steps of the top, one after the other with ``-j 4``, checked
+the limits at both patience settings. Run ``p3`` used the configuration as
+committed (patience 3) on commit a04d755. Run ``p20`` used a copy of it with
+``patience = 20`` and nothing else changed, on commit ef93b67, whose RTL
+differs from a04d755's only by the range assertions, which the mutant step
+reads without.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - patience
+     - verdict
+     - time
+   * - ``p3``
+     - 3
+     - OPEN, 23 of 30 caught, the same seven survivors
+     - 926 s
+   * - ``p20``
+     - 20
+     - OPEN, 23 of 30 caught, the same seven survivors
+     - 911 s
+
+Every mutant got the same verdict in both runs. The command lines that
+sign-off wrote beside the logs are the same in both runs but for the folder.
+For survivor 11 they read:
+
+.. code-block:: text
+
+   p3   proofs/proof11.log.cmd   prlimit --cpu=20 --core=0 yosys-abc -c 'read_blif proof11.blif; strash; miter proof.aig; scleanup; &get; &lcorr; &scl; &scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500'
+   p20  proofs/proof11.log.cmd   prlimit --cpu=20 --core=0 yosys-abc -c 'read_blif proof11.blif; strash; miter proof.aig; scleanup; &get; &lcorr; &scl; &scorr; &put; dprove -r -m -j -F 2 -V 0 -A 8 -E 500'
+   p3   proofs/spread11.log.cmd  prlimit --cpu=50 --core=0 yosys-abc -c 'read_blif spread11.blif; strash; scleanup; &get; &lcorr; &scl; &put; pdr'
+   p20  proofs/spread11.log.cmd  prlimit --cpu=50 --core=0 yosys-abc -c 'read_blif spread11.blif; strash; scleanup; &get; &lcorr; &scl; &put; pdr'
+
+All seven survivors have ``--cpu=20`` for the proof and ``--cpu=50`` for the
+spread search at both settings, and all fourteen proof logs are empty.
+Sign-off's help says that patience multiplies every tool's time-out, so on
+this design these two limits do not follow it. The spread searches were cut
+here:
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - ``p3``
+     - ``p20``
+   * - 7
+     - frame 24, 29.9 s
+     - frame 25, 28.9 s
+   * - 9
+     - frame 24, 30.4 s
+     - frame 20, 30.1 s
+   * - 11
+     - frame 20, 26.8 s
+     - frame 18, 30.4 s
+   * - 12
+     - frame 11, 39.7 s
+     - ended after 0.79 s with the miter's output asserted in frame 12
+   * - 14
+     - frame 13, 27.6 s
+     - frame 31, 27.5 s
+   * - 22
+     - frame 32, 28.3 s
+     - frame 11, 31.1 s
+   * - 27
+     - frame 24, 26.9 s
+     - frame 18, 30.3 s
+
+In ``p20`` the search on survivor 12 found a trace in which the change leaves
+what a set-aside allows, as expected for a read register that loads after a
+write. It stayed a survivor.
+
+Own checks
+----------
+
+Sign-off's proof would settle survivors 11, 12, 14 and 27, and its set-aside
+rule survivor 22. For each of them a formal proof of our own stands in
+(``formal/mutants/``, ``make mutant-proofs``). It runs the RTL and the mutant
+side by side in the smallest unit where the argument holds, with the premise
+that the argument rests on as an assumption, and proves with sby (smtbmc and
+Yosys) by induction that the unit's outputs are equal in every cycle. A patch
+rebuilds each mutant in the RTL as sign-off drew it. We took each change from
+``mutants/mutants.csv`` and from its place in the mutated netlist of ``p3``
+(survivor 22, for example, is bank 0's comparison alone), and compared them by
+reading, not by a proof. Both copies start from zeros, as in sign-off's proof,
+and reset, enables and data are free inputs. The grid memories return a free word on every access, shared
+by both copies, and for survivor 12 an access right after a read of the same
+address returns the word just read. Where two score copies multiply the same
+operands, the mutant's product registers take the original's values, which
+changes nothing but spares the solver a comparison of two multipliers.
+
+Each proof is also run on a second patch at the same place that does change an
+output, and must fail there, once with the proof's own assertions and once with
+the outputs compared alone in a bounded search.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 20 28 10 20 16
+
+   * - no.
+     - unit
+     - premise
+     - proof
+     - must-fail patch
+     - must-fail result
+   * - 11
+     - normalization and score of one window pair
+     - a valid window's right variance is 0 or at least 24
+     - passes in 2 s
+     - the scale constant of the pair 2 to 3 (right variances 16 to 63)
+     - fails at step 1; outputs differ at step 6
+   * - 12
+     - sum bank 2 with the solver
+     - the clear and the splat never request the bank together, neither does
+       while the solver runs or drains, an idle unit drives 0
+     - passes in 17 s
+     - ``ce`` stuck at 1 in ``ce & ~we``
+     - fails at step 36, where the register takes the word of an idle cycle
+       just before the solver uses it
+   * - 12
+     - sum bank 2 as the splat reads it
+     - one unit at a time on the bank, an idle unit drives 0
+     - passes in 2 s
+     - ``ce & we`` (``we`` not inverted)
+     - fails at step 5; the word the splat takes differs at step 6
+   * - 14
+     - lane 1's running best through the eight tiles, and the fit
+     - tile 0's west record and its incoming register hold the empty record
+     - passes in 33 s
+     - bit 11 of c0 stuck at 1 in tile 0's incoming record
+     - fails at step 1; outputs differ at step 23
+   * - 22
+     - the grid reader with the three iterate banks
+     - no other unit drives the iterate banks while the grid reader reads
+     - passes in 2 s
+     - bank 0's comparison inverted
+     - fails at step 2; the grid packet differs at step 9
+   * - 27
+     - variance, normalization and score of one window pair
+     - a valid variance is below 2^28
+     - passes in 3 s
+     - bit 28 of the same difference stuck at 0
+     - fails at step 2; outputs differ at step 8
+
+These figures come from ``make -f formal.mk mutant-proofs -j 4`` on commit
+74791fc, which passed in 3 min 55 s with every proof, must-fail case and
+premise check below. The proof times are sby's wall-clock times in that run.
+The RTL is read with its range assertions taken as true, because yosys-slang
+has no ``$isunknown``; the logic is read as synthesis reads it.
+
+For survivor 12 the bounded search on the solver's outputs alone must compare
+two copies of the divider and did not end within 10 minutes, so that case has
+no such search. The splat's side proves the word in every cycle in which the
+splat takes it, and the splat reads ``sum_rdata`` in one assignment only,
+guarded by that cycle (``read_pipe[k][2]``). We read this last step in the RTL
+and did not prove it. A proof of two whole splats did not end within 10
+minutes.
+
+Premises on the bench
+---------------------
+
+``tb/dpd_premise_checks.sv`` asserts each premise, bound into
+``dpd_tile_normalize``, ``dpd_top`` and ``dpd_grid``. The checks start after
+the first reset, and tile 0's incoming register is checked from its second
+advance on, because the first advance loads it from its power-up value.
+
+Sign-off's design check refuses a bench that binds into the design. On a copy
+of the design description with the file in its bench list, ``--only
+design,bench`` gave ``fail bench/inside`` for the three binds, while all eight
+bench runs passed with the checks. The file is therefore not in
+``designs/dpd_top.json``, and sign-off's bench runs without it. ``make premise-checks`` builds the top's bench with it
+from the design description's files and runs all eight runs with random start
+values; all eight pass. ``make premise-fails`` builds copies of the RTL that
+break one premise each, and each stops on its own assertion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bad input
+     - run
+     - message
+   * - right variance plus 1 (``dpd_tile_variance``)
+     - ``shifts``
+     - premise 11: variance 602196 or 1 is neither 0 nor at least 24
+   * - left variance with bit 28 set
+     - ``workload``
+     - premise 27: variance 274923440 or 12047796 is not below 2^28
+   * - tile 0's empty record with bit 11 of p1 set (``dpd_top``)
+     - ``workload``
+     - premise 14: tile 0's west record ... is not the empty one
+   * - every incoming record with bit 46 set (``dpd_tile_best``)
+     - ``workload``
+     - premise 14: tile 0's incoming record ... is not the empty one
+   * - the solver started by the first result (``dpd_grid``)
+     - ``workload``
+     - premise 12: the sum banks' requests break the one-unit rule
+   * - the grid reader started with the solver (``dpd_grid``)
+     - ``workload``
+     - premise 22: the grid reader reads while the solver or the clear
+       drives the banks
+
+Not covered
+-----------
+
+- Survivor 22's proof ends at the iterate banks. After the grid packet, bank
+  0's read register holds a word that the original would not hold. That the
+  next solver never uses it, because its first pass cancels held iterates and
+  later passes fetch every iterate they use, is not proved.
+- Survivor 14's proof starts tile 0's incoming register at the empty record.
+  The first advance after power-up uses the register's power-up value, and the
+  bench does not check that advance.
+- Survivors 7 and 9 fit no rule of sign-off. Survivor 7 changes the addresses
+  of the clear's writes, which are neither idle pins nor reads, and a proof of
+  it would have to show that the order of the clear's writes never reaches a
+  port. Survivor 9 changes write data in a cycle in which the memory reads,
+  which is not idle. No check of ours stands in for them.
+
+The 'all' draw stays at 23 of 30 and stands in ``signoff/pending``.
 
 At the tile level the same RTL passes both draws. A mutant of the tile sits in
 all eight copies at the top, so an inverted pass-through valid cancels out

@@ -76,9 +76,13 @@ the tile's sign-off alone.
 Open:
 
 - The top's mutant score, 23 of 30 in the 'all' draw against 26. No port
-  sequence shows any of the seven survivors, and sign-off's proof and spread
-  steps stopped undecided on each, with the same time limits at patience 3
-  and 20 (`runs/mutants.rst`). The item stands in `signoff/pending`.
+  sequence shows any of the seven survivors. Sign-off's proof and spread steps
+  stopped undecided on each, with the same CPU limits (20 s and 50 s) at
+  patience 3 and 20, so the item stands in `signoff/pending` as a tool row.
+  Our own formal proofs (`make mutant-proofs`) show survivors 11, 12, 14, 22
+  and 27 equal to the RTL at the outputs of their units, under premises that
+  the top's bench asserts. Survivor 22's proof stops at the iterate banks, and
+  survivors 7 and 9 fit no rule of sign-off (`runs/mutants.rst`).
 - Global routing at the top ends its first route without overflow, and the
   repair's incremental update leaves 2 tracks on 2 edges, both with free
   tracks, which detailed routing takes without a violation
