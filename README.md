@@ -76,9 +76,10 @@ the tile's sign-off alone.
 Open:
 
 - The top's mutant score, 23 of 30 in the 'all' draw against 26. No port
-  sequence shows any of the seven survivors. Sign-off's proof and spread steps
-  stopped undecided on each, with the same CPU limits (20 s and 50 s) at
-  patience 3 and 20, so the item stands in `signoff/pending` as a tool row.
+  sequence shows any of the seven survivors. Sign-off's proof step stopped
+  undecided on each, with the same CPU limits (20 s for the proof, 50 s for
+  the spread search) at patience 3 and 20, so the item stands in
+  `signoff/pending` as a tool row.
   Our own formal proofs (`make mutant-proofs`) show survivors 11, 12, 14, 22
   and 27 equal to the RTL at the outputs of their units, under premises that
   the top's bench asserts. Survivor 22's proof stops at the iterate banks, and
