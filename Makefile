@@ -416,11 +416,14 @@ $(E)/dpd_top.png: $(E)/final.done flow/picture.tcl
 # Equivalence of the final netlists with the RTL
 include tools/equiv.mk
 
+# Formal proofs that stand in for sign-off's on the top's surviving mutants
+include formal.mk
+
 # Sign-off: every level rebuilt and the ECO applied, then two jobs side by side. One writes the hand-off views and
 # runs sign-off: the tile's first, since the tops' runs read the tile's verdict, then the base top and the ECO's top
 # beside each other. The other runs the project's own checks: floorplan, layout figures, clock tree, neighbour nets,
-# SLVT, hold buffers, utilization, scan shift, flat timing, the equivalence of both levels and of the ECO, and the
-# ECO's checks that must fail. SIGNOFF_ARGS goes to every sign-off run (--record, say). make release then runs the
+# SLVT, hold buffers, utilization, scan shift, flat timing, the equivalence of both levels and of the ECO, the ECO's
+# checks that must fail, and the formal proofs of the top's surviving mutants. SIGNOFF_ARGS goes to every sign-off run (--record, say). make release then runs the
 # release bars on the same build. Each run writes to SIGNOFF_OUT/NAME.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_THREADS ?= 8
@@ -451,7 +454,8 @@ signoff-top-eco:
 	  --out $(SIGNOFF_OUT)/dpd_top_eco -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-checks: pictures check-floorplan check-floorplan-fails check-layout check-clock-tree check-implementation \
-  equiv equiv-fails equiv-eco equiv-eco-fails eco-points-fails frozen-fails eco-bench eco-bench-base-fails
+  equiv equiv-fails equiv-eco equiv-eco-fails eco-points-fails frozen-fails eco-bench eco-bench-base-fails \
+  mutant-proofs
 
 release:
 	$(MAKE) --no-print-directory release-tile

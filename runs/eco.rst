@@ -1,0 +1,124 @@
+ECO of release 1.1: reset value of N from 2 to 3
+================================================
+
+Release 1.1 changes the reset value of the Jacobi iteration count N from 2 to
+3 in metal only, on the base top of run 10 (commit 1800d68, ``make signoff``
+from a clean clone on an empty ``build/``). The RTL, model and case changes
+are the patches in ``eco/``. Everything below comes from that build, whose
+final DEFs are byte for byte those of the development build of the same
+inputs.
+
+Changed registers
+-----------------
+
+The equivalence check of the base's synthesis against the patched copy's,
+with registers paired by their names less the type suffix, found exactly two
+differing points, each shown by a one-frame trace, and left nothing undecided:
+
+.. code-block:: text
+
+   eco points: 2 registers differ, as expected: u_stream_in.cfg_iters[0] u_stream_in.pending_iters[0] (2 shown by a trace)
+
+With one of the two left out of the expected list, the step fails
+(``make eco-points-fails``).
+
+Patch
+-----
+
+``scripts/eco_patch.py`` found these patches, fewest gates first, and
+``flow/eco.tcl`` tried each against the base's parasitics (estimates on the
+changed wires) and built the one with the most setup slack at D:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 44 17 17
+
+   * - register
+     - patch
+     - setup at D (ps)
+     - hold at D (ps)
+   * - ``cfg_iters[0]``
+     - XOR2 after the base's D logic, with ``rst_top_n``
+     - -23.6
+     - 26.6
+   * -
+     - **AOI22 in place of the AO22 that drives D, over two of its inputs
+       and both registers' QN (built)**
+     - **18.4**
+     - **50.4**
+   * -
+     - AOI22 and XOR2 in place of the AO22
+     - -13.7
+     - 56.9
+   * -
+     - XOR2, AOI22 and NAND2 in place of the AO22, over its inputs alone
+     - -23.8
+     - 93.9
+   * - ``pending_iters[0]``
+     - XOR2 after the base's D logic, with ``rst_top_n``
+     - 38.7
+     - 57.5
+   * -
+     - **INV and NAND2 in place of the AND2 that drives D (built)**
+     - **57.1**
+     - **53.8**
+   * -
+     - the same with one or two more leaves
+     - 57.1, 46.1
+     - 53.8, 54.1
+
+The frame configuration's load enable reaches ``cfg_iters[0]`` late (it needed
+the clock gate exception), and every patch that puts a gate behind the AO22 or
+on the enable's side of it misses setup by 14 to 24 ps. The AOI22 that was
+built takes the AO22's place, so the enable passes one gate as before.
+
+The patch uses three spares: ``spare_21_aoi_a`` (11 um from ``cfg_iters[0]``)
+and ``spare_48_inv_small`` and ``spare_48_nand_a`` (8 um from
+``pending_iters[0]``). It reuses both D nets under their names. Eight gates
+were left without loads and stay in place, disconnected and tied low: the
+AO22 and the AND2 that drove the two D inputs and six buffers and inverters
+of their old inputs. The router changed 19 nets (the patched ones, the dead
+gates' old nets and the tie nets of the groups that tie them) and left every
+other net as it was. After extraction the flow's timer read, at the two D
+inputs, +22.1 and +77.3 ps of setup and +53.7 and +47.0 ps of hold at FF, and
++10.9 ps setup and +4.0 ps hold over the whole top.
+
+Proof
+-----
+
+The ECO's netlist is proved against the patched RTL in two steps, since the
+check straight from the RTL found no relation between the registers (still
+searching after 30 minutes, with and without a named reset), while each step
+alone ends in about a minute:
+
+.. code-block:: text
+
+   equivalence: the patched copy's synthesis against the patched RTL
+   Verdict: EQUIVALENT (exit 0)
+   equivalence: dpd_top after the ECO against the patched copy's synthesis
+   Verdict: EQUIVALENT (exit 0)
+   equivalence: the base's dpd_top against the patched copy's synthesis, which must not pass
+   Verdict: INCONCLUSIVE (exit 2): no relation between the registers was found
+   equiv-eco-fails: the base's netlist did not pass against the patched copy, as it must not
+
+The base's netlist does not pass, but the check gives no trace there. The
+trace of the difference is that of the changed-register step above. The
+patched copy's bench runs all nine runs, the new ``reset_iters`` among them,
+and that run fails on the frozen RTL (runs/eco_test.rst):
+
+.. code-block:: text
+
+   BENCH FAIL at cycle 47798: segment 0: beat 8192 expected user 1 last 0 data ff24ff20ff14ff04, got user 1 last 0 data ff19ff19ff08fefa (1536 errors in all)
+
+Frozen layout
+-------------
+
+``signoff/dpd_top_eco.toml`` compares the ECO's DEF with the base's final DEF.
+Its frozen check kept placement, base layers, pins, pin order, outline and
+clock tree, and the wiring on M1 to M7 of every net but the 19 that
+``flow/eco.tcl`` lists. A copy of the ECO's DEF with one logic cell of the
+base moved by one site fails it (``make frozen-fails``):
+
+.. code-block:: text
+
+   frozen-fails: the moved cell failed the frozen check, as it must
