@@ -4,8 +4,8 @@
 #
 # Each case has a patch that rebuilds sign-off's mutant in the RTL (formal/mutants/mNN.patch), a second patch at the
 # same place that does change an output (mNN_fail.patch) and a check that runs the RTL and the mutant side by side
-# under the survivor's premise (check_mNN.sv, mNN.sby). Survivor 12 has two cases, the solver's side (m12) and the
-# splat's (m12s). Three runs each:
+# under the survivor's premise (check_mNN.sv, mNN.sby). Survivor 12 has three: the solver's side (m12), the word
+# that the splat takes (m12s) and the splat's use of that word alone (m12n, below). Three runs each:
 #   proof     the mutant equals the RTL at the unit's outputs, by induction; must pass
 #   fail      the proof's assertions on the second patch; must fail
 #   observe   a bounded search on the second patch with the outputs compared alone; must fail on the outputs
@@ -28,7 +28,8 @@ m27_SOURCE := rtl/dpd_tile_variance.sv
 OBSERVED_CASES := $(filter-out m12,$(MUTANT_CASES))
 
 mutant-proofs: $(foreach case,$(MUTANT_CASES),$(addprefix $(FORMAL)/$(case)/,proof.pass fail.pass)) \
-  $(foreach case,$(OBSERVED_CASES),$(FORMAL)/$(case)/observe.pass) premise-checks premise-fails
+  $(foreach case,$(OBSERVED_CASES),$(FORMAL)/$(case)/observe.pass) $(FORMAL)/m12n/proof.pass \
+  $(FORMAL)/m12n/fail.pass premise-checks premise-fails
 	@echo "mutant-proofs: $(words $(MUTANT_CASES)) proofs passed, their must-fail cases failed, the premises held \
 	on every run of the top's bench and each premise check fired on its bad input"
 
@@ -85,6 +86,33 @@ $(FORMAL)/%/observe.pass: $(FORMAL)/%/gate_fail.sv $(FORMAL_RTL) FORCE
 	  echo "$*: the must-fail mutant showed no output change (sby status $$status, log $(FORMAL)/$*/observe.log)"; \
 	  exit 1; \
 	fi
+	@touch $@
+
+# Survivor 12's splat takes sum bank 2's word only when read_pipe[2][2] is high (check_m12n.sv). sby builds the
+# model with a one-step search, and abc's dprove, which pairs the two splats' registers, proves it; the must-fail
+# case lets the free word in a cycle early.
+DPROVE = timeout 600 yosys-abc -c 'read_aiger $(FORMAL)/m12n/$(1)/model/design_aiger.aig; fold; strash; dprove'
+
+$(FORMAL)/m12n/proof.pass: $(FORMAL_RTL) FORCE
+	@rm -f $@
+	@mkdir -p $(FORMAL)/m12n
+	@sby -f -d $(FORMAL)/m12n/proof formal/mutants/m12n.sby proof > $(FORMAL)/m12n/proof.log 2>&1 \
+	  || { echo "m12n: the model was not built (log $(FORMAL)/m12n/proof.log)"; exit 1; }
+	@$(call DPROVE,proof) > $(FORMAL)/m12n/proof.dprove.log 2>&1; \
+	grep -E '^Networks are' $(FORMAL)/m12n/proof.dprove.log; \
+	grep -q '^Networks are equivalent' $(FORMAL)/m12n/proof.dprove.log \
+	  || { echo "m12n: not proved (log $(FORMAL)/m12n/proof.dprove.log)"; exit 1; }
+	@touch $@
+
+$(FORMAL)/m12n/fail.pass: $(FORMAL_RTL) FORCE
+	@rm -f $@
+	@mkdir -p $(FORMAL)/m12n
+	@sby -f -d $(FORMAL)/m12n/fail formal/mutants/m12n.sby fail > $(FORMAL)/m12n/fail.log 2>&1 \
+	  || { echo "m12n: the must-fail model was not built (log $(FORMAL)/m12n/fail.log)"; exit 1; }
+	@$(call DPROVE,fail) > $(FORMAL)/m12n/fail.dprove.log 2>&1; \
+	grep -E '^Networks are|was asserted' $(FORMAL)/m12n/fail.dprove.log; \
+	grep -q '^Networks are NOT EQUIVALENT' $(FORMAL)/m12n/fail.dprove.log \
+	  || { echo "m12n: the must-fail case was not refuted (log $(FORMAL)/m12n/fail.dprove.log)"; exit 1; }
 	@touch $@
 
 # Premises on the top's bench. Sign-off's design check refuses a bench that binds into the design, so the premise

@@ -245,6 +245,13 @@ the outputs compared alone in a bounded search.
      - passes in 2 s
      - ``ce & we`` (``we`` not inverted)
      - fails at step 5; the word the splat takes differs at step 6
+   * - 12
+     - the splat alone, twice, the second copy seeing a free word in every
+       cycle but those in which it takes the bank's word
+     - none
+     - proved by abc's ``dprove`` in 13 s
+     - the free word let in one cycle early
+     - not equivalent, the outputs differ in frame 20
    * - 14
      - lane 1's running best through the eight tiles, and the fit
      - tile 0's west record and its incoming register hold the empty record
@@ -270,13 +277,15 @@ premise check below. The proof times are sby's wall-clock times in that run.
 The RTL is read with its range assertions taken as true, because yosys-slang
 has no ``$isunknown``; the logic is read as synthesis reads it.
 
-For survivor 12 the bounded search on the solver's outputs alone must compare
-two copies of the divider and did not end within 10 minutes, so that case has
-no such search. The splat's side proves the word in every cycle in which the
-splat takes it, and the splat reads ``sum_rdata`` in one assignment only,
-guarded by that cycle (``read_pipe[k][2]``). We read this last step in the RTL
-and did not prove it. A proof of two whole splats did not end within 10
-minutes.
+Survivor 12 is proved in three parts. The solver's side holds the whole
+argument for the solver. On the splat's side one proof shows the mutant's
+register equal to the original's in every cycle in which the splat takes the
+word (``read_pipe[2][2]``), and a second shows that the splat's outputs depend
+on the word in no other cycle. The second runs abc's ``dprove`` on the model
+that sby builds, because an induction by smtbmc over two whole splats did not
+end within 10 minutes. For the solver's side the bounded search on the
+outputs alone must compare two copies of the divider and did not end within
+10 minutes, so that case has no such search.
 
 Premises on the bench
 ---------------------
