@@ -336,7 +336,12 @@ Not covered
 - Survivor 22's proof ends at the iterate banks. After the grid packet, bank
   0's read register holds a word that the original would not hold. That the
   next solver never uses it, because its first pass cancels held iterates and
-  later passes fetch every iterate they use, is not proved.
+  later passes fetch every iterate they use, is not proved. We tried two
+  solvers with their banks, the second copy's read registers free while the
+  solver is idle. abc's ``dprove`` left 870 of 2,659 registers unpaired and
+  stayed undecided after 15 minutes, and ``pdr`` on the rest after 10. An
+  induction would need the walk's position to say which held iterates are
+  still in use.
 - Survivor 14's proof starts tile 0's incoming register at the empty record.
   The first advance after power-up uses the register's power-up value, and the
   bench does not check that advance.
