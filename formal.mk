@@ -30,7 +30,7 @@ OBSERVED_CASES := $(filter-out m12,$(MUTANT_CASES))
 mutant-proofs: $(foreach case,$(MUTANT_CASES),$(addprefix $(FORMAL)/$(case)/,proof.pass fail.pass)) \
   $(foreach case,$(OBSERVED_CASES),$(FORMAL)/$(case)/observe.pass) $(FORMAL)/m12n/proof.pass \
   $(FORMAL)/m12n/fail.pass premise-checks premise-fails
-	@echo "mutant-proofs: $(words $(MUTANT_CASES)) proofs passed, their must-fail cases failed, the premises held \
+	@echo "mutant-proofs: $(words $(MUTANT_CASES) m12n) proofs passed, their must-fail cases failed, the premises held \
 	on every run of the top's bench and each premise check fired on its bad input"
 
 # RTL as the proofs read it. yosys-slang has no $isunknown, so the RTL's range assertions are read as always true,

@@ -228,52 +228,53 @@ the outputs compared alone in a bounded search.
    * - 11
      - normalization and score of one window pair
      - a valid window's right variance is 0 or at least 24
-     - passes in 2 s
+     - passes in 4 s
      - the scale constant of the pair 2 to 3 (right variances 16 to 63)
      - fails at step 1; outputs differ at step 6
    * - 12
      - sum bank 2 with the solver
      - the clear and the splat never request the bank together, neither does
        while the solver runs or drains, an idle unit drives 0
-     - passes in 17 s
+     - passes in 22 s
      - ``ce`` stuck at 1 in ``ce & ~we``
      - fails at step 36, where the register takes the word of an idle cycle
        just before the solver uses it
    * - 12
      - sum bank 2 as the splat reads it
      - one unit at a time on the bank, an idle unit drives 0
-     - passes in 2 s
+     - passes in 3 s
      - ``ce & we`` (``we`` not inverted)
      - fails at step 5; the word the splat takes differs at step 6
    * - 12
      - the splat alone, twice, the second copy seeing a free word in every
        cycle but those in which it takes the bank's word
      - none
-     - proved by abc's ``dprove`` in 13 s
+     - proved by abc's ``dprove`` in 17 s
      - the free word let in one cycle early
      - not equivalent, the outputs differ in frame 20
    * - 14
      - lane 1's running best through the eight tiles, and the fit
      - tile 0's west record and its incoming register hold the empty record
-     - passes in 33 s
+     - passes in 47 s
      - bit 11 of c0 stuck at 1 in tile 0's incoming record
      - fails at step 1; outputs differ at step 23
    * - 22
      - the grid reader with the three iterate banks
      - no other unit drives the iterate banks while the grid reader reads
-     - passes in 2 s
+     - passes in 5 s
      - bank 0's comparison inverted
      - fails at step 2; the grid packet differs at step 9
    * - 27
      - variance, normalization and score of one window pair
      - a valid variance is below 2^28
-     - passes in 3 s
+     - passes in 5 s
      - bit 28 of the same difference stuck at 0
      - fails at step 2; outputs differ at step 8
 
-These figures come from ``make -f formal.mk mutant-proofs -j 4`` on commit
-74791fc, which passed in 3 min 55 s with every proof, must-fail case and
-premise check below. The proof times are sby's wall-clock times in that run.
+These figures come from ``make -f formal.mk mutant-proofs -j 3`` on commit
+8190c1b, which passed in 8 min 19 s with every proof, must-fail case and
+premise check below. The proof times are sby's and abc's wall-clock times in
+that run; the must-fail case of the splat's use took 107 s.
 The RTL is read with its range assertions taken as true, because yosys-slang
 has no ``$isunknown``; the logic is read as synthesis reads it.
 
