@@ -205,9 +205,9 @@ rebuilds each mutant in the RTL as sign-off drew it. We took each change from
 ``mutants/mutants.csv`` and from its place in the mutated netlist of ``p3``
 (survivor 22, for example, is bank 0's comparison alone), and compared them by
 reading, not by a proof. Both copies start from zeros, as in sign-off's proof,
-and reset, enables and data are free inputs. The grid memories return a free word on every access, shared
-by both copies, and for survivor 12 an access right after a read of the same
-address returns the word just read. Where two score copies multiply the same
+and reset, enables and data are free inputs. The grid memories return a free
+word on every access, shared by both copies, and for survivor 12 an access
+right after a read of the same address returns the word just read. Where two score copies multiply the same
 operands, the mutant's product registers take the original's values, which
 changes nothing but spares the solver a comparison of two multipliers.
 
@@ -339,7 +339,7 @@ Not covered
   next solver never uses it, because its first pass cancels held iterates and
   later passes fetch every iterate they use, is not proved. We tried two
   solvers with their banks, the second copy's read registers free while the
-  solver is idle. abc's ``dprove`` left 870 of 2,659 registers unpaired and
+  solver is idle. abc's ``dprove`` reduced the 2,659 registers to 870 and
   stayed undecided after 15 minutes, and ``pdr`` on the rest after 10. An
   induction would need the walk's position to say which held iterates are
   still in use.
