@@ -274,6 +274,7 @@ proc undo_to {mark} {
 # Patch: each register's choices are tried in turn against the base's parasitics, with estimates on the new wires,
 # and the one with the most setup slack at the D input that keeps hold is built.
 set dead {}
+set slew_misses [sta::max_slew_violation_count]
 foreach entry $eco_patch {
   set name [lindex $entry 0]
   set pin [get_pins -of_objects [get_cells [$register($name) getName]] -filter "name == D"]
@@ -285,10 +286,13 @@ foreach entry $eco_patch {
     apply_patch $name $choice
     set setup [get_property $pin slack_max]
     set hold [get_property $pin slack_min]
+    set slews [expr {[sta::max_slew_violation_count] - $slew_misses}]
     set file [open $report a]
-    puts $file [format "%s: trial at %s (%s): setup %.1f ps, hold %.1f ps" $name [lindex $choice 0] \
-      [lindex $choice end] $setup $hold]
+    puts $file [format "%s: trial at %s (%s): setup %.1f ps, hold %.1f ps, %d more slew misses" $name \
+      [lindex $choice 0] [lindex $choice end] $setup $hold $slews]
     close $file
+    # Slew misses are reported, not yet refused: the one patch that meets setup at cfg_iters[0] misses by one
+    # pin, and mending that takes a spare buffer on the long new wire, which this stage does not place yet.
     if {$hold >= 0 && ($best eq "" || $setup > [lindex $best 1])} {
       set best [list $choice $setup]
     }
@@ -310,8 +314,10 @@ foreach entry $eco_patch {
 }
 
 # Dead logic: gates whose outputs drive nothing any more are disconnected, their inputs tied low at the nearest
-# group, back through the cone. Registers, macros, clock gates and spares stay as they are.
+# group, back through the cone. Registers, macros, clock gates and spares stay as they are. Nets left with no pin
+# go, and their wires with them.
 set swept {}
+set gone {}
 while {[llength $dead]} {
   set dead [lassign $dead inst]
   set master [$inst getMaster]
@@ -333,6 +339,7 @@ while {[llength $dead]} {
       reconnect $term NULL
       if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
         unset -nocomplain touched([$net getName])
+        lappend gone [$net getName]
         odb::dbNet_destroy $net
       }
     } else {
@@ -377,15 +384,16 @@ report_targets "Slack at the D inputs of the changed registers, after the ECO"
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
 set file [open $report a]
-puts $file [format "Nets rerouted: %d. Worst slack: setup %.1f ps, hold %.1f ps" [array size touched] $setup $hold]
+puts $file [format "Nets rerouted: %d, nets removed: %d. Worst slack: setup %.1f ps, hold %.1f ps" \
+  [array size touched] [llength $gone] $setup $hold]
 close $file
 
-# The nets routed again, for sign-off's frozen check: every other net keeps its wiring on every layer
+# The nets routed again or removed, for sign-off's frozen check: every other net keeps its wiring on every layer
 set file [open $results/frozen.toml w]
-puts $file "# Nets that the ECO connected and routed again, written by flow/eco.tcl"
+puts $file "# Nets that the ECO connected and routed again or removed with the dead gates, written by flow/eco.tcl"
 puts $file "\[frozen\]"
 set names {}
-foreach name [lsort [array names touched]] {
+foreach name [lsort [concat [array names touched] $gone]] {
   lappend names "\"[string map {\\ \\\\ \" \\\"} $name]\""
 }
 puts $file "except = \[[join $names {, }]\]"
