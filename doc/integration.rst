@@ -6,13 +6,16 @@ of the hardened tile ``dpd_tile`` in a row along its south edge, ``u_tile_0``
 at the west end, and fourteen SRAM macros. This page gives what the chip's
 integration needs beyond the port list of the interface description.
 
-Every figure below comes from run 9 of the run table (Implementation runs),
-the release build of commit 219add4: the layouts of three lanes, the project's
-checks on them and the sign-off runs of both levels, whose figures are
-recorded in runs/signoff.csv. Figures from one of the project's checks name
-that check as their source. On run 9 the tile's sign-off gave PASS and the
-top's OPEN, with only the testbench's mutant score open, which is on the
-pending list (README).
+Release 1.1 hands off the top after its ECO (reset value of N from 2 to 3,
+runs/eco.rst), built on a base that carries spare cells in both levels
+(runs/spares.rst). Every figure below comes from run 10 of the run table
+(Implementation runs), the build of commit 1800d68: the layouts, the
+project's checks on them and the sign-off runs of the tile, the base top and
+the ECO's top, whose figures are recorded in runs/signoff.csv. The top's
+figures are those of the ECO's layout, which the hand-off holds. Figures from
+one of the project's checks name that check as their source. On run 10 the
+tile's sign-off gave PASS, and both tops OPEN with only the testbench's mutant
+score open, which is on the pending list (README).
 
 Outline and pins
 ----------------
@@ -124,61 +127,58 @@ way.
      - FF
      - source
    * - mean arrival from the ``clk`` pin at the top's 763 port registers
-     - 479.9 ps
-     - 359.3 ps
-     - 290.0 ps
+     - 445.5 ps
+     - 335.9 ps
+     - 272.7 ps
      - top sign-off, clocks
    * - furthest port register from that mean (limit 37.05 ps, 5% of the
        period)
-     - 26.64 ps
-     - 21.45 ps
-     - 18.74 ps
+     - 23.11 ps
+     - 17.73 ps
+     - 18.25 ps
      - top sign-off, clocks
    * - skew of the top's own tree, as sign-off gives it
-     - 41.4 ps
+     - 50.1 ps
      - not measured
      - not measured
      - top sign-off, figures (``clock_skew_ns``)
    * - skew of the top's own tree, its registers and memories without the
        tiles
-     - 39.5 ps
-     - 35.0 ps
-     - 34.9 ps
+     - 46.5 ps
+     - 35.5 ps
+     - 32.2 ps
      - clock-tree check
    * - insertion of the top's own tree, its registers and memories
-     - 489.4 ps
-     - 365.8 ps
-     - 296.4 ps
+     - 458.0 ps
+     - 343.9 ps
+     - 278.4 ps
      - clock-tree check
    * - insertion to any register, across the hierarchy (limit 650 ps)
-     - 503.5 ps
-     - 380.0 ps
-     - 310.2 ps
+     - 469.4 ps
+     - 352.0 ps
+     - 285.7 ps
      - clock-tree check
    * - skew across the hierarchy (limit 120 ps)
-     - 53.6 ps
-     - 49.2 ps
-     - 48.7 ps
+     - 57.9 ps
+     - 43.6 ps
+     - 39.5 ps
      - clock-tree check
 
-The clock-tree check's figures were measured on the final layouts and
-extracted wires of run 9 (release build of commit 219add4) with the two steps
-of ``make check-clock-tree`` at commit 6ae76c4: ``scripts/clock_arrivals.tcl``
-on each level, then ``scripts/check_clock_tree.py`` on both tables. The tiles
-enter the top's timing at TT through their TT timing view, as at SS and FF.
-At SS and FF the figures equal those of the release run, which measured no
-TT. ``make signoff`` measures them again on the next release build, and those
-are the final figures.
+The clock-tree check's figures were measured by ``make check-clock-tree`` in
+run 10 on the final layouts and extracted wires of the tile and the ECO's top:
+``scripts/clock_arrivals.tcl`` on each level, then
+``scripts/check_clock_tree.py`` on both tables. The tiles enter the top's
+timing at TT through their TT timing view, as at SS and FF.
 
 Port budgets count from the mean arrival at the port registers, so the
 insertion delay lies outside them. A neighbouring block that talks to these
 ports should balance its own port registers to the same arrival: counted from
 the point where its tree and ours part, its clock should reach them 480 ps
-(SS) or 290 ps (FF) after the clock reaches our ``clk`` pin. Every picosecond
+(SS) or 290 ps (FF) after the clock reaches our ``clk`` pin (release 1.0's figures; run 10 gives 446 ps and 273 ps). Every picosecond
 by which its registers are early or late comes off the setup or hold budget of
-the ports between us. The memories' clock pins lie within 14.7 ps of the
-mean arrival at the top's own registers at SS, within 11.7 ps at TT and
-within 10.0 ps at FF (``make check-clock-tree``).
+the ports between us. The memories' clock pins lie within 7.5 ps of the
+mean arrival at the top's own registers at SS, within 11.3 ps at TT and
+within 13.6 ps at FF (``make check-clock-tree``).
 
 Port budgets
 ------------
@@ -306,12 +306,12 @@ the chains from the final netlist.
    * - chains
      - 8
    * - registers of the top's own, all on the chains
-     - 12,006 (top sign-off, equiv)
+     - 12,078 clock pins, of which 50 spare flops (top sign-off, clocks)
    * - registers of one tile, all on the chains
-     - 5,157 (tile sign-off, equiv)
+     - 5,206, of which 49 spare flops (tile sign-off, clocks)
    * - length of each chain, port to port
-     - 6,652 to 6,661 flops, of which 644 or 645 in each tile (scan shift
-       simulation)
+     - 6,707 to 6,715 flops, of which 650 or 651 in each tile, spare flops
+       included (scan shift simulation)
    * - shift clock
      - 10 ns, ``scan_en`` at 1
    * - capture
@@ -356,7 +356,7 @@ Power on the testbench's workload run, function mode at 741 ps, corner TT:
      - power
      - source
    * - ``dpd_tile``, one copy
-     - 14.22 mW
+     - 14.24 mW
      - tile sign-off, power
    * - ``dpd_top``, the whole block
      - 240.3 mW
@@ -373,19 +373,20 @@ Static IR drop is shared between the levels, and the two add:
      - VSS drop
    * - ``dpd_tile``
      - 1.0%
-     - 0.47% (3.31 mV)
-     - 0.35% (2.47 mV)
+     - 0.52% (3.63 mV)
+     - 0.52% (3.67 mV)
    * - ``dpd_top``
      - 2.0%
-     - 1.81% (12.6 mV)
-     - 1.51% (10.6 mV)
+     - 1.62% (11.3 mV)
+     - 1.27% (8.89 mV)
 
-The top's analysis loads each tile with its own run's 14.2 mW. Each memory
+The top's analysis loads each tile with its own run's 14.24 mW. Each memory
 counts with its power on the workload from its Liberty view (about 3.8 mW)
 plus a fixed 4 mW for a ``fakeram_256x128`` and 3 mW for a
 ``fakeram7_2048x39``, so about 7.8 mW and 6.8 mW. For a cell in a tile the
 worst case is the sum of both levels, 2.28% of the supply on VDD and 1.86% on
-VSS below the top's supply pins. The chip's own grid down
+VSS below the top's supply pins (release 1.0's figures; with run 10's, 2.14%
+and 1.79%). The chip's own grid down
 to those pins is outside both shares.
 
 Hand-off views

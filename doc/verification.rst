@@ -190,7 +190,7 @@ lasts 41.5 us (55,983 cycles). On a later tile layout with spare cells, from a
 flow run that matches no commit (run record "Frame gap"), sign-off's power
 check gave 14.31 mW on it (commit 22ee05b) against 14.39 mW on the earlier
 run, so the 498 extra idle cycles cost 2.0 nJ, 5.4 mW while they last. The
-release layout's figure with the corrected gap has not been measured. The
+tile of release 1.1 (run 10, commit 1800d68) draws 14.24 mW on it in the tile's sign-off. The
 top's workload run, in which the tile drew 13.21 mW, lasts 46.0 us (62,131
 cycles). It now holds 6,148 cycles more than the tile's run, all but one of
 them in the memory clear after reset (2,051) and the top testbench's drain
@@ -226,6 +226,19 @@ without the gap had passed.
 With the corrected gap (commit 22ee05b) the bench check passes again, its
 workload run now 55,983 cycles long, and coverage stays at 100% of 240 lines
 and of 87 branches. The mutants were not drawn again.
+
+ECO of release 1.1
+------------------
+
+The ECO's checks run on the patched copy of the sources in ``build/eco/src``
+(``eco.mk``). The model's tests and every run of the top testbench pass there,
+with one more run, ``reset_iters``: a frame after reset with no configuration
+beat, whose grid packet the model gives at N = 3. On the frozen RTL that run
+fails at its first grid beat (runs/eco_test.rst). The equivalence check names
+the changed registers, proves the ECO's netlist against the patched RTL
+through the patched synthesis, and does not pass the base's netlist against
+it (runs/eco.rst). The ECO's sign-off runs the same bench, coverage and
+mutant checks on the patched copy as the base top's.
 
 Unit benches
 ------------

@@ -210,7 +210,42 @@ the top, the macros.
      - 0
      - 8,080
      - sign-off OPEN: mutants, on the pending list (`release.rst`_)
+   * - 10
+     - release 1.1 (commit 1800d68): spare cells in both levels, range
+       assertions in the RTL, tile bench with the corrected frame gap
+     - tile
+     - +1.4 (sign-off +1.3)
+     - 0
+     - met (sign-off +6.9)
+     - 0
+     - 0
+     - 5,722
+     - sign-off PASS, also with ``--release`` (`spares.rst`_,
+       `release11.rst`_)
+   * - 10
+     -
+     - top
+     - +10.9 (sign-off +18.9)
+     - 0
+     - +4.0 (sign-off +4.1)
+     - 0, then 2 after the repair
+     - 0
+     - 8,184
+     - sign-off OPEN: mutants, on the pending list (`release11.rst`_)
+   * - 10
+     - ECO of release 1.1: reset value of N from 2 to 3 on the top of run 10
+     - top, ECO
+     - +10.9 (sign-off +17.6)
+     - 0
+     - +4.0 (sign-off +4.1)
+     - not run (19 nets routed again)
+     - 0
+     - 8,184
+     - sign-off FAIL: frozen (removed nets unlisted) and one slew; mutants pending (`eco.rst`_, `release11.rst`_)
 
+.. _spares.rst: spares.rst
+.. _eco.rst: eco.rst
+.. _release11.rst: release11.rst
 .. _setup_margin.rst: setup_margin.rst
 .. _shift_paths.rst: shift_paths.rst
 .. _frame_configuration.rst: frame_configuration.rst
@@ -222,11 +257,15 @@ the top, the macros.
 .. _release.rst: release.rst
 
 The records of the runs that decided something are `reset_port.rst`_,
-`memory_clocks.rst`_ and those linked above. ``signoff.csv`` holds the figures
+`memory_clocks.rst`_ and those linked above, and for release 1.1 also
+``eco_test.rst`` (the ECO's bench run), ``frame_gap.rst``,
+``range_checks.rst`` and ``mutants.rst``. ``signoff.csv`` holds the figures
 of the last recorded sign-off runs; ``signoff run --record`` writes it. The
-pictures ``dpd_tile.png`` and ``dpd_top.png`` show the final layouts' cells
-and signal wires (``make pictures``), and ``signoff_tile.txt`` is an excerpt
-of the tile's last sign-off report (``scripts/signoff_excerpt.py``).
+pictures ``dpd_tile.png`` and ``dpd_top.png`` show run 10's final layouts of
+the tile and of the top after the ECO, cells and signal wires (``make
+pictures``), and ``signoff_tile.txt``, ``signoff_top.txt`` and
+``signoff_top_eco.txt`` are excerpts of run 10's sign-off reports
+(``scripts/signoff_excerpt.py``).
 
 .. _reset_port.rst: reset_port.rst
 .. _memory_clocks.rst: memory_clocks.rst

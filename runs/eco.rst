@@ -110,15 +110,34 @@ and that run fails on the frozen RTL (runs/eco_test.rst):
 
    BENCH FAIL at cycle 47798: segment 0: beat 8192 expected user 1 last 0 data ff24ff20ff14ff04, got user 1 last 0 data ff19ff19ff08fefa (1536 errors in all)
 
-Frozen layout
--------------
+Frozen layout and sign-off
+--------------------------
 
 ``signoff/dpd_top_eco.toml`` compares the ECO's DEF with the base's final DEF.
-Its frozen check kept placement, base layers, pins, pin order, outline and
-clock tree, and the wiring on M1 to M7 of every net but the 19 that
-``flow/eco.tcl`` lists. A copy of the ECO's DEF with one logic cell of the
-base moved by one site fails it (``make frozen-fails``):
+In run 10 its frozen check kept placement, base layers, pins, pin order,
+outline and clock tree (no cell added, removed, resized or moved, 25 nets
+changed) but failed the wiring: six nets that the ECO had removed with the
+dead gates (net1329, net1391, net4402, net5993, net6558, net9934) lost their
+wires, and the stage had listed only the 19 nets it routed again. The stage now
+lists removed nets too: rebuilt with that change on the same base, the ECO
+built the same patch, and ``signoff run signoff/dpd_top_eco.toml --only
+lock,frozen`` passed (the whole sign-off was not run again). A copy of the ECO's DEF with one logic cell of the base
+moved by one site fails the check (``make frozen-fails``):
 
 .. code-block:: text
 
    frozen-fails: the moved cell failed the frozen check, as it must
+
+The ECO's sign-off also failed one slew: the AOI22 built for ``cfg_iters[0]``
+takes ``pending_iters[0]``'s output over a new wire of about 180 um, and its
+input reached 324.5 ps against the 320 ps limit. The trials judged setup and
+hold only. They now also count new slew misses: the built patch adds four on
+the estimated wires, and the two patches without new slew misses miss setup
+at ``cfg_iters[0]`` (-13.7 and -23.8 ps in trial, -6.5 ps once routed for the
+first). So no patch of this search meets both, and a spare buffer on the long
+wire, which the stage does not place yet, is what it takes. Until then the
+stage builds the patch with the most setup slack and reports its slew misses.
+
+Every other check of the ECO's top passed, including setup +17.6 ps and hold
++4.1 ps, IR drop 1.62% and equivalence, and its mutant score stands in
+``signoff/pending`` as the base top's does (runs/release11.rst).

@@ -16,87 +16,112 @@ The tile (`dpd_tile`) is hardened once and placed eight times in a row along
 the south edge of the top (`dpd_top`), beside eight line memories and six grid
 memories.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is commit 219add4, built from a clean clone on an empty `build/`
-with `make signoff` (run 9 in `runs/README.rst`, recorded in
-`runs/release.rst`). The tile is signed off: SIGNOFF PASS, also with the
-release bars. The top is **not signed off**: its sign-off is OPEN, with one
-item on the pending list, the mutant score of its testbench (23 of 30 against
-26). Every other check of the top passes, and the release goes out from this
-build with that item open.
+Release 1.1 is the base tile and the ECO's top of commit 1800d68, built from a
+clean clone on an empty `build/` with one `make signoff` (run 10 in
+`runs/README.rst`, recorded in `runs/release11.rst`). Against release 1.0 it
+adds spare cells to both levels, inside 1.0's outlines (`runs/spares.rst`),
+and changes the reset value of the iteration count N from 2 to 3 as a
+metal-only ECO of the top: three spare gates, 19 nets routed again, no cell
+added, moved or removed (`runs/eco.rst`). The tile is signed off: SIGNOFF
+PASS. The tops are **not signed off**. The base top is OPEN with the mutant
+score of the top's testbench (23 of 30 against 26) as its one pending item, as
+in 1.0. The ECO's top is FAIL on two items beyond that one: its frozen check,
+because the ECO stage of run 10 left the six nets that it removed with the
+dead gates off its list of changed nets (mended since in `flow/eco.tcl`, whose
+list then passes the frozen check, but the whole sign-off was not run again),
+and its slew check, where the patch's AOI22 input on a 180 um wire from
+`pending_iters[0]` reaches 324.5 ps against 320 ps. No patch found meets both
+setup and slew without a spare buffer on that wire, which the stage does not
+yet place (`runs/eco.rst`).
+
+Release 1.0 (commit 219add4, N = 2 after reset, no spares) is rebuilt with
+`git checkout 219add4` and `make signoff` on an empty `build/`; its records
+are `runs/release.rst` and run 9.
 
 ## Targets and results
 
-Every figure comes from run 9, the release build of commit 219add4: the
-sign-off runs of both levels (`runs/signoff.csv`, `runs/signoff_tile.txt`,
-`runs/signoff_top.txt`), the project's own checks in the same `make signoff`
-(`runs/release.rst`) and, for placed slack and overflow, the flow's reports of
-that build. The bench figures below are those of the top's sign-off bench in
-that run. Slacks are sign-off's, setup
-at SS and hold at the worse of SS and FF, with 5% OCV.
+Every figure comes from run 10, the build of commit 1800d68: the sign-off
+runs of the tile, the base top and the ECO's top (`runs/signoff.csv`,
+`runs/signoff_tile.txt`, `runs/signoff_top.txt`, `runs/signoff_top_eco.txt`),
+the project's own checks in the same `make signoff`, which read the ECO's
+layout for the top, and, for placed slack and overflow, the flow's reports of
+that build. Slacks are sign-off's, setup at SS and hold at the worse of SS and
+FF, with 5% OCV.
 
-| target | limit | `dpd_tile` | `dpd_top` |
-|---|---|---|---|
-| setup slack at 741 ps | at least 0 | +3.9 ps | +26.1 ps |
-| hold slack | at least 0 | +3.9 ps | +4.4 ps |
-| flat timing of both levels, setup / hold at SS / hold at FF | at least 0 | | +17.8 / +21.0 / +4.4 ps |
-| clock skew, insertion across the hierarchy (SS) | 120 ps, 650 ps | 23.2 ps inside | 53.6 ps, 503.5 ps |
-| port registers from the mean clock arrival | 37.05 ps (5% of the period) | 11.5 ps | 26.6 ps |
-| die area | goal: tile 8,800 um2, top 175,000 um2 | 8,700 um2 | 174,560 um2 |
-| synthesized cells | tile 76,000, top 64,000 (plan 38,000 and 32,000) | 32,126 | 37,076 of its own |
-| SLVT share | at most 35% of cells | 13.1% | 8.7% |
-| hold-buffer area | under 7% of cell area | 1.52% | 4.14% |
-| utilization | 62% at the start | 69.0% final | 63.5% final |
-| static IR drop | tile 1.0%, top 2.0% | 0.47% | 1.81% |
-| router DRC, opens, shorts | none | none | none |
-| global routing overflow before detailed routing | none | none | 2 tracks on 2 edges, with free tracks (pending) |
-| placed setup slack (ideal clocks) | close to the final | +21.1 ps | -18.6 ps (final +18.9 ps in the flow) |
-| power on the workload, TT | for the record | 14.22 mW | 240.3 mW |
-| sign-off | SIGNOFF PASS | PASS, release PASS | OPEN: mutants pending; release FAIL on mutants alone |
+| target | limit | `dpd_tile` | `dpd_top` base | `dpd_top` after the ECO |
+|---|---|---|---|---|
+| setup slack at 741 ps | at least 0 | +1.3 ps | +18.9 ps | +17.6 ps |
+| hold slack | at least 0 | +6.9 ps | +4.1 ps | +4.1 ps |
+| flat timing of both levels, setup / hold at SS / hold at FF | at least 0 | | | +12.9 / +11.9 / +4.1 ps |
+| clock skew, insertion across the hierarchy (SS) | 120 ps, 650 ps | 17.1 ps inside | | 57.9 ps, 469.4 ps |
+| port registers from the mean clock arrival | 37.05 ps (5% of the period) | 10.5 ps | 23.1 ps | 23.1 ps |
+| die area | goal: tile 8,800 um2, top 175,000 um2 | 8,700 um2 | 174,560 um2 | 174,560 um2 |
+| outline | release 1.0's | 54.432 x 159.840 um | 636.336 x 274.320 um | the same |
+| spares | 1 to 2% of the cell area | 1.67% (49 groups) | 1.22% (50 groups) | 3 cells used |
+| SLVT share | at most 35% of cells | 13.3% | | 11.0% |
+| hold-buffer area | under 7% of cell area | 1.68% | | 4.02% |
+| utilization | 62% at the start, plus the spares | 70.0% final | | 63.6% final |
+| static IR drop | tile 1.0%, top 2.0% | 0.52% | 1.62% | 1.62% |
+| router DRC, opens, shorts | none | none | none | none |
+| global routing overflow before detailed routing | none | none | 2 tracks on 2 edges, with free tracks (pending) | no global route of its own |
+| placed setup slack (ideal clocks) | close to the final | 0.0 ps | -39.5 ps (final +10.9 ps in the flow) | |
+| ECO: cells added, removed, moved; nets rerouted | none moved | | | 0, 0, 0; 25 nets (19 routed again, 6 removed) |
+| power on the workload, TT | for the record | 14.24 mW | 240.3 mW | 240.3 mW |
+| sign-off | SIGNOFF PASS | PASS | OPEN: mutants pending | FAIL: frozen (6 removed nets of the dead gates not listed) and electrical (one pin, 324.5 ps slew against 320 ps); mutants pending |
+| release bars | | PASS, 28 passed | not run (see `runs/release11.rst`) | not run |
 
 ### Exit criteria
 
 | criterion | result | met |
 |---|---|---|
-| both levels signed off with nothing pending | tile PASS; top OPEN with `dpd_top:mutants:all` pending | no |
+| both levels signed off with nothing pending | tile PASS; base top OPEN with the mutant score pending; ECO's top FAIL (frozen, slew) | no |
 | every neighbour net at most 15 um outside the tiles | 5,593 nets, each 2.16 um | yes |
 | pass-through latency equal on all 257 bits and within 11 cycles | 10 cycles on every bit, spread 0 (testbench) | yes |
 | P = 3 pairs per cycle sustained | 100% on the workload and every width (testbench) | yes |
 
 ## Status
 
-Closed in this release: equivalence of both final netlists with the RTL (our
-own check, which proves each level in under a minute), flat timing across both
-levels on the final layouts, the scan shift of every chain with the `scan_en`
-spacing of the flow's two-cycle constraint asserted, placement that repairs
-setup so that placed slack judges a layout, and a tile testbench that carries
-the tile's sign-off alone.
+Closed in this release: spare cells in both levels, on the scan chains, inside
+1.0's outlines; the metal-only ECO of the top as a scripted stage, with its
+changed registers found by the equivalence check, its patch computed from
+spares, its netlist proved against the patched RTL and its layout frozen
+against the base's; range assertions on the nine reads that can pass an
+array's end, in the RTL, so that every bench run carries them; the corrected
+frame gap in the specification and the tile's workload; the clock tree at TT
+and the top's own tree at every corner (`doc/integration.rst`).
 
 Open:
 
-- The top's mutant score, 23 of 30 in the 'all' draw against 26. No port
-  sequence shows any of the seven survivors. Sign-off's proof step stopped
-  undecided on each, with the same CPU limits (20 s for the proof, 50 s for
-  the spread search) at patience 3 and 20, so the item stands in
-  `signoff/pending` as a tool row.
-  Our own formal proofs (`make mutant-proofs`) show survivors 11, 12, 14, 22
-  and 27 equal to the RTL at the outputs of their units, under premises that
-  the top's bench asserts. Survivor 22's proof stops at the iterate banks, and
-  survivors 7 and 9 fit no rule of sign-off (`runs/mutants.rst`).
+- The top's mutant score, 23 of 30 in the 'all' draw against 26, at the base
+  and after the ECO (the same draw and survivors). No port sequence shows any
+  of the seven survivors. Sign-off's proof step stopped undecided on each,
+  with the same CPU limits (20 s for the proof, 50 s for the spread search) at
+  patience 3 and 20, so the item stands in `signoff/pending` as a tool row for
+  each top. Our own formal proofs (`make mutant-proofs`) show survivors 11,
+  12, 14, 22 and 27 equal to the RTL at the outputs of their units, under
+  premises that the top's bench asserts. Survivor 22's proof stops at the
+  iterate banks, and survivors 7 and 9 fit no rule of sign-off
+  (`runs/mutants.rst`).
 - Global routing at the top ends its first route without overflow, and the
   repair's incremental update leaves 2 tracks on 2 edges, both with free
   tracks, which detailed routing takes without a violation
   (`runs/global_route.rst`). It stands in `signoff/pending`.
 - The top's equivalence takes the RTL's nine reads past the end of an array as
-  don't-care, so it does not cover the netlist's value there (`tools/README.rst`).
-  The RTL asserts each of these reads in range, and every bench run on the RTL
-  carries the assertions.
+  don't-care, so it does not cover the netlist's value there. The RTL asserts
+  each of these reads in range, and every bench run on the RTL carries the
+  assertions (`runs/range_checks.rst`); no proof covers every reachable state.
+- The ECO's netlist is proved against the patched RTL in two steps, through
+  the patched synthesis; the one-step check found no relation between the
+  registers. The base's netlist does not pass against the patched copy, but
+  that check ends without a trace (`runs/eco.rst`).
 - The memories have typical views only, so the top's power and IR drop are
   estimates (`doc/integration.rst`).
+- The tile's setup margin at sign-off is +1.3 ps.
 
-The RTL is frozen at commit f82ec4f. A later RTL change needs a reason from a
-report, a review or a failing test.
+The RTL of the base is that of commit f126c44 and 80b4616 (release 1.0's
+function with the range assertions). The ECO's changes stay in `eco/`.
 
 ## Building and testing
 
@@ -105,16 +130,19 @@ steps at a time: the model's and the scripts' tests, the unit benches, the
 four-state reset check, sign-off's function checks (testbench, coverage and
 mutants) at both levels, the layout flow at both levels to GDS, sign-off's
 early checks of the placed layouts, the floorplan, clock-tree, slack and
-layout checks with the scan shift, and the equivalence of both final netlists
-with their failing cases. On a clean clone with an empty `HOME` it took 21
-minutes.
+layout checks with the scan shift, the equivalence of both final netlists
+with their failing cases, and the ECO: the patched copy's model tests and
+bench runs, the changed registers, the layout ECO and the equivalence of its
+netlist. On a clean clone with an empty `HOME` it took 30 minutes (commit
+7eb8e4d).
 
 | target | does |
 |---|---|
 | `make flow` | both levels from synthesis through routing, GDS and views |
+| `make eco` | the ECO of the top on the base's final layout, with its GDS and views |
 | `make handoff` | GDS, LEF, SS, FF and TT Liberty, netlist, DEF, SPEF and SDC of both levels, and the pass-through pin table |
-| `make signoff` | rebuilds every level, then the sign-off runs beside the project's own checks (about two hours) |
-| `make release` | sign-off's release bars at both levels, on the build that `make signoff` judged |
+| `make signoff` | rebuilds every level and the ECO, then the sign-off runs of the tile, the base top and the ECO's top beside the project's own checks |
+| `make release` | sign-off's release bars on the same three, on the build that `make signoff` judged |
 | `make check-implementation` | neighbour nets, SLVT share, hold buffers, utilization and channels, scan shift, flat timing |
 | `make equiv` | equivalence of both final netlists with the RTL |
 | `make xcheck` | the four-state reset check |
