@@ -116,6 +116,16 @@ Open:
   the patched synthesis; the one-step check found no relation between the
   registers. The base's netlist does not pass against the patched copy, but
   that check ends without a trace (`runs/eco.rst`).
+- The ECO's top misses the slew limit on one pin: its AOI22 input at 324.5 ps
+  against 320 ps (run 10), on a new 180 um wire, which needs a spare buffer
+  that the ECO stage does not place yet. It stands in `signoff/pending`.
+- The ECO's frozen check failed in run 10 because the stage left the six nets
+  it removed off its list. The stage lists them now and the rebuilt ECO
+  passes `frozen` alone; the ECO's whole sign-off has not run again.
+- The release bars of both tops were not run on this build (memory, see
+  `runs/release11.rst`); the row stands in `signoff/pending`.
+- The top's placed setup slack is -39.5 ps with ideal clocks against +10.9 ps
+  at the end of the flow, a gap of 6.8% of the period (release 1.0: -18.6 ps).
 - The memories have typical views only, so the top's power and IR drop are
   estimates (`doc/integration.rst`).
 - The tile's setup margin at sign-off is +1.3 ps.
