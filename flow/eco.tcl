@@ -185,11 +185,76 @@ foreach net [$block getNets] {
   set net_by_name([string map {\\ ""} [$net getName]]) $net
 }
 
+# Copies of a signal: nets that carry it through buffers and inverters of the base, each with its polarity. Clock
+# nets, spare ties and the nets given stay out.
+proc copies_of {net avoid} {
+  set found [list [list $net 0]]
+  set queue [list [list $net 0]]
+  while {[llength $queue] && [llength $found] < 64} {
+    set queue [lassign $queue entry]
+    lassign $entry current inverted
+    foreach term [$current getITerms] {
+      if {![$term isInputSignal]} continue
+      set inst [$term getInst]
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(BUF|INV|HB)} $master] || [string match spare_* [$inst getName]]} continue
+      set output [[$inst findITerm Y] getNet]
+      if {$output eq "NULL" || [$output getSigType] eq "CLOCK" || [lsearch -exact $avoid $output] >= 0} continue
+      if {[lsearch -index 0 -exact $found $output] >= 0} continue
+      set entry [list $output [expr {$inverted ^ [string match INV* $master]}]]
+      lappend found $entry
+      lappend queue $entry
+    }
+  }
+  return $found
+}
+
+# Distance from a point to the nearest pin of a net, leaving out the cells given
+proc net_distance {net x y skip} {
+  set best ""
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[lsearch -exact $skip $inst] >= 0} continue
+    lassign [$inst getLocation] px py
+    set distance [expr {abs($px - $x) + abs($py - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  foreach port [$net getBTerms] {
+    set box [$port getBBox]
+    set distance [expr {abs([$box xMin] - $x) + abs([$box yMin] - $y)}]
+    if {$best eq "" || $distance < $best} {
+      set best $distance
+    }
+  }
+  if {$best eq ""} {
+    return 1e12
+  }
+  return $best
+}
+
+# Takes the next free spare of a kind from a group
+proc take_spare {group kind {prefer *}} {
+  global spare
+  set free $spare($group,$kind)
+  set index [lsearch -exact [lmap inst $free {string match $prefer [[$inst getMaster] getName]}] 1]
+  if {$index < 0} {
+    set index 0
+  }
+  set inst [lindex $free $index]
+  set spare($group,$kind) [lreplace $free $index $index]
+  return $inst
+}
+
 # One patch at its place: spares of the nearest group that holds the gates, connected to the leaves. At the D
 # input (place d) the register takes a new net. In place of the D input's driver (place driver) the D net keeps its
-# name and the old driver comes off it. Returns the spares used and the gates left dead.
+# name and the old driver comes off it. Each leaf is taken as named (variant direct), from the copy of its signal
+# nearest the group (near), or from the nearest copy of either polarity with a spare inverter behind a complement
+# (any), so that a buffered net that already runs to the place stays in use. Returns the group, the spares used,
+# the gates left dead and the spare inputs that the patch wired to the leaves.
 set new_nets 0
-proc apply_patch {name choice} {
+proc apply_patch {name choice variant} {
   global register spare spare_tie eco_cells block new_nets
   lassign $choice place leaves gates output note
   set target $register($name)
@@ -199,15 +264,54 @@ proc apply_patch {name choice} {
     dict incr needs [lindex $gate 0]
   }
   set group [lindex [nearest_group $x $y $needs] 0]
+  lassign [group_centre $group] gx gy
 
-  set signals {}
-  foreach leaf $leaves {
-    lappend signals [leaf_net $leaf $target]
-  }
   set d [$target findITerm D]
   set old [$d getNet]
-  set dead {}
   set keep_net [expr {$place eq "driver"}]
+  set driver ""
+  if {$keep_net} {
+    foreach term [$old getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+  }
+  set avoid [list $old]
+  set inverters [expr {[info exists spare($group,inv)] ? [llength $spare($group,inv)] : 0}]
+  if {[dict exists $needs inv]} {
+    incr inverters -[dict get $needs inv]
+  }
+  set extra {}
+  set signals {}
+  foreach leaf $leaves {
+    set net [leaf_net $leaf $target]
+    if {$variant ne "direct" && [lindex $leaf 0] ne "point"} {
+      set best [list $net 0 [net_distance $net $gx $gy [list $driver]]]
+      foreach copy [copies_of $net $avoid] {
+        lassign $copy other inverted
+        if {$inverted && ($variant ne "any" || $inverters <= 0)} continue
+        set distance [net_distance $other $gx $gy [list $driver]]
+        if {$distance < [lindex $best 2]} {
+          set best [list $other $inverted $distance]
+        }
+      }
+      lassign $best net inverted
+      if {$inverted} {
+        set inst [take_spare $group inv]
+        set copy [odb::dbNet_create $block "eco_net_[incr new_nets]"]
+        lappend ::changes [list net $copy]
+        reconnect [$inst findITerm A] $net
+        reconnect [$inst findITerm Y] $copy
+        lappend extra [$inst getName]
+        incr inverters -1
+        set net $copy
+      }
+    }
+    lappend signals $net
+  }
+
+  set dead {}
   if {$keep_net} {
     if {[loads $old] != 1} {
       error "eco: $name: the D net has other loads, so its driver cannot go"
@@ -221,10 +325,12 @@ proc apply_patch {name choice} {
   }
 
   set used {}
+  set wired {}
+  set leaf_count [llength $leaves]
   set count 0
   foreach gate $gates {
     lassign $gate kind inputs
-    set spare($group,$kind) [lassign $spare($group,$kind) inst]
+    set inst [take_spare $group $kind]
     lassign [dict get $eco_cells $kind] master pins
     if {$keep_net && [incr count] == [llength $gates]} {
       set net $old
@@ -234,6 +340,9 @@ proc apply_patch {name choice} {
     }
     foreach pin $pins index $inputs {
       reconnect [$inst findITerm $pin] [lindex $signals $index]
+      if {$index < $leaf_count} {
+        lappend wired [$inst findITerm $pin]
+      }
     }
     reconnect [$inst findITerm Y] $net
     lappend signals $net
@@ -242,7 +351,53 @@ proc apply_patch {name choice} {
   if {!$keep_net} {
     reconnect $d [lindex $signals $output]
   }
-  return [list $group $used $dead]
+  return [list $group [concat $extra $used] $dead $wired]
+}
+
+# Slew and load misses beyond the base's
+proc electrical_misses {} {
+  expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] - $::base_misses}
+}
+
+# While the patch adds slew or load misses, the wired spare input with the worst slew sits on a wire too long for
+# its driver: a spare buffer of the group nearest the middle of that wire goes on it, from the nearest other pin
+# of the net. Returns the buffers used.
+proc buffer_long_wires {wired} {
+  global block new_nets
+  set added {}
+  while {[electrical_misses] > 0 && [llength $wired]} {
+    set worst ""
+    foreach term $wired {
+      set pin [get_pins -of_objects [get_cells [[$term getInst] getName]] -filter "name == [[$term getMTerm] getName]"]
+      set slew [get_property $pin slew_max]
+      if {$worst eq "" || $slew > [lindex $worst 1]} {
+        set worst [list $term $slew]
+      }
+    }
+    set term [lindex $worst 0]
+    set wired [lsearch -all -inline -not -exact $wired $term]
+    set net [$term getNet]
+    lassign [[$term getInst] getLocation] x y
+    set nearest ""
+    foreach other [$net getITerms] {
+      if {$other eq $term} continue
+      lassign [[$other getInst] getLocation] ox oy
+      set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+      if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+        set nearest [list $distance $ox $oy]
+      }
+    }
+    lassign $nearest distance ox oy
+    set found [nearest_group [expr {($x + $ox) / 2}] [expr {($y + $oy) / 2}] {buf 1}]
+    set inst [take_spare [lindex $found 0] buf BUFx4*]
+    set buffered [odb::dbNet_create $block "eco_net_[incr new_nets]"]
+    lappend ::changes [list net $buffered]
+    reconnect [$inst findITerm A] $net
+    reconnect [$inst findITerm Y] $buffered
+    reconnect $term $buffered
+    lappend added [$inst getName]
+  }
+  return $added
 }
 
 # Takes back every logged change since the mark
@@ -271,45 +426,76 @@ proc undo_to {mark} {
   }
 }
 
-# Patch: each register's choices are tried in turn against the base's parasitics, with estimates on the new wires,
-# and the one with the most setup slack at the D input that keeps hold is built.
+# Patch: every choice of each register is tried with its leaves taken in each way, against the base's parasitics
+# with estimates on the new wires, and after spare buffers on wires too long for the slew limit. A trial passes with
+# setup and hold met at the D input and over the design, and no slew or load miss beyond the base's; the passing
+# trial with the most setup slack at D is built.
+set base_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set setup_floor [expr {min(0.0, [sta::worst_slack -max])}]
+set hold_floor [expr {min(0.0, [sta::worst_slack -min])}]
+
+proc judge {name choice variant} {
+  global register setup_floor hold_floor report
+  set pin [get_pins -of_objects [get_cells [$register($name) getName]] -filter "name == D"]
+  lassign [apply_patch $name $choice $variant] group used killed wired
+  set buffers [buffer_long_wires $wired]
+  set wiring {}
+  foreach term $wired {
+    lappend wiring "[[$term getInst] getName]/[[$term getMTerm] getName]=[[$term getNet] getName]"
+  }
+  set setup [get_property $pin slack_max]
+  set hold [get_property $pin slack_min]
+  set worst_setup [sta::worst_slack -max]
+  set worst_hold [sta::worst_slack -min]
+  set misses [electrical_misses]
+  set pass [expr {$setup >= 0 && $hold >= 0 && $worst_setup >= $setup_floor && $worst_hold >= $hold_floor &&
+    $misses <= 0}]
+  set text [format "%s: %s at %s, leaves %s (%s): D setup %.1f ps, hold %.1f ps; design %.1f / %.1f ps;\
+    %d more slew or load misses; %d buffers%s" $name [expr {$pass ? "passes" : "fails"}] [lindex $choice 0] \
+    $variant [lindex $choice end] $setup $hold $worst_setup $worst_hold $misses [llength $buffers] \
+    [expr {[llength $buffers] ? " ([join $buffers {, }])" : ""}]]
+  return [list $pass $setup [lsort $wiring] [concat $used $buffers] $killed $group $text]
+}
+
 set dead {}
-set slew_misses [sta::max_slew_violation_count]
 foreach entry $eco_patch {
   set name [lindex $entry 0]
-  set pin [get_pins -of_objects [get_cells [$register($name) getName]] -filter "name == D"]
   set best ""
+  set seen {}
   set spares_before [array get spare]
   set touched_before [array get touched]
   foreach choice [lrange $entry 1 end] {
-    set mark [llength $changes]
-    apply_patch $name $choice
-    set setup [get_property $pin slack_max]
-    set hold [get_property $pin slack_min]
-    set slews [expr {[sta::max_slew_violation_count] - $slew_misses}]
-    set file [open $report a]
-    puts $file [format "%s: trial at %s (%s): setup %.1f ps, hold %.1f ps, %d more slew misses" $name \
-      [lindex $choice 0] [lindex $choice end] $setup $hold $slews]
-    close $file
-    # Slew misses are reported, not yet refused: the one patch that meets setup at cfg_iters[0] misses by one
-    # pin, and mending that takes a spare buffer on the long new wire, which this stage does not place yet.
-    if {$hold >= 0 && ($best eq "" || $setup > [lindex $best 1])} {
-      set best [list $choice $setup]
+    foreach variant {direct near any} {
+      set mark [llength $changes]
+      lassign [judge $name $choice $variant] pass setup wiring used killed group text
+      undo_to $mark
+      array unset spare
+      array set spare $spares_before
+      array unset touched
+      array set touched $touched_before
+      set key [list [lindex $choice 0] [lindex $choice 2] $wiring]
+      if {[lsearch -exact $seen $key] >= 0} continue
+      lappend seen $key
+      set file [open $report a]
+      puts $file "trial $text"
+      close $file
+      if {$pass && ($best eq "" || $setup > [lindex $best 2])} {
+        set best [list $choice $variant $setup]
+      }
     }
-    undo_to $mark
-    array unset spare
-    array set spare $spares_before
-    array unset touched
-    array set touched $touched_before
   }
   if {$best eq ""} {
-    error "eco: $name: no patch keeps hold at its D input"
+    error "eco: $name: no trial meets setup, hold, slew and load"
   }
-  set choice [lindex $best 0]
-  lassign [apply_patch $name $choice] group used killed
+  lassign $best choice variant
+  lassign [judge $name $choice $variant] pass setup wiring used killed group text
+  if {!$pass} {
+    error "eco: $name: the chosen patch fails when built again: $text"
+  }
   lappend dead {*}$killed
   set file [open $report a]
-  puts $file "$name: built at [lindex $choice 0], group $group, spares [join $used {, }] ([lindex $choice end])"
+  puts $file "built $text"
+  puts $file "$name: group $group, spares [join $used {, }]"
   close $file
 }
 
@@ -383,10 +569,12 @@ read_spef $spef
 report_targets "Slack at the D inputs of the changed registers, after the ECO"
 set setup [sta::worst_slack -max]
 set hold [sta::worst_slack -min]
+set misses [electrical_misses]
 set file [open $report a]
-puts $file [format "Nets rerouted: %d, nets removed: %d. Worst slack: setup %.1f ps, hold %.1f ps" \
-  [array size touched] [llength $gone] $setup $hold]
+puts $file [format "Nets rerouted: %d, nets removed: %d. Worst slack: setup %.1f ps, hold %.1f ps.\
+  Slew or load misses beyond the base's: %d" [array size touched] [llength $gone] $setup $hold $misses]
 close $file
+tee -append -file $report {report_check_types -max_slew -max_capacitance -violators}
 
 # The nets routed again or removed, for sign-off's frozen check: every other net keeps its wiring on every layer
 set file [open $results/frozen.toml w]
@@ -410,6 +598,7 @@ write_def $results/$design.final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $results/$design.final.v
 write_sdc $results/$design.final.sdc
 report_stage final
-if {$setup < 0 || $hold < 0} {
-  error [format "eco: setup %.1f ps, hold %.1f ps after the ECO; mend with spares" $setup $hold]
+if {$setup < 0 || $hold < 0 || $misses > 0} {
+  error [format "eco: setup %.1f ps, hold %.1f ps and %d more slew or load misses after the ECO; mend with spares" \
+    $setup $hold $misses]
 }
