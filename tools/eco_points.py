@@ -4,6 +4,8 @@
 The sweep (search: points) lists every compare point that seems to differ and every one left undecided; the proof
 (the default search) must end NOT-EQUIVALENT with each of its differences among the swept ones. The list is
 written only if nothing is undecided and it equals the expected registers exactly.
+
+With --traced, one report alone must end NOT-EQUIVALENT with a trace at each expected register and at no other.
 """
 
 import argparse
@@ -21,13 +23,41 @@ def point_names(entries, side):
     return names
 
 
+def check_traced(path, expected):
+    report = json.load(open(path))
+    if report.get("verdict") != "NOT-EQUIVALENT" or report.get("exit_code") != 1:
+        raise ValueError(f"{path}: verdict {report.get('verdict')} (exit {report.get('exit_code')}), "
+                         f"not NOT-EQUIVALENT")
+    comparison = report.get("comparison") or {}
+    differences = comparison.get("differences") or []
+    if comparison.get("differences_truncated") or comparison.get("differences_found") != len(differences):
+        raise ValueError(f"{path}: {comparison.get('differences_found')} differences found, "
+                         f"{len(differences)} listed")
+    for difference in differences:
+        if not difference.get("witness") or difference.get("frames", 0) < 1:
+            raise ValueError(f"{path}: no trace for {difference.get('candidate')}")
+    shown = point_names(differences, "candidate")
+    if point_names(differences, "golden") != shown:
+        raise ValueError(f"{path}: the two designs' differing points have different names")
+    if shown != set(expected):
+        raise ValueError(f"{path}: differences {sorted(shown)}, expected exactly {sorted(expected)}")
+    print(f"eco points: {len(shown)} registers differ, each shown by a trace: {' '.join(sorted(shown))}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
-    parser.add_argument("--sweep", required=True, help="report.json of the sweep")
-    parser.add_argument("--proof", required=True, help="report.json of the proof")
+    parser.add_argument("--sweep", help="report.json of the sweep")
+    parser.add_argument("--proof", help="report.json of the proof")
+    parser.add_argument("--traced", help="report.json that must show exactly the expected registers by traces")
     parser.add_argument("--expected", required=True, nargs="+", help="registers that the change must touch")
-    parser.add_argument("--out", required=True)
+    parser.add_argument("--out")
     args = parser.parse_args()
+
+    if args.traced:
+        check_traced(args.traced, args.expected)
+        return
+    if not (args.sweep and args.proof and args.out):
+        parser.error("--sweep, --proof and --out are required without --traced")
 
     sweep = json.load(open(args.sweep))
     proof = json.load(open(args.proof))

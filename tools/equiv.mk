@@ -125,14 +125,16 @@ equiv-top-inverted:
 #   make eco-points            the registers that the patched copy changes, found by eqcheck
 #   make eco-points-fails      the same reports against a wrong list of registers, which must fail
 #   make equiv-eco             the ECO's final netlist against the patched RTL, through the patched synthesis
-#   make equiv-eco-fails       the base's final netlist against the patched synthesis, which must fail
+#   make equiv-eco-fails       the base's final netlist against the patched synthesis, which must differ at exactly
+#                              the changed registers
 #
 # The base's synthesis and the patched copy's are compared register by register, after the type suffix that
 # gatesyn appends (it carries the reset value) is taken off every register's name. A sweep lists every compare point
 # that differs or stays open, and a proof must show the differences by a trace; tools/eco_points.py writes the list
 # only if nothing is open and it is exactly ECO_EXPECTED.
 ECO_POINTS_WORK := $(EQUIV)/eco_points
-STRIP_SUFFIX := s/^\( *[A-Za-z0-9_]* \\[^ ]*\)\$$_[A-Z0-9_]*_ /\1 /
+STRIP_SUFFIX := s/^\( *[A-Za-z0-9_]* \\\?[A-Za-z_][^ ]*\)\$$_[A-Z0-9_]*_ /\1 /
+SUFFIX_LEFT := '^ *[A-Za-z0-9_]*DF[^ ]* \\\?[^ ]*\$$_'
 ECO_LIBS = $(SS_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ss.lib
 
 # $(1) report file, $(2) more job lines
@@ -155,7 +157,7 @@ $(E)/points.txt: $(P)/synth.done $(E)/synth.done tools/eco_points.py
 	@rm -rf $(ECO_POINTS_WORK) && mkdir -p $(ECO_POINTS_WORK)/in
 	@sed '$(STRIP_SUFFIX)' $(P)/synth/dpd_top.v > $(ECO_POINTS_WORK)/in/base.v
 	@sed '$(STRIP_SUFFIX)' $(E)/synth/dpd_top.v > $(ECO_POINTS_WORK)/in/patched.v
-	@if grep -q '^ *[A-Za-z0-9_]*DFF[^ ]* \\[^ ]*\$$_' $(ECO_POINTS_WORK)/in/base.v; then \
+	@if grep -q $(SUFFIX_LEFT) $(ECO_POINTS_WORK)/in/base.v; then \
 	  echo "eco points: a register name still has its suffix"; exit 1; fi
 	@$(call eco_points_job,sweep.json,'search: points' 'max_reported_differences: 64') > $(ECO_POINTS_WORK)/sweep.yaml
 	@$(call eco_points_job,proof.json) > $(ECO_POINTS_WORK)/proof.yaml
@@ -224,18 +226,63 @@ equiv-eco-layout: $(E)/final.done
 	@echo "equivalence: dpd_top after the ECO against the patched copy's synthesis"
 	$(call netlist_job,$(E)/synth/dpd_top.v,$(E)/dpd_top.final.v,$(EQUIV)/dpd_top_eco_layout)
 
-# The base's final netlist against the patched copy's synthesis must not pass. eqcheck finds no relation between
-# the registers there (exit 2) rather than a trace; the trace of the difference is eco-points' proof, on the two
-# syntheses with registers paired by name.
-equiv-eco-fails: $(E)/final.done
-	@echo "equivalence: the base's dpd_top against the patched copy's synthesis, which must not pass"
-	@if $(MAKE) --no-print-directory -s equiv-eco-base; then echo "equiv-eco-fails: the base netlist passed"; exit 1; fi
-	@if grep -q 'Verdict: EQUIVALENT' $(EQUIV)/dpd_top_eco_base/eqcheck.out; then \
-	  echo "equiv-eco-fails: the base netlist was found equivalent"; exit 1; fi
-	@grep -h 'Verdict' $(EQUIV)/dpd_top_eco_base/eqcheck.out | tail -1
-	@echo "equiv-eco-fails: the base's netlist did not pass against the patched copy, as it must not"
+# The base's final netlist against the patched copy's synthesis, with registers paired by name as in eco points,
+# must end NOT-EQUIVALENT with a trace at each register of ECO_EXPECTED and at no other. Without pairing, in mode
+# replace, eqcheck found no relation between the registers and ended undecided (exit 2), which shows nothing.
+# The same copy of the base's netlist must pass against the base's own synthesis. That shows that the suffixes taken
+# off, the scan ports and the spares handled below leave its function as it was.
+# The spare flops sit in the scan chains and have no partner in the golden, so the scan inputs that read them left
+# the check undecided (unmatched-registers). scan_en is held at 0, so every reader of a spare's output is moved to
+# the spare's own scan input, and the spares, read by nothing, drop out.
+# control_rule is off because the scan inputs read registers where the golden has no reader (control-hazard at
+# u_stream_out.m_axis_tdata[55]). That rule looks for pulses on clocks and clears, so a trace found without it still
+# stands, and with scan_en at 0 those readers are never used.
+# Netlist under test. With the ECO's final netlist in its place, the target must fail.
+ECO_FAILS_NETLIST ?= $(P)/dpd_top.final.v
 
-.PHONY: eco-points-fails equiv-eco equiv-eco-synthesis equiv-eco-layout equiv-eco-fails equiv-eco-base
-equiv-eco-base: EQUIV_WALL = 600
-equiv-eco-base:
-	$(call netlist_job,$(E)/synth/dpd_top.v,$(P)/dpd_top.final.v,$(EQUIV)/dpd_top_eco_base)
+# $(1) golden synthesis, $(2) candidate netlist, $(3) work folder, $(4) exit that eqcheck must give
+define paired_job
+	@rm -rf $(3) && mkdir -p $(3)/in
+	@sed -e 's/    scan_en, scan_in, scan_out);/    scan_en, scan_in);/' -e 's/^  output \[7:0\] scan_out;/  wire [7:0] scan_out;/' \
+	  -e '$(STRIP_SUFFIX)' $(1) > $(3)/in/golden.v
+	@perl -0777 -pe 's/\n    scan_out,\n/\n/ or s/,\n    scan_out\);/);/; s/\n output (\[\d+:0\] )?scan_out;/\n wire $$1scan_out;/; \
+	  s/(\n dpd_tile u_tile_0 \(.*?\n    \.scan_in\()\{[^}]*\}\)/$$1scan_in)/s' $(2) | \
+	  perl -0777 -pe 'my %source; $$source{$$1} = $$2 while /\n +\w+ spare_\d+_flop \([^;]*?\.QN\((\w+)\)[^;]*?\.SI\((\w+)\)\);/g; \
+	  for my $$net (keys %source) { my $$to = $$source{$$net}; $$to = $$source{$$to} while exists $$source{$$to}; \
+	  s/\.(?!QN\()(\w+)\(\Q$$net\E\)/.$$1($$to)/g }' | sed '$(STRIP_SUFFIX)' > $(3)/in/net.v
+	@for file in golden net; do \
+	  if grep -q 'output .*scan_out' $(3)/in/$$file.v; then echo "equiv: scan_out is still a port of $(3)/in/$$file.v"; exit 1; fi; \
+	  if grep -q $(SUFFIX_LEFT) $(3)/in/$$file.v; then echo "equiv: a register name in $(3)/in/$$file.v still has its suffix"; \
+	  exit 1; fi; done
+	@if grep -v '\.QN(' $(3)/in/net.v | grep -q '(spare_[0-9]*_flop_QN)'; then \
+	  echo "equiv: a spare flop of $(2) is still read"; exit 1; fi
+	@{ echo "input_paths: ['in/golden.v', 'in/net.v']"; \
+	   echo "verilog_design1_top: 'dpd_top'"; \
+	   echo "verilog_design2_top: 'dpd_top'"; \
+	   echo "liberty_files: [$(subst $(space),$(comma)$(space),$(strip $(foreach lib,$(ECO_LIBS),'$(realpath $(lib))')))]"; \
+	   echo "registers: paired"; \
+	   echo "clock: ['clk']"; \
+	   echo "constants: {scan_en: 0}"; \
+	   echo "control_rule: off"; \
+	   echo "budget_wall_s: 600"; \
+	   echo "threads: $(THREADS)"; \
+	   echo "report_json: 'report.json'"; \
+	   echo "trace_vcd: 'trace.vcd'"; \
+	   echo "log_file: 'eqcheck.log'"; } > $(3)/job.yaml
+	@eqcheck --version > $(3)/eqcheck.out 2>&1
+	@cd $(3) && eqcheck --config job.yaml >> eqcheck.out 2>&1; status=$$?; \
+	  grep -h 'Verdict' eqcheck.out | tail -1; \
+	  if [ $$status -ne $(4) ]; then echo "equiv-eco-fails: $(2) against $(1) ended with exit $$status, not $(4)" \
+	  "(log $(3)/eqcheck.out)"; exit 1; fi
+endef
+
+equiv-eco-fails: $(P)/synth.done $(E)/synth.done $(P)/final.done
+	@echo "equivalence: the base's dpd_top against the patched copy's synthesis, which must differ at the changed registers"
+	$(call paired_job,$(E)/synth/dpd_top.v,$(ECO_FAILS_NETLIST),$(EQUIV)/dpd_top_eco_base,1)
+	@$(PYTHON) tools/eco_points.py --traced $(EQUIV)/dpd_top_eco_base/report.json --expected $(ECO_EXPECTED)
+	@test -s $(EQUIV)/dpd_top_eco_base/trace.vcd || { echo "equiv-eco-fails: no trace was written"; exit 1; }
+	@echo "equivalence: the same copy of the base's dpd_top against the base's synthesis, which must pass"
+	$(call paired_job,$(P)/synth/dpd_top.v,$(ECO_FAILS_NETLIST),$(EQUIV)/dpd_top_base_paired,0)
+	@echo "equiv-eco-fails: the base's netlist differs from the patched copy at exactly the changed registers"
+
+.PHONY: eco-points-fails equiv-eco equiv-eco-synthesis equiv-eco-layout equiv-eco-fails
