@@ -236,9 +236,18 @@ with one more run, ``reset_iters``: a frame after reset with no configuration
 beat, whose grid packet the model gives at N = 3. On the frozen RTL that run
 fails at its first grid beat (runs/eco_test.rst). The equivalence check names
 the changed registers, proves the ECO's netlist against the patched RTL
-through the patched synthesis, and does not pass the base's netlist against
-it (runs/eco.rst). The ECO's sign-off runs the same bench, coverage and
-mutant checks on the patched copy as the base top's.
+through the patched synthesis, and shows that the base's netlist differs from
+the patched synthesis (runs/eco.rst). The ECO's sign-off runs the same bench,
+coverage and mutant checks on the patched copy as the base top's.
+
+For the base's netlist, the equivalence checker pairs its registers with those
+of the patched synthesis by name, as it does for the changed registers. The
+check must end not equivalent with a trace at ``cfg_iters[0]`` and one at
+``pending_iters[0]`` and no other difference, and an undecided or equivalent
+verdict fails it. The same copy of the base's netlist must also pass against
+the base's own synthesis, so that the preparation of the copy (scan ports
+removed, spare flops taken out of the idle scan chains) is shown to keep its
+function.
 
 Unit benches
 ------------

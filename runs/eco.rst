@@ -101,10 +101,32 @@ alone ends in about a minute:
    Verdict: INCONCLUSIVE (exit 2): no relation between the registers was found
    equiv-eco-fails: the base's netlist did not pass against the patched copy, as it must not
 
-The base's netlist does not pass, but the check gives no trace there. The
-trace of the difference is that of the changed-register step above. The
-patched copy's bench runs all nine runs, the new ``reset_iters`` among them,
-and that run fails on the frozen RTL (runs/eco_test.rst):
+In run 10 the base's netlist did not pass, but the check ended undecided and
+gave no trace, so it showed nothing. The check now pairs the registers by
+their names less the type suffix, as the changed-register step does, and
+must end not equivalent with a trace at each of the two changed registers and
+at no other. The same copy of the base's netlist must also pass against the
+base's own synthesis, which shows that the copy keeps the base's function. In
+the copy the spare flops are taken out of the scan chains, which stay idle
+with ``scan_en`` held at 0, because a paired check cannot match flops that the
+synthesis lacks. Both checks leave out the search for pulses on clocks and
+clears, since the copy's scan inputs read registers that nothing reads in the
+synthesis. The traces do not depend on that search. We reran the checks after
+run 10 on a build from the same sources for the base and both syntheses, and
+each took about 5 s at 8 threads:
+
+.. code-block:: text
+
+   equivalence: the base's dpd_top against the patched copy's synthesis, which must differ at the changed registers
+   eco points: 2 registers differ, each shown by a trace: u_stream_in.cfg_iters[0] u_stream_in.pending_iters[0]
+   equivalence: the same copy of the base's dpd_top against the base's synthesis, which must pass
+   equiv-eco-fails: the base's netlist differs from the patched copy at exactly the changed registers
+
+With the ECO's final netlist in place of the base's, the first check ends
+equivalent, register by register, and the target fails, as it must.
+
+The patched copy's bench runs all nine runs, the new ``reset_iters`` among
+them, and that run fails on the frozen RTL (runs/eco_test.rst):
 
 .. code-block:: text
 
