@@ -1,7 +1,7 @@
 # sardinia-dpd implementation: dpd_tile and dpd_top from RTL to routed layouts, GDS and hand-off views
 #
 #   make flow                  both levels to the final layout and GDS
-#   make tile-place            one level and stage (synth floorplan pdn spares place cts route final gds views)
+#   make tile-place            one level and stage (synth floorplan pdn place spares cts route final gds views)
 #   make handoff               GDS, abstract, timing models, netlist, SPEF and SDC of both levels
 #   make signoff               all of it, then the sign-off runs beside the project's own checks
 #   make release               the release bars of sign-off at both levels, on the build that make signoff judged
@@ -54,10 +54,11 @@ TOP_LAYERS := SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7
 TILE_DENSITY ?= 0.70
 TOP_DENSITY ?= 0.62
 PLACE_SEED ?= 1
-# Spares: the share of the function's cell area on the regular grid (percent), and the focus registers that earn one
-# more group beside them
+# Spares: the share of the function's cell area on the regular grid (percent), the focus registers that earn one
+# more group beside them, and the placed setup slack (ps) under which a path's cells keep their free sites
 SPARE_GRID_SHARE ?= 1.0
 SPARE_FOCUS_REGISTERS ?= 40
+SPARE_CRITICAL_SLACK ?= 40
 # Clock tree: the layer whose values estimate clock wires, the skew limit (ps), leaf clusters (sinks, um)
 CLOCK_RC_LAYER ?= M5
 TILE_SKEW ?= 20
@@ -81,7 +82,8 @@ EMPTY_CELLS := ^fakeram
 
 STAGE_ENV := CLOCK_RC_LAYER=$(CLOCK_RC_LAYER) CTS_CLUSTER_SIZE=$(CLUSTER_SIZE) \
   CTS_CLUSTER_DIAMETER=$(CLUSTER_DIAMETER) SPARE_GRID_SHARE=$(SPARE_GRID_SHARE) \
-  SPARE_FOCUS_REGISTERS=$(SPARE_FOCUS_REGISTERS) SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
+  SPARE_FOCUS_REGISTERS=$(SPARE_FOCUS_REGISTERS) SPARE_CRITICAL_SLACK=$(SPARE_CRITICAL_SLACK) \
+  SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
   ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) FILL_CELLS="$(FILL_CELLS)"
 
 TILE_ENV := KIT=$(KIT) THREADS=$(THREADS) FLOW_DIR=flow DESIGN=dpd_tile RESULTS=$(T) SDC=constraints/dpd_tile.sdc \
@@ -199,25 +201,25 @@ $(T)/pdn.done: $(T)/pdn.sig
 	@$(call run,$(T)/pdn.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.floorplan.odb $(LAYOUT) flow/pdn_tile.tcl)
 	@touch $@
 
-$(T)/spares.sig: $(T)/pdn.done FORCE
+$(T)/place.sig: $(T)/pdn.done FORCE
 	@$(call sign,$(T)/dpd_tile.pdn.odb constraints/dpd_tile.sdc flow/common.tcl flow/scan.tcl flow/fences.tcl \
-	  flow/spares.tcl,$(TILE_ENV))
-
-$(T)/spares.done: $(T)/spares.sig
-	@echo "first placement and spares: dpd_tile"
-	@$(call run,$(T)/spares.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.pdn.odb $(LAYOUT) flow/spares.tcl)
-	@touch $@
-
-$(T)/place.sig: $(T)/spares.done FORCE
-	@$(call sign,$(T)/dpd_tile.spares.odb constraints/dpd_tile.sdc flow/common.tcl flow/scan.tcl \
 	  flow/place.tcl,$(TILE_ENV))
 
 $(T)/place.done: $(T)/place.sig
 	@echo "placement: dpd_tile"
-	@$(call run,$(T)/place.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.spares.odb $(LAYOUT) flow/place.tcl)
+	@$(call run,$(T)/place.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.pdn.odb $(LAYOUT) flow/place.tcl)
 	@touch $@
 
-$(eval $(call after_place,$(T),dpd_tile,TILE_ENV,cts,place,cts))
+$(T)/spares.sig: $(T)/place.done FORCE
+	@$(call sign,$(T)/dpd_tile.place.odb constraints/dpd_tile.sdc flow/common.tcl flow/scan.tcl \
+	  flow/spares.tcl,$(TILE_ENV))
+
+$(T)/spares.done: $(T)/spares.sig
+	@echo "spares: dpd_tile"
+	@$(call run,$(T)/spares.log,env $(TILE_ENV) STAGE_IN=$(T)/dpd_tile.place.odb $(LAYOUT) flow/spares.tcl)
+	@touch $@
+
+$(eval $(call after_place,$(T),dpd_tile,TILE_ENV,cts,spares,cts))
 $(eval $(call after_place,$(T),dpd_tile,TILE_ENV,route,cts,route))
 $(eval $(call after_place,$(T),dpd_tile,TILE_ENV,final,route,final))
 $(eval $(call stream,$(T),dpd_tile,$(LEFS),$(CELL_GDS)))
@@ -263,26 +265,26 @@ $(P)/pdn.done: $(P)/pdn.sig
 	@$(call run,$(P)/pdn.log,env $(TOP_ENV) STAGE_IN=$(P)/dpd_top.floorplan.odb $(LAYOUT) flow/pdn_top.tcl)
 	@touch $@
 
-$(P)/spares.sig: $(P)/pdn.done FORCE
+$(P)/place.sig: $(P)/pdn.done FORCE
 	@$(call sign,$(P)/dpd_top.pdn.odb constraints/dpd_top.sdc flow/common.tcl flow/scan.tcl flow/fences.tcl \
-	  flow/spares.tcl,$(TOP_ENV))
-
-$(P)/spares.done: $(P)/spares.sig
-	@echo "first placement and spares: dpd_top"
-	@$(call run,$(P)/spares.log,env $(TOP_ENV) STAGE_IN=$(P)/dpd_top.pdn.odb $(LAYOUT) flow/spares.tcl)
-	@touch $@
-
-$(P)/place.sig: $(P)/spares.done FORCE
-	@$(call sign,$(P)/dpd_top.spares.odb constraints/dpd_top.sdc flow/common.tcl flow/scan.tcl \
 	  flow/place.tcl,$(TOP_ENV))
 
 $(P)/place.done: $(P)/place.sig
 	@echo "placement: dpd_top"
-	@$(call run,$(P)/place.log,env $(TOP_ENV) STAGE_IN=$(P)/dpd_top.spares.odb $(LAYOUT) flow/place.tcl)
+	@$(call run,$(P)/place.log,env $(TOP_ENV) STAGE_IN=$(P)/dpd_top.pdn.odb $(LAYOUT) flow/place.tcl)
+	@touch $@
+
+$(P)/spares.sig: $(P)/place.done FORCE
+	@$(call sign,$(P)/dpd_top.place.odb constraints/dpd_top.sdc flow/common.tcl flow/scan.tcl \
+	  flow/spares.tcl,$(TOP_ENV))
+
+$(P)/spares.done: $(P)/spares.sig
+	@echo "spares: dpd_top"
+	@$(call run,$(P)/spares.log,env $(TOP_ENV) STAGE_IN=$(P)/dpd_top.place.odb $(LAYOUT) flow/spares.tcl)
 	@touch $@
 
 TILE_VIEWS := $(T)/dpd_tile.lef $(T)/dpd_tile.ss.lib $(T)/dpd_tile.ff.lib $(T)/dpd_tile.tt.lib
-$(eval $(call after_place,$(P),dpd_top,TOP_ENV,cts,place,cts,$(TILE_VIEWS)))
+$(eval $(call after_place,$(P),dpd_top,TOP_ENV,cts,spares,cts,$(TILE_VIEWS)))
 $(eval $(call after_place,$(P),dpd_top,TOP_ENV,route,cts,route,$(TILE_VIEWS)))
 $(eval $(call after_place,$(P),dpd_top,TOP_ENV,final,route,final,$(TILE_VIEWS)))
 $(eval $(call stream,$(P),dpd_top,$(LEFS) $(SRAM_LEFS) $(T)/dpd_tile.lef,$(CELL_GDS) $(T)/dpd_tile.gds))
@@ -362,21 +364,21 @@ CHECK_TILE_ARGS = --level tile --limits signoff/dpd_tile.limits.toml $(addprefix
   --utilisation $(TILE_UTILISATION) --aspect $(TILE_ASPECT) --top-read-height $(TOP_READ_HEIGHT) --signal-layers M2-M6
 CHECK_TILE = $(PYTHON) scripts/check_floorplan.py $(CHECK_TILE_ARGS) --outline $(TILE_OUTLINE)
 
-check-tile-floorplan: $(T)/place.done
-	$(CHECK_TILE) --def $(T)/dpd_tile.place.def
+check-tile-floorplan: $(T)/spares.done
+	$(CHECK_TILE) --def $(T)/dpd_tile.spares.def
 
-check-top-floorplan: $(P)/place.done
+check-top-floorplan: $(P)/spares.done
 	$(PYTHON) scripts/check_floorplan.py --level top --limits signoff/dpd_top.limits.toml \
 	  $(addprefix --lef ,$(LEFS) $(SRAM_LEFS) $(T)/dpd_tile.lef) --utilisation $(TOP_UTILISATION) \
-	  --signal-layers M2-M7 --outline $(TOP_OUTLINE) --def $(P)/dpd_top.place.def
+	  --signal-layers M2-M7 --outline $(TOP_OUTLINE) --def $(P)/dpd_top.spares.def
 
 # The check must fail on a tile whose first east best-record pin has moved 5 um up, off its west partner, and on an
 # outline one site wider than the tile's die.
-check-floorplan-fails: $(T)/place.done
+check-floorplan-fails: $(T)/spares.done
 	awk '/^    - east_best\[0\] /{moved=1} moved && /FIXED/{$$5 = $$5 + 5000; moved=0} {print}' \
-	  $(T)/dpd_tile.place.def > $(T)/dpd_tile.moved_pin.def
+	  $(T)/dpd_tile.spares.def > $(T)/dpd_tile.moved_pin.def
 	if $(CHECK_TILE) --def $(T)/dpd_tile.moved_pin.def; then echo "the check passed a moved pin"; exit 1; fi
-	if $(PYTHON) scripts/check_floorplan.py $(CHECK_TILE_ARGS) --outline 54.486 159.840 --def $(T)/dpd_tile.place.def; \
+	if $(PYTHON) scripts/check_floorplan.py $(CHECK_TILE_ARGS) --outline 54.486 159.840 --def $(T)/dpd_tile.spares.def; \
 	  then echo "the check passed an outline one site wider than the die"; exit 1; fi
 
 clean-flow:

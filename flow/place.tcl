@@ -1,7 +1,8 @@
-# Placement: scan chains in the order of the first placement, then timing-driven placement, repair and
-# legalisation
+# Placement: fences, a first placement that orders the scan chains, then timing-driven placement, repair and
+# legalisation. The spare cells come after it, into the space it leaves.
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scan.tcl
+source $::env(FLOW_DIR)/fences.tcl
 load_design
 
 set density $::env(PLACE_DENSITY)
@@ -9,7 +10,11 @@ set seed $::env(PLACE_SEED)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
-# Scan chains by the first placement, spare flops included
+fence_edge_flops
+block_tile_row_corners
+
+# Scan chains by the first placement
+global_placement -skip_io -density $density -random_seed $seed
 stitch_chains 8 2.0
 
 # LVT port buffers, which have time enough, then placement for timing with ideal clocks

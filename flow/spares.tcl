@@ -1,19 +1,12 @@
-# First placement and spare cells: fences and corner blockages, a placement without timing, then groups of spare
-# cells on a grid over the standard-cell area and beside the registers most likely to change
+# Spare cells: groups on a grid over the standard-cell area and beside the registers most likely to change, put
+# into the free sites of the placed layout, away from the cells of the worst paths
 source $::env(FLOW_DIR)/common.tcl
 source $::env(FLOW_DIR)/scan.tcl
-source $::env(FLOW_DIR)/fences.tcl
 load_design
+estimate_parasitics -placement
 
-set density $::env(PLACE_DENSITY)
-set seed $::env(PLACE_SEED)
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
-
-fence_edge_flops
-block_tile_row_corners
-
-global_placement -skip_io -density $density -random_seed $seed
 
 # One group of spares: two strengths of inverter and buffer, the gates that build any small patch (a mux is an
 # AOI22 with an inverter), ties and a scan flop. All LVT, which has the slack to spare.
@@ -33,42 +26,13 @@ if {$design eq "dpd_top"} {
   set focus {*u_best.* *u_score.*}
 }
 
-# Obstacles by row: fixed cells (taps, blocks, memories), placement blockages and the edge fences
-set rows {}
-foreach row [$block getRows] {
-  lappend rows $row
-}
-set first_row [lindex $rows 0]
-set row_height [[$first_row getSite] getHeight]
-set site [[$first_row getSite] getWidth]
-set row_origin [[$first_row getBBox] yMin]
+# Rows, their sites and orientation
+set rows [$block getRows]
+set row_height [[[lindex $rows 0] getSite] getHeight]
+set site [[[lindex $rows 0] getSite] getWidth]
+set row_origin [[[lindex $rows 0] getBBox] yMin]
 foreach row $rows {
   set row_origin [expr {min($row_origin, [[$row getBBox] yMin])}]
-}
-proc row_of {y} {
-  global row_origin row_height
-  expr {$row_origin + ($y - $row_origin) / $row_height * $row_height}
-}
-array set taken {}
-proc take {y0 y1 x0 x1} {
-  global taken row_height
-  for {set y [row_of $y0]} {$y < $y1} {incr y $row_height} {
-    lappend taken($y) [list $x0 $x1]
-  }
-}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} continue
-  set box [$inst getBBox]
-  take [$box yMin] [$box yMax] [$box xMin] [$box xMax]
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  take [$box yMin] [$box yMax] [$box xMin] [$box xMax]
-}
-foreach region [$block getRegions] {
-  foreach box [$region getBoundaries] {
-    take [$box yMin] [$box yMax] [$box xMin] [$box xMax]
-  }
 }
 array set row_at {}
 array set row_orient {}
@@ -77,10 +41,79 @@ foreach row $rows {
   lappend row_at([$box yMin]) [list [$box xMin] [$box xMax]]
   set row_orient([$box yMin]) [$row getOrient]
 }
+proc row_of {y} {
+  global row_origin row_height
+  expr {$row_origin + ($y - $row_origin) / $row_height * $row_height}
+}
+
+# Occupied spans by row, binned by 10 um along the row: every placed cell, blockages and fences in one map, and
+# the cells of the worst paths with a halo in another
+set bin [expr {10 * $dbu}]
+array set taken {}
+array set avoided {}
+proc mark {map y0 y1 x0 x1} {
+  global row_height bin
+  upvar #0 $map spans
+  for {set y [row_of $y0]} {$y < $y1} {incr y $row_height} {
+    for {set slot [expr {$x0 / $bin}]} {$slot <= ($x1 - 1) / $bin} {incr slot} {
+      lappend spans($y,$slot) [list $x0 $x1]
+    }
+  }
+}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ni {PLACED FIRM LOCKED COVER}} continue
+  set box [$inst getBBox]
+  mark taken [$box yMin] [$box yMax] [$box xMin] [$box xMax]
+}
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  mark taken [$box yMin] [$box yMax] [$box xMin] [$box xMax]
+}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    mark taken [$box yMin] [$box yMax] [$box xMin] [$box xMax]
+  }
+}
+
+# Cells on paths with less than SPARE_CRITICAL_SLACK of setup slack, each with a halo of half a micron along its
+# row and one row above and below. The later repairs size and buffer exactly these cells, and need the free sites
+# beside them.
+set critical {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 \
+    -slack_max $::env(SPARE_CRITICAL_SLACK)] {
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if {$inst ne "NULL"} {
+      dict set critical [get_full_name $inst] 1
+    }
+  }
+}
+set halo [expr {$dbu / 2}]
+foreach name [dict keys $critical] {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  mark avoided [expr {[$box yMin] - $row_height}] [expr {[$box yMax] + $row_height}] \
+    [expr {[$box xMin] - $halo}] [expr {[$box xMax] + $halo}]
+}
+
+proc clear_of {map y left right} {
+  global bin
+  upvar #0 $map spans
+  for {set slot [expr {$left / $bin}]} {$slot <= ($right - 1) / $bin} {incr slot} {
+    if {![info exists spans($y,$slot)]} continue
+    foreach used $spans($y,$slot) {
+      if {[lindex $used 0] < $right && [lindex $used 1] > $left} {
+        return 0
+      }
+    }
+  }
+  return 1
+}
 
 # A free span of the given width in the row at y, nearest to x and within reach, on the site grid
-proc free_span {y x width reach} {
-  global taken row_at site
+proc free_span {y x width reach careful} {
+  global row_at site
   if {![info exists row_at($y)]} {
     return ""
   }
@@ -90,46 +123,45 @@ proc free_span {y x width reach} {
     set start [expr {$low + (max($x - $reach, $low) - $low) / $site * $site}]
     set stop [expr {min($x + $reach, $high - $width)}]
     for {set left $start} {$left <= $stop} {incr left $site} {
+      if {$best ne "" && abs($left - $x) >= abs($best - $x)} continue
       set right [expr {$left + $width}]
-      set clear 1
-      if {[info exists taken($y)]} {
-        foreach used $taken($y) {
-          if {[lindex $used 0] < $right && [lindex $used 1] > $left} {
-            set clear 0
-            break
-          }
-        }
-      }
-      if {$clear && ($best eq "" || abs($left - $x) < abs($best - $x))} {
-        set best $left
-      }
+      if {![clear_of taken $y $left $right]} continue
+      if {$careful && ![clear_of avoided $y $left $right]} continue
+      set best $left
     }
   }
   return $best
 }
 
-# Places one group around (x, y): cell by cell into the nearest free sites of the rows around it
+# Places one group around (x, y): cell by cell into the nearest free sites of the rows around it, first clear of
+# the worst paths' halos and then beside them. A flop needs the widest gap, which the placed rows often hold only
+# some microns away, so the search widens in steps of 4, 8 and 16 um and as many rows.
 set spare_insts {}
 set spare_area 0.0
 set groups 0
-set low_net ""
+set crowded 0
 proc place_group {x y} {
-  global block dbu row_height group_cells spare_insts spare_area groups taken row_orient
+  global block dbu row_height group_cells spare_insts spare_area groups taken row_orient crowded
   set db [ord::get_db]
   set base [row_of $y]
-  set reach [expr {4 * $dbu}]
   set placed {}
   foreach {kind name} $group_cells {
     set master [$db findMaster ${name}_ASAP7_75t_L]
     set width [$master getWidth]
     set spot ""
-    foreach step {0 1 -1 2 -2 3 -3 4 -4} {
-      set row_y [expr {$base + $step * $row_height}]
-      set left [free_span $row_y $x $width $reach]
-      if {$left ne ""} {
-        set spot [list $left $row_y]
-        break
+    foreach reach {4 8 16} {
+      foreach careful {1 0} {
+        for {set step 0} {$step <= 2 * $reach} {incr step} {
+          set row_y [expr {$base + ($step % 2 ? ($step + 1) / 2 : -$step / 2) * $row_height}]
+          set left [free_span $row_y $x $width [expr {$reach * $dbu}] $careful]
+          if {$left ne ""} {
+            set spot [list $left $row_y]
+            break
+          }
+        }
+        if {$spot ne ""} break
       }
+      if {$spot ne ""} break
     }
     if {$spot eq ""} {
       foreach inst $placed {
@@ -138,11 +170,14 @@ proc place_group {x y} {
       return 0
     }
     lassign $spot left row_y
+    if {!$careful} {
+      incr crowded
+    }
     set inst [odb::dbInst_create $block $master "spare_${groups}_$kind"]
     $inst setOrient $row_orient($row_y)
     $inst setLocation $left $row_y
     $inst setPlacementStatus FIRM
-    lappend taken($row_y) [list $left [expr {$left + $width}]]
+    mark taken $row_y [expr {$row_y + $row_height}] $left [expr {$left + $width}]
     lappend placed $inst
   }
   foreach inst $placed {
@@ -154,7 +189,7 @@ proc place_group {x y} {
   return 1
 }
 
-# Standard-cell area of the function, before any spare
+# Standard-cell area of the function as placed and repaired, before any spare
 set cell_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -209,50 +244,75 @@ for {set first 0} {$first < [llength $ordered]} {incr first $run} {
 }
 set beside [expr {$groups - $on_grid}]
 
-# Connections: every input of a group to its tie-low cell, the flop's clock to the ungated clock and its test
-# enable to scan_en, outputs open. The scan chains take the flops with the rest.
-set clock_net [[$block findBTerm clk] getNet]
-set enable_net [port_net scan_en]
+# Inputs of a group on its tie-low cell, outputs open
 foreach inst $spare_insts {
-  regexp {^spare_(\d+)_} [$inst getName] -> group
-  if {[string match *_low [$inst getName]]} {
+  if {[regexp {^spare_(\d+)_low$} [$inst getName] -> group]} {
     set net [odb::dbNet_create $block "spare_${group}_tie_low"]
     [$inst findITerm L] connect $net
     set low($group) $net
   }
 }
-foreach inst $spare_insts {
-  regexp {^spare_(\d+)_} [$inst getName] -> group
-  set flop [string match *_flop [$inst getName]]
-  foreach term [$inst getITerms] {
-    if {![$term isInputSignal]} continue
-    set pin [[$term getMTerm] getName]
-    if {$flop && $pin eq "CLK"} {
-      $term connect $clock_net
-    } elseif {$flop && $pin eq "SE"} {
-      $term connect $enable_net
-    } elseif {$flop && $pin eq "SI"} {
-      continue
-    } else {
-      $term connect $low($group)
+set function_flops {}
+foreach inst [scan_flops] {
+  if {![string match spare_* [$inst getName]]} {
+    lappend function_flops $inst
+  }
+}
+proc nearest_flop {inst} {
+  global function_flops
+  lassign [centre $inst] x y
+  set best ""
+  foreach flop $function_flops {
+    lassign [centre $flop] fx fy
+    set distance [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $flop
+      set best_distance $distance
     }
   }
-  # The flops stay free of dont-touch, which would stop the tree builder.
-  if {!$flop} {
+  return $best
+}
+set clock_net [[$block findBTerm clk] getNet]
+foreach inst $spare_insts {
+  regexp {^spare_(\d+)_} [$inst getName] -> group
+  if {![string match *_flop [$inst getName]]} {
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal]} {
+        $term connect $low($group)
+      }
+    }
     $inst setDoNotTouch 1
+    continue
   }
+
+  # A spare flop joins the chain just ahead of the nearest function flop and takes its test enable from the same
+  # leaf of the scan_en tree, which placement has already built. The flop stays free of dont-touch, which would
+  # stop the tree builder, and its clock is the ungated one.
+  set next [nearest_flop $inst]
+  set shift_in [[$next findITerm SI] getNet]
+  [$next findITerm SI] disconnect
+  [$inst findITerm SI] connect $shift_in
+  [$next findITerm SI] connect [output_net $inst QN]
+  [$inst findITerm SE] connect [[$next findITerm SE] getNet]
+  [$inst findITerm CLK] connect $clock_net
+  [$inst findITerm D] connect $low($group)
 }
 foreach group [array names low] {
   $low($group) setDoNotTouch 1
 }
+check_placement
 
 puts [format "spares: %d groups, %d on a grid of %.1f um and %d beside %d focus registers" $groups $on_grid \
   [expr {double($pitch) / $dbu}] $beside [llength $chosen]]
 puts [format "spares: %.1f um2 of spares against %.1f um2 of function cells (%.2f%%), %.2f%% of the rows" \
   $spare_area $cell_area [expr {100.0 * $spare_area / $cell_area}] [expr {100.0 * $spare_area / $row_area}]]
+puts [format "spares: %d cells on paths under %s ps of slack kept clear, %d spare cells placed beside them" \
+  [dict size $critical] $::env(SPARE_CRITICAL_SLACK) $crowded]
 set share [expr {100.0 * $spare_area / $cell_area}]
 if {$share < 1.0 || $share > 2.0} {
   error [format "spares: %.2f%% of the cell area, outside 1 to 2%%" $share]
 }
 
+estimate_parasitics -placement
 save_stage spares
+report_stage spares
