@@ -146,7 +146,7 @@ proc leaf_net {leaf target} {
     set net [[$block findBTerm $name] getNet]
     set terms [$net getITerms]
     if {[llength $terms] == 1 && [string match BUF* [[[[lindex $terms 0] getInst] getMaster] getName]]} {
-      set net [[[lindex $terms 0] getInst] findITerm Y] getNet]
+      set net [[[[lindex $terms 0] getInst] findITerm Y] getNet]
     }
   }
   if {$net eq "NULL"} {
