@@ -80,8 +80,8 @@ check-flat-timing: $(T)/final.done $(E)/final.done
 	  --tile-def $(T)/dpd_tile.final.def $(addprefix --lef ,$(LEFS) $(SRAM_LEFS)) --rules $(KIT)/rcx_patterns.rules \
 	  $(TIMING_LIBS) --work $(CHECKS_BUILD)/flat_timing/final
 
-check-flat-timing-placed: $(T)/place.done $(P)/place.done
-	$(PYTHON) scripts/check_flat_timing.py --top-netlist $(P)/dpd_top.place.v --tile-netlist $(T)/dpd_tile.place.v \
+check-flat-timing-placed: $(T)/spares.done $(P)/spares.done
+	$(PYTHON) scripts/check_flat_timing.py --top-netlist $(P)/dpd_top.spares.v --tile-netlist $(T)/dpd_tile.spares.v \
 	  --no-parasitics $(TIMING_LIBS) --work $(CHECKS_BUILD)/flat_timing/place
 
 # For comparison, no check: the top's boundary and port groups with the tiles and memories by their timing views

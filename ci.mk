@@ -64,8 +64,8 @@ ci-eco: ci-flow
 
 # Constraints and taps on each placed layout
 ci-early: ci-flow
-	signoff run signoff/dpd_tile.toml --early $(T)/dpd_tile.place.def --out $(CI)/dpd_tile.early -j $(SIGNOFF_JOBS)
-	signoff run signoff/dpd_top.toml --early $(P)/dpd_top.place.def --out $(CI)/dpd_top.early -j $(SIGNOFF_JOBS)
+	signoff run signoff/dpd_tile.toml --early $(T)/dpd_tile.spares.def --out $(CI)/dpd_tile.early -j $(SIGNOFF_JOBS)
+	signoff run signoff/dpd_top.toml --early $(P)/dpd_top.spares.def --out $(CI)/dpd_top.early -j $(SIGNOFF_JOBS)
 
 # Negative slack of the last stage must stand in signoff/pending
 ci-slack: ci-flow
