@@ -7,7 +7,7 @@ VERILATE = verilator --binary --timing -j $(CI_THREADS) -Wno-fatal -Wno-lint -Wn
   --x-assign unique
 
 .PHONY: ci ci-steps ci-python ci-units ci-function ci-function-tile ci-function-top ci-flow ci-early ci-slack \
-  ci-layout-checks ci-equiv ci-eco
+  ci-layout-checks ci-equiv ci-eco bubble-steps bubble-steps-fails
 
 include tools/xcheck.mk
 include checks.mk
@@ -20,8 +20,8 @@ ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) -Otarget ci-steps
 	@echo "ci: all steps passed"
 
-ci-steps: ci-flow ci-function-top ci-function-tile ci-python ci-units xcheck ci-early check-floorplan \
-  check-floorplan-fails check-clock-tree ci-equiv ci-slack ci-layout-checks ci-eco
+ci-steps: ci-flow ci-function-top ci-function-tile ci-python ci-units bubble-steps bubble-steps-fails xcheck ci-early \
+  check-floorplan check-floorplan-fails check-clock-tree ci-equiv ci-slack ci-layout-checks ci-eco
 
 ci-python:
 	$(PYTHON) -m pytest -q model scripts
@@ -42,6 +42,16 @@ $(CI)/%.pass: FORCE
 	$(CI)/$*/V$* +verilator+rand+reset+2 > $(CI)/$*.log 2>&1 || { tail -20 $(CI)/$*.log; exit 1; }
 	@grep -q '^BENCH PASS' $(CI)/$*.log && ! grep -q 'BENCH FAIL' $(CI)/$*.log || { tail -20 $(CI)/$*.log; exit 1; }
 	@touch $@
+
+# Bubble steps after every frame's last column, counted by tb/dpd_bubble_check.sv in the pipe control. Sign-off's
+# bench may not reach inside the design, so the check runs in a build of the top's bench of its own, on every run of
+# the design description. The second target gives it a wrong count, and the workload run must stop on it.
+bubble-steps:
+	$(PYTHON) formal/premise_bench.py --checks tb/dpd_bubble_check.sv --out $(CI)/bubble_steps --threads $(CI_THREADS)
+
+bubble-steps-fails:
+	$(PYTHON) formal/premise_bench.py --checks tb/dpd_bubble_check.sv --out $(CI)/bubble_steps_fails \
+	  --threads $(CI_THREADS) --run "+test=workload +bubble_steps=45" --expect "bubble steps: frame 0 took 46 "
 
 # Sign-off's function checks: the bench on the RTL at both levels, coverage and mutants
 ci-function: ci-function-tile ci-function-top
