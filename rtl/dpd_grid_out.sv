@@ -177,13 +177,19 @@ module dpd_grid_out (
   assign grid_data = fifo[read_ptr][63:0];
   assign grid_last = fifo[read_ptr][64];
 
-  // Bank and FIFO indexes in range; the bank copies have no reset, so only a used read counts
+  // Bank and FIFO indexes in range; the bank copies have no reset, so only a used read counts. The checks wait
+  // for a first reset, because a random start can hold any index; reset_seen is read by nothing else, so synthesis
+  // drops it with the assertions.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && read_valid[TAGS-2]) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (reset_seen && rst_n && read_valid[TAGS-2]) begin
       assert ($isunknown(read_set[TAGS-2]) || read_set[TAGS-2] <= 2'd2)
         else $error("iter_rdata index read_set %0d outside [2:0]", read_set[TAGS-2]);
     end
-    if (rst_n) begin
+    if (reset_seen && rst_n) begin
       assert ($isunknown(read_ptr) || read_ptr <= 2'd2)
         else $error("fifo index read_ptr %0d outside [0:2]", read_ptr);
     end

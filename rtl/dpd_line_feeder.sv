@@ -515,10 +515,15 @@ module dpd_line_feeder
     end
   end
 
-  // Tap indexes inside the tap arrays whenever the chain moves. An unknown index passes, so that the four-state
-  // check can start before the first reset.
+  // Tap indexes inside the tap arrays whenever the chain moves. The checks wait for a first reset, because a
+  // random start can hold any distance; reset_seen is read by nothing else, so synthesis drops it with the
+  // assertions. An unknown index passes as well.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && chain_en) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (reset_seen && rst_n && chain_en) begin
       for (int j = 0; j < LANES; j++) begin
         assert ($isunknown(main_distance) || HISTORY*LANES+j-int'(main_distance) inside {[0:TAPS-1]})
           else $error("main_tap_col index %0d outside [0:%0d]", HISTORY*LANES+j-int'(main_distance), TAPS-1);

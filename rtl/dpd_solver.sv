@@ -479,13 +479,19 @@ module dpd_solver (
 
   assign write_valid = stage_valid[STAGES-1];
 
-  // Bank indexes inside the read data wherever a read is used; the set copies have no reset
+  // Bank indexes inside the read data wherever a read is used; the set copies have no reset. The checks wait for
+  // a first reset, because a random start can hold any set; reset_seen is read by nothing else, so synthesis drops
+  // it with the assertions.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n && track_fetch[TRACK-2]) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (reset_seen && rst_n && track_fetch[TRACK-2]) begin
       assert ($isunknown(fetch_set) || fetch_set <= 2'd2)
         else $error("iter_rdata index fetch_set %0d outside [2:0]", fetch_set);
     end
-    if (rst_n && track_compute[TRACK-1]) begin
+    if (reset_seen && rst_n && track_compute[TRACK-1]) begin
       assert ($isunknown(here_set) || here_set <= 2'd2)
         else $error("sum_rdata index here_set %0d outside [2:0]", here_set);
     end

@@ -478,9 +478,14 @@ module dpd_splat
     end
   end
 
-  // Set indexes inside set_ready out of reset
+  // Set indexes inside set_ready out of reset. The checks wait for a first reset, because a random start can hold
+  // any set; reset_seen is read by nothing else, so synthesis drops it with the assertions.
+  logic reset_seen = 1'b0;
+
   always @(posedge clk) begin
-    if (rst_n) begin
+    if (!rst_n)
+      reset_seen <= 1'b1;
+    if (reset_seen && rst_n) begin
       assert ($isunknown(cell_set) || cell_set <= 2'd2)
         else $error("set_ready index cell_set %0d outside [2:0]", cell_set);
       assert ($isunknown(next_set) || next_set <= 2'd2)
