@@ -489,9 +489,12 @@ every tile's ``pipe_en``, so that all stages see it in the same cycle, Ls = 3
 cycles after it was computed (``ADV_LAT`` in ``dpd_pkg``): one register in the
 pipe control, one near each tile's north edge and one inside the tile. The
 running-best records trail their left columns by ``BEST_LAG`` = 12 steps, the
-same in every tile. After a frame's last column the pipe control sends 45
-bubble steps (all flags 0), which is the feeder's two stages, 16 tile steps,
-``BEST_LAG`` and a margin, so that every result leaves ``u_tile_7``.
+same in every tile. After a frame's last column the pipe control sends 46
+bubble steps (all flags 0), so that every result leaves ``u_tile_7``. They
+are the feeder's two stages, 16 tile steps, ``BEST_LAG`` and a margin of 16
+steps. The frame's last result needs 30 + D of them, where D is the left
+stream's delay of the frame gap (Frame sequence), so a frame at base -8 needs
+33 and 13 are left in hand.
 
 The east units count what is still in flight. A decision to advance in cycle
 t loads a result into the output buffer or the splat's queue at the end of

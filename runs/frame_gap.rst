@@ -252,13 +252,109 @@ workload run with exit status 1:
    BENCH FAIL at cycle 58037: segment 0: frame 0 kept s_axis_tready low for 43675 cycles
      after its last pixel beat, expected 43175 (1 errors in all)
 
+Bubble steps
+------------
+
+The specification (Advance enable) had the pipe control send 45 bubble steps
+after a frame's last column. The RTL sends 46: the feeder's two stages, 16
+tile steps, ``BEST_LAG`` (12) and a margin of 16. No port shows the advance
+enable, and sign-off's bench may not reach inside the design, so we count the
+steps in ``tb/dpd_bubble_check.sv``, which is bound into the top and built
+with the top's bench in a folder of its own (``make bubble-steps``). For every
+frame it counts the advances that take a column, then the advances without
+one up to the last beat of the frame's grid packet, a reset or the next
+frame's first column. The solver starts only after the frame's last result,
+so the bubble steps are over by the grid packet. The check prints both
+counts on a ``BUBBLE_STEPS`` line and asserts the bubble count against the
+specification's figure, which ``+bubble_steps=N`` can replace.
+
+All eight runs passed with 46 bubble steps on each of their 22 frames
+(random start values, seed 1). Each frame's count closed at the end of its
+grid packet, except the third of the ``reset`` run, which a reset cut in
+mid-packet:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - frames
+     - column steps
+     - bubble steps
+   * - ``workload``
+     - 1
+     - 12,288
+     - 46
+   * - ``widths``
+     - 3
+     - 8,016, 15,384, 16,392
+     - 46 each
+   * - ``reset``
+     - 4 (segment 1 is cut before its last column)
+     - 6,144, 8,192, 6,144, 6,144
+     - 46 each
+   * - ``backpressure``, ``bases``, ``grid``, ``malformed``, ``shifts``
+     - 1, 3, 4, 3, 3
+     - 6,144 each
+     - 46 each
+
+To settle which figure is right we ran scratch copies of the pipe control
+with a smaller margin, built the same way with ``+bubble_steps`` set to the
+copy's count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bubble steps
+     - runs
+     - result
+   * - 30
+     - ``workload``, ``widths``
+     - both stop on the watchdog with result beats missing (``workload``:
+       12,286 of 13,824 output beats)
+   * - 31
+     - ``workload``
+     - stops on the watchdog, 12,287 of 13,824 output beats
+   * - 32
+     - all eight
+     - six pass. ``bases`` and ``malformed`` lose the last results of their
+       frame at base -8 and stop on the watchdog.
+   * - 33
+     - all eight
+     - pass
+   * - 46 (the RTL)
+     - all eight
+     - pass
+
+The counts fit 30 + D bubble steps for the frame's last result, where D is
+the left stream's delay (2 at base -4, 3 at base -8): the left columns of
+the frame's last D beats enter the chain only during the bubble steps. Both 45
+and 46 are enough, so we kept the RTL, whose netlists stay as they are, and
+corrected the specification: it now gives 46 with its margin and the 30 + D
+that a frame needs. The tile's workload run was not changed (see "Open").
+
+With ``+bubble_steps=45`` the workload run stops at the end of the grid
+packet with exit status 1 and without ``BENCH PASS`` (``make
+bubble-steps-fails``, which requires this message):
+
+.. code-block:: text
+
+   BUBBLE_STEPS frame 0: 12288 column steps, then 46 bubble steps up to the grid packet's end, expected 45
+   [43004000] %Error: dpd_bubble_check.sv:36: Assertion failed in dpd_tb.dut.bubble_check.close_frame:
+     bubble steps: frame 0 took 46 after its last column, expected 45
+
+The scratch copy that sends 45 stopped the same way against the check's
+46 (``took 45 after its last column, expected 46``).
+
 Open
 ----
 
-* The pipe control sends 46 bubble steps after a frame's last column (the
-  workload frame took 12,334 advances for its 12,288 column beats), while the
-  specification (Advance enable) and the tile's workload run have 45. This
-  does not change G, and it was left as it is.
+* The tile's workload run (``tests/gen_tile_cases.py``) still plays 45 bubble
+  steps after the frame's 12,288 column steps and two steps of the left
+  stream's delay, 12,335 steps in all, while the top's chain takes the
+  12,288 column steps and 46 bubble steps, 12,334 in all. The run spans the
+  frame period either way, so the extra step takes the place of one idle
+  cycle. It was left as it is, since the tile's cases and power figures come
+  from this run.
 * Only P = 3 was run, with heights of 24, 32 and 48 rows and N from 0 to 3.
 * The lower bound under sink stalls was seen on one frame only.
 * The tile's mutants were not drawn again on the new cases.

@@ -1,4 +1,4 @@
-// Bubble steps after each frame's last column, bound into the pipe control
+// Bubble steps after each frame's last column, bound into the top
 
 module dpd_bubble_check (
   input logic clk,
@@ -6,7 +6,11 @@ module dpd_bubble_check (
   input logic rst_top_n,
   input logic col_avail,
   input logic col_last,
-  input logic advance
+  input logic advance,
+  input logic m_axis_tvalid,
+  input logic m_axis_tready,
+  input logic m_axis_tuser,
+  input logic m_axis_tlast
 );
 
   // Advance enable in the specification, or +bubble_steps=N
@@ -17,7 +21,7 @@ module dpd_bubble_check (
   int columns = 0;
   int bubbles = 0;
   int judged = 0;
-  bit flushing = 1'b0;
+  bit counting = 1'b0;
   bit reset_seen = 1'b0;
 
   initial begin
@@ -35,38 +39,42 @@ module dpd_bubble_check (
     frame++;
     columns = 0;
     bubbles = 0;
-    flushing = 1'b0;
+    counting = 1'b0;
   endfunction
 
-  // The port's reset reaches rst_top_n two cycles later, and counting starts with it.
+  // The solver starts only after the frame's last result, so the bubble steps have ended when the grid packet
+  // does. A reset or the next frame's first column closes the count too.
   always @(posedge clk) begin
     if (!rst_n)
       reset_seen <= 1'b1;
 
     if (reset_seen && !rst_top_n) begin
-      if (flushing)
+      if (counting)
         close_frame("a reset");
       columns = 0;
       bubbles = 0;
-    end else if (reset_seen && advance) begin
-      if (col_avail && flushing)
+    end else if (reset_seen) begin
+      if (advance && col_avail && counting)
         close_frame("the next frame");
-      if (col_avail) begin
+      if (advance && col_avail) begin
         columns++;
-        flushing = col_last;
-      end else if (flushing) begin
+        counting = col_last;
+      end else if (advance && counting) begin
         bubbles++;
       end
+      if (counting && m_axis_tvalid && m_axis_tready && m_axis_tuser && m_axis_tlast)
+        close_frame("the grid packet's end");
     end
   end
 
+  // Both fail after BENCH PASS, so only the log shows them.
   final begin
-    if (flushing)
-      close_frame("the end of the run");
+    if (counting)
+      $error("bubble steps: frame %0d took %0d and sent no grid packet before the end of the run", frame, bubbles);
     if (judged == 0)
-      $error("bubble steps: no frame reached its last column");
+      $error("bubble steps: no frame was judged");
   end
 
 endmodule
 
-bind dpd_pipe_ctrl dpd_bubble_check bubble_check (.*);
+bind dpd_top dpd_bubble_check bubble_check (.*);
