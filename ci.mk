@@ -43,7 +43,7 @@ $(CI)/%.pass: FORCE
 	@grep -q '^BENCH PASS' $(CI)/$*.log && ! grep -q 'BENCH FAIL' $(CI)/$*.log || { tail -20 $(CI)/$*.log; exit 1; }
 	@touch $@
 
-# Bubble steps after every frame's last column, counted by tb/dpd_bubble_check.sv in the pipe control. Sign-off's
+# Bubble steps after every frame's last column, counted by tb/dpd_bubble_check.sv bound into the top. Sign-off's
 # bench may not reach inside the design, so the check runs in a build of the top's bench of its own, on every run of
 # the design description. The second target gives it a wrong count, and the workload run must stop on it.
 bubble-steps:

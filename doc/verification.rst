@@ -103,6 +103,15 @@ sign-off's bench may not bind into the design, that file runs in a build of
 the top's bench of its own, over all eight runs. The run record "Mutants at
 the top" lists the units, the premises and what the proofs leave out.
 
+The bubble steps after a frame's last column (Advance enable) show at no
+port either. ``tb/dpd_bubble_check.sv``, bound into the top and built the
+same way (``make bubble-steps``), counts for every frame the advances that
+take a column and the bubble steps after the last one, prints them on a
+``BUBBLE_STEPS`` line and asserts the specification's count. Every frame of
+the eight runs meets it, and ``make bubble-steps-fails`` requires the
+workload run to stop when the check expects one step fewer (run record
+"Frame gap").
+
 Tile testbench
 --------------
 
@@ -168,8 +177,11 @@ beat. The workload frame has B = 256, and its configuration beat sets base -4
 and N = 2, so G is 43,675 cycles, as the top testbench measured on this frame
 (commit 54c51d4), and the frame period is 55,963 cycles. The run spans that
 period from its first step. Its 12,335 steps carry the frame's 12,288 column
-beats, two beats of the left stream's delay and the 45 bubble steps. After
-them the pipe control has no column to send (Advance enable), so the tile
+beats, two beats of the left stream's delay and 45 bubble steps. The top's
+chain takes the same frame in 12,334 steps, 12,288 column steps and 46
+bubble steps with the delay among them, so the tile's run holds one step
+more and one idle cycle less (run record "Frame gap"). After the bubble
+steps the pipe control has no column to send (Advance enable), so the tile
 stays idle until the grid packet has gone. The generator computes G from the
 configuration beat and writes the remaining 43,628 cycles into the case, and
 the bench plays them after the control lines with ``rst_n`` high and
@@ -277,7 +289,8 @@ stays in range wherever the read is used, so every bench run on the RTL
 carries the checks: the eight runs of the top testbench, in sign-off's bench
 and coverage too, the grid unit bench and the four-state reset check. The
 mutant runs, which simulate a rewritten copy of the design, and the
-gate-level runs do not. The four-state reset check currently fails on three
-of these checks before the first reset, while the sets are still unknown, and
-the top testbench does so with some seeds of random start values (run record
-"Range checks").
+gate-level runs do not. Each module's checks wait for a clock edge with its
+``rst_n`` low, because a run from unknown or random start values holds any
+index before the first reset. With that, the four-state reset check and the
+top testbench from random start values pass, and a broken copy still stops
+on each check (run record "Range checks").

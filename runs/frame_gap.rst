@@ -268,10 +268,10 @@ so the bubble steps are over by the grid packet. The check prints both
 counts on a ``BUBBLE_STEPS`` line and asserts the bubble count against the
 specification's figure, which ``+bubble_steps=N`` can replace.
 
-All eight runs passed with 46 bubble steps on each of their 22 frames
-(random start values, seed 1). Each frame's count closed at the end of its
-grid packet, except the third of the ``reset`` run, which a reset cut in
-mid-packet:
+On commit 4bd58ad all eight runs passed with 46 bubble steps on each of
+their 22 frames (random start values, seed 1). Each frame's count closed at
+the end of its grid packet, except the third of the ``reset`` run, which a
+reset cut in mid-packet:
 
 .. list-table::
    :header-rows: 1
@@ -298,8 +298,11 @@ mid-packet:
      - 46 each
 
 To settle which figure is right we ran scratch copies of the pipe control
-with a smaller margin, built the same way with ``+bubble_steps`` set to the
-copy's count:
+with a smaller margin, built the same way with the check of commit b758352,
+which was bound into the pipe control and closed a count at the next frame
+or at the end of the run. The runs with 32 and 33 steps gave the check the
+copy's count with ``+bubble_steps``. The verdicts below are the testbench's
+own:
 
 .. list-table::
    :header-rows: 1
@@ -342,8 +345,8 @@ bubble-steps-fails``, which requires this message):
    [43004000] %Error: dpd_bubble_check.sv:36: Assertion failed in dpd_tb.dut.bubble_check.close_frame:
      bubble steps: frame 0 took 46 after its last column, expected 45
 
-The scratch copy that sends 45 stopped the same way against the check's
-46 (``took 45 after its last column, expected 46``).
+The copy with a margin of 15, which sends 45, stopped the same way against
+the check as committed (``took 45 after its last column, expected 46``).
 
 Open
 ----

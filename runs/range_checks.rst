@@ -95,13 +95,13 @@ the range -8 to +8, and base -8 rounds up to ``main_distance`` 9, which puts
 lane 0 at exactly tap 0. ``other_distance`` is the rounding remainder, 0 to 2.
 All sets in the grid count 0, 1, 2 and wrap.
 
-The checks in the RTL have one premise fewer than the bound checks had. Those
-started one cycle after the first clock edge with the module's reset low,
-while these hold in every cycle with ``rst_n`` high, before the first reset
-too. The grid unit bench drives the modules' ``rst_n`` itself and starts it
-low. Sign-off's bench starts every register at 0, so the top's copy of the
-reset is low at the first edge as well. A run that starts from unknown or
-random values can fail before the first reset (see "Open").
+Up to commit 837dd5c the checks in the RTL had one premise fewer than the
+bound checks had. Those started one cycle after the first clock edge with
+the module's reset low, while these held in every cycle with ``rst_n`` high,
+before the first reset too, so a run from random start values could fail at
+time 0. Since that commit each of the four modules holds its checks until a
+clock edge has seen its ``rst_n`` low, as the bound checks did (see "Before
+the first reset").
 
 Where they run
 --------------
@@ -138,7 +138,8 @@ uncommitted change.
      - ``BENCH PASS``
    * - four-state reset check (``make xcheck``)
      - all ten
-     - **fails** before the first reset
+     - failed before the first reset at commit f126c44, passes since commit
+       80b4616, which lets an unknown index pass
    * - tile testbench
      - none
      - the tile holds none of the reads
@@ -316,39 +317,104 @@ Every failing run exited with status 1 and without ``BENCH PASS``. The six
 changes in the splat, solver and grid reader also failed the grid unit bench
 with the same messages, and that bench passed on the copy without a plusarg.
 
+Before the first reset
+----------------------
+
+The checks in the RTL fired before the first reset wherever a run started
+with random values, because their only premise was the modules' ``rst_n``.
+In ``dpd_top`` that is ``rst_top_n``, two registers after the port, without
+reset, so it can be high at the first clock edges while the sets are still
+random. The four-state reset check failed on them at commit f126c44, on
+unknown sets, until commit 80b4616 let an unknown index pass. The top
+testbench built as above, with ``+verilator+rand+reset+2``, still failed the
+workload run at time 0 with 6 of the seeds 1 to 24, on random sets.
+
+Commit 837dd5c adds a flag ``reset_seen`` to each of the four modules. It
+starts at 0 from its declaration, is set by the first clock edge with
+``rst_n`` low, and gates every check of the module beside the premise of the
+table above. Nothing but the checks reads it, so synthesis removes it. The
+four-state check starts it at 0 as well, and an unknown index still passes
+the check, as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run, built as above
+     - commit 4577c77
+     - commit 837dd5c
+   * - ``workload``, ``+verilator+rand+reset+2``, seeds 1 to 24
+     - 18 pass. Seeds 2, 13, 19, 20, 21 and 22 stop at time 0 on
+       ``fifo index read_ptr 3``, ``iter_rdata index read_set 3`` or
+       ``sum_rdata index here_set 3``.
+     - 24 pass
+   * - all eight runs, seed 1, with and without random start values
+     - pass
+     - pass, no assertion message
+   * - the eight broken copies of "Failing runs", random start values,
+       seed 1
+     - not run
+     - each stops on its own check, at the time and with the first message
+       of that table, exit status 1 and no ``BENCH PASS``
+   * - the broken copy without a plusarg, ``workload``, random start values
+     - not run
+     - ``BENCH PASS``
+   * - four-state reset check (``make xcheck``)
+     - pass
+     - pass, 4 of 4 cycles before reset with unknown outputs, no assertion
+       message
+   * - grid unit bench and the other unit benches (``make ci-units``)
+     - not run
+     - pass
+
+Sign-off's function checks on the RTL of commit 837dd5c gave the same
+verdicts as before, and the flags' lines and branches are all covered:
+
+.. code-block:: text
+
+   signoff run signoff/dpd_top.toml --only lock,design,bench,coverage,mutants --out (scratch folder) -j 4
+   PASS  design       14 of 14 items passed, 1 s
+   PASS  bench        11 of 11 items passed, 40 s
+   PASS  coverage     3 of 3 items passed, 42 s
+   OPEN  mutants      1 of 2 items passed, 843 s
+
+Coverage counts 1,289 of 1,295 lines and 504 of 507 branches (1,277 of 1,283
+and 496 of 499 before), with the same three clamps of the input stream
+uncovered. The mutant draw caught 23 of 30 with the same seven survivors
+(7, 9, 11, 12, 14, 22 and 27), and every control mutant was caught. The
+lock check had nothing to compare in this tree and is left out above.
+
+The broken copy is the one of "Failing runs", made again on the RTL of
+commit 837dd5c (eight plusargs, one change each). Its first messages now
+name the lines of that commit, for example ``dpd_splat.sv:492`` for
+``next_set``.
+
+Synthesis must not see the flags. We synthesized the top with the flow's
+script, libraries and constraints against the tile's SS view of run 10, at
+four threads, once from the RTL of commit 4577c77 and once from that of
+commit 837dd5c. The first gave the cell report of run 10. The netlists, cell
+reports and timing reports of the two are the same byte for byte, and so is
+the equivalence check's reference of the top. Synthesis warns once for each
+flag that cells do not hold its start value, and its register record and the
+stages that guide the equivalence check list the four flags as removed
+because nothing reads them. Apart from run times and those lines, nothing
+differs.
+
+The formal proofs read the RTL with yosys-slang after the range assertions'
+``$isunknown`` terms are replaced by 1'b1. Read that way, each of the four
+modules alone has one more flip-flop, the flag, which only feeds the
+assertion cells. With the formal cells removed, the four modules have the
+same cells and wires at both commits. ``make mutant-proofs`` passed on the
+RTL of commit 837dd5c (6 min 14 s at ``-j 2``): the seven proofs pass, their
+must-fail cases fail, the premises hold on all eight runs and each premise
+check fires on its bad input.
+
 Open
 ----
 
-The checks in the RTL fire before the first reset wherever a run starts with
-unknown or random values, because their only premise is the modules'
-``rst_n``. In ``dpd_top`` that is ``rst_top_n``, two registers after the
-port, without reset, so it can be high at the first clock edges while the
-sets are still unknown or random.
-
-* The four-state reset check fails at commit f126c44, so ``make ci`` fails at
-  its ``xcheck`` step. Its bench holds ``rst_n`` high for the first cycles
-  from an unknown start, on purpose, and an immediate assertion whose
-  expression is unknown fails. The splat's two checks and the read pointer's
-  check fired at each of the five clock edges before the reset reached them,
-  with ``set_ready index cell_set x outside [2:0]``, ``set_ready index
-  next_set x outside [2:0]`` and ``fifo index read_ptr x outside [0:2]``. The
-  simulator exited with status 1, so the target failed although the bench's
-  own verdict was ``BENCH PASS``. The check passed on the RTL of the commit
-  before f126c44.
-* The top testbench built as above, with ``+verilator+rand+reset+2``, failed
-  the workload run with 6 of the seeds 1 to 24 (``+verilator+seed+N``) at
-  time 0, with ``fifo index read_ptr 3``, ``iter_rdata index read_set 3`` or
-  ``sum_rdata index here_set 3``. Seed 1 passed. Sign-off's bench starts
-  every register at 0, where ``rst_top_n`` is low, so it is not affected.
-
-A fix needs an RTL change, which this record does not make. A scratch copy in
-which each of the four blocks checks only after a first clock edge with
-``rst_n`` low, as the bound checks did (a flag that starts at 0 and is set by
-that edge), passed the four-state reset check with no error, the workload run
-with all 24 seeds and all eight runs, and failed with each of the eight
-changes above (one run each). It was not run through synthesis.
-
-No check fired in a normal run, so none of the nine reads was seen out of
-range. The checks judge only the states that the runs reach, and no proof
-covers every reachable state. The mutant runs and the gate-level runs do not
-carry them.
+* No check fired in a normal run, so none of the nine reads was seen out of
+  range. The checks judge only the states that the runs reach, and no proof
+  covers every reachable state. The mutant runs and the gate-level runs do
+  not carry them.
+* The checks are quiet until their module's first reset. A design whose
+  reset never reaches a module leaves that module unchecked.
