@@ -415,6 +415,17 @@ $(E)/dpd_top.png: $(E)/final.done flow/picture.tcl
 	  RESOLUTION=$(TOP_PICTURE_RESOLUTION) PICTURE=$@ openroad -gui -exit flow/picture.tcl > $(E)/picture.log 2>&1 || \
 	  { tail $(E)/picture.log; exit 1; }
 
+# The top's stream-input strip after the spares stage, with the spares and the worst placed path marked
+SPARES_PICTURE_AREA ?= 0 150 350 262
+spares-picture: $(P)/dpd_top.spares_strip.png
+
+$(P)/dpd_top.spares_strip.png: $(P)/spares.done flow/picture_spares.tcl scripts/worst_path_cells.tcl
+	@$(call run,$(P)/worst_path.log,env $(TOP_ENV) STAGE_IN=$(P)/dpd_top.spares.odb PATH_CELLS=$(P)/worst_path_cells.txt \
+	  $(LAYOUT) scripts/worst_path_cells.tcl)
+	env QT_QPA_PLATFORM=offscreen KIT=$(KIT) MACRO_LEFS="$(SRAM_LEFS) $(T)/dpd_tile.lef" DEF=$(P)/dpd_top.spares.def \
+	  PATH_CELLS=$(P)/worst_path_cells.txt AREA="$(SPARES_PICTURE_AREA)" RESOLUTION=0.125 PICTURE=$@ \
+	  openroad -gui -exit flow/picture_spares.tcl > $(P)/spares_picture.log 2>&1 || { tail $(P)/spares_picture.log; exit 1; }
+
 # Equivalence of the final netlists with the RTL
 include tools/equiv.mk
 
