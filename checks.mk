@@ -5,6 +5,7 @@
 #   make check-implementation CHECK_STAGE=place  the same on another stage's files (flat timing aside)
 #   make check-flat-timing-placed              flat timing of the placed netlists, without parasitics
 #   make test-checks                           the checks' own tests, bad inputs included
+#   make power-breakdown                       power by group and unit from the sign-off runs' power checks
 
 CHECK_STAGE ?= final
 # The top's final layout of the release is the ECO's; other stages are the base's
@@ -18,7 +19,7 @@ SRAM_MODELS := models/fakeram_256x128.v models/fakeram7_2048x39.v
 .PHONY: check-implementation check-neighbour-nets check-slvt-share check-tile-slvt-share check-top-slvt-share \
   check-hold-buffers check-tile-hold-buffers check-top-hold-buffers check-utilization check-tile-utilization \
   check-top-utilization check-scan-shift check-tile-scan-shift check-top-scan-shift check-flat-timing \
-  check-flat-timing-placed flat-timing-by-views test-checks
+  check-flat-timing-placed flat-timing-by-views test-checks power-breakdown
 
 check-implementation: check-neighbour-nets check-slvt-share check-hold-buffers check-utilization check-scan-shift \
   check-flat-timing
@@ -96,6 +97,40 @@ flat-timing-by-views: $(T)/views.done $(E)/final.done
 	env $(VIEWS_ENV) CORNER=ff CHECKS=min LIBS="$(FF_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ff.lib" \
 	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/top_timing_by_views.tcl \
 	  > $(CHECKS_BUILD)/flat_timing/views/ff.log 2>&1
+
+# Power of both levels by group and by unit, from the power checks of the sign-off runs in SIGNOFF_OUT. The timer
+# reads each run's activity again, with the run's own views of the memories and tiles, for the internal power of
+# the register and memory clock pins, which the run's instance figures leave inside those cells. The top's run
+# adds the limits' fixed memory power, and counts the tiles at zero unless the tile's run passed whole, so the
+# tile's run gives them. Nothing here rebuilds a layout or runs sign-off.
+POWER_BUILD := build/power_breakdown
+POWER_TILE_RUN = $(SIGNOFF_OUT)/dpd_tile
+POWER_TOP_RUN = $(SIGNOFF_OUT)/dpd_top_eco
+POWER_ARGS = $(addprefix --lef ,$(LEFS) $(SRAM_LEFS) $(T)/dpd_tile.lef)
+
+power-breakdown:
+	mkdir -p $(POWER_BUILD)
+	env LEFS="$(LEFS)" LIBS="$(TT_CELLS)" NETLIST=$(T)/dpd_tile.final.v DESIGN=dpd_tile \
+	  SDC="$(POWER_TILE_RUN)/power/mode.sdc $(POWER_TILE_RUN)/power/ports.sdc" SPEF=$(POWER_TILE_RUN)/parasitics/TT.spef \
+	  ACTIVITY=$(POWER_TILE_RUN)/activity/activity.tcl OUT=$(POWER_BUILD)/dpd_tile.clock_pins.tsv \
+	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_pin_power.tcl \
+	  > $(POWER_BUILD)/dpd_tile.clock_pins.log 2>&1
+	env LEFS="$(LEFS) $(SRAM_LEFS) $(T)/dpd_tile.lef" LIBS="$(TT_CELLS) $(wildcard $(POWER_TOP_RUN)/power/macro*.lib)" \
+	  NETLIST=$(E)/dpd_top.final.v DESIGN=dpd_top \
+	  SDC="$(POWER_TOP_RUN)/power/mode.sdc $(POWER_TOP_RUN)/power/ports.sdc" \
+	  SPEF=$(POWER_TOP_RUN)/parasitics/TT.spef ACTIVITY=$(POWER_TOP_RUN)/activity/activity.tcl \
+	  OUT=$(POWER_BUILD)/dpd_top.clock_pins.tsv \
+	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_pin_power.tcl \
+	  > $(POWER_BUILD)/dpd_top.clock_pins.log 2>&1
+	$(PYTHON) scripts/power_breakdown.py --run $(POWER_TILE_RUN) --netlist $(T)/dpd_tile.final.v \
+	  --def $(T)/dpd_tile.final.def $(POWER_ARGS) --level dpd_tile --clock-pins $(POWER_BUILD)/dpd_tile.clock_pins.tsv \
+	  > $(POWER_BUILD)/dpd_tile.rst
+	$(PYTHON) scripts/power_breakdown.py --run $(POWER_TOP_RUN) --netlist $(E)/dpd_top.final.v \
+	  --def $(E)/dpd_top.final.def $(POWER_ARGS) --level dpd_top --title '``dpd_top`` after the ECO' \
+	  --limits signoff/dpd_top.limits.toml --tile-run $(POWER_TILE_RUN) \
+	  --clock-pins $(POWER_BUILD)/dpd_top.clock_pins.tsv > $(POWER_BUILD)/dpd_top.rst
+	cat $(POWER_BUILD)/dpd_tile.rst $(POWER_BUILD)/dpd_top.rst > build/power_breakdown.rst
+	@echo "power-breakdown: wrote build/power_breakdown.rst"
 
 test-checks:
 	$(PYTHON) -m pytest -q scripts/test_layout_checks.py scripts/test_check_scan_shift.py \
