@@ -242,8 +242,43 @@ the top, the macros.
      - 0
      - 8,184
      - sign-off FAIL: frozen (removed nets unlisted) and one slew; mutants pending (`eco.rst`_, `release11.rst`_)
+   * - 11
+     - release 1.1 (commit 5e85b63): spares after the timing-driven
+       placement, range assertions held until a first reset
+     - tile
+     - +3.5 (sign-off +5.1)
+     - 0
+     - +5.8 (sign-off +5.9)
+     - 0
+     - 0
+     - 5,747
+     - sign-off PASS, also with ``--release`` (`spares_cost.rst`_,
+       `release11.rst`_)
+   * - 11
+     -
+     - top
+     - +24.6 (sign-off +25.8)
+     - 0
+     - +3.3 (sign-off +1.5)
+     - 1, then 2 after the repair
+     - 0
+     - 8,165
+     - sign-off OPEN: mutants, on the pending list (`release11.rst`_)
+   * - 11
+     - ECO of release 1.1 on the top of run 11, trials judged on slew and
+       load too
+     - top, ECO
+     - +24.6 (sign-off +25.3)
+     - 0
+     - +3.3 (sign-off +1.5)
+     - not run (15 nets routed again, 4 removed)
+     - 0
+     - 8,165
+     - sign-off OPEN: mutants, on the pending list; frozen and electrical
+       pass (`eco.rst`_, `release11.rst`_)
 
 .. _spares.rst: spares.rst
+.. _spares_cost.rst: spares_cost.rst
 .. _eco.rst: eco.rst
 .. _release11.rst: release11.rst
 .. _setup_margin.rst: setup_margin.rst
@@ -259,12 +294,13 @@ the top, the macros.
 The records of the runs that decided something are `reset_port.rst`_,
 `memory_clocks.rst`_ and those linked above, and for release 1.1 also
 ``eco_test.rst`` (the ECO's bench run), ``frame_gap.rst``,
-``range_checks.rst`` and ``mutants.rst``. ``signoff.csv`` holds the figures
+``range_checks.rst``, ``mutants.rst`` and ``power.rst`` (power by group
+and unit, from run 11's sign-off). ``signoff.csv`` holds the figures
 of the last recorded sign-off runs; ``signoff run --record`` writes it. The
-pictures ``dpd_tile.png`` and ``dpd_top.png`` show run 10's final layouts of
+pictures ``dpd_tile.png`` and ``dpd_top.png`` show run 11's final layouts of
 the tile and of the top after the ECO, cells and signal wires (``make
 pictures``), and ``signoff_tile.txt``, ``signoff_top.txt`` and
-``signoff_top_eco.txt`` are excerpts of run 10's sign-off reports
+``signoff_top_eco.txt`` are excerpts of run 11's sign-off reports
 (``scripts/signoff_excerpt.py``).
 
 .. _reset_port.rst: reset_port.rst

@@ -86,7 +86,7 @@ where 1.1 gave them up.
    * - figure
      - 1.0 (219add4)
      - 1.1 (4577c77)
-     - spares after placement (0e70449)
+     - spares after placement (run 11, 5e85b63)
    * - tile placed setup slack, ideal clocks (ps)
      - +21.1
      - +21.6
@@ -103,18 +103,18 @@ where 1.1 gave them up.
      - -898
      - -4,100
      - -70
-   * - tile final setup / hold, flow's report (ps)
-     - +1.9 / +3.2
-     - +1.4 / +14.1
-     - +3.5 / +6.4
+   * - tile final setup at SS, flow's report (ps)
+     - +1.9
+     - +1.4
+     - +3.5
    * - tile setup / hold at sign-off (ps)
      - +3.9 / +3.9
      - +1.3 / +6.9
      - +5.1 / +5.9
-   * - top final setup / hold, flow's report (ps)
-     - +18.9 (run 9) / not read
-     - +10.9 / +11.8
-     - +24.6 / +15.7
+   * - top final setup at SS, flow's report (ps)
+     - +18.9 (run 9)
+     - +10.9
+     - +24.6
    * - top global routing overflow after the repair
      - not rebuilt
      - 2 tracks on 2 edges
@@ -141,11 +141,13 @@ in the solver:
    tile  east_pt_data[117] (output)            150.00  128.86   21.14 (MET)
    top   u_grid.u_solver.total_sum[10]$_DFF_P_/D (SDFHx1_ASAP7_75t_L)  684.62  699.02  -14.40 (VIOLATED)
 
-Sign-off's timing steps on the tile's final layout (``--only timing``) pass:
+The tile's sign-off in run 11 (commit 5e85b63, ``make signoff`` from a clean
+clone) passes with +5.1 ps of setup slack, above 1.0's +3.9 ps:
 
 .. code-block:: text
 
-   figures: period_ns=0.741 setup_slack_ns=0.005063 hold_slack_ns=0.005884 timed_endpoints=23658 exceptions=2 excepted_endpoints=0
+   figures: ... power_mw=14.584 period_ns=0.741 setup_slack_ns=0.005063 hold_slack_ns=0.005884 timed_endpoints=23658 exceptions=2 excepted_endpoints=0
+   SIGNOFF PASS dpd_tile: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
 
 The top's figure is not 1.0's, although the top runs 1.0's placement steps,
 because the top's synthesis and timing read the tile's views, and the tile's
@@ -162,28 +164,62 @@ netlist and on the top's netlist of the spares stage:
 ECO on the new base
 -------------------
 
-The top was then built to its final layout, and the router ended with no
-violation. The ECO stage (``make eco-layout``) stopped with a Tcl error in
-``leaf_net`` of ``flow/eco.tcl``, where a leaf on a port whose net feeds a
-single buffer takes the buffer's output. That line lacks one opening bracket.
-Run 10 built its patches without reaching that branch, and the patches
-computed on this base reach it. In a copy of the script with the bracket closed, outside the
-repository, the stage built both patches from the focus groups beside the
-stream input and ended with setup and hold met and no router violation:
+The ECO stage first stopped on this base with a Tcl error in ``leaf_net`` of
+``flow/eco.tcl``, where a leaf on a port whose net feeds a single buffer takes
+the buffer's output. That line lacked one opening bracket. Run 10 built its
+patches without reaching that branch, and the patches computed on this base
+reach it. With the bracket mended (commit cda71e6) the stage found its patch
+on the new base by itself, from the focus groups beside the stream input, and
+every trial met setup, hold, slew and load (runs/eco.rst):
 
 .. code-block:: text
 
-   u_stream_in.cfg_iters[0]: built at driver, group 66, spares spare_66_aoi_a (...)
-   u_stream_in.pending_iters[0]: built at driver, group 65, spares spare_65_inv_small, spare_65_nand_a (...)
-   u_grid.u_grid_out.count[1]$_SDFF_PP0_/D (SDFHx3_ASAP7_75t_L) 1126.41 1101.77   24.64 (MET)
-   u_line_feeder.req_wdata[1][21]$_DFFE_PP_/SI (SDFHx3_ASAP7_75t_L)  482.47  498.14   15.68 (MET)
+   built u_stream_in.cfg_iters[0]: passes at driver, leaves direct (...): D setup 51.1 ps, hold 31.5 ps; design 24.6 / 3.3 ps; 0 more slew or load misses; 0 buffers
+   built u_stream_in.pending_iters[0]: passes at driver, leaves direct (...): D setup 86.9 ps, hold 46.1 ps; design 24.6 / 3.3 ps; 0 more slew or load misses; 0 buffers
 
-Not done
+Pictures
 --------
 
-The ECO stops on this base until the bracket in ``leaf_net`` is mended in
-``flow/eco.tcl``, which this change does not touch. Neither level has had a
-full sign-off run on the new base. The tile ran sign-off's timing steps only,
-and the top and the ECO's top none. The early sign-off runs (``make
-ci-early``) and the placed flat-timing check still read the placement stage's
-layout, which no longer holds the spares.
+``spares_top_strip_before.png`` and ``spares_top_strip_after.png`` show the
+top's stream-input strip between the line memories and the tile row, with the
+spare cells in green, before (commit 4577c77, the placed layout) and after
+(the spares stage's layout of this base). Both are drawn by
+``flow/picture_spares.tcl`` (``make spares-picture``, which also marks the
+cells of the worst placed path). Before, the groups stand in a row across the
+strip with the stream-input logic spread east of them; after, the logic packs
+against the memories and the groups fill gaps beside it.
+
+Sign-off
+--------
+
+Run 11 built release 1.1 on this base from a clean clone (commit 5e85b63) and
+signed off all three layouts (runs/release11.rst). Both aims are met: the
+tile's setup slack at sign-off is +5.1 ps against 1.0's +3.9 ps, and both
+placed slacks lie within 5 ps of 1.0's (tile +21.1 ps against +21.1 ps, top
+-14.4 ps against -18.6 ps).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - sign-off, setup / hold (ps)
+     - 1.0 (run 9)
+     - 1.1 (run 10)
+     - 1.1 (run 11)
+   * - tile
+     - +3.9 / +3.9
+     - +1.3 / +6.9
+     - +5.1 / +5.9
+   * - top, base
+     - +26.1 / +4.4
+     - +18.9 / +4.1
+     - +25.8 / +1.5
+   * - top after the ECO
+     -
+     - +17.6 / +4.1
+     - +25.3 / +1.5
+
+The top's hold margin is thinner than before: its worst hold path at FF ends
+at the write data of a grid memory (``u_grid.u_iter_1``), which has only a
+typical view, at +1.5 ps. It meets the limit, and no record here explains the
+change from run 10's +4.1 ps beyond the different placement.
