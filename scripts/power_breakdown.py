@@ -359,11 +359,17 @@ def main():
         pins_count[group_of[name]] += 1
     total = run["power_mw"]
     added = sum(found["total"] + found["fixed"] for found in sums.values())
+    # A run whose tile run passed counts each tile at that run's power, outside the instance figures
+    tiles_mw = sum(own_run.values())
+    counted = bool(own_run) and abs(added + tiles_mw - total) <= args.tolerance / 100 * total
+    if counted:
+        added += tiles_mw
 
     # The run's own groups against the instances
     checks = [("clock", sums["clock"]["total"]), ("registers", sums["registers"]["total"]),
               ("combinational", sums["combinational"]["total"] + sums["physical"]["total"]),
-              ("memories and blocks", sums["memories"]["total"] + sums["memories"]["fixed"] + sums["blocks"]["total"])]
+              ("memories and blocks", sums["memories"]["total"] + sums["memories"]["fixed"] + sums["blocks"]["total"]
+               + (tiles_mw if counted else 0.0))]
     for (key, label), (_, found) in zip(RUN_GROUPS, checks):
         if abs(run[key] - found) > args.tolerance / 100 * total:
             failures.append(f"{label}: {found:.4f} mW from the instances, {run[key]:.4f} mW in the run's {key}")
@@ -409,13 +415,16 @@ def main():
         # A tile that the run counts has its own leakage in it
         shown += sums["blocks"]["total"]
         rows.append(row("tiles", f"{sums['blocks']['cells']:,}", sums["blocks"]["total"]))
+    if counted:
+        shown += tiles_mw
+        rows.append(row(f"tiles at their own run's {tile_mw:.3f} mW", f"{len(own_run)}", tiles_mw))
     leakage = sum(found["leakage"] for group, found in sums.items() if group != "blocks")
     shown += leakage
-    rows.append(row("leakage" + (", tiles aside" if sums["blocks"]["total"] else ""), "every cell", leakage))
+    rows.append(row("leakage" + (", tiles aside" if sums["blocks"]["total"] or counted else ""), "every cell", leakage))
     rows.append(row("total", f"{len(instances):,}", shown))
     if abs(shown - total) > args.tolerance / 100 * total:
         failures.append(f"the groups add up to {shown:.4f} mW, the run's total is {total:.4f} mW")
-    if own_run:
+    if own_run and not counted:
         rows.append([f"tiles at their own run's {tile_mw:.3f} mW, outside the run's total", f"{len(own_run)}",
                      mw(sum(own_run.values())), ""])
         rows.append(["total with the tiles", "", mw(shown + sum(own_run.values())), ""])
@@ -431,7 +440,9 @@ def main():
                f"{run['switching_power_mw']:.3f} mW switching and {run['leakage_power_mw']:.3f} mW leakage"
                + (f", and {sums['memories']['fixed']:.3f} mW of fixed memory power" if sums["memories"]["fixed"]
                   else "")
-               + f". Its {len(instances):,} instances add up to {added:.3f} mW.\n")
+               + f". Its {len(instances):,} instances add up to {added - (tiles_mw if counted else 0.0):.3f} mW"
+               + (f", and it counts {len(own_run)} tiles at their own run's {tile_mw:.3f} mW each" if counted else "")
+               + ".\n")
     out.append(list_table(["group", "count", "power (mW)", "share of the run"], rows))
     out.append(list_table(["run's group", "run (mW)", "instances (mW)"],
                           [[f"{label} (``{key}``)", mw(run[key]), mw(found)]
@@ -464,7 +475,7 @@ def main():
         order = sorted(by_unit, key=lambda unit: (unit.startswith("u_tile"), not unit.startswith("u_"),
                                                   int(unit.rsplit("_", 1)[1]) if unit.startswith("u_tile") else 0,
                                                   unit))
-        whole = added + sum(own_run.values())
+        whole = added + (0.0 if counted else tiles_mw)
         rows = []
         for unit in order:
             found = by_unit[unit]

@@ -259,6 +259,31 @@ def test_fixed_memory_power_and_tiles_from_their_own_run(tmp_path):
     assert result.returncode == 1 and "apart, at most 1%" in result.stderr
 
 
+def test_tiles_counted_in_the_run_at_their_own_power(tmp_path):
+    level = [row if row[0] != "u_tile_0" else ("u_tile_0", "dpd_tile", 0.0, 0.0, 0.0) for row in INSTANCES]
+    run, pins = write_level(tmp_path, instances=level,
+                            figures={"power_mw": 5.68 + 2.0 + 14.0, "macro_power_mw": 5.6 + 14.0})
+    limits = tmp_path / "top.limits.toml"
+    limits.write_text('[power.macro_mw]\nfakeram_256x128 = 2.0\n')
+    tile = tmp_path / "tile_run"
+    tile.mkdir()
+    (tile / "report.json").write_text(json.dumps({"figures": {
+        "power_mw": 14.0, "internal_power_mw": 8.0, "switching_power_mw": 5.0, "leakage_power_mw": 1.0,
+        "clock_power_mw": 1.0, "sequential_power_mw": 1.0, "combinational_power_mw": 12.0, "macro_power_mw": 0.0}}))
+    result = run_script(tmp_path, run, pins, "--limits", str(limits), "--tile-run", str(tile))
+    assert result.returncode == 0, result.stderr
+    groups, _, units, _, _ = tables_of(result.stdout)
+    assert groups["tiles at their own run's 14.000 mW"][:2] == ["1", "14.000"]
+    assert groups["total"][1:] == ["21.680", "100.0%"]
+    assert "total with the tiles" not in groups
+    assert units["``u_tile_0``, own run"][-2] == "14.000"
+    assert units["total"][-2:] == ["21.680", "100.0%"]
+
+    # Without the tile's run the same figures leave 14 mW unexplained
+    result = run_script(tmp_path, run, pins, "--limits", str(limits))
+    assert result.returncode == 1 and "apart, at most 1%" in result.stderr
+
+
 def test_session_that_differs_from_the_run_fails(tmp_path):
     run, pins = write_level(tmp_path)
     pins.write_text(pins.read_text().replace("\t3.0\n", "\t3.5\n"))
