@@ -8,12 +8,13 @@ integration needs beyond the port list of the interface description.
 
 Release 1.1 hands off the top after its ECO (reset value of N from 2 to 3,
 runs/eco.rst), built on a base that carries spare cells in both levels
-(runs/spares.rst). Every figure below comes from run 10 of the run table
-(Implementation runs), the build of commit 1800d68: the layouts, the
-project's checks on them and the sign-off runs of the tile, the base top and
-the ECO's top, whose figures are recorded in runs/signoff.csv. The top's
+(runs/spares.rst). The spare cells are placed after the timing-driven
+placement (runs/spares_cost.rst). Every figure below comes from run 11 of the
+run table (Implementation runs), the build of commit 5e85b63: the layouts,
+the project's checks on them and the sign-off runs of the tile, the base top
+and the ECO's top, whose figures are recorded in runs/signoff.csv. The top's
 figures are those of the ECO's layout, which the hand-off holds. Figures from
-one of the project's checks name that check as their source. On run 10 the
+one of the project's checks name that check as their source. On run 11 the
 tile's sign-off gave PASS, and both tops OPEN with only the testbench's mutant
 score open, which is on the pending list (README).
 
@@ -126,46 +127,46 @@ way.
      - TT
      - FF
      - source
-   * - mean arrival from the ``clk`` pin at the top's 763 port registers
-     - 445.5 ps
-     - 335.9 ps
-     - 272.7 ps
+   * - mean arrival from the ``clk`` pin at the top's 764 port registers
+     - 475.4 ps
+     - 354.8 ps
+     - 286.2 ps
      - top sign-off, clocks
    * - furthest port register from that mean (limit 37.05 ps, 5% of the
        period)
-     - 23.11 ps
-     - 17.73 ps
-     - 18.25 ps
+     - 17.14 ps
+     - 15.15 ps
+     - 16.06 ps
      - top sign-off, clocks
    * - skew of the top's own tree, as sign-off gives it
-     - 50.1 ps
+     - 36.0 ps
      - not measured
      - not measured
      - top sign-off, figures (``clock_skew_ns``)
    * - skew of the top's own tree, its registers and memories without the
        tiles
-     - 46.5 ps
-     - 35.5 ps
-     - 32.2 ps
+     - 35.0 ps
+     - 30.2 ps
+     - 29.5 ps
      - clock-tree check
    * - insertion of the top's own tree, its registers and memories
-     - 458.0 ps
-     - 343.9 ps
-     - 278.4 ps
+     - 485.3 ps
+     - 361.8 ps
+     - 294.0 ps
      - clock-tree check
    * - insertion to any register, across the hierarchy (limit 650 ps)
-     - 469.4 ps
-     - 352.0 ps
-     - 285.7 ps
+     - 506.5 ps
+     - 372.2 ps
+     - 299.9 ps
      - clock-tree check
    * - skew across the hierarchy (limit 120 ps)
-     - 57.9 ps
-     - 43.6 ps
-     - 39.5 ps
+     - 56.2 ps
+     - 40.6 ps
+     - 35.4 ps
      - clock-tree check
 
 The clock-tree check's figures were measured by ``make check-clock-tree`` in
-run 10 on the final layouts and extracted wires of the tile and the ECO's top:
+run 11 on the final layouts and extracted wires of the tile and the ECO's top:
 ``scripts/clock_arrivals.tcl`` on each level, then
 ``scripts/check_clock_tree.py`` on both tables. The tiles enter the top's
 timing at TT through their TT timing view, as at SS and FF.
@@ -173,12 +174,12 @@ timing at TT through their TT timing view, as at SS and FF.
 Port budgets count from the mean arrival at the port registers, so the
 insertion delay lies outside them. A neighbouring block that talks to these
 ports should balance its own port registers to the same arrival: counted from
-the point where its tree and ours part, its clock should reach them 480 ps
-(SS) or 290 ps (FF) after the clock reaches our ``clk`` pin (release 1.0's figures; run 10 gives 446 ps and 273 ps). Every picosecond
+the point where its tree and ours part, its clock should reach them 475 ps
+(SS) or 286 ps (FF) after the clock reaches our ``clk`` pin. Every picosecond
 by which its registers are early or late comes off the setup or hold budget of
-the ports between us. The memories' clock pins lie within 7.5 ps of the
-mean arrival at the top's own registers at SS, within 11.3 ps at TT and
-within 13.6 ps at FF (``make check-clock-tree``).
+the ports between us. The memories' clock pins lie within 12.1 ps of the
+mean arrival at the top's own registers at SS, within 9.5 ps at TT and
+within 7.8 ps at FF (``make check-clock-tree``).
 
 Port budgets
 ------------
@@ -306,11 +307,13 @@ the chains from the final netlist.
    * - chains
      - 8
    * - registers of the top's own, all on the chains
-     - 12,078 clock pins, of which 50 spare flops (top sign-off, clocks)
+     - 12,075, of which 69 spare flops, one in each spare group (scan shift
+       simulation)
    * - registers of one tile, all on the chains
-     - 5,206, of which 49 spare flops (tile sign-off, clocks)
+     - 5,209, of which 52 spare flops, one in each spare group (scan shift
+       simulation)
    * - length of each chain, port to port
-     - 6,707 to 6,715 flops, of which 650 or 651 in each tile, spare flops
+     - 6,680 to 6,738 flops, of which 646 to 654 in each tile, spare flops
        included (scan shift simulation)
    * - shift clock
      - 10 ns, ``scan_en`` at 1
@@ -356,10 +359,10 @@ Power on the testbench's workload run, function mode at 741 ps, corner TT:
      - power
      - source
    * - ``dpd_tile``, one copy
-     - 14.24 mW
+     - 14.58 mW
      - tile sign-off, power
    * - ``dpd_top``, the whole block
-     - 240.3 mW
+     - 243.4 mW
      - top sign-off, power
 
 Static IR drop is shared between the levels, and the two add:
@@ -373,21 +376,20 @@ Static IR drop is shared between the levels, and the two add:
      - VSS drop
    * - ``dpd_tile``
      - 1.0%
-     - 0.52% (3.63 mV)
-     - 0.52% (3.67 mV)
+     - 0.33% (2.33 mV)
+     - 0.32% (2.27 mV)
    * - ``dpd_top``
      - 2.0%
-     - 1.62% (11.3 mV)
-     - 1.27% (8.89 mV)
+     - 1.75% (12.3 mV)
+     - 1.48% (10.4 mV)
 
-The top's analysis loads each tile with its own run's 14.24 mW. Each memory
+The top's analysis loads each tile with its own run's 14.58 mW. Each memory
 counts with its power on the workload from its Liberty view (about 3.8 mW)
 plus a fixed 4 mW for a ``fakeram_256x128`` and 3 mW for a
 ``fakeram7_2048x39``, so about 7.8 mW and 6.8 mW. For a cell in a tile the
-worst case is the sum of both levels, 2.28% of the supply on VDD and 1.86% on
-VSS below the top's supply pins (release 1.0's figures; with run 10's, 2.14%
-and 1.79%). The chip's own grid down
-to those pins is outside both shares.
+worst case is the sum of both levels, 2.08% of the supply on VDD and 1.81% on
+VSS below the top's supply pins. The chip's own grid down to those pins is
+outside both shares.
 
 Hand-off views
 --------------
@@ -437,6 +439,6 @@ The memories have a typical-corner view only and are timed at SS and FF with
 a 10% derate. The following therefore rest on that model and are estimates:
 every SS and FF figure of a path that starts or ends at a memory, in the top's
 sign-off and in ``dpd_top.ss.lib`` and ``dpd_top.ff.lib``, the memories' 50 ps
-of input hold, the memories' part of the top's 240.3 mW, and the top's IR
+of input hold, the memories' part of the top's 243.4 mW, and the top's IR
 drop, which counts each memory at that power. The tile holds no memory, so
 its views and figures do not depend on them.

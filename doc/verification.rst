@@ -202,7 +202,7 @@ lasts 41.5 us (55,983 cycles). On a later tile layout with spare cells, from a
 flow run that matches no commit (run record "Frame gap"), sign-off's power
 check gave 14.31 mW on it (commit 22ee05b) against 14.39 mW on the earlier
 run, so the 498 extra idle cycles cost 2.0 nJ, 5.4 mW while they last. The
-tile of release 1.1 (run 10, commit 1800d68) draws 14.24 mW on it in the tile's sign-off. The
+tile of release 1.1 (run 11, commit 5e85b63) draws 14.58 mW on it in the tile's sign-off. The
 top's workload run, in which the tile drew 13.21 mW, lasts 46.0 us (62,131
 cycles). It now holds 6,148 cycles more than the tile's run, all but one of
 them in the memory clear after reset (2,051) and the top testbench's drain

@@ -5,26 +5,34 @@ The power of both levels on the testbench's workload, function mode at
 741 ps, corner TT, is split here into the clock network, the registers,
 combinational logic, the memories and leakage. The top is also split by unit,
 and the clock gates are counted with the registers behind each one. The
-figures come from a power-only sign-off run on the build of commit 4577c77,
-first of the tile and then of the ECO's top against it, and the release's
-sign-off run will replace them:
+figures come from run 11 (commit 5e85b63, ``make signoff
+SIGNOFF_ARGS=--record`` from a clean clone), from the sign-off runs of the
+tile and of the ECO's top. ``make power-breakdown`` came after that commit.
+It has no prerequisites and only reads a build and its sign-off runs, so it
+was run from this tree on run 11's build folder (``RUN11`` below) without
+rebuilding anything:
 
 .. code-block:: text
 
-   signoff run signoff/dpd_tile.toml -D build=build/flow --only power --out build/signoff_power/dpd_tile -j 4
-   signoff run signoff/dpd_top_eco.toml -D build=build/flow -D tile_run=build/signoff_power/dpd_tile \
-     --only power --out build/signoff_power/dpd_top_eco -j 4
-   make power-breakdown SIGNOFF_OUT=build/signoff_power
+   make signoff SIGNOFF_ARGS=--record                    (in the clone of 5e85b63)
+   make power-breakdown BUILD=RUN11/flow SIGNOFF_OUT=RUN11/signoff
 
 .. code-block:: text
 
-   dpd_tile     PASS  power        3 of 3 items passed, 230 s
+   dpd_tile     PASS  power        3 of 3 items passed, 421 s
                   note: activity comes from a run without cell delays, so glitch power is left out
-                figures: power_mw=14.235
-   dpd_top_eco  PASS  power        3 of 3 items passed, 398 s
-                  note: the power of fakeram7_2048x39, fakeram_256x128, dpd_tile is only what Liberty and
+                figures: ... power_mw=14.584 ...
+   dpd_top_eco  PASS  power        3 of 3 items passed, 821 s
+                  note: activity comes from a run without cell delays, so glitch power is left out
+                  note: each dpd_tile counts with the 14.58 mW of its own run
+                  note: the power of fakeram7_2048x39, fakeram_256x128 is only what Liberty and
                   power.macro_mw state, if anything, so power and IR drop are estimates
-                figures: power_mw=126.45
+                figures: ... power_mw=243.35 ...
+
+The first version of the script stopped on the ECO's top, because the top's
+run counts the tiles outside its instance figures (see ``dpd_top`` after the
+ECO). It now counts them as the run does, and both levels' tables below come
+from run 11.
 
 Without ``SIGNOFF_OUT``, ``make power-breakdown`` reads the runs of ``make
 signoff`` and writes the tables below to ``build/power_breakdown.rst``.
@@ -37,8 +45,8 @@ instance. ``scripts/power_breakdown.py`` groups them by the instance's master
 in the final netlist and DEF. The clock gates (ICG) and the buffers and
 inverters that the clock port reaches through them form the clock network,
 the flops (all of them scan flops) are the registers, ``fakeram*`` the
-memories and ``dpd_tile`` the tiles. Fill, decap and tap cells stand apart, and every other cell is
-combinational. Grouped this way, the instances give exactly the run's own
+memories and ``dpd_tile`` the tiles. Fill, decap and tap cells stand apart,
+and every other cell is combinational. Grouped this way, the instances give exactly the run's own
 clock, sequential, combinational and macro figures (the second table of each
 level), and the script fails when any group or the total is more than 1% off
 the run's ``report.json``.
@@ -52,21 +60,22 @@ netlist with the run's parasitics, constraints, memory and tile views and
 activity, and then halves the activity of those clock pins. An input pin's
 internal power scales with its own activity, every internal power arc of a
 flop's output starts at the clock pin, and a memory's outputs have none, so
-each cell loses exactly half its clock pin's power. The clock is left out of that session because the timer gives a pin on
-the ungated tree the clock's own activity and ignores the one set on it. Slews
-do not depend on it. The session sees the run's cells: each register's and
-memory's internal power is within 0.001% of the run's at both levels, and the
-script fails when their sum is more than 1% apart.
+each cell loses exactly half its clock pin's power. The clock is left out of
+that session because the timer gives a pin on the ungated tree the clock's
+own activity and ignores the one set on it. Slews do not depend on it. The session sees the run's cells: in run 11 each
+register's and memory's internal power is within 0.001% of the run's at both
+levels, and the script fails when their sum is more than 1% apart.
 
 The memory views put nearly all of a memory's internal power on its clock pin
-(50.8 of 50.9 mW at the top), so that row is in effect the memories' access
-power. The top's clock network without it is 17.7 mW.
+(50.8 of 50.9 mW at the top in run 11, as in the power-only run), so that row
+is in effect the memories' access power. Without it the top's clock network
+draws 17.7 mW in run 11, as in the power-only run.
 
 ``dpd_tile``
 ------------
 
-The run gives 14.235 mW: 8.017 mW internal, 6.110 mW switching and 0.108 mW
-leakage, over 71,830 instances.
+The run gives 14.584 mW: 8.293 mW internal, 6.181 mW switching and 0.110 mW
+leakage, over 70,990 instances.
 
 .. list-table::
    :header-rows: 1
@@ -76,36 +85,36 @@ leakage, over 71,830 instances.
      - power (mW)
      - share of the run
    * - clock network
-     - 1,719 cells, 5,206 clock pins
-     - 6.729
-     - 47.3%
+     - 1,750 cells, 5,209 clock pins
+     - 6.818
+     - 46.8%
    * - of which gates, buffers and clock nets
-     - 1,719
-     - 4.252
-     - 29.9%
+     - 1,750
+     - 4.205
+     - 28.8%
    * - of which the clock pins of registers
-     - 5,206
-     - 2.477
-     - 17.4%
+     - 5,209
+     - 2.613
+     - 17.9%
    * - registers, without clock pins
-     - 5,206
-     - 2.236
-     - 15.7%
+     - 5,209
+     - 2.428
+     - 16.6%
    * - combinational logic
-     - 31,794
-     - 5.162
-     - 36.3%
+     - 31,469
+     - 5.228
+     - 35.8%
    * - fill, decap and tap cells
-     - 33,111
+     - 32,562
      - 0.000
      - 0.0%
    * - leakage
      - every cell
-     - 0.108
+     - 0.110
      - 0.8%
    * - total
-     - 71,830
-     - 14.235
+     - 70,990
+     - 14.584
      - 100.0%
 
 .. list-table::
@@ -115,19 +124,17 @@ leakage, over 71,830 instances.
      - run (mW)
      - instances (mW)
    * - clock (``clock_power_mw``)
-     - 4.255
-     - 4.255
+     - 4.208
+     - 4.208
    * - registers (``sequential_power_mw``)
-     - 4.732
-     - 4.732
+     - 5.061
+     - 5.061
    * - combinational (``combinational_power_mw``)
-     - 5.248
-     - 5.248
+     - 5.315
+     - 5.315
    * - memories and blocks (``macro_power_mw``)
      - 0.000
      - 0.000
-
-All 700 clock gates come from synthesis (``clockgate$_N``):
 
 .. list-table::
    :header-rows: 1
@@ -137,11 +144,11 @@ All 700 clock gates come from synthesis (``clockgate$_N``):
    * - clock gates (ICG)
      - 700
    * - clock buffers and inverters
-     - 1,019
+     - 1,050
    * - registers behind a gate
      - 4,898
    * - registers on the ungated tree
-     - 308
+     - 311
    * - gates behind another gate
      - 0
    * - registers per gate, min / median / max
@@ -169,19 +176,50 @@ All 700 clock gates come from synthesis (``clockgate$_N``):
    * - 128 or more
      - 0
 
+All 700 clock gates come from synthesis (``clockgate$_N``).
+
+Against the power-only run on commit 4577c77 the tile draws 0.349 mW more.
+Its layout differs, since the spares now come after the timing-driven
+placement (runs/spares_cost.rst), and it holds 52 spare groups instead of 49.
+We have not traced the difference further.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - power-only run, 4577c77 (mW)
+     - run 11 (mW)
+   * - gates, buffers and clock nets
+     - 4.252
+     - 4.205
+   * - clock pins of registers
+     - 2.477
+     - 2.613
+   * - registers, without clock pins
+     - 2.236
+     - 2.428
+   * - combinational logic
+     - 5.162
+     - 5.228
+   * - leakage
+     - 0.108
+     - 0.110
+   * - total
+     - 14.235
+     - 14.584
+
 ``dpd_top`` after the ECO
 -------------------------
 
-The run gives 126.452 mW: 65.766 mW internal, 8.743 mW switching and
-1.944 mW leakage over 283,708 instances, plus the 50 mW that the limits add
-as fixed memory power (4 mW for each ``fakeram_256x128`` and 3 mW for each
-``fakeram7_2048x39``).
+The run gives 243.351 mW: 65.774 mW internal, 8.983 mW switching and 1.920 mW
+leakage, and 50.000 mW of fixed memory power. Its 284,256 instances add up to
+126.678 mW, and it counts 8 tiles at their own run's 14.584 mW each.
 
-A power-only run of the tile ends PARTIAL, and the top's run then counts each
-tile at zero, as its note says. The tables therefore add the tile's
-14.235 mW for each of the eight copies outside the run's total. With them the
-whole block draws 240.333 mW, the figure of run 10, whose tile run had passed
-whole.
+The tile's run passed whole, so the top's run counts each tile at that run's
+14.584 mW, as its note says. The tiles stand at zero in the run's instance
+table, and the run adds their power to ``macro_power_mw`` and to its total
+outside the instances, as it does the fixed memory power. The script counts
+them the same way when the run's total holds them, and fails when it does not.
 
 .. list-table::
    :header-rows: 1
@@ -191,57 +229,53 @@ whole.
      - power (mW)
      - share of the run
    * - clock network
-     - 2,977 cells, 12,070 clock pins
-     - 68.520
-     - 54.2%
+     - 3,130 cells, 12,089 clock pins
+     - 68.572
+     - 28.2%
    * - of which gates, buffers and clock nets
-     - 2,977
-     - 9.346
-     - 7.4%
+     - 3,130
+     - 9.406
+     - 3.9%
    * - of which the clock pins of registers
-     - 12,056
-     - 8.351
-     - 6.6%
+     - 12,075
+     - 8.343
+     - 3.4%
    * - of which the clock pins of memories
      - 14
      - 50.823
-     - 40.2%
+     - 20.9%
    * - registers, without clock pins
-     - 12,056
-     - 2.067
-     - 1.6%
+     - 12,075
+     - 2.055
+     - 0.8%
    * - combinational logic
-     - 34,994
-     - 3.840
-     - 3.0%
+     - 34,589
+     - 4.014
+     - 1.6%
    * - memories, without clock pins
      - 14
-     - 0.082
-     - 0.1%
+     - 0.117
+     - 0.0%
    * - fill, decap and tap cells
-     - 233,659
+     - 234,440
      - 0.000
      - 0.0%
    * - memories, fixed power of the configuration
      - 14
      - 50.000
-     - 39.5%
-   * - leakage
-     - every cell
-     - 1.944
-     - 1.5%
-   * - total
-     - 283,708
-     - 126.452
-     - 100.0%
-   * - tiles at their own run's 14.235 mW, outside the run's total
+     - 20.5%
+   * - tiles at their own run's 14.584 mW
      - 8
-     - 113.881
-     - 
-   * - total with the tiles
-     - 
-     - 240.333
-     -
+     - 116.674
+     - 47.9%
+   * - leakage, tiles aside
+     - every cell
+     - 1.920
+     - 0.8%
+   * - total
+     - 284,256
+     - 243.351
+     - 100.0%
 
 .. list-table::
    :header-rows: 1
@@ -250,29 +284,17 @@ whole.
      - run (mW)
      - instances (mW)
    * - clock (``clock_power_mw``)
-     - 9.352
-     - 9.352
+     - 9.412
+     - 9.412
    * - registers (``sequential_power_mw``)
-     - 10.452
-     - 10.452
+     - 10.432
+     - 10.432
    * - combinational (``combinational_power_mw``)
-     - 3.938
-     - 3.938
+     - 4.089
+     - 4.089
    * - memories and blocks (``macro_power_mw``)
-     - 102.710
-     - 102.710
-
-Synthesis names registers and memories from the RTL, so they give their
-unit. The cells that a tool named (logic, buffers, hold and repair cells) go
-to the unit of the nearest named register or memory that they feed, and
-otherwise to that of the nearest one that feeds them. A clock buffer or gate
-goes to the unit whose registers it clocks alone, and a buffer that reaches
-more than one unit, or a tile, is the shared clock tree. The top's own
-registers (the pass-through stages at its edges and the reset output) stand
-under ``dpd_top``, and the spare cells on a row of their own. The 230
-unattributed cells are tie cells and a few repair buffers, with no power to
-speak of. The clock column holds the whole power of the gates and buffers,
-and the registers' and memories' clock pins stay in their columns.
+     - 219.418
+     - 219.418
 
 .. list-table::
    :header-rows: 1
@@ -286,71 +308,71 @@ and the registers' and memories' clock pins stay in their columns.
      - total (mW)
      - share
    * - ``u_grid``
-     - 22,044
-     - 2.597
-     - 4.675
-     - 0.838
-     - 40.602
-     - 48.711
-     - 20.3%
+     - 22,225
+     - 2.434
+     - 4.644
+     - 0.932
+     - 40.634
+     - 48.644
+     - 20.0%
    * - ``u_line_feeder``
-     - 13,947
-     - 1.642
-     - 1.678
-     - 0.936
-     - 62.108
-     - 66.364
-     - 27.6%
+     - 13,967
+     - 1.576
+     - 1.656
+     - 1.003
+     - 62.110
+     - 66.345
+     - 27.3%
    * - ``u_pipe_ctrl``
-     - 119
+     - 130
      - 0.004
      - 0.038
      - 0.000
      - 0.000
-     - 0.042
+     - 0.043
      - 0.0%
    * - ``u_stream_in``
-     - 1,884
-     - 0.131
+     - 1,766
+     - 0.115
      - 0.327
-     - 0.090
+     - 0.096
      - 0.000
-     - 0.548
+     - 0.537
      - 0.2%
    * - ``u_stream_out``
-     - 2,872
-     - 0.266
+     - 2,701
+     - 0.173
      - 0.137
-     - 0.089
+     - 0.088
      - 0.000
-     - 0.492
+     - 0.398
      - 0.2%
    * - ``u_subpixel``
-     - 4,938
-     - 0.703
-     - 2.041
-     - 0.221
+     - 4,429
+     - 0.619
+     - 1.988
+     - 0.191
      - 0.000
-     - 2.966
-     - 1.2%
+     - 2.798
+     - 1.1%
    * - clock tree, shared
-     - 242
-     - 3.642
+     - 274
+     - 4.141
      - 0.000
      - 0.000
      - 0.000
-     - 3.642
-     - 1.5%
+     - 4.141
+     - 1.7%
    * - ``dpd_top``, its own registers and their logic
-     - 2,863
-     - 0.306
-     - 1.471
-     - 1.760
+     - 2,862
+     - 0.276
+     - 1.524
+     - 1.775
      - 0.000
-     - 3.537
+     - 3.576
      - 1.5%
    * - fill, decap and tap cells
-     - 233,659
+     - 234,440
      - 0.000
      - 0.000
      - 0.000
@@ -358,7 +380,7 @@ and the registers' and memories' clock pins stay in their columns.
      - 0.000
      - 0.0%
    * - glue logic, unattributed
-     - 230
+     - 228
      - 0.000
      - 0.000
      - 0.000
@@ -366,84 +388,84 @@ and the registers' and memories' clock pins stay in their columns.
      - 0.000
      - 0.0%
    * - spare cells
-     - 902
-     - 0.061
-     - 0.085
+     - 1,226
+     - 0.076
+     - 0.117
      - 0.004
      - 0.000
-     - 0.150
+     - 0.197
      - 0.1%
    * - ``u_tile_0``, own run
      - 1
      - 0.000
      - 0.000
      - 0.000
-     - 14.235
-     - 14.235
-     - 5.9%
+     - 14.584
+     - 14.584
+     - 6.0%
    * - ``u_tile_1``, own run
      - 1
      - 0.000
      - 0.000
      - 0.000
-     - 14.235
-     - 14.235
-     - 5.9%
+     - 14.584
+     - 14.584
+     - 6.0%
    * - ``u_tile_2``, own run
      - 1
      - 0.000
      - 0.000
      - 0.000
-     - 14.235
-     - 14.235
-     - 5.9%
+     - 14.584
+     - 14.584
+     - 6.0%
    * - ``u_tile_3``, own run
      - 1
      - 0.000
      - 0.000
      - 0.000
-     - 14.235
-     - 14.235
-     - 5.9%
+     - 14.584
+     - 14.584
+     - 6.0%
    * - ``u_tile_4``, own run
      - 1
      - 0.000
      - 0.000
      - 0.000
-     - 14.235
-     - 14.235
-     - 5.9%
+     - 14.584
+     - 14.584
+     - 6.0%
    * - ``u_tile_5``, own run
      - 1
      - 0.000
      - 0.000
      - 0.000
-     - 14.235
-     - 14.235
-     - 5.9%
+     - 14.584
+     - 14.584
+     - 6.0%
    * - ``u_tile_6``, own run
      - 1
      - 0.000
      - 0.000
      - 0.000
-     - 14.235
-     - 14.235
-     - 5.9%
+     - 14.584
+     - 14.584
+     - 6.0%
    * - ``u_tile_7``, own run
      - 1
      - 0.000
      - 0.000
      - 0.000
-     - 14.235
-     - 14.235
-     - 5.9%
+     - 14.584
+     - 14.584
+     - 6.0%
    * - total
-     - 283,708
-     - 9.352
-     - 10.452
-     - 3.938
-     - 216.591
-     - 240.333
+     - 284,256
+     - 9.412
+     - 10.432
+     - 4.089
+     - 219.418
+     - 243.351
      - 100.0%
 
 .. list-table::
@@ -454,11 +476,11 @@ and the registers' and memories' clock pins stay in their columns.
    * - clock gates (ICG)
      - 1,145
    * - clock buffers and inverters
-     - 1,832
+     - 1,985
    * - registers behind a gate
      - 7,534
    * - registers on the ungated tree
-     - 4,522
+     - 4,541
    * - memories behind a gate
      - 0 of 14
    * - tiles behind a gate
@@ -490,24 +512,35 @@ and the registers' and memories' clock pins stay in their columns.
    * - 128 or more
      - 0
 
-Against run 10
---------------
+Against earlier runs
+--------------------
 
 .. list-table::
    :header-rows: 1
 
    * - figure
-     - run 10 (sign-off)
-     - power-only run, commit 4577c77
+     - run 10 (sign-off, 1800d68)
+     - power-only runs, 4577c77
+     - run 11 (sign-off, 5e85b63)
    * - ``dpd_tile``
      - 14.2351 mW
      - 14.2351 mW
+     - 14.5842 mW
    * - ``dpd_top`` after the ECO, the run's figure
      - 240.333 mW
      - 126.452 mW, the tiles at zero
+     - 243.351 mW
+   * - ``dpd_top`` after the ECO, without the tiles
+     - 126.452 mW
+     - 126.452 mW
+     - 126.678 mW
    * - ``dpd_top`` after the ECO, with the tiles at their own run's power
      - 240.333 mW
      - 240.333 mW
+     - 243.351 mW
+
+Of run 11's 3.02 mW more at the top, 2.79 mW are the eight tiles' and
+0.23 mW the top's own.
 
 Limits of the figures
 ---------------------
@@ -525,8 +558,8 @@ Limits of the figures
   the gates' power in the clock network.
 
 The script fails on a missing file, on a line that it cannot read and on
-groups that do not add up to the run's figures. On a copy of the tile's run
-with ``instances.tsv`` cut at 3,000,000 bytes it stopped at once:
+groups that do not add up to the run's figures. On a copy of the tile's
+power-only run (commit 4577c77) with ``instances.tsv`` cut at 3,000,000 bytes it stopped at once:
 
 .. code-block:: text
 

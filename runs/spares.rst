@@ -1,6 +1,11 @@
 Spare cells: the base of release 1.1
 ====================================
 
+This record is run 10's, where the spares were placed before the
+timing-driven placement. From run 11 they are placed after it, in free sites
+beside their points, and the groups, shares and chain lengths below changed
+with that (runs/spares_cost.rst).
+
 Release 1.1's base is release 1.0's design with spare cells in both levels
 and the RTL assertions on the nine reads that can pass an array's end (which
 synthesis ignores, so the netlists are those of 1.0). It was built in run 10:
