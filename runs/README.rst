@@ -263,7 +263,8 @@ the top, the macros.
      - 1, then 2 after the repair
      - 0
      - 8,165
-     - sign-off OPEN: mutants, on the pending list (`release11.rst`_)
+     - sign-off OPEN: mutants, on the pending list; ``--release`` FAIL on
+       mutants alone (`release11.rst`_)
    * - 11
      - ECO of release 1.1 on the top of run 11, trials judged on slew and
        load too
@@ -275,7 +276,8 @@ the top, the macros.
      - 0
      - 8,165
      - sign-off OPEN: mutants, on the pending list; frozen and electrical
-       pass (`eco.rst`_, `release11.rst`_)
+       pass; ``--release`` FAIL on mutants alone (`eco.rst`_,
+       `release11.rst`_)
 
 .. _spares.rst: spares.rst
 .. _spares_cost.rst: spares_cost.rst
