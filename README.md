@@ -141,7 +141,7 @@ layout checks with the scan shift, the equivalence of both final netlists
 with their failing cases, and the ECO: the patched copy's model tests and
 bench runs, the changed registers, the layout ECO and the equivalence of its
 netlist, with the base's failing case. On a clean clone with an empty `HOME`
-it took 24 minutes (commit 8e5aee9), beside the tops' release runs.
+it took 17 minutes (commit b18141e).
 
 | target | does |
 |---|---|
