@@ -11,6 +11,11 @@ synth = "$build/dpd_tile/synth/dpd_tile.v"
 def = "$build/dpd_tile/dpd_tile.final.def"
 gds = "$build/dpd_tile/dpd_tile.gds"
 
+# Workload power at TT over the whole run, from 14.58 mW in release 1.1
+[[goal]]
+figure = "power_mw"
+max = 12.5
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpd_tile.sdc"]

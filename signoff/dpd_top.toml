@@ -13,6 +13,11 @@ synth = "$build/dpd_top/synth/dpd_top.v"
 def = "$build/dpd_top/dpd_top.final.def"
 gds = "$build/dpd_top/dpd_top.gds"
 
+# Workload power at TT over the whole run, the tiles at their own run's figure, from 243.35 mW in release 1.1
+[[goal]]
+figure = "power_mw"
+max = 190
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpd_top.sdc"]

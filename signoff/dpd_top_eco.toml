@@ -37,6 +37,11 @@ max = 0
 figure = "cells_moved"
 max = 0
 
+# Workload power as for the base top
+[[goal]]
+figure = "power_mw"
+max = 190
+
 [[mode]]
 name = "func"
 sdc = ["constraints/dpd_top.sdc"]
