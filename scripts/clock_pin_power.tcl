@@ -1,4 +1,5 @@
-# Internal power of each register and memory clock pin, and of its cell, on a sign-off power run's activity (mW)
+# Internal power of each register and memory clock pin, and of its cell, on a sign-off power run's activity (mW);
+# with CLOCK_GATES=1 the clock pins of the clock gates too
 foreach lef $::env(LEFS) {
   read_lef $lef
 }
@@ -47,6 +48,7 @@ puts "clock_pin_power: [array size ::so::activity] activities, $missing on pins 
 report_power
 
 # Clock pins
+set with_gates [expr {[info exists ::env(CLOCK_GATES)] && $::env(CLOCK_GATES) eq "1"}]
 set clock_pins {}
 foreach inst [get_cells *] {
   set master [get_property $inst ref_name]
@@ -54,6 +56,8 @@ foreach inst [get_cells *] {
     set port CLK
   } elseif {[string match fakeram* $master]} {
     set port clk
+  } elseif {$with_gates && [string match ICG* $master]} {
+    set port CLK
   } else {
     continue
   }
@@ -80,15 +84,41 @@ foreach entry $clock_pins {
   lassign $::so::activity([lindex $entry 3]) density duty
   sta::set_power_pin_activity [lindex $entry 2] [expr {$density / 2.0}] $duty
 }
+set halves {}
+foreach entry $clock_pins {
+  lappend halves [lindex [sta::instance_power [lindex $entry 0] $scene] 0]
+}
+
+# A clock gate's output arcs depend on the enable alone, which holds for the kit's cells. A cell whose power is not
+# linear in its clock pin's density would break the halving, so a quarter of the density must lose half as much.
+foreach entry $clock_pins {
+  lassign $::so::activity([lindex $entry 3]) density duty
+  sta::set_power_pin_activity [lindex $entry 2] [expr {$density / 4.0}] $duty
+}
+set worst 0.0
+set worst_name ""
+foreach entry $clock_pins internal $before half $halves {
+  set quarter [lindex [sta::instance_power [lindex $entry 0] $scene] 0]
+  set step [expr {$internal - $half}]
+  set gap [expr {abs($step - 2.0 * ($half - $quarter))}]
+  if {$step > 0 && $gap / $step > $worst} {
+    set worst [expr {$gap / $step}]
+    set worst_name [get_full_name [lindex $entry 0]]
+  }
+}
+if {$worst > 0.01} {
+  error [format "clock_pin_power: %s is %.1f%% off linear in its clock pin's density" $worst_name [expr {100 * $worst}]]
+}
+
 set out [open $::env(OUT) w]
 puts $out "instance\tmaster\tpin\tclock_pin_internal_mw\tcell_internal_mw"
 set sum 0.0
-foreach entry $clock_pins internal $before {
-  set half [lindex [sta::instance_power [lindex $entry 0] $scene] 0]
+foreach entry $clock_pins internal $before half $halves {
   set pin_mw [expr {2.0 * ($internal - $half) * 1e3}]
   set sum [expr {$sum + $pin_mw}]
   puts $out [format "%s\t%s\t%s\t%.6g\t%.6g" [get_full_name [lindex $entry 0]] [lindex $entry 1] [lindex $entry 4] \
     $pin_mw [expr {$internal * 1e3}]]
 }
 close $out
-puts [format "clock_pin_power: %d clock pins, %.4f mW, in %s" [llength $clock_pins] $sum $::env(OUT)]
+puts [format "clock_pin_power: %d clock pins, %.4f mW, in %s; at most %.3f%% off linear" [llength $clock_pins] $sum \
+  $::env(OUT) [expr {100 * $worst}]]
