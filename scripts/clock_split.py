@@ -153,6 +153,8 @@ def main():
                     found.update(sinks_of(name))
                 else:
                     found[sink_class(name)] += 1
+                    if sink_class(name) == "ungated":
+                        found["unit " + unit_of(name)] += 1
             below[cell] = found
         return below[cell]
 
@@ -166,10 +168,11 @@ def main():
     # The ungated tree is shared out among its sinks by the number of clock pins that each cell reaches.
     share = Counter()
     share_switching = Counter()
+    unit_share = Counter()
     only = Counter()
     only_cells = Counter()
     for name in ahead:
-        found = sinks_of(name)
+        found = Counter({sink: count for sink, count in sinks_of(name).items() if not sink.startswith("unit ")})
         total = sum(found.values())
         if not total:
             failures.append(f"{name} of the clock tree reaches no clock pin")
@@ -177,6 +180,9 @@ def main():
         for sink, count in found.items():
             share[sink] += dynamic(name) * count / total
             share_switching[sink] += instances[name]["switching"] * count / total
+        for sink, count in sinks_of(name).items():
+            if sink.startswith("unit "):
+                unit_share[sink[5:]] += dynamic(name) * count / total
         if len(found) == 1:
             sink = next(iter(found))
             only[sink] += dynamic(name)
@@ -294,10 +300,11 @@ def main():
     out.append(list_table(["group", "part", "count", "power (mW)"], summary))
 
     if units:
-        rows = [[f"``{unit}``", f"{found['registers']:,}", mw(found["pins"])]
+        rows = [[f"``{unit}``", f"{found['registers']:,}", mw(found["pins"]), mw(unit_share[unit])]
                 for unit, found in sorted(units.items(), key=lambda item: -item[1]["pins"])]
-        rows.append(["total", f"{pin_count['ungated']:,}", mw(pins["ungated"])])
-        out.append(list_table(["unit", "ungated registers", "clock pins (mW)"], rows))
+        rows.append(["total", f"{pin_count['ungated']:,}", mw(pins["ungated"]), mw(sum(unit_share.values()))])
+        out.append(list_table(["unit", "other ungated registers", "clock pins (mW)", "share of the tree ahead (mW)"],
+                              rows))
 
     if memories:
         rows = []
