@@ -6,6 +6,8 @@
 #   make check-flat-timing-placed              flat timing of the placed netlists, without parasitics
 #   make test-checks                           the checks' own tests, bad inputs included
 #   make power-breakdown                       power by group and unit from the sign-off runs' power checks
+#   make clock-split                           clock power of both levels split at the clock gates, memory accesses
+#   make data-phase-power                      power check of both levels over the workload frame's data phase
 
 CHECK_STAGE ?= final
 # The top's final layout of the release is the ECO's; other stages are the base's
@@ -19,7 +21,7 @@ SRAM_MODELS := models/fakeram_256x128.v models/fakeram7_2048x39.v
 .PHONY: check-implementation check-neighbour-nets check-slvt-share check-tile-slvt-share check-top-slvt-share \
   check-hold-buffers check-tile-hold-buffers check-top-hold-buffers check-utilization check-tile-utilization \
   check-top-utilization check-scan-shift check-tile-scan-shift check-top-scan-shift check-flat-timing \
-  check-flat-timing-placed flat-timing-by-views test-checks power-breakdown
+  check-flat-timing-placed flat-timing-by-views test-checks power-breakdown clock-split data-phase-power
 
 check-implementation: check-neighbour-nets check-slvt-share check-hold-buffers check-utilization check-scan-shift \
   check-flat-timing
@@ -131,6 +133,50 @@ power-breakdown:
 	  --clock-pins $(POWER_BUILD)/dpd_top.clock_pins.tsv > $(POWER_BUILD)/dpd_top.rst
 	cat $(POWER_BUILD)/dpd_tile.rst $(POWER_BUILD)/dpd_top.rst > build/power_breakdown.rst
 	@echo "power-breakdown: wrote build/power_breakdown.rst"
+
+# Clock power split at the clock gates: the tree ahead of them, the gates with what they clock, the pass-through
+# branch, and each memory's clock pin with its accesses (cycles with ce_in high). Like power-breakdown it reads the
+# sign-off runs in SIGNOFF_OUT and the layouts in BUILD, and rebuilds nothing. The timer measures the clock gates'
+# clock pins too here.
+CLOCK_SPLIT_BUILD := build/clock_split
+TILE_BRANCH = --branch 'u_passthrough\.' --branch 'reset_n\$$' --branch 'enable\$$'
+TOP_BRANCH = --branch 'pt_'
+
+clock-split:
+	mkdir -p $(CLOCK_SPLIT_BUILD)
+	env LEFS="$(LEFS)" LIBS="$(TT_CELLS)" NETLIST=$(T)/dpd_tile.final.v DESIGN=dpd_tile CLOCK_GATES=1 \
+	  SDC="$(POWER_TILE_RUN)/power/mode.sdc $(POWER_TILE_RUN)/power/ports.sdc" SPEF=$(POWER_TILE_RUN)/parasitics/TT.spef \
+	  ACTIVITY=$(POWER_TILE_RUN)/activity/activity.tcl OUT=$(CLOCK_SPLIT_BUILD)/dpd_tile.clock_pins.tsv \
+	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_pin_power.tcl \
+	  > $(CLOCK_SPLIT_BUILD)/dpd_tile.clock_pins.log 2>&1
+	env LEFS="$(LEFS) $(SRAM_LEFS) $(T)/dpd_tile.lef" LIBS="$(TT_CELLS) $(wildcard $(POWER_TOP_RUN)/power/macro*.lib)" \
+	  NETLIST=$(E)/dpd_top.final.v DESIGN=dpd_top CLOCK_GATES=1 \
+	  SDC="$(POWER_TOP_RUN)/power/mode.sdc $(POWER_TOP_RUN)/power/ports.sdc" \
+	  SPEF=$(POWER_TOP_RUN)/parasitics/TT.spef ACTIVITY=$(POWER_TOP_RUN)/activity/activity.tcl \
+	  OUT=$(CLOCK_SPLIT_BUILD)/dpd_top.clock_pins.tsv \
+	  openroad -no_init -no_splash -threads $(CHECK_THREADS) -exit scripts/clock_pin_power.tcl \
+	  > $(CLOCK_SPLIT_BUILD)/dpd_top.clock_pins.log 2>&1
+	$(PYTHON) scripts/clock_split.py --run $(POWER_TILE_RUN) --netlist $(T)/dpd_tile.final.v $(POWER_ARGS) \
+	  --level dpd_tile --clock-pins $(CLOCK_SPLIT_BUILD)/dpd_tile.clock_pins.tsv $(TILE_BRANCH) \
+	  > $(CLOCK_SPLIT_BUILD)/dpd_tile.rst
+	$(PYTHON) scripts/clock_split.py --run $(POWER_TOP_RUN) --netlist $(E)/dpd_top.final.v $(POWER_ARGS) \
+	  --level dpd_top --title '``dpd_top`` after the ECO' --clock-pins $(CLOCK_SPLIT_BUILD)/dpd_top.clock_pins.tsv \
+	  $(TOP_BRANCH) > $(CLOCK_SPLIT_BUILD)/dpd_top.rst
+	cat $(CLOCK_SPLIT_BUILD)/dpd_tile.rst $(CLOCK_SPLIT_BUILD)/dpd_top.rst > build/clock_split.rst
+	@echo "clock-split: wrote build/clock_split.rst"
+
+# Power of the workload frame's data phase alone, each level, on the layouts in BUILD: sign-off's power check with
+# a window of its own (runs/power_budget.rst). The tops count each tile at the whole run of SIGNOFF_OUT/dpd_tile, as
+# their own runs do, and the ECO's top reads its patched sources from build/eco/src, which must be that build's.
+DATA_PHASE_OUT ?= build/data_phase
+
+data-phase-power:
+	signoff run signoff/dpd_tile_data_phase.toml --only power -D build=$(BUILD) --out $(DATA_PHASE_OUT)/dpd_tile \
+	  -j $(SIGNOFF_THREADS)
+	signoff run signoff/dpd_top_eco_data_phase.toml --only power -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile \
+	  --out $(DATA_PHASE_OUT)/dpd_top_eco -j $(TOP_SIGNOFF_THREADS)
+	signoff run signoff/dpd_top_data_phase.toml --only power -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile \
+	  --out $(DATA_PHASE_OUT)/dpd_top -j $(TOP_SIGNOFF_THREADS)
 
 test-checks:
 	$(PYTHON) -m pytest -q scripts/test_layout_checks.py scripts/test_check_scan_shift.py \

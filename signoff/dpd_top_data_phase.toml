@@ -1,0 +1,9 @@
+# Top before the ECO, power of the data phase alone: the 12,288 pixel beats of the workload frame (runs/power_budget.rst)
+include = "signoff/dpd_top.toml"
+
+# The bench offers a beat after one rising edge and the top takes it at the next, so the pixel beats that the bench
+# counts in cycles 2,074 to 14,361 (the last one in its frame gap line) pass at edges 2,075 to 14,362. The window
+# runs from the middle of the low phase before edge 2,075 to that after edge 14,362.
+[power]
+from_ns = 1537.019
+to_ns = 10642.427
