@@ -121,14 +121,16 @@ def main():
     def parts(names):
         return (sum(instances[name]["internal"] for name in names), sum(instances[name]["switching"] for name in names))
 
-    # Repeaters behind a gate, and the class of each sink of the ungated tree
+    # Repeaters and gates behind a gate, and the class of each sink of the ungated tree
     behind = set()
+    nested = set()
     gated = set()
     pending = [name for name in children if name and kind_of(masters[name]) == "gate"]
     while pending:
         for name in children.get(pending.pop(), []):
-            if kind_of(masters[name]) == "repeater":
-                behind.add(name)
+            kind = kind_of(masters[name])
+            if kind in ("repeater", "gate"):
+                (behind if kind == "repeater" else nested).add(name)
                 pending.append(name)
             else:
                 gated.add(name)
@@ -158,7 +160,6 @@ def main():
             below[cell] = found
         return below[cell]
 
-    sys.setrecursionlimit(100000)
     ahead = [name for name in children if name and kind_of(masters[name]) == "repeater" and name not in behind]
     ahead += [name for cells in children.values() for name in cells
               if kind_of(masters[name]) == "repeater" and name not in behind and name not in children]
@@ -285,7 +286,9 @@ def main():
     out = [title, "-" * len(title), ""]
     out.append(f"The clock network draws {whole:.3f} mW of the run's {run['power_mw']:.3f} mW: {len(ahead):,} "
                f"repeaters ahead of the {len(gates):,} gates, {len(behind):,} behind them, over {cycles:,.0f} "
-               f"cycles of {period:g} ns.\n")
+               f"cycles of {period:g} ns."
+               + (f" {len(nested):,} of the gates {'is' if len(nested) == 1 else 'are'} clocked through another gate."
+                  if nested else "") + "\n")
     out.append(list_table(["group", "part", "cells or pins", "internal (mW)", "switching (mW)", "power (mW)"], rows))
 
     summary = [["tree ahead of the gates", "a", f"{len(ahead):,}", mw(sum(share.values()))],

@@ -3,7 +3,7 @@ import subprocess
 import sys
 from pathlib import Path
 
-from test_power_breakdown import tables_of, write_level
+from test_power_breakdown import INSTANCES, tables_of, write_level
 
 SCRIPT = Path(__file__).with_name("clock_split.py")
 
@@ -107,3 +107,21 @@ def test_session_that_differs_from_the_run_fails(tmp_path):
     run, pins = write_split(tmp_path, gate_pin=GATE_PIN.replace("\t0.1\n", "\t0.2\n"))
     result = run_split(tmp_path, run, pins)
     assert result.returncode == 1 and "in the timer's session" in result.stderr
+
+
+def test_gate_behind_a_gate(tmp_path):
+    level = INSTANCES + [("clockgate$_2", "ICGx1_ASAP7_75t_L", 0.02, 0.01, 0.01)]
+    run, pins = write_split(tmp_path, instances=level, figures={"clock_power_mw": 0.87},
+                            gate_pin=GATE_PIN + "clockgate$_2\tICGx1_ASAP7_75t_L\tCLK\t0.01\t0.02\n")
+    netlist = tmp_path / "dpd_top.v"
+    text = netlist.read_text().replace(" wire q2;", " wire q2;\n wire inner;")
+    text = text.replace(".SI(1'b0), .CLK(gated_buffered), .QN(q1)", ".SI(1'b0), .CLK(inner), .QN(q1)")
+    text = text.replace(" AND2x2", " ICGx1_ASAP7_75t_L \\clockgate$_2  (.ENA(en), .SE(1'b0), .CLK(gated_buffered), "
+                        ".GCLK(inner));\n AND2x2", 1)
+    netlist.write_text(text)
+    result = run_split(tmp_path, run, pins)
+    assert result.returncode == 0, result.stderr
+    groups = tables_of(result.stdout)[0]
+    assert "1 of the gates is clocked through another gate." in result.stdout
+    assert groups["clock gates, their clock pins"] == ["b", "2", "0.050", "0.000", "0.050"]
+    assert groups["clock pins of the gated registers"] == ["b", "2", "0.200", "0.000", "0.200"]
