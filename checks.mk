@@ -166,8 +166,9 @@ clock-split:
 	@echo "clock-split: wrote build/clock_split.rst"
 
 # Power of the workload frame's data phase alone, each level, on the layouts in BUILD: sign-off's power check with
-# a window of its own (runs/power_budget.rst). The tops count each tile at the whole run of SIGNOFF_OUT/dpd_tile, as
-# their own runs do, and the ECO's top reads its patched sources from build/eco/src, which must be that build's.
+# a window of its own (Power budget of release 1.2, Data phase). The tops count each tile at the whole run of
+# SIGNOFF_OUT/dpd_tile, as their own runs do, and the ECO's top reads its patched sources from build/eco/src, which
+# must be that build's.
 DATA_PHASE_OUT ?= build/data_phase
 
 data-phase-power:

@@ -1,4 +1,4 @@
-# Correlation tile, power of the data phase alone: the 12,335 steps of the workload run (runs/power_budget.rst)
+# Correlation tile, power of the data phase alone: the 12,335 steps of its workload run
 include = "signoff/dpd_tile.toml"
 
 # Control line 20 raises pipe_en at edge 21, so the tile steps at edges 22 to 12,356. The window runs from the

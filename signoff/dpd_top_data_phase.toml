@@ -1,4 +1,4 @@
-# Top before the ECO, power of the data phase alone: the 12,288 pixel beats of the workload frame (runs/power_budget.rst)
+# Top before the ECO, power of the data phase alone: the workload frame's 12,288 pixel beats
 include = "signoff/dpd_top.toml"
 
 # The bench offers a beat after one rising edge and the top takes it at the next, so the pixel beats that the bench
