@@ -305,5 +305,9 @@ pictures``), and ``signoff_tile.txt``, ``signoff_top.txt`` and
 ``signoff_top_eco.txt`` are excerpts of run 11's sign-off reports
 (``scripts/signoff_excerpt.py``).
 
+For release 1.2, ``power_budget.rst`` splits run 11's clock power at the
+clock gates, counts the memories' accesses, gives the expected saving of each
+power measure and the data-phase power of both levels.
+
 .. _reset_port.rst: reset_port.rst
 .. _memory_clocks.rst: memory_clocks.rst
