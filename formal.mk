@@ -10,10 +10,15 @@
 #   fail      the proof's assertions on the second patch; must fail
 #   observe   a bounded search on the second patch with the outputs compared alone; must fail on the outputs
 # An undecided proof, a time-out or a crash fails the target, and so does a must-fail case that passes.
+#
+# Survivors 7 and 9 change what a grid memory holds, so their checks read a memory that keeps the word at one free
+# address (fakeram_word.sv) in place of one that only returns free words (fakeram_oracle.v).
 
 FORMAL := build/formal
-MUTANT_CASES := m11 m12 m12s m14 m22 m27
+MUTANT_CASES := m7 m9 m11 m12 m12s m14 m22 m27
 
+m7_SOURCE := rtl/dpd_grid.sv
+m9_SOURCE := rtl/dpd_solver.sv
 m11_SOURCE := rtl/dpd_tile_normalize.sv
 m12_SOURCE := rtl/dpd_sram_2048x39.sv
 m12s_SOURCE := rtl/dpd_sram_2048x39.sv
@@ -118,9 +123,11 @@ $(FORMAL)/m12n/fail.pass: $(FORMAL_RTL) FORCE
 # Premises on the top's bench. Sign-off's design check refuses a bench that binds into the design, so the premise
 # checks run in a build of their own: the design's bench files and runs with tb/dpd_premise_checks.sv added.
 PYTHON ?= python3
-PREMISE_CASES := p11 p12 p14 p14i p22 p27
+PREMISE_CASES := p7 p9 p11 p12 p14 p14i p22 p27
 PREMISE_RUN := +test=workload
 p11_RUN := +test=shifts
+p7_EXPECT := premise 7:
+p9_EXPECT := premise 9:
 p11_EXPECT := premise 11:
 p12_EXPECT := premise 12:
 p14_EXPECT := premise 14: tile 0's west record
