@@ -121,7 +121,8 @@ $(FORMAL)/m12n/fail.pass: $(FORMAL_RTL) FORCE
 	@touch $@
 
 # Premises on the top's bench. Sign-off's design check refuses a bench that binds into the design, so the premise
-# checks run in a build of their own: the design's bench files and runs with tb/dpd_premise_checks.sv added.
+# checks run in a build of their own: the design's bench files and runs with tb/dpd_premise_checks.sv and
+# formal/dpd_clear_premise_checks.sv added.
 PYTHON ?= python3
 PREMISE_CASES := p7 p9 p11 p12 p14 p14i p22 p27
 PREMISE_RUN := +test=workload

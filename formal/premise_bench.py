@@ -14,7 +14,7 @@ FAILURE = re.compile(r"%Error|Assertion failed|BENCH FAIL")
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default="designs/dpd_top.json")
-    parser.add_argument("--checks", default="tb/dpd_premise_checks.sv")
+    parser.add_argument("--checks", action="append", help="checks bound into the design; default: the premises")
     parser.add_argument("--rtl", help="folder whose files replace those of rtl/ with the same name")
     parser.add_argument("--out", required=True)
     parser.add_argument("--run", action="append", help="plusargs of one run; default: every run of the design")
@@ -32,7 +32,8 @@ def main():
         local = os.path.join(args.rtl, os.path.basename(path)) if args.rtl else None
         sources.append(local if local and os.path.exists(local) else path)
     models = sorted(os.path.join("models", name) for name in os.listdir("models") if name.endswith(".v"))
-    bench_files = bench["files"][:-1] + [args.checks] + bench["files"][-1:]
+    checks = args.checks or ["tb/dpd_premise_checks.sv", "formal/dpd_clear_premise_checks.sv"]
+    bench_files = bench["files"][:-1] + checks + bench["files"][-1:]
 
     os.makedirs(args.out, exist_ok=True)
     build_log = os.path.join(args.out, "build.log")
