@@ -21,7 +21,7 @@ ci:
 	@echo "ci: all steps passed"
 
 ci-steps: ci-flow ci-function-top ci-function-tile ci-python ci-units bubble-steps bubble-steps-fails xcheck ci-early \
-  check-floorplan check-floorplan-fails check-clock-tree ci-equiv ci-slack ci-layout-checks ci-eco
+  check-floorplan check-floorplan-fails check-clock-tree ci-equiv ci-slack ci-layout-checks ci-eco mutant-proofs
 
 ci-python:
 	$(PYTHON) -m pytest -q model scripts
