@@ -93,14 +93,18 @@ Figures printed by the testbench:
    * - ``passthrough_latency_spread_cycles``
      - largest minus smallest latency over the 257 bits
 
-Five of the top's surviving mutants (11, 12, 14, 22 and 27) change no port
-that a test could reach, and sign-off's own proof does not finish on them. We
-prove each with sby against the RTL in the smallest unit where its argument
-holds, under a stated premise, and make each proof fail on a mutant at the
-same place that does change an output (``make mutant-proofs``). Every premise
-is asserted in ``tb/dpd_premise_checks.sv``, bound into the design. Because
-sign-off's bench may not bind into the design, that file runs in a build of
-the top's bench of its own, over all eight runs. The run record "Mutants at
+The top's seven surviving mutants (7, 9, 11, 12, 14, 22 and 27) change no
+port that a test could reach. Sign-off's own proof does not finish on them,
+and 7 and 9 fit none of its rules. We prove each with sby against the RTL in
+the smallest unit where its argument holds, under a stated premise, and make
+each proof fail on a mutant at the same place that does change an output
+(``make mutant-proofs``). Survivors 7 (the order of the clear's writes) and 9
+(write data while an iterate bank reads) are proved with a memory that keeps
+the word at one free address, so the proofs cover what the memories hold.
+Every premise is asserted in ``tb/dpd_premise_checks.sv`` or, for 7 and 9,
+``formal/dpd_clear_premise_checks.sv``, both bound into the design. Because
+sign-off's bench may not bind into the design, these files run in a build of
+the top's bench of their own, over all eight runs. The run record "Mutants at
 the top" lists the units, the premises and what the proofs leave out.
 
 The bubble steps after a frame's last column (Advance enable) show at no

@@ -196,8 +196,9 @@ Own checks
 ----------
 
 Sign-off's proof would settle survivors 11, 12, 14 and 27, and its set-aside
-rule survivor 22. For each of them a formal proof of our own stands in
-(``formal/mutants/``, ``make mutant-proofs``). It runs the RTL and the mutant
+rule survivor 22. Survivors 7 and 9 fit no rule of sign-off. For each of the
+seven a formal proof of our own stands in (``formal/mutants/``, ``make
+mutant-proofs``). It runs the RTL and the mutant
 side by side in the smallest unit where the argument holds, with the premise
 that the argument rests on as an assumption, and proves with sby (smtbmc and
 Yosys) by induction that the unit's outputs are equal in every cycle. A patch
@@ -207,7 +208,12 @@ rebuilds each mutant in the RTL as sign-off drew it. We took each change from
 reading, not by a proof. Both copies start from zeros, as in sign-off's proof,
 and reset, enables and data are free inputs. The grid memories return a free
 word on every access, shared by both copies, and for survivor 12 an access
-right after a read of the same address returns the word just read. Where two score copies multiply the same
+right after a read of the same address returns the word just read.
+Survivors 7 and 9 change what a memory holds, so their proofs use a memory
+that keeps the word at one free address exactly as the macro model does
+(every access returns it, a write with ``we`` high replaces it) and returns a
+free word, shared by both copies, for any other address. Because the kept
+address is free, the proof holds for every address. Where two score copies multiply the same
 operands, the mutant's product registers take the original's values, which
 changes nothing but spares the solver a comparison of two multipliers.
 
@@ -225,6 +231,24 @@ the outputs compared alone in a bounded search.
      - proof
      - must-fail patch
      - must-fail result
+   * - 7
+     - the clear with the six grid memories, the splat, the solver and the
+       grid reader cut out and their requests shared by both copies
+     - no unit drives a memory while the clear runs (``clear_busy`` or
+       the clear's write enable)
+     - passes in 5 s
+     - bit 10 of the clear address stuck at 0, so the upper half is never
+       cleared
+     - fails at step 2; sum bank 0's read word differs at step 2,053
+   * - 9
+     - the solver with the three iterate banks, the clear's and the grid
+       reader's requests free
+     - the clear does not write in a cycle in which the solver reads an
+       iterate bank
+     - passes in 13 s
+     - bank 2's write enable set in a down-neighbour fetch, which writes 0
+       over the neighbour's iterate
+     - fails at step 1; the kept word differs at step 2
    * - 11
      - normalization and score of one window pair
      - a valid window's right variance is 0 or at least 24
@@ -274,7 +298,10 @@ the outputs compared alone in a bounded search.
 These figures come from ``make -f formal.mk mutant-proofs -j 3`` on commit
 8190c1b, which passed in 8 min 19 s with every proof, must-fail case and
 premise check below. The proof times are sby's and abc's wall-clock times in
-that run; the must-fail case of the splat's use took 107 s.
+that run; the must-fail case of the splat's use took 107 s. The rows of
+survivors 7 and 9 come from ``make -f formal.mk mutant-proofs -j 2`` on commit
+4b0e020, which passed in 13 min 19 s with every case and premise check,
+survivor 7's must-fail search alone taking 9 min.
 The RTL is read with its range assertions taken as true, because yosys-slang
 has no ``$isunknown``; the logic is read as synthesis reads it.
 
@@ -288,20 +315,43 @@ end within 10 minutes. For the solver's side the bounded search on the
 outputs alone must compare two copies of the divider and did not end within
 10 minutes, so that case has no such search.
 
+Survivor 7's proof follows both clears. While a clear runs, each copy's kept
+word is 0 once that copy has written its address, and while the clear is idle
+the two kept words are equal. The original writes address n in its n-th write
+and the mutant n with bit 10 inverted, so after a complete clear both words are
+0 and every later read returns the same word. A reset in the middle of a
+clear leaves the words unrelated until the next clear ends, and the proof
+allows that. The splat, the solver and the grid reader are the same logic in
+both copies and see the same read words, which is what the proof shows, so
+they are cut out and their requests shared (as the solver's requests are in
+survivor 22's proof). The must-fail search is pinned to one sequence, because
+the clear alone takes 2,048 cycles: word 1 is written to address 1,500 of sum
+bank 0, a reset follows, the clear runs to its end and the address is read.
+
+Survivor 9's proof holds every register of the two solvers equal but bank 2's
+write data, which may differ in bit 2 only in a cycle with a read request. The
+bank reads in that cycle, and the macro takes write data only with ``we``
+high. A down-neighbour fetch comes in the second pass at the earliest, about
+12,300 cycles after a start, so both must-fail runs start the two copies from
+the same free state rather than from reset.
+
 Premises on the bench
 ---------------------
 
 ``tb/dpd_premise_checks.sv`` asserts each premise, bound into
 ``dpd_tile_normalize``, ``dpd_top`` and ``dpd_grid``. The checks start after
 the first reset, and tile 0's incoming register is checked from its second
-advance on, because the first advance loads it from its power-up value.
+advance on, because the first advance loads it from its power-up value. The
+testbench folder is locked, so the premises of survivors 7 and 9 are asserted
+by ``formal/dpd_clear_premise_checks.sv``, bound into ``dpd_grid`` in the same
+way.
 
 Sign-off's design check refuses a bench that binds into the design. On a copy
 of the design description with the file in its bench list, ``--only
 design,bench`` gave ``fail bench/inside`` for the three binds, while all eight
 bench runs passed with the checks. The file is therefore not in
-``designs/dpd_top.json``, and sign-off's bench runs without it. ``make premise-checks`` builds the top's bench with it
-from the design description's files and runs all eight runs with random start
+``designs/dpd_top.json``, and sign-off's bench runs without it. ``make premise-checks`` builds the top's bench with
+both files from the design description's files and runs all eight runs with random start
 values; all eight pass. ``make premise-fails`` builds copies of the RTL that
 break one premise each, and each stops on its own assertion:
 
@@ -330,6 +380,14 @@ break one premise each, and each stops on its own assertion:
      - ``workload``
      - premise 22: the grid reader reads while the solver or the clear
        drives the banks
+   * - the solver's iterate read enables held at 1 in reset
+       (``dpd_solver``)
+     - ``workload``
+     - premise 7: a unit drives the grid memories while the clear runs
+   * - the solver's iterate read enables held at 1 while it is idle
+       (``dpd_solver``)
+     - ``workload``
+     - premise 9: the clear writes while the solver reads iterate banks 111
 
 Not covered
 -----------
@@ -346,11 +404,15 @@ Not covered
 - Survivor 14's proof starts tile 0's incoming register at the empty record.
   The first advance after power-up uses the register's power-up value, and the
   bench does not check that advance.
-- Survivors 7 and 9 fit no rule of sign-off. Survivor 7 changes the addresses
-  of the clear's writes, which are neither idle pins nor reads, and a proof of
-  it would have to show that the order of the clear's writes never reaches a
-  port. Survivor 9 changes write data in a cycle in which the memory reads,
-  which is not idle. No check of ours stands in for them.
+- Survivor 7's proof cuts out the three units and relies on the argument
+  above that they act alike in both copies. It starts from the state after a
+  complete clear, and the bench checks its premise from the first reset on.
+  Before the first reset the clear's registers hold their power-up values,
+  and the two copies could clear different halves.
+- Survivor 9's must-fail runs start from a free state, which need not be one
+  that the solver reaches from reset.
+- The memories of survivors 7 and 9 are a model of the macro's behaviour. The
+  proofs do not read the macro's own model (``models/fakeram7_2048x39.v``).
 
 The 'all' draw stays at 23 of 30 and stands in ``signoff/pending``.
 

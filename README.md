@@ -103,10 +103,10 @@ Open:
   with the same CPU limit (20 s) at patience 3 and 20, again with sign-off
   1.6d on this release's RTL, so the item stands in `signoff/pending` as a
   tool row for each top. Our own formal proofs (`make mutant-proofs`, in `make
-  signoff`) show survivors 11, 12, 14, 22 and 27 equal to the RTL at the
-  outputs of their units, under premises that the top's bench asserts.
-  Survivor 22's proof stops at the iterate banks, and survivors 7 and 9 fit
-  no rule of sign-off (`runs/mutants.rst`).
+  signoff`) show all seven survivors equal to the RTL at the outputs of
+  their units, under premises that the top's bench asserts. Survivor 22's
+  proof stops at the iterate banks, and survivors 7 and 9 fit no rule of
+  sign-off (`runs/mutants.rst`).
 - Global routing at the top ends its first route with 1 track over on 1 edge
   and the repair's incremental update with 2 tracks on 2 edges, all with free
   tracks, which detailed routing takes without a violation
