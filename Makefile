@@ -26,6 +26,14 @@ cell_libs = $(foreach group,$(CELL_GROUPS),$(wildcard $(LIBS)/asap7sc7p5t_$(grou
 SS_CELLS := $(call cell_libs,LVT,SS) $(filter-out %SEQ_SLVT_SS_nldm_220123.lib,$(call cell_libs,SLVT,SS))
 FF_CELLS := $(call cell_libs,LVT,FF) $(filter-out %SEQ_SLVT_FF_nldm_220123.lib,$(call cell_libs,SLVT,FF))
 TT_CELLS := $(call cell_libs,LVT,TT) $(filter-out %SEQ_SLVT_TT_nldm_220123.lib,$(call cell_libs,SLVT,TT))
+# Models of the kit cells that the RTL instantiates, for our own simulations and proofs. Sign-off brings its own.
+RTL_CELLS = $(sort $(shell grep -ohE '^\s*\w+_ASAP7_75t_\w+\s' $(RTL)))
+CELL_MODELS := build/cells/dpd_rtl_cells.v
+
+$(CELL_MODELS): $(RTL) scripts/cell_models.py
+	@mkdir -p $(@D)
+	$(PYTHON) scripts/cell_models.py $(addprefix --liberty ,$(TT_CELLS)) $(addprefix --cell ,$(RTL_CELLS)) --out $@
+
 SRAM_LIBS := $(LIBS)/fakeram_256x128.lib $(LIBS)/fakeram7_2048x39.lib
 SRAM_LEFS := $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_2048x39.lef
 
@@ -436,7 +444,7 @@ include formal.mk
 # runs sign-off: the tile's first, since the tops' runs read the tile's verdict, then the base top and the ECO's top
 # beside each other. The other runs the project's own checks: floorplan, layout figures, clock tree, neighbour nets,
 # SLVT, hold buffers, utilization, scan shift, flat timing, the equivalence of both levels and of the ECO, the ECO's
-# checks that must fail, and the formal proofs of the top's surviving mutants. SIGNOFF_ARGS goes to every sign-off run (--record, say). make release then runs the
+# checks that must fail, the formal proofs of the top's surviving mutants and of the memory wrappers' clock gates. SIGNOFF_ARGS goes to every sign-off run (--record, say). make release then runs the
 # release bars on the same build. Each run writes to SIGNOFF_OUT/NAME.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_THREADS ?= 8
@@ -468,7 +476,7 @@ signoff-top-eco:
 
 signoff-checks: pictures check-floorplan check-floorplan-fails check-layout check-clock-tree check-implementation \
   equiv equiv-fails equiv-eco equiv-eco-fails eco-points-fails frozen-fails eco-bench eco-bench-base-fails \
-  mutant-proofs
+  mutant-proofs gate-proofs
 
 release:
 	$(MAKE) --no-print-directory release-tile

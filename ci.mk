@@ -20,8 +20,8 @@ ci:
 	$(MAKE) --no-print-directory -j $(CI_JOBS) -Otarget ci-steps
 	@echo "ci: all steps passed"
 
-ci-steps: ci-flow ci-function-top ci-function-tile ci-python ci-units bubble-steps bubble-steps-fails xcheck ci-early \
-  check-floorplan check-floorplan-fails check-clock-tree ci-equiv ci-slack ci-layout-checks ci-eco mutant-proofs
+ci-steps: ci-flow ci-function-top ci-function-tile ci-python ci-units bubble-steps bubble-steps-fails xcheck gate-proofs \
+  ci-early check-floorplan check-floorplan-fails check-clock-tree ci-equiv ci-slack ci-layout-checks ci-eco mutant-proofs
 
 ci-python:
 	$(PYTHON) -m pytest -q model scripts
@@ -29,14 +29,14 @@ ci-python:
 # Unit benches: the tile against the specification's arithmetic, the memory wrappers, the grid
 UNIT_BENCHES := dpd_tile_tb dpd_sram_tb dpd_grid_tb
 dpd_tile_tb_FILES := rtl/dpd_pkg.sv $(filter rtl/dpd_tile%,$(RTL)) tb/dpd_tile_tb.sv
-dpd_sram_tb_FILES := rtl/dpd_pkg.sv models/fakeram_256x128.v models/fakeram7_2048x39.v rtl/dpd_sram_256x128.sv \
-  rtl/dpd_sram_2048x39.sv tb/dpd_sram_tb.sv
-dpd_grid_tb_FILES := rtl/dpd_pkg.sv models/fakeram7_2048x39.v rtl/dpd_sram_2048x39.sv rtl/dpd_splat.sv \
-  rtl/dpd_solver.sv rtl/dpd_grid_out.sv rtl/dpd_grid.sv tb/dpd_grid_tb.sv
+dpd_sram_tb_FILES := rtl/dpd_pkg.sv models/fakeram_256x128.v models/fakeram7_2048x39.v $(CELL_MODELS) \
+  rtl/dpd_clock_gate.sv rtl/dpd_sram_256x128.sv rtl/dpd_sram_2048x39.sv tb/dpd_sram_tb.sv
+dpd_grid_tb_FILES := rtl/dpd_pkg.sv models/fakeram7_2048x39.v $(CELL_MODELS) rtl/dpd_clock_gate.sv \
+  rtl/dpd_sram_2048x39.sv rtl/dpd_splat.sv rtl/dpd_solver.sv rtl/dpd_grid_out.sv rtl/dpd_grid.sv tb/dpd_grid_tb.sv
 
 ci-units: $(addprefix $(CI)/,$(addsuffix .pass,$(UNIT_BENCHES)))
 
-$(CI)/%.pass: FORCE
+$(CI)/%.pass: $(CELL_MODELS) FORCE
 	@mkdir -p $(CI)
 	$(VERILATE) --top-module $* --Mdir $(CI)/$* $($*_FILES) > $(CI)/$*.build.log 2>&1 || { tail -20 $(CI)/$*.build.log; exit 1; }
 	$(CI)/$*/V$* +verilator+rand+reset+2 > $(CI)/$*.log 2>&1 || { tail -20 $(CI)/$*.log; exit 1; }
@@ -46,11 +46,12 @@ $(CI)/%.pass: FORCE
 # Bubble steps after every frame's last column, counted by tb/dpd_bubble_check.sv bound into the top. Sign-off's
 # bench may not reach inside the design, so the check runs in a build of the top's bench of its own, on every run of
 # the design description. The second target gives it a wrong count, and the workload run must stop on it.
-bubble-steps:
-	$(PYTHON) formal/premise_bench.py --checks tb/dpd_bubble_check.sv --out $(CI)/bubble_steps --threads $(CI_THREADS)
+bubble-steps: $(CELL_MODELS)
+	$(PYTHON) formal/premise_bench.py --checks tb/dpd_bubble_check.sv --out $(CI)/bubble_steps --threads $(CI_THREADS) \
+	  --model $(CELL_MODELS)
 
-bubble-steps-fails:
-	$(PYTHON) formal/premise_bench.py --checks tb/dpd_bubble_check.sv --out $(CI)/bubble_steps_fails \
+bubble-steps-fails: $(CELL_MODELS)
+	$(PYTHON) formal/premise_bench.py --checks tb/dpd_bubble_check.sv --out $(CI)/bubble_steps_fails --model $(CELL_MODELS) \
 	  --threads $(CI_THREADS) --run "+test=workload +bubble_steps=45" --expect "bubble steps: frame 0 took 46 "
 
 # Sign-off's function checks: the bench on the RTL at both levels, coverage and mutants

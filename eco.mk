@@ -46,13 +46,13 @@ $(ECO_BUILD)/bench.args $(ECO_BUILD)/base_bench.args $(ECO_BUILD)/runs.txt &: $(
 # $(1) folder, $(2) arguments
 define eco_verilate
 	rm -rf $(1)
-	$(VERILATE) --Mdir $(1) -f $(2) $(ECO_MODELS) > $(1).build.log 2>&1 || { tail -20 $(1).build.log; exit 1; }
+	$(VERILATE) --Mdir $(1) -f $(2) $(ECO_MODELS) $(CELL_MODELS) > $(1).build.log 2>&1 || { tail -20 $(1).build.log; exit 1; }
 endef
 
-$(ECO_BUILD)/bench/Vdpd_tb: $(ECO_BUILD)/bench.args
+$(ECO_BUILD)/bench/Vdpd_tb: $(ECO_BUILD)/bench.args $(CELL_MODELS)
 	$(call eco_verilate,$(ECO_BUILD)/bench,$<)
 
-$(ECO_BUILD)/base/Vdpd_tb: $(ECO_BUILD)/base_bench.args $(RTL)
+$(ECO_BUILD)/base/Vdpd_tb: $(ECO_BUILD)/base_bench.args $(RTL) $(CELL_MODELS)
 	$(call eco_verilate,$(ECO_BUILD)/base,$<)
 
 # A run passes on exit 0 with BENCH PASS and no BENCH FAIL, as in the unit benches.

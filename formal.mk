@@ -1,6 +1,7 @@
-# Formal checks of the top's surviving mutants, included by the Makefile
+# Formal checks of the top's surviving mutants and of the memory wrappers' clock gates, included by the Makefile
 #
 #   make mutant-proofs         every proof and every must-fail case, then the premises on the top's bench
+#   make gate-proofs           both memory wrappers with their clock gate against the gate held open, with must-fail cases
 #
 # Each case has a patch that rebuilds sign-off's mutant in the RTL (formal/mutants/mNN.patch), a second patch at the
 # same place that does change an output (mNN_fail.patch) and a check that runs the RTL and the mutant side by side
@@ -65,7 +66,7 @@ $(foreach case,$(MUTANT_CASES),$(eval $(call mutant_source,$(case),fail,formal/m
 
 
 # sby exits with 0 on PASS and 2 on FAIL; anything else (undecided, time-out, error) fails both kinds of run.
-$(FORMAL)/%/proof.pass: $(FORMAL)/%/gate_proof.sv $(FORMAL_RTL) FORCE
+$(FORMAL)/%/proof.pass: $(FORMAL)/%/gate_proof.sv $(FORMAL_RTL) $(CELL_MODELS) FORCE
 	@rm -f $@
 	@sby -f -d $(FORMAL)/$*/proof formal/mutants/$*.sby proof > $(FORMAL)/$*/proof.log 2>&1; status=$$?; \
 	tail -n 3 $(FORMAL)/$*/proof.log; \
@@ -74,7 +75,7 @@ $(FORMAL)/%/proof.pass: $(FORMAL)/%/gate_proof.sv $(FORMAL_RTL) FORCE
 	fi
 	@touch $@
 
-$(FORMAL)/%/fail.pass: $(FORMAL)/%/gate_fail.sv $(FORMAL_RTL) FORCE
+$(FORMAL)/%/fail.pass: $(FORMAL)/%/gate_fail.sv $(FORMAL_RTL) $(CELL_MODELS) FORCE
 	@rm -f $@
 	@sby -f -d $(FORMAL)/$*/fail formal/mutants/$*.sby fail > $(FORMAL)/$*/fail.log 2>&1; status=$$?; \
 	grep 'failed assertion' $(FORMAL)/$*/fail.log | head -n 1; \
@@ -83,7 +84,7 @@ $(FORMAL)/%/fail.pass: $(FORMAL)/%/gate_fail.sv $(FORMAL_RTL) FORCE
 	fi
 	@touch $@
 
-$(FORMAL)/%/observe.pass: $(FORMAL)/%/gate_fail.sv $(FORMAL_RTL) FORCE
+$(FORMAL)/%/observe.pass: $(FORMAL)/%/gate_fail.sv $(FORMAL_RTL) $(CELL_MODELS) FORCE
 	@rm -f $@
 	@sby -f -d $(FORMAL)/$*/observe formal/mutants/$*.sby observe > $(FORMAL)/$*/observe.log 2>&1; status=$$?; \
 	grep 'failed assertion' $(FORMAL)/$*/observe.log | head -n 1; \
@@ -136,19 +137,86 @@ p14i_EXPECT := premise 14: tile 0's incoming record
 p22_EXPECT := premise 22:
 p27_EXPECT := premise 27:
 
-premise-checks:
-	$(PYTHON) formal/premise_bench.py --out $(FORMAL)/premises/design
+premise-checks: $(CELL_MODELS)
+	$(PYTHON) formal/premise_bench.py --out $(FORMAL)/premises/design --model $(CELL_MODELS)
 
 # Each bad input is a patch to one RTL file that breaks one premise, and the run must stop on that premise's check.
 premise-fails: $(addprefix $(FORMAL)/premises/,$(addsuffix .failed,$(PREMISE_CASES)))
 
-$(FORMAL)/premises/%.failed: formal/premises/%.patch FORCE
+$(FORMAL)/premises/%.failed: formal/premises/%.patch $(CELL_MODELS) FORCE
 	@rm -rf $(FORMAL)/premises/$* $@
 	@mkdir -p $(FORMAL)/premises/$*/rtl
 	@source=$$(sed -n 's#^--- a/##p' $<); \
 	patch -s -o - $$source $< > $(FORMAL)/premises/$*/rtl/$$(basename $$source)
 	$(PYTHON) formal/premise_bench.py --rtl $(FORMAL)/premises/$*/rtl --out $(FORMAL)/premises/$* --threads 2 \
-	  --run "$(or $($*_RUN),$(PREMISE_RUN))" --expect "$($*_EXPECT)"
+	  --run "$(or $($*_RUN),$(PREMISE_RUN))" --expect "$($*_EXPECT)" --model $(CELL_MODELS)
 	@touch $@
 
 FORCE:
+
+# Clock gates of the memory wrappers. Each wrapper is proved equal at its read data to a copy whose gate is held
+# open, by PDR over a free clock (formal/gates/). The must-fail case gates the macro with we in place of ce, so
+# that a read gets no clock edge, and the search must find the difference at the read data. The mutant proofs read
+# the grid wrapper with its gate held open, so survivor 12's copy of the wrapper has a gate proof of its own.
+GATE_CASES := sram_256x128 sram_2048x39
+GATED_ENABLE := .enable    (ce),
+
+.PHONY: gate-proofs
+
+gate-proofs: $(foreach case,$(GATE_CASES),$(FORMAL)/gates/$(case)/proof.pass $(FORMAL)/gates/$(case)/fail.pass) \
+  $(FORMAL)/gates/sram_2048x39/mutant.pass
+	@echo "gate-proofs: both memory wrappers and survivor 12's grid wrapper proved equal with their gate held open, \
+	and each gate on we failed"
+
+# A copy of the wrapper with its module renamed and the gate's enable replaced: $(1) file prefix, $(2) enable,
+# $(3) source, $(4) module prefix if not the file's
+define gate_copy
+$(FORMAL)/gates/$(1)_dpd_%.sv: $(3) formal.mk
+	@mkdir -p $$(@D)
+	@test "$$$$(grep -cF '$(GATED_ENABLE)' $$<)" = 1 || { echo "$$<: no single gate enabled by ce"; exit 1; }
+	sed -e "s/^module dpd_/module $(or $(4),$(1))_dpd_/" -e "s/$(GATED_ENABLE)/.enable    ($(2)),/" $$< > $$@
+endef
+$(eval $(call gate_copy,ungated,1'b1,$(FORMAL)/rtl/dpd_%.sv))
+$(eval $(call gate_copy,wrong,we,$(FORMAL)/rtl/dpd_%.sv))
+$(eval $(call gate_copy,ungated_m12,1'b1,$(FORMAL)/gates/m12_dpd_%.sv,ungated))
+
+# Survivor 12's grid wrapper, which the mutant proofs read with its gate held open as well, under the wrapper's name
+$(FORMAL)/gates/m12_dpd_sram_2048x39.sv: $(FORMAL)/m12/gate_proof.sv
+	@mkdir -p $(@D)
+	sed 's/^module mutant_dpd_/module dpd_/' $< > $@
+
+.SECONDARY: $(foreach prefix,ungated wrong ungated_m12 m12,$(FORMAL)/gates/$(prefix)_dpd_sram_256x128.sv \
+  $(FORMAL)/gates/$(prefix)_dpd_sram_2048x39.sv)
+
+$(FORMAL)/gates/%/proof.pass: formal/gates/%.sby $(FORMAL)/gates/ungated_dpd_%.sv $(FORMAL)/gates/wrong_dpd_%.sv \
+  $(FORMAL_RTL) $(CELL_MODELS) FORCE
+	@rm -f $@
+	@mkdir -p $(@D)
+	@sby -f -d $(@D)/proof $< proof > $(@D)/proof.log 2>&1; status=$$?; \
+	tail -n 2 $(@D)/proof.log; \
+	if [ $$status -ne 0 ] || [ ! -e $(@D)/proof/PASS ]; then \
+	  echo "$*: gate proof not passed (sby status $$status, log $(@D)/proof.log)"; exit 1; \
+	fi
+	@touch $@
+
+$(FORMAL)/gates/%/fail.pass: formal/gates/%.sby $(FORMAL)/gates/ungated_dpd_%.sv $(FORMAL)/gates/wrong_dpd_%.sv \
+  $(FORMAL_RTL) $(CELL_MODELS) FORCE
+	@rm -f $@
+	@mkdir -p $(@D)
+	@sby -f -d $(@D)/fail $< fail > $(@D)/fail.log 2>&1; status=$$?; \
+	grep 'failed assertion' $(@D)/fail.log | head -n 1; \
+	if [ $$status -ne 2 ] || ! grep -q 'failed assertion check_gate_.*\.outputs' $(@D)/fail.log; then \
+	  echo "$*: the gate on we was not refuted at the read data (sby status $$status, log $(@D)/fail.log)"; exit 1; \
+	fi
+	@touch $@
+
+$(FORMAL)/gates/sram_2048x39/mutant.pass: formal/gates/sram_2048x39.sby $(FORMAL)/gates/m12_dpd_sram_2048x39.sv \
+  $(FORMAL)/gates/ungated_m12_dpd_sram_2048x39.sv $(FORMAL_RTL) $(CELL_MODELS) FORCE
+	@rm -f $@
+	@mkdir -p $(@D)
+	@sby -f -d $(@D)/mutant $< mutant > $(@D)/mutant.log 2>&1; status=$$?; \
+	tail -n 2 $(@D)/mutant.log; \
+	if [ $$status -ne 0 ] || [ ! -e $(@D)/mutant/PASS ]; then \
+	  echo "survivor 12's wrapper: gate proof not passed (sby status $$status, log $(@D)/mutant.log)"; exit 1; \
+	fi
+	@touch $@

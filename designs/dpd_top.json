@@ -2,6 +2,7 @@
   "top": "dpd_top",
   "files": [
     "rtl/dpd_pkg.sv",
+    "rtl/dpd_clock_gate.sv",
     "rtl/dpd_grid.sv",
     "rtl/dpd_grid_out.sv",
     "rtl/dpd_line_feeder.sv",

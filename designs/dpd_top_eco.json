@@ -2,6 +2,7 @@
   "top": "dpd_top",
   "files": [
     "build/eco/src/rtl/dpd_pkg.sv",
+    "build/eco/src/rtl/dpd_clock_gate.sv",
     "build/eco/src/rtl/dpd_grid.sv",
     "build/eco/src/rtl/dpd_grid_out.sv",
     "build/eco/src/rtl/dpd_line_feeder.sv",

@@ -20,6 +20,7 @@ def main():
     parser.add_argument("--run", action="append", help="plusargs of one run; default: every run of the design")
     parser.add_argument("--expect", help="the run must fail with a message matching this pattern")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--model", action="append", default=[], help="a model of kit cells that the RTL instantiates")
     args = parser.parse_args()
 
     with open(args.design) as handle:
@@ -41,7 +42,7 @@ def main():
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
                "-Wno-ZERODLY", "--x-initial", "unique", "--x-assign", "unique", "--top-module", bench["top"],
                "--Mdir", os.path.join(args.out, "obj"), "-o", "bench", "-Itb", "-Irtl"]
-    command += models + sources + bench_files
+    command += models + args.model + sources + bench_files
     with open(build_log, "w") as log:
         log.write(" ".join(command) + "\n")
         log.flush()

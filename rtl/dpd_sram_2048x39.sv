@@ -1,4 +1,4 @@
-// Grid memory: 2,048 words of 39 bits, read data registered and held
+// Grid memory: 2,048 words of 39 bits, clocked only on access, read data registered and held
 module dpd_sram_2048x39 (
   input  logic        clk,
   input  logic        ce,
@@ -10,9 +10,18 @@ module dpd_sram_2048x39 (
 
   logic [38:0] macro_rd;
   logic        read_d;
+  logic        macro_clk;
+
+  // The macro draws its clock power on every edge, ce or not, so its clock
+  // runs only in cycles with an access. The read capture below stays on clk.
+  dpd_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (ce),
+    .gated_clk (macro_clk)
+  );
 
   fakeram7_2048x39 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

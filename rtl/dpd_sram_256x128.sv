@@ -1,4 +1,4 @@
-// Line memory: 256 words of 128 bits, read data registered and held
+// Line memory: 256 words of 128 bits, clocked only on access, read data registered and held
 module dpd_sram_256x128 #(
   parameter int DATA_W = 128
 ) (
@@ -13,12 +13,21 @@ module dpd_sram_256x128 #(
   logic [127:0] macro_wdata;
   logic [127:0] macro_rdata;
   logic         read_d;
+  logic         macro_clk;
 
   // Bits above DATA_W are written as 0 and never read back.
   assign macro_wdata = 128'(wdata);
 
+  // The macro draws its clock power on every edge, ce or not, so its clock
+  // runs only in cycles with an access. The read capture below stays on clk.
+  dpd_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (ce),
+    .gated_clk (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
