@@ -7,15 +7,17 @@
 
 XCHECK_RTL ?= rtl
 XCHECK_MODELS ?= models
+# The kit cells that the RTL instantiates, modelled from Liberty by the Makefile's rule
+XCHECK_CELLS ?= build/cells/dpd_rtl_cells.v
 XCHECK_BUILD ?= build/xcheck
 XCHECK_SEED ?= 1
 
 XCHECK_SOURCES = $(XCHECK_RTL)/dpd_pkg.sv \
   $(filter-out $(XCHECK_RTL)/dpd_pkg.sv,$(sort $(wildcard $(XCHECK_RTL)/*.sv))) \
-  $(XCHECK_MODELS)/fakeram_256x128.v $(XCHECK_MODELS)/fakeram7_2048x39.v tb/dpd_xcheck_tb.sv
+  $(XCHECK_MODELS)/fakeram_256x128.v $(XCHECK_MODELS)/fakeram7_2048x39.v $(XCHECK_CELLS) tb/dpd_xcheck_tb.sv
 
 .PHONY: xcheck
-xcheck:
+xcheck: $(XCHECK_CELLS)
 	@mkdir -p $(XCHECK_BUILD)
 	@printf '%s\n' $(XCHECK_SOURCES) > $(XCHECK_BUILD)/dpd_xcheck.f
 	@echo "four-state reset check: dpd_top from $(XCHECK_RTL)"
