@@ -3,9 +3,10 @@ source $::env(FLOW_DIR)/common.tcl
 load_design
 
 # Tree
-# The memories stay on the clock net: the tree builder gives each a leaf buffer of the register tree and balances
-# it with the registers, as scripts/clock_arrivals.tcl shows. The tiles' clock pins count with the insertion delay
-# of their timing views.
+# Each memory is clocked through the clock gate in its wrapper. The tree builder traces through the gate, gives the
+# gated net a leaf buffer of its own and balances the memory with the registers, so the gate's delay comes out of the
+# memory's branch, as scripts/clock_arrivals.tcl shows. The tiles' clock pins count with the insertion delay of their
+# timing views.
 clock_wires
 clock_tree_synthesis -max_skew $::env(CTS_SKEW) -sink_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -sink_clustering_max_diameter $::env(CTS_CLUSTER_DIAMETER)
