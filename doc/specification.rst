@@ -562,9 +562,18 @@ Scan is full. Every flop becomes a scan flop after the floorplan, and eight
 chains are stitched by location: each runs through its segment of the top's
 flops and then through the same chain of each tile, west to east (``scan_in``
 on the tile's west edge, ``scan_out`` on its east edge). The RTL writes plain
-enables, and synthesis turns them into ``ICGx1`` clock gates whose test enable
-is tied to ``scan_en`` after the floorplan. The RTL therefore has no
-clock-gate wrapper.
+enables for its registers, and synthesis turns them into ``ICGx1`` clock
+gates.
+
+The RTL's own gates stand behind the clock-gate wrapper ``dpd_clock_gate``,
+which holds one of the kit's integrated clock gates (``ICGx2``) with its test
+enable tied low. Each memory wrapper has one in front of its macro, enabled by
+the wrapper's chip enable ``ce``, so the macro is clocked only in cycles with
+an access. The macro's output is defined only in the cycle after an access,
+and the wrapper's read capture stays on the ungated clock, so the read data
+and its timing at the wrapper's ports are those of an ungated macro. The test
+enables of all clock gates, those of synthesis and the RTL's own, are joined
+to ``scan_en`` in layout, so every gate is open during scan shift.
 
 Floorplan
 ---------
