@@ -4,6 +4,12 @@
 // proof script shares the free address and the free word with the same
 // memory of the other copy, so a proof that holds for the kept address holds
 // for every address.
+//
+// The memory steps on the proof's own clock (the check module PROOF_TOP's
+// clk) and leaves its clock pin, which comes from the wrapper's clock gate,
+// unread, as fakeram_oracle.v does: the proof engine takes no clock made by
+// logic. Its ce_in decides the access, and the gate proofs (gate-proofs in
+// formal.mk) show that the wrapper's read data are the same either way.
 module fakeram7_2048x39 (
   output logic [38:0] rd_out,
   input  logic [10:0] addr_in,
@@ -23,7 +29,7 @@ module fakeram7_2048x39 (
 
   assign tracked = ce_in && addr_in == tracked_addr;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge $root.`PROOF_TOP.clk) begin
     rd_out <= tracked ? tracked_word : other_word;
     if (tracked && we_in)
       tracked_word <= wd_in;
