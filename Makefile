@@ -38,7 +38,7 @@ SRAM_LIBS := $(LIBS)/fakeram_256x128.lib $(LIBS)/fakeram7_2048x39.lib
 SRAM_LEFS := $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_2048x39.lef
 
 RTL := $(sort $(wildcard rtl/*.sv))
-TILE_SOURCES ?= rtl/dpd_pkg.sv rtl/dpd_tile.sv
+TILE_SOURCES ?= rtl/dpd_pkg.sv rtl/dpd_clock_gate.sv rtl/dpd_tile.sv
 TOP_SOURCES ?= rtl/dpd_pkg.sv rtl/dpd_top.sv rtl/dpd_tile.sv
 LEFS := $(KIT)/lef/asap7_tech_1x_201209.lef $(KIT)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(KIT)/lef/asap7sc7p5t_28_SL_1x_220121a.lef

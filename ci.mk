@@ -28,7 +28,7 @@ ci-python:
 
 # Unit benches: the tile against the specification's arithmetic, the memory wrappers, the grid
 UNIT_BENCHES := dpd_tile_tb dpd_sram_tb dpd_grid_tb
-dpd_tile_tb_FILES := rtl/dpd_pkg.sv $(filter rtl/dpd_tile%,$(RTL)) tb/dpd_tile_tb.sv
+dpd_tile_tb_FILES := rtl/dpd_pkg.sv $(CELL_MODELS) rtl/dpd_clock_gate.sv $(filter rtl/dpd_tile%,$(RTL)) tb/dpd_tile_tb.sv
 dpd_sram_tb_FILES := rtl/dpd_pkg.sv models/fakeram_256x128.v models/fakeram7_2048x39.v $(CELL_MODELS) \
   rtl/dpd_clock_gate.sv rtl/dpd_sram_256x128.sv rtl/dpd_sram_2048x39.sv tb/dpd_sram_tb.sv
 dpd_grid_tb_FILES := rtl/dpd_pkg.sv models/fakeram7_2048x39.v $(CELL_MODELS) rtl/dpd_clock_gate.sv \

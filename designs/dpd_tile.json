@@ -2,6 +2,7 @@
   "top": "dpd_tile",
   "files": [
     "rtl/dpd_pkg.sv",
+    "rtl/dpd_clock_gate.sv",
     "rtl/dpd_tile.sv",
     "rtl/dpd_tile_best.sv",
     "rtl/dpd_tile_column_sums.sv",

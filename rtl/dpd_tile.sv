@@ -39,6 +39,7 @@ module dpd_tile
 
   logic reset_n;
   logic enable;
+  logic gated_clk;
 
   logic [LANES*COL_W-1:0]  left_col;
   logic [LANES*FLAG_W-1:0] left_flags;
@@ -84,9 +85,19 @@ module dpd_tile
       enable <= pipe_en;
   end
 
+  // Clock of the units
+  // Every register of the units holds while enable is low outside reset, so
+  // their clock stops then. It runs in reset for the registers that clear.
+  // The pass-through bank and the two registers above stay on clk.
+  dpd_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (enable | ~reset_n),
+    .gated_clk (gated_clk)
+  );
+
   // column streams
   dpd_tile_columns u_columns (
-    .clk              (clk),
+    .clk              (gated_clk),
     .reset_n          (reset_n),
     .enable           (enable),
     .west_left_col    (west_left_col),
@@ -106,7 +117,7 @@ module dpd_tile
   // column sums
   for (genvar lane = 0; lane < LANES; lane++) begin : g_column
     dpd_tile_column_sums u_column_sums (
-      .clk          (clk),
+      .clk          (gated_clk),
       .reset_n      (reset_n),
       .enable       (enable),
       .left_col     (left_col[lane*COL_W +: COL_W]),
@@ -124,7 +135,7 @@ module dpd_tile
 
   // window sums
   dpd_tile_window u_window (
-    .clk                 (clk),
+    .clk                 (gated_clk),
     .reset_n             (reset_n),
     .enable              (enable),
     .sum_left            (sum_left),
@@ -144,7 +155,7 @@ module dpd_tile
   // score per lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_score
     dpd_tile_variance u_variance (
-      .clk                 (clk),
+      .clk                 (gated_clk),
       .reset_n             (reset_n),
       .enable              (enable),
       .window_sum_left     (window_sum_left[lane]),
@@ -160,7 +171,7 @@ module dpd_tile
     );
 
     dpd_tile_normalize u_normalize (
-      .clk               (clk),
+      .clk               (gated_clk),
       .reset_n           (reset_n),
       .enable            (enable),
       .variance_left     (variance_left[lane]),
@@ -175,7 +186,7 @@ module dpd_tile
     );
 
     dpd_tile_score u_score (
-      .clk               (clk),
+      .clk               (gated_clk),
       .reset_n           (reset_n),
       .enable            (enable),
       .root_left         (root_left[lane]),
@@ -187,7 +198,7 @@ module dpd_tile
     );
 
     dpd_tile_best u_best (
-      .clk       (clk),
+      .clk       (gated_clk),
       .enable    (enable),
       .west_best (west_best[lane*REC_W +: REC_W]),
       .score     (score[lane]),
