@@ -2,6 +2,8 @@
 #
 #   make mutant-proofs         every proof and every must-fail case, then the premises on the top's bench
 #   make gate-proofs           both memory wrappers with their clock gate against the gate held open, with must-fail cases
+#   make tile-gate-proof       the tile's clock gate changes no register or output of the tile
+#   make tile-gate-fails       the same proof on a gate that stays shut in reset, which must fail
 #
 # Each case has a patch that rebuilds sign-off's mutant in the RTL (formal/mutants/mNN.patch), a second patch at the
 # same place that does change an output (mNN_fail.patch) and a check that runs the RTL and the mutant side by side
@@ -151,6 +153,43 @@ $(FORMAL)/premises/%.failed: formal/premises/%.patch $(CELL_MODELS) FORCE
 	$(PYTHON) formal/premise_bench.py --rtl $(FORMAL)/premises/$*/rtl --out $(FORMAL)/premises/$* --threads 2 \
 	  --run "$(or $($*_RUN),$(PREMISE_RUN))" --expect "$($*_EXPECT)" --model $(CELL_MODELS)
 	@touch $@
+
+# Clock gate of the tile's units. The tile as written is compared with a copy whose gate passes the clock
+# (formal/clock_gate/tile_gate.tcl): every register and output is paired by name and proved equal by induction, so
+# the gate may be held open without any change. The must-fail copy enables the gate by enable alone, so that reset
+# no longer clears the flags while the pipe stands, and its flag registers and outputs must stay unproved. Yosys
+# exits 1 on unproved pairs and on its own errors alike, so the log must name the unproved pairs too.
+TILE_GATE := $(FORMAL)/tile_gate
+TILE_GATE_UNITS := rtl/dpd_pkg.sv $(filter rtl/dpd_tile_%,$(wildcard rtl/*.sv))
+TILE_GATE_FILES := formal/clock_gate/tile_gate.tcl formal/clock_gate/icg_cell.v formal/clock_gate/gate_open.sv \
+  rtl/dpd_clock_gate.sv $(TILE_GATE_UNITS)
+TILE_GATE_WALL ?= 1800
+tile_gate_run = env TILE_SOURCES="$(TILE_GATE_UNITS) $(1)" timeout $(TILE_GATE_WALL) yosys -q -l $(2) \
+  -c formal/clock_gate/tile_gate.tcl > $(2).out 2>&1
+
+.PHONY: tile-gate-proof tile-gate-fails
+
+tile-gate-proof: $(TILE_GATE_FILES) rtl/dpd_tile.sv
+	@mkdir -p $(TILE_GATE)
+	@$(call tile_gate_run,rtl/dpd_tile.sv,$(TILE_GATE)/proof.log); status=$$?; \
+	grep -h 'Of those cells' $(TILE_GATE)/proof.log; \
+	if [ $$status -ne 0 ] || ! grep -q 'Equivalence successfully proven' $(TILE_GATE)/proof.log; then \
+	  echo "tile-gate-proof: not proved (status $$status, log $(TILE_GATE)/proof.log)"; exit 1; \
+	fi
+
+tile-gate-fails: $(TILE_GATE_FILES) rtl/dpd_tile.sv
+	@mkdir -p $(TILE_GATE)/fail
+	sed 's/\.enable    (enable | ~reset_n)/.enable    (enable)/' rtl/dpd_tile.sv > $(TILE_GATE)/fail/dpd_tile.sv
+	@if cmp -s rtl/dpd_tile.sv $(TILE_GATE)/fail/dpd_tile.sv; then echo "tile-gate-fails: the gate's enable was not found"; \
+	  exit 1; fi
+	@$(call tile_gate_run,$(TILE_GATE)/fail/dpd_tile.sv,$(TILE_GATE)/fail.log); status=$$?; \
+	grep -h 'Of those cells' $(TILE_GATE)/fail.log; \
+	if [ $$status -ne 1 ] || ! grep -q "Found [1-9][0-9]* unproven \$$equiv cells in 'equiv_status -assert'" \
+	  $(TILE_GATE)/fail.log || ! grep -q 'Unproven .*east_left_flags' $(TILE_GATE)/fail.log; then \
+	  echo "tile-gate-fails: the gate that stays shut in reset was not refuted (status $$status, log $(TILE_GATE)/fail.log)"; \
+	  exit 1; \
+	fi
+	@echo "tile-gate-fails: the gate enabled by enable alone leaves the flags unproved, as it must"
 
 FORCE:
 
