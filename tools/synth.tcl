@@ -12,7 +12,7 @@ foreach lib $::env(SYNTH_MACRO_LIBS) {
 
 # Cells that the layout flow can't use or replaces: weak xp* sizes, scan and negative-edge flops (scan twins are
 # swapped in after the floorplan), DFFHQx4 (no scan twin), latches and flops with asynchronous controls.
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DFFASR* DHL* DLL*}
 
 set boxes [expr {[info exists ::env(SYNTH_BLACKBOXES)] ? $::env(SYNTH_BLACKBOXES) : ""}]
 set options [list -top $top -include $::env(SYNTH_INCLUDE) -library_dir $::env(SYNTH_LIBRARY)]
@@ -26,10 +26,14 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# One ICGx1 per enable; its test pin is joined to scan_en after synthesis. The frame configuration of the input
-# stream keeps its multiplexer: its enable comes straight from s_axis_tvalid, and its gate, drawn to the middle of
-# the die by the configuration's loads and clocked ahead of the registers, missed by 170 ps after the tree.
-set_clock_gating -cells ICGx1_ASAP7_75t_L -except {u_stream_in.cfg_*}
+# Clock gates of the library for the enables, their test pins joined to scan_en after synthesis. Without a limit
+# the gates split each enable by drive alone (six or seven registers behind an ICGx1, about sixteen behind an
+# ICGx4), and the clock tree then has a branch for every small gate. Up to 1,024 registers share one gate, behind
+# which the layout builds a tree; over that, the estimate takes the registers as driven by the gate itself (a tile
+# with one gate for 4,800 registers came out 53 ps late at placement). The frame configuration of the input stream
+# keeps its multiplexer: its enable comes straight from s_axis_tvalid, and its gate, drawn to the middle of the die by
+# the configuration's loads and clocked ahead of the registers, missed by 170 ps after the tree.
+set_clock_gating -max_bits 1024 -except {u_stream_in.cfg_*}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
