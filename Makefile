@@ -48,9 +48,11 @@ P := $(BUILD)/dpd_top
 
 # Settings by stage
 # Floorplan: starting utilisation in percent, tile height over width, the height below which the top reads the
-# last tile's outputs, tap pitch in um
+# last tile's outputs, tap pitch in um, and the outlines of release 1.0, which later releases keep (um)
 TILE_UTILISATION ?= 62
 TILE_ASPECT ?= 3
+TILE_OUTLINE := 54.432 159.840
+TOP_OUTLINE := 636.336 274.320
 TOP_READ_HEIGHT ?= 85
 TOP_UTILISATION ?= 62
 TAP_DISTANCE ?= 25
@@ -71,7 +73,10 @@ SPARE_CRITICAL_SLACK ?= 40
 CLOCK_RC_LAYER ?= M5
 TILE_SKEW ?= 20
 TOP_SKEW ?= 30
-CLUSTER_SIZE ?= 20
+# Behind the tile's few large clock gates the leaves are bound by their count, not by the diameter: 32 sinks a leaf
+# gave 331 tree cells against 383 at 20, with the same slew at the registers (33 ps).
+TILE_CLUSTER_SIZE ?= 32
+TOP_CLUSTER_SIZE ?= 20
 CLUSTER_DIAMETER ?= 30
 # Timing repair after the tree and on global routes: slack kept in hand (ps) against what the detailed routes and
 # extraction take back. Without the setup margin the top ended 12 ps short; the memories' 50 ps hold is in their
@@ -88,23 +93,22 @@ LAYER_TECH := $(KIT)/KLayout/asap7.lyt
 CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 EMPTY_CELLS := ^fakeram
 
-STAGE_ENV := CLOCK_RC_LAYER=$(CLOCK_RC_LAYER) CTS_CLUSTER_SIZE=$(CLUSTER_SIZE) \
-  CTS_CLUSTER_DIAMETER=$(CLUSTER_DIAMETER) SPARE_GRID_SHARE=$(SPARE_GRID_SHARE) \
+STAGE_ENV := CLOCK_RC_LAYER=$(CLOCK_RC_LAYER) CTS_CLUSTER_DIAMETER=$(CLUSTER_DIAMETER) SPARE_GRID_SHARE=$(SPARE_GRID_SHARE) \
   SPARE_FOCUS_REGISTERS=$(SPARE_FOCUS_REGISTERS) SPARE_CRITICAL_SLACK=$(SPARE_CRITICAL_SLACK) \
   SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
   ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) FILL_CELLS="$(FILL_CELLS)"
 
 TILE_ENV := KIT=$(KIT) THREADS=$(THREADS) FLOW_DIR=flow DESIGN=dpd_tile RESULTS=$(T) SDC=constraints/dpd_tile.sdc \
   SS_LIBS="$(SS_CELLS)" FF_LIBS="$(FF_CELLS)" TT_LIBS="$(TT_CELLS)" MACRO_LEFS="" $(TILE_LAYERS) \
-  UTILISATION=$(TILE_UTILISATION) ASPECT=$(TILE_ASPECT) TOP_READ_HEIGHT=$(TOP_READ_HEIGHT) \
+  UTILISATION=$(TILE_UTILISATION) DIE="$(TILE_OUTLINE)" TOP_READ_HEIGHT=$(TOP_READ_HEIGHT) \
   TAP_DISTANCE=$(TAP_DISTANCE) PLACE_DENSITY=$(TILE_DENSITY) PLACE_SEED=$(PLACE_SEED) $(STAGE_ENV) \
-  CTS_SKEW=$(TILE_SKEW)
+  CTS_SKEW=$(TILE_SKEW) CTS_CLUSTER_SIZE=$(TILE_CLUSTER_SIZE)
 
 TOP_ENV := KIT=$(KIT) THREADS=$(THREADS) FLOW_DIR=flow DESIGN=dpd_top RESULTS=$(P) SDC=constraints/dpd_top.sdc \
   SS_LIBS="$(SS_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ss.lib" FF_LIBS="$(FF_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ff.lib" \
   TT_LIBS="$(TT_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.tt.lib" MACRO_LEFS="$(SRAM_LEFS) $(T)/dpd_tile.lef" $(TOP_LAYERS) \
   UTILISATION=$(TOP_UTILISATION) TAP_DISTANCE=$(TAP_DISTANCE) PLACE_DENSITY=$(TOP_DENSITY) PLACE_SEED=$(PLACE_SEED) \
-  $(STAGE_ENV) CTS_SKEW=$(TOP_SKEW)
+  $(STAGE_ENV) CTS_SKEW=$(TOP_SKEW) CTS_CLUSTER_SIZE=$(TOP_CLUSTER_SIZE)
 
 # Signature of a stage: hashes of its input files, then its settings and the tools' versions. The file is
 # rewritten only when that text changes, so its date moves only then.
@@ -365,9 +369,6 @@ $(HANDOFF)/dpd_top/dpd_top.passthrough.csv: $(E)/final.done $(T)/final.done $(T)
 # Floorplan and scan rules on the placed layouts
 check-floorplan: check-tile-floorplan check-top-floorplan
 
-# Outlines of release 1.0, which the spares of 1.1 must keep (um)
-TILE_OUTLINE := 54.432 159.840
-TOP_OUTLINE := 636.336 274.320
 CHECK_TILE_ARGS = --level tile --limits signoff/dpd_tile.limits.toml $(addprefix --lef ,$(LEFS)) \
   --utilisation $(TILE_UTILISATION) --aspect $(TILE_ASPECT) --top-read-height $(TOP_READ_HEIGHT) --signal-layers M2-M6
 CHECK_TILE = $(PYTHON) scripts/check_floorplan.py $(CHECK_TILE_ARGS) --outline $(TILE_OUTLINE)

@@ -48,7 +48,7 @@ proc load_design {{corners {ss ff}} {tree ideal}} {
   }
   read_sdc $::env(SDC)
   # Buffers and inverters for repair and clock trees come from LVT, which keeps the SLVT share under its limit.
-  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*
     BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
 }
 

@@ -18,23 +18,26 @@ foreach inst [$block getInsts] {
 }
 
 # Die
-# The core holds the cells at the starting utilisation, aspect height over width. The die is a whole number of
+# The die is release 1.0's outline (DIE, width and height in um), which the top's floorplan and the neighbour
+# tiles assume. It was sized for the cells at the starting utilisation and aspect height over width, on a grid of
 # 0.432 um steps wide (8 sites, 9 M5 tracks) and 2.16 um steps tall (8 rows, 45 M4 tracks), so that tiles placed on
-# that grid in the top keep their pins on the top's tracks.
+# that grid in the top keep their pins on the top's tracks. A netlist that no longer fits at that utilisation stops
+# here.
 set utilisation [expr {$::env(UTILISATION) / 100.0}]
-set aspect $::env(ASPECT)
 set margin 1.08
-set core [expr {$area / $utilisation}]
-set width [expr {sqrt($core / $aspect) + 2 * $margin}]
-set height [expr {sqrt($core * $aspect) + 2 * $margin}]
-set width [expr {ceil($width / 0.432) * 0.432}]
-set height [expr {ceil($height / 2.16) * 2.16}]
+lassign $::env(DIE) width height
+set core [expr {($width - 2 * $margin) * ($height - 2 * $margin)}]
+if {$area > $utilisation * $core} {
+  error [format "floorplan: cells of %.1f um2 fill %.1f%% of the core, over the planned %.0f%%" $area \
+    [expr {100 * $area / $core}] $::env(UTILISATION)]
+}
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr {$width - $margin}] [expr {$height - $margin}]]
 source $kit/openRoad/make_tracks.tcl
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-puts [format "floorplan: cells %.1f um2, die %.3f x %.3f um" $area $width $height]
+puts [format "floorplan: cells %.1f um2, die %.3f x %.3f um, %.1f%% of the core" $area $width $height \
+  [expr {100 * $area / $core}]]
 
 # Pins
 # Every west input stands at the height of the east output that it feeds at the neighbour, so neighbour nets are
