@@ -20,7 +20,7 @@ SCAN_FLOP = re.compile(r"^SDFHx\d+\w*_ASAP7_75t_(L|SL|R)$")
 OTHER_FLOP = re.compile(r"^(DFF|DHL|DLL|SDFL)\w*_ASAP7_75t_(L|SL|R)$")
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(L|SL|R)$")
 INVERTER = re.compile(r"^(INV|CKINV)\w*_ASAP7_75t_(L|SL|R)$")
-CLOCK_GATE = re.compile(r"^ICGx1_ASAP7_75t_(L|SL|R)$")
+CLOCK_GATE = re.compile(r"^ICGx[0-9p]+(DC)?_ASAP7_75t_(L|SL|R)$")
 
 # The layout flow times the scan_en trees of both levels in two cycles at 741 ps, so the bench asserts that every
 # change of scan_en comes at least that long before the next rising clk edge. It waits SCAN_EN_WAIT_NS with the
@@ -30,7 +30,7 @@ SCAN_EN_WAIT_NS = 20.0
 
 # The clock gate's Liberty gives its output as a state function, which the model generator does not read. The
 # enable or the test enable is caught while the clock is low and ANDed with it.
-CLOCK_GATE_MODEL = """module ICGx1_ASAP7_75t_{flavour} (GCLK, ENA, SE, CLK);
+CLOCK_GATE_MODEL = """module {name} (GCLK, ENA, SE, CLK);
   output GCLK;
   input ENA;
   input SE;
@@ -185,7 +185,7 @@ def write_models(liberty, models, work, masters):
     defined = set(re.findall(r"^module (\S+) ", generated.read_text(), re.M))
     for path in models:
         defined |= set(re.findall(r"^\s*module\s+(\w+)", Path(path).read_text(), re.M))
-    extra = [CLOCK_GATE_MODEL.format(flavour=CLOCK_GATE.match(master).group(1)) for master in gates]
+    extra = [CLOCK_GATE_MODEL.format(name=master) for master in gates]
     for master, pinless in sorted(masters.items()):
         if master in defined or master in gates:
             continue
