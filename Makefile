@@ -83,6 +83,11 @@ CLUSTER_DIAMETER ?= 30
 # Liberty.
 SETUP_MARGIN ?= 15
 HOLD_MARGIN ?= 5
+# Setup slack that hold repair leaves on the paths it pads. The tile's input paths are padded for hold beyond what
+# sign-off needs (11 ps at FF against the 5 asked), and with the tree behind the clock gates 29 ps deeper than in
+# release 1.1 that padding took their setup slack at SS to -0.2 ps.
+TILE_HOLD_SETUP_FLOOR ?= 5
+TOP_HOLD_SETUP_FLOOR ?= 0
 # Routing: capacity cut by layer for global routing, the most iterations of detailed routing, fillers by size
 ROUTE_ADJUSTMENTS ?= M2 0.5 M3 0.3 M4-M7 0.2
 ROUTE_ITERATIONS ?= 64
@@ -102,13 +107,13 @@ TILE_ENV := KIT=$(KIT) THREADS=$(THREADS) FLOW_DIR=flow DESIGN=dpd_tile RESULTS=
   SS_LIBS="$(SS_CELLS)" FF_LIBS="$(FF_CELLS)" TT_LIBS="$(TT_CELLS)" MACRO_LEFS="" $(TILE_LAYERS) \
   UTILISATION=$(TILE_UTILISATION) DIE="$(TILE_OUTLINE)" TOP_READ_HEIGHT=$(TOP_READ_HEIGHT) \
   TAP_DISTANCE=$(TAP_DISTANCE) PLACE_DENSITY=$(TILE_DENSITY) PLACE_SEED=$(PLACE_SEED) $(STAGE_ENV) \
-  CTS_SKEW=$(TILE_SKEW) CTS_CLUSTER_SIZE=$(TILE_CLUSTER_SIZE)
+  CTS_SKEW=$(TILE_SKEW) CTS_CLUSTER_SIZE=$(TILE_CLUSTER_SIZE) HOLD_SETUP_FLOOR=$(TILE_HOLD_SETUP_FLOOR)
 
 TOP_ENV := KIT=$(KIT) THREADS=$(THREADS) FLOW_DIR=flow DESIGN=dpd_top RESULTS=$(P) SDC=constraints/dpd_top.sdc \
   SS_LIBS="$(SS_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ss.lib" FF_LIBS="$(FF_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ff.lib" \
   TT_LIBS="$(TT_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.tt.lib" MACRO_LEFS="$(SRAM_LEFS) $(T)/dpd_tile.lef" $(TOP_LAYERS) \
   UTILISATION=$(TOP_UTILISATION) TAP_DISTANCE=$(TAP_DISTANCE) PLACE_DENSITY=$(TOP_DENSITY) PLACE_SEED=$(PLACE_SEED) \
-  $(STAGE_ENV) CTS_SKEW=$(TOP_SKEW) CTS_CLUSTER_SIZE=$(TOP_CLUSTER_SIZE)
+  $(STAGE_ENV) CTS_SKEW=$(TOP_SKEW) CTS_CLUSTER_SIZE=$(TOP_CLUSTER_SIZE) HOLD_SETUP_FLOOR=$(TOP_HOLD_SETUP_FLOOR)
 
 # Signature of a stage: hashes of its input files, then its settings and the tools' versions. The file is
 # rewritten only when that text changes, so its date moves only then.

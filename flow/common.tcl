@@ -58,10 +58,11 @@ proc clock_wires {} {
 }
 
 # Hold repair. The delay cells, barred elsewhere with the other weak sizes, give a hold buffer's delay at about a
-# third of its area, so they are free for this step alone.
+# third of its area, so they are free for this step alone. It leaves HOLD_SETUP_FLOOR of setup slack on the paths it
+# pads.
 proc repair_hold {} {
   unset_dont_use {HB*xp67_ASAP7_75t_L}
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN) -setup_margin $::env(HOLD_SETUP_FLOOR)
   set_dont_use {HB*xp67_ASAP7_75t_L}
 }
 
