@@ -297,7 +297,8 @@ The records of the runs that decided something are `reset_port.rst`_,
 `memory_clocks.rst`_ and those linked above, and for release 1.1 also
 ``eco_test.rst`` (the ECO's bench run), ``frame_gap.rst``,
 ``range_checks.rst``, ``mutants.rst`` and ``power.rst`` (power by group
-and unit, from run 11's sign-off). ``signoff.csv`` holds the figures
+and unit, from run 11's sign-off). For release 1.2, ``tile_clock_gate.rst``
+records the tile's clock gating and its tree. ``signoff.csv`` holds the figures
 of the last recorded sign-off runs; ``signoff run --record`` writes it. The
 pictures ``dpd_tile.png`` and ``dpd_top.png`` show run 11's final layouts of
 the tile and of the top after the ECO, cells and signal wires (``make
