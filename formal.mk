@@ -161,10 +161,10 @@ $(FORMAL)/premises/%.failed: formal/premises/%.patch $(CELL_MODELS) FORCE
 # exits 1 on unproved pairs and on its own errors alike, so the log must name the unproved pairs too.
 TILE_GATE := $(FORMAL)/tile_gate
 TILE_GATE_UNITS := rtl/dpd_pkg.sv $(filter rtl/dpd_tile_%,$(wildcard rtl/*.sv))
-TILE_GATE_FILES := formal/clock_gate/tile_gate.tcl formal/clock_gate/icg_cell.v formal/clock_gate/gate_open.sv \
+TILE_GATE_FILES := formal/clock_gate/tile_gate.tcl $(CELL_MODELS) formal/clock_gate/gate_open.sv \
   rtl/dpd_clock_gate.sv $(TILE_GATE_UNITS)
 TILE_GATE_WALL ?= 1800
-tile_gate_run = env TILE_SOURCES="$(TILE_GATE_UNITS) $(1)" timeout $(TILE_GATE_WALL) yosys -q -l $(2) \
+tile_gate_run = env TILE_SOURCES="$(TILE_GATE_UNITS) $(1)" CELL_MODELS=$(CELL_MODELS) timeout $(TILE_GATE_WALL) yosys -q -l $(2) \
   -c formal/clock_gate/tile_gate.tcl > $(2).out 2>&1
 
 .PHONY: tile-gate-proof tile-gate-fails

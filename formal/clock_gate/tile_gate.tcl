@@ -13,7 +13,7 @@ proc read_tile {name gate_files} {
   yosys design -stash $name
 }
 
-read_tile gated [list rtl/dpd_clock_gate.sv formal/clock_gate/icg_cell.v]
+read_tile gated [list rtl/dpd_clock_gate.sv $::env(CELL_MODELS)]
 read_tile open [list formal/clock_gate/gate_open.sv]
 
 # Both copies go on the global clock, the gate's latch included. Registers and outputs are paired by name and
