@@ -482,7 +482,7 @@ signoff-top-eco:
 
 signoff-checks: pictures check-floorplan check-floorplan-fails check-layout check-clock-tree check-implementation \
   equiv equiv-fails equiv-eco equiv-eco-fails eco-points-fails frozen-fails eco-bench eco-bench-base-fails \
-  mutant-proofs gate-proofs
+  mutant-proofs gate-proofs tile-gate-proof tile-gate-fails
 
 release:
 	$(MAKE) --no-print-directory release-tile
