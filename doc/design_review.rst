@@ -228,3 +228,57 @@ review before its scripts were written.
        other outline. Utilization is reported as the start plus the spares.
      - ``make check-floorplan`` (and ``check-floorplan-fails`` with an
        outline one site wider), runs/spares.rst
+
+Release 1.2: power recovery
+---------------------------
+
+The plan for the clock gates of release 1.2 went through the same review
+before its RTL was written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A unit gated for the whole frame gap still has work in it. The input
+       stream drains its skid buffer and raises ``s_axis_tready`` at
+       ``grid_sent``, the line feeder sends rows H and H + 1 from memory, the
+       fit and the output stream carry their 512 results and the output
+       stream sends the 1,536 grid beats. Gated for the gap, the bench gets
+       at most 11,776 of 13,824 beats and no grid packet, and a reset in the
+       gap reaches no gated register.
+     - serious
+     - No unit is gated by a phase window. Each gate or enable is driven by
+       its own unit's work in flight and by reset, from registers outside the
+       gated group.
+     - every run of the top's bench on the gated RTL and on both netlists
+       (sign-off's bench and gatesim), the workload and reset runs among
+       them; the enable proofs of ``make gate-proofs``
+   * - P2
+     - The tile's 700 synthesized gates already stop their registers while
+       the tile is idle, so a gate at the tile's clock entry saves only the
+       tree ahead of them, at most about 2.4 mW. A tile goal of 12.0 mW was
+       out of reach, and a missed goal opens the tile.
+     - serious
+     - The timer splits the clock power of release 1.1 first, measures 2 and
+       3 are budgeted together from that split, and the tile's goal is
+       12.5 mW. The top's goal of 190 mW then holds with the tile at up to
+       13.2 mW.
+     - ``make clock-split``, runs/power_budget.rst, the tile's
+       ``power_mw`` against its goal in sign-off
+   * - P3
+     - The proofs that stand in for the tops' mutant score read the grid
+       memory wrapper from fixed file lists and name its macro instance and
+       read net. A clock gate inside the wrapper stops their elaboration.
+     - breaks a check
+     - The proofs read the gate module and the kit cell's model, their
+       memory models step on the proof's clock with the gated clock pin
+       unread, and the gate proofs show that the wrapper's read data are the
+       same with the gate held open. Sign-off's draw is checked again.
+     - ``make mutant-proofs`` and ``make gate-proofs`` on the gated RTL, the
+       tops' mutant check in run 12
