@@ -388,14 +388,17 @@ module dpd_splat
 
     // Lane contributions and flush clear
     for (genvar b = 0; b < 8; b++) begin : g_bin
-      logic [2:0]  lane_w [LANES];
-      logic [11:0] lane_wd [LANES];
-      logic [14:0] add_w;
-      logic [23:0] add_wd;
+      logic [LANES-1:0] lane_hit;
+      logic             acc_load;
+      logic [2:0]       lane_w [LANES];
+      logic [11:0]      lane_wd [LANES];
+      logic [14:0]      add_w;
+      logic [23:0]      add_wd;
 
       always_comb begin
         for (int j = 0; j < LANES; j++) begin
-          if (add_valid[j] && add_set[j] == 2'(k) && add_bin[j] == 3'(b)) begin
+          lane_hit[j] = add_valid[j] && add_set[j] == 2'(k) && add_bin[j] == 3'(b);
+          if (lane_hit[j]) begin
             lane_w[j] = add_weight[j];
             lane_wd[j] = add_product[j];
           end else begin
@@ -404,6 +407,10 @@ module dpd_splat
           end
         end
       end
+
+      // A bin that no lane adds to keeps its sums, so its registers load
+      // only on a hit. Synthesis gates them with that enable.
+      assign acc_load = |lane_hit;
 
       always_comb begin
         add_w = acc_w[k][b];
@@ -421,7 +428,7 @@ module dpd_splat
         end else if (flush_active[k] && flush_bin[k] == 3'(b)) begin
           acc_w[k][b] <= '0;
           acc_wd[k][b] <= '0;
-        end else begin
+        end else if (acc_load) begin
           acc_w[k][b] <= add_w;
           acc_wd[k][b] <= add_wd;
         end
