@@ -71,6 +71,27 @@ module dpd_subpixel
     end
   end
 
+  // Stage loads. Between beats the fit and divide stages would only
+  // compute their own values again, so a stage loads in the cycle after
+  // the stage ahead of it loaded. The fit stage loads after a chain step
+  // and when the frame base moves, and reset loads every stage.
+  logic             align_load;
+  logic [4:0]       base_seen;
+  logic             fit_load;
+  logic [STEPS:0]   stage_load;
+  logic [STEPS+1:0] stage_en;
+
+  assign fit_load = align_load | (cfg_base != base_seen);
+  assign stage_en = {stage_load, fit_load} | {(STEPS + 2){~rst_n}};
+
+  always_ff @(posedge clk) begin
+    align_load <= chain_en;
+    stage_load <= stage_en[STEPS:0];
+    if (stage_en[0]) begin
+      base_seen <= cfg_base;
+    end
+  end
+
   for (genvar j = 0; j < LANES; j++) begin : g_lane
 
     // Aligned record
@@ -119,24 +140,26 @@ module dpd_subpixel
     logic             fit_real;
 
     always_ff @(posedge clk) begin
-      fit_num <= num_up[16] ? num_down[15:0] : num_up[15:0];
-      fit_den <= den_down[16:0];
-      fit_negate <= ~num_up[16];
-      fit_offset_en <= align_real & ~empty & ~edge_score;
-      if (!align_real || empty) begin
-        fit_shift <= '0;
-      end else begin
-        fit_shift <= shift;
+      if (stage_en[0]) begin
+        fit_num <= num_up[16] ? num_down[15:0] : num_up[15:0];
+        fit_den <= den_down[16:0];
+        fit_negate <= ~num_up[16];
+        fit_offset_en <= align_real & ~empty & ~edge_score;
+        if (!align_real || empty) begin
+          fit_shift <= '0;
+        end else begin
+          fit_shift <= shift;
+        end
+        if (!align_real || empty || align_c0 <= 0) begin
+          fit_conf <= '0;
+        end else if (align_c0[14]) begin
+          fit_conf <= 8'd255;
+        end else begin
+          fit_conf <= align_c0[13:6];
+        end
+        fit_pix <= align_pix;
+        fit_real <= align_real;
       end
-      if (!align_real || empty || align_c0 <= 0) begin
-        fit_conf <= '0;
-      end else if (align_c0[14]) begin
-        fit_conf <= 8'd255;
-      end else begin
-        fit_conf <= align_c0[13:6];
-      end
-      fit_pix <= align_pix;
-      fit_real <= align_real;
     end
 
     // Vertex fraction: q = min(32, floor(32 num / den)), one bit per stage
@@ -160,20 +183,22 @@ module dpd_subpixel
     assign whole_diff = {2'b0, fit_num} - {1'b0, fit_den};
 
     always_ff @(posedge clk) begin
-      div_clamp[0] <= ~whole_diff[17];
-      div_quot[0] <= {4'b0, ~first_diff[18]};
-      if (first_diff[18]) begin
-        div_rem[0] <= first_double[16:0];
-      end else begin
-        div_rem[0] <= first_diff[16:0];
+      if (stage_en[1]) begin
+        div_clamp[0] <= ~whole_diff[17];
+        div_quot[0] <= {4'b0, ~first_diff[18]};
+        if (first_diff[18]) begin
+          div_rem[0] <= first_double[16:0];
+        end else begin
+          div_rem[0] <= first_diff[16:0];
+        end
+        div_den[0] <= fit_den;
+        div_negate[0] <= fit_negate;
+        div_offset_en[0] <= fit_offset_en;
+        div_shift[0] <= fit_shift;
+        div_conf[0] <= fit_conf;
+        div_pix[0] <= fit_pix;
+        div_real[0] <= fit_real;
       end
-      div_den[0] <= fit_den;
-      div_negate[0] <= fit_negate;
-      div_offset_en[0] <= fit_offset_en;
-      div_shift[0] <= fit_shift;
-      div_conf[0] <= fit_conf;
-      div_pix[0] <= fit_pix;
-      div_real[0] <= fit_real;
     end
 
     for (genvar s = 1; s < STEPS; s++) begin : g_step
@@ -184,20 +209,22 @@ module dpd_subpixel
       assign diff = {1'b0, double} - {2'b0, div_den[s-1]};
 
       always_ff @(posedge clk) begin
-        div_quot[s] <= {div_quot[s-1][STEPS-2:0], ~diff[18]};
-        if (diff[18]) begin
-          div_rem[s] <= double[16:0];
-        end else begin
-          div_rem[s] <= diff[16:0];
+        if (stage_en[s+1]) begin
+          div_quot[s] <= {div_quot[s-1][STEPS-2:0], ~diff[18]};
+          if (diff[18]) begin
+            div_rem[s] <= double[16:0];
+          end else begin
+            div_rem[s] <= diff[16:0];
+          end
+          div_den[s] <= div_den[s-1];
+          div_clamp[s] <= div_clamp[s-1];
+          div_negate[s] <= div_negate[s-1];
+          div_offset_en[s] <= div_offset_en[s-1];
+          div_shift[s] <= div_shift[s-1];
+          div_conf[s] <= div_conf[s-1];
+          div_pix[s] <= div_pix[s-1];
+          div_real[s] <= div_real[s-1];
         end
-        div_den[s] <= div_den[s-1];
-        div_clamp[s] <= div_clamp[s-1];
-        div_negate[s] <= div_negate[s-1];
-        div_offset_en[s] <= div_offset_en[s-1];
-        div_shift[s] <= div_shift[s-1];
-        div_conf[s] <= div_conf[s-1];
-        div_pix[s] <= div_pix[s-1];
-        div_real[s] <= div_real[s-1];
       end
     end
 
@@ -211,9 +238,11 @@ module dpd_subpixel
     assign disparity = {div_shift[STEPS-1], 6'b0} + 12'(offset);
 
     always_ff @(posedge clk) begin
-      res_data[20*j +: 20] <= {div_conf[STEPS-1], disparity};
-      res_pix[PIX_W*j +: PIX_W] <= div_pix[STEPS-1];
-      res_real[j] <= div_real[STEPS-1];
+      if (stage_en[STEPS+1]) begin
+        res_data[20*j +: 20] <= {div_conf[STEPS-1], disparity};
+        res_pix[PIX_W*j +: PIX_W] <= div_pix[STEPS-1];
+        res_real[j] <= div_real[STEPS-1];
+      end
     end
 
   end
