@@ -107,6 +107,31 @@ sign-off's bench may not bind into the design, these files run in a build of
 the top's bench of their own, over all eight runs. The run record "Mutants at
 the top" lists the units, the premises and what the proofs leave out.
 
+Clock enables that only save power are proved the same way (``make
+enable-proofs``). A patch forces the unit's enables on, which gives back the
+unit as it was without them, and the RTL must equal that copy at every
+output from reset. A second patch at the same place drops one cause of a
+load and must change an output:
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - enable
+     - proof
+     - must-fail case
+   * - ``dpd_splat``
+     - ``acc_load`` of each accumulator bin, a lane adding to the bin
+     - abc's dprove, which pairs the two copies' registers
+     - lane 2 ignored, an output differs at step 13
+   * - ``dpd_subpixel``
+     - ``stage_en``, a stage loads after the stage ahead of it, the fit
+       stage after a chain step or a change of ``cfg_base``, every stage
+       in reset
+     - induction at depth 3 over every register of the two copies (the
+       outputs alone are not inductive at that depth)
+     - ``cfg_base`` change ignored, an output differs at step 22
+
 The bubble steps after a frame's last column (Advance enable) show at no
 port either. ``tb/dpd_bubble_check.sv``, bound into the top and built the
 same way (``make bubble-steps``), counts for every frame the advances that

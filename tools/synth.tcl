@@ -26,14 +26,23 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Clock gates of the library for the enables, their test pins joined to scan_en after synthesis. Without a limit
-# the gates split each enable by drive alone (six or seven registers behind an ICGx1, about sixteen behind an
-# ICGx4), and the clock tree then has a branch for every small gate. Up to 1,024 registers share one gate, behind
-# which the layout builds a tree; over that, the estimate takes the registers as driven by the gate itself (a tile
-# with one gate for 4,800 registers came out 53 ps late at placement). The frame configuration of the input stream
-# keeps its multiplexer: its enable comes straight from s_axis_tvalid, and its gate, drawn to the middle of the die by
-# the configuration's loads and clocked ahead of the registers, missed by 170 ps after the tree.
-set_clock_gating -max_bits 1024 -except {u_stream_in.cfg_*}
+# Clock gates for the enables, their test pins joined to scan_en after synthesis. The frame configuration of the
+# input stream keeps its multiplexer: its enable comes straight from s_axis_tvalid, and its gate, drawn to the middle
+# of the die by the configuration's loads and clocked ahead of the registers, missed by 170 ps after the tree.
+#
+# The tile: gates of any size of the library, up to 1,024 registers behind one. Without a limit the gates split each
+# enable by drive alone (six or seven registers behind an ICGx1, about sixteen behind an ICGx4), and the clock tree
+# then has a branch for every small gate. Over 1,024 the estimate takes the registers as driven by the gate itself (a
+# tile with one gate for 4,800 registers came out 53 ps late at placement).
+#
+# The top: an ICGx1 for every six or seven registers, as in release 1.1. With the tile's setting the top placed at
+# -58.5 ps (the solver's divider, against -14.4 in 1.1) and its large gates' enables missed by up to 82 ps after the
+# tree, since a gate of hundreds of registers sits early in the tree, far from the logic of its enable.
+if {$top eq "dpd_top"} {
+  set_clock_gating -cells ICGx1_ASAP7_75t_L -except {u_stream_in.cfg_*}
+} else {
+  set_clock_gating -max_bits 1024 -except {u_stream_in.cfg_*}
+}
 
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
