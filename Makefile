@@ -446,12 +446,16 @@ include tools/equiv.mk
 # Formal proofs that stand in for sign-off's on the top's surviving mutants
 include formal.mk
 
+# Proofs of the top's clock enables that only save power
+include enables.mk
+
 # Sign-off: every level rebuilt and the ECO applied, then two jobs side by side. One writes the hand-off views and
 # runs sign-off: the tile's first, since the tops' runs read the tile's verdict, then the base top and the ECO's top
 # beside each other. The other runs the project's own checks: floorplan, layout figures, clock tree, neighbour nets,
 # SLVT, hold buffers, utilization, scan shift, flat timing, the equivalence of both levels and of the ECO, the ECO's
-# checks that must fail, the formal proofs of the top's surviving mutants and of the memory wrappers' clock gates. SIGNOFF_ARGS goes to every sign-off run (--record, say). make release then runs the
-# release bars on the same build. Each run writes to SIGNOFF_OUT/NAME.
+# checks that must fail, the formal proofs of the top's surviving mutants, of the memory wrappers' clock gates and of
+# the top's clock enables. SIGNOFF_ARGS goes to every sign-off run (--record, say). make release then runs the release
+# bars on the same build. Each run writes to SIGNOFF_OUT/NAME.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_THREADS ?= 8
 TOP_SIGNOFF_THREADS ?= 4
@@ -482,7 +486,7 @@ signoff-top-eco:
 
 signoff-checks: pictures check-floorplan check-floorplan-fails check-layout check-clock-tree check-implementation \
   equiv equiv-fails equiv-eco equiv-eco-fails eco-points-fails frozen-fails eco-bench eco-bench-base-fails \
-  mutant-proofs gate-proofs tile-gate-proof tile-gate-fails
+  mutant-proofs gate-proofs enable-proofs tile-gate-proof tile-gate-fails
 
 release:
 	$(MAKE) --no-print-directory release-tile

@@ -21,7 +21,7 @@ ci:
 	@echo "ci: all steps passed"
 
 ci-steps: ci-flow ci-function-top ci-function-tile ci-python ci-units bubble-steps bubble-steps-fails xcheck gate-proofs \
-  tile-gate-proof tile-gate-fails ci-early check-floorplan check-floorplan-fails check-clock-tree ci-equiv ci-slack \
+  enable-proofs tile-gate-proof tile-gate-fails ci-early check-floorplan check-floorplan-fails check-clock-tree ci-equiv ci-slack \
   ci-layout-checks ci-eco mutant-proofs
 
 ci-python:
