@@ -142,6 +142,8 @@ module check_m14
   end
 
   always_comb begin
+    fit_loads: assert (gold_fit.align_load == mutant_fit.align_load && gold_fit.base_seen == mutant_fit.base_seen
+                       && gold_fit.stage_load == mutant_fit.stage_load);
     fit_valid: assert (gold_fit.align_valid == mutant_fit.align_valid && gold_fit.fit_valid == mutant_fit.fit_valid
                        && gold_fit.divide_valid == mutant_fit.divide_valid);
   end
