@@ -258,7 +258,7 @@ before its RTL was written.
        gated group.
      - every run of the top's bench on the gated RTL and on both netlists
        (sign-off's bench and gatesim), the workload and reset runs among
-       them; the enable proofs of ``make gate-proofs``
+       them; the enable proofs of ``make enable-proofs``
    * - P2
      - The tile's 700 synthesized gates already stop their registers while
        the tile is idle, so a gate at the tile's clock entry saves only the

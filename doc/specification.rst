@@ -561,19 +561,35 @@ registers its ``rst_n`` and ``pipe_en`` again at its north edge.
 Scan is full. Every flop becomes a scan flop after the floorplan, and eight
 chains are stitched by location: each runs through its segment of the top's
 flops and then through the same chain of each tile, west to east (``scan_in``
-on the tile's west edge, ``scan_out`` on its east edge). The RTL writes plain
-enables for its registers, and synthesis turns them into ``ICGx1`` clock
-gates.
+on the tile's west edge, ``scan_out`` on its east edge).
+
+The RTL writes plain enables for its registers, and synthesis turns them into
+clock gates: an ``ICGx1`` for every six or seven registers at the top, and
+gates of any size for up to 1,024 registers in the tile. A register that only
+holds or reloads its own value while its unit has no work gets such an
+enable, driven by the unit's work in flight and by reset from registers
+outside the gated group, never by a phase of the frame. At the top these are
+the splat's accumulator bins, the stages of the subpixel fit, the solver's
+memory requests and data stages, and the line feeder's frame constants and
+beat stages.
 
 The RTL's own gates stand behind the clock-gate wrapper ``dpd_clock_gate``,
 which holds one of the kit's integrated clock gates (``ICGx2``) with its test
-enable tied low. Each memory wrapper has one in front of its macro, enabled by
-the wrapper's chip enable ``ce``, so the macro is clocked only in cycles with
-an access. The macro's output is defined only in the cycle after an access,
-and the wrapper's read capture stays on the ungated clock, so the read data
-and its timing at the wrapper's ports are those of an ungated macro. The test
-enables of all clock gates, those of synthesis and the RTL's own, are joined
-to ``scan_en`` in layout, so every gate is open during scan shift.
+enable tied low. There are two kinds:
+
+* Each memory wrapper has one in front of its macro, enabled by the wrapper's
+  chip enable ``ce``, so the macro is clocked only in cycles with an access.
+  The macro's output is defined only in the cycle after an access, and the
+  wrapper's read capture stays on the ungated clock, so the read data and
+  their timing at the wrapper's ports are those of an ungated macro.
+* Each tile has one at its clock entry for every register of its units,
+  enabled by the tile's registered ``pipe_en`` or by reset (``enable |
+  ~reset_n``). Those registers hold while ``pipe_en`` is 0, so the tile's
+  function is unchanged. The pass-through bank and the registers of
+  ``rst_n`` and ``pipe_en`` stay on ``clk``.
+
+The test enables of all clock gates, those of synthesis and the RTL's own, are
+joined to ``scan_en`` in layout, so every gate is open during scan shift.
 
 Floorplan
 ---------
