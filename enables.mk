@@ -9,14 +9,10 @@
 #   fail      a bounded search on the copy that misses a load; must fail on the outputs
 # The splat's proof is abc's dprove on the model that sby builds, which pairs the two copies' registers. The
 # subpixel's registers that hold are not pairs of the free copy's, so check_subpixel.sv states every register
-# equal and sby proves that by induction (the outputs alone are not inductive at that depth). The solver's proof is
-# an induction too, with its data registers compared where their stage is valid. Its must-fail search starts both
-# copies from one free state, since the load that it drops matters only at the end of a pass. The line feeder's proof
-# states every register equal, as the subpixel's does, and both copies read the same free words from their line
-# memories.
+# equal and sby proves that by induction (the outputs alone are not inductive at that depth).
 # An undecided proof, a time-out or a crash fails the target, and so does a must-fail case that passes.
 
-ENABLE_UNITS := splat subpixel solver line_feeder
+ENABLE_UNITS := splat subpixel
 ENABLES := $(FORMAL)/enables
 
 .PHONY: enable-proofs
@@ -50,19 +46,16 @@ $(ENABLES)/splat/proof.pass: $(ENABLES)/splat/patched_on.sv $(FORMAL_RTL) FORCE
 	@touch $@
 
 # sby exits with 0 on PASS and 2 on FAIL; anything else fails both kinds of run.
-INDUCTION_UNITS := subpixel solver line_feeder
-
-$(foreach unit,$(INDUCTION_UNITS),$(ENABLES)/$(unit)/proof.pass): $(ENABLES)/%/proof.pass: $(ENABLES)/%/patched_on.sv \
-  $(FORMAL_RTL) $(CELL_MODELS) FORCE
+$(ENABLES)/subpixel/proof.pass: $(ENABLES)/subpixel/patched_on.sv $(FORMAL_RTL) FORCE
 	@rm -f $@
-	@sby -f -d $(ENABLES)/$*/proof formal/enables/$*.sby proof > $(ENABLES)/$*/proof.log 2>&1; \
-	status=$$?; tail -n 2 $(ENABLES)/$*/proof.log; \
-	if [ $$status -ne 0 ] || [ ! -e $(ENABLES)/$*/proof/PASS ]; then \
-	  echo "$*: proof not passed (sby status $$status, log $(ENABLES)/$*/proof.log)"; exit 1; \
+	@sby -f -d $(ENABLES)/subpixel/proof formal/enables/subpixel.sby proof > $(ENABLES)/subpixel/proof.log 2>&1; \
+	status=$$?; tail -n 2 $(ENABLES)/subpixel/proof.log; \
+	if [ $$status -ne 0 ] || [ ! -e $(ENABLES)/subpixel/proof/PASS ]; then \
+	  echo "subpixel: proof not passed (sby status $$status, log $(ENABLES)/subpixel/proof.log)"; exit 1; \
 	fi
 	@touch $@
 
-$(ENABLES)/%/fail.pass: $(ENABLES)/%/patched_fail.sv $(FORMAL_RTL) $(CELL_MODELS) FORCE
+$(ENABLES)/%/fail.pass: $(ENABLES)/%/patched_fail.sv $(FORMAL_RTL) FORCE
 	@rm -f $@
 	@sby -f -d $(ENABLES)/$*/fail formal/enables/$*.sby fail > $(ENABLES)/$*/fail.log 2>&1; status=$$?; \
 	grep 'failed assertion' $(ENABLES)/$*/fail.log | head -n 1; \

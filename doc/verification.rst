@@ -131,27 +131,6 @@ load and must change an output:
      - induction at depth 3 over every register of the two copies (the
        outputs alone are not inductive at that depth)
      - ``cfg_base`` change ignored, an output differs at step 22
-   * - ``dpd_solver``
-     - ``request_en`` of the memory requests, the walk running, a write,
-       the cycle after either, and reset. ``track_en``, ``stage_en`` and
-       ``lambda_en`` of the data registers, the slot's fetch bit or the
-       stage's valid bit entering the stage
-     - induction at depth 3 from reset in the first cycle, the data
-       registers compared only where their stage is valid
-     - write ignored as a cause of ``request_en``, an output differs at
-       step 1 of a search from one free state of both copies (a write after
-       the walk stops comes only at the end of a pass)
-   * - ``dpd_line_feeder``
-     - ``frame_en`` of the frame constants, a change of ``cfg_width`` or
-       ``cfg_base`` and reset. ``beat_en`` of the three beat stages, a stage
-       loads after one of its sources loaded (a decision or a ready word for
-       the first, then the stage ahead, the request data and the frame
-       constants), every stage in reset
-     - induction at depth 3 over every register of the two copies from
-       reset in the first cycle, both copies reading the same free words
-       from their line memories
-     - ready word ignored as a cause of the first stage's load, an output
-       differs at step 10
 
 The bubble steps after a frame's last column (Advance enable) show at no
 port either. ``tb/dpd_bubble_check.sv``, bound into the top and built the

@@ -82,32 +82,19 @@ module dpd_line_feeder
   logic [3:0]         other_distance;
   logic [4:0]         base_magnitude;
   logic [4:0]         rounded_magnitude;
-  logic [11:0]        width_seen;
-  logic [4:0]         base_seen;
-  logic               frame_en;
 
   assign base_magnitude = cfg_base[4] ? 5'(-cfg_base) : cfg_base;
   assign rounded_magnitude = 5'((int'(base_magnitude) + LANES - 1) / LANES * LANES);
 
-  // The constants load only when the configuration moves, and in reset
   always_ff @(posedge clk) begin
-    width_seen <= cfg_width;
-    base_seen <= cfg_base;
-  end
-
-  assign frame_en = (cfg_width != width_seen) | (cfg_base != base_seen) | ~rst_n;
-
-  always_ff @(posedge clk) begin
-    if (frame_en) begin
-      end_x <= cfg_width - 12'(2 * LANES);
-      for (int j = 0; j < LANES; j++) begin
-        real_limit[j] <= cfg_width - 12'(j);
-        interior_limit[j] <= cfg_width - 12'(3 + j);
-      end
-      base_negative <= cfg_base[4];
-      main_distance <= 4'(cfg_base[4] ? rounded_magnitude : base_magnitude);
-      other_distance <= 4'(cfg_base[4] ? rounded_magnitude - base_magnitude : '0);
+    end_x <= cfg_width - 12'(2 * LANES);
+    for (int j = 0; j < LANES; j++) begin
+      real_limit[j] <= cfg_width - 12'(j);
+      interior_limit[j] <= cfg_width - 12'(3 + j);
     end
+    base_negative <= cfg_base[4];
+    main_distance <= 4'(cfg_base[4] ? rounded_magnitude : base_magnitude);
+    other_distance <= 4'(cfg_base[4] ? rounded_magnitude - base_magnitude : '0);
   end
 
   // Source beat
@@ -317,22 +304,7 @@ module dpd_line_feeder
     end
   end
 
-  // Beat pipeline, one stage per cycle up to the read data. Between beats a
-  // stage would only compute its own value again, so it loads in the cycle
-  // after one of its sources loaded: the decision and the ready word for the
-  // first stage, then the stage ahead, the request data and the frame
-  // constants. Reset loads every stage.
-  logic [3:1] beat_load;
-  logic [3:1] beat_en;
-
-  always_ff @(posedge clk) begin
-    beat_load[1] <= take | (go & word_end) | ~rst_n;
-    beat_load[2] <= beat_en[1] | ready_release | frame_en;
-    beat_load[3] <= beat_en[2];
-  end
-
-  assign beat_en = beat_load | {3{~rst_n}};
-
+  // Beat pipeline, one stage per cycle up to the read data
   logic               take_d1;
   logic [11:0]        x_d1;
   logic [PHASE_W-1:0] phase_d1;
@@ -345,12 +317,10 @@ module dpd_line_feeder
   assign addr_sel = mid ? cur_addr_q : ready_addr_q;
 
   always_ff @(posedge clk) begin
-    if (beat_en[1]) begin
-      x_d1 <= 12'(addr_sel) * 12'(WORD_PIX) + 12'(phase_sel) * 12'(LANES);
-      phase_d1 <= phase_sel;
-      rot_d1 <= mid ? cur_rot_q : ready_rot_q;
-      vvalid_d1 <= mid ? cur_vvalid_q : ready_vvalid_q;
-    end
+    x_d1 <= 12'(addr_sel) * 12'(WORD_PIX) + 12'(phase_sel) * 12'(LANES);
+    phase_d1 <= phase_sel;
+    rot_d1 <= mid ? cur_rot_q : ready_rot_q;
+    vvalid_d1 <= mid ? cur_vvalid_q : ready_vvalid_q;
   end
 
   logic                    take_d2;
@@ -374,14 +344,12 @@ module dpd_line_feeder
   // The request data still holds the word of a beat one cycle after its
   // decision, because the next word cannot start before that.
   always_ff @(posedge clk) begin
-    if (beat_en[2]) begin
-      phase_d2 <= phase_d1;
-      rot_d2 <= rot_d1;
-      flags_d2 <= flags_d1;
-      for (int i = 0; i < 2; i++) begin
-        for (int j = 0; j < LANES; j++) begin
-          bottom_d2[i][j] <= req_wdata[i][(int'(phase_d1)*LANES+j)*PIX_W +: PIX_W];
-        end
+    phase_d2 <= phase_d1;
+    rot_d2 <= rot_d1;
+    flags_d2 <= flags_d1;
+    for (int i = 0; i < 2; i++) begin
+      for (int j = 0; j < LANES; j++) begin
+        bottom_d2[i][j] <= req_wdata[i][(int'(phase_d1)*LANES+j)*PIX_W +: PIX_W];
       end
     end
   end
@@ -395,14 +363,12 @@ module dpd_line_feeder
   logic [PIX_W-1:0]        bottom_d3 [2][LANES];
 
   always_ff @(posedge clk) begin
-    if (beat_en[3]) begin
-      for (int r = 0; r < 4; r++) begin
-        row_pick_d3[r] <= 4'b0001 << 2'(rot_d2 + 2'(r));
-      end
-      slot_pick_d3 <= BEATS'(1) << phase_d2;
-      flags_d3 <= flags_d2;
-      bottom_d3 <= bottom_d2;
+    for (int r = 0; r < 4; r++) begin
+      row_pick_d3[r] <= 4'b0001 << 2'(rot_d2 + 2'(r));
     end
+    slot_pick_d3 <= BEATS'(1) << phase_d2;
+    flags_d3 <= flags_d2;
+    bottom_d3 <= bottom_d2;
   end
 
   always_ff @(posedge clk) begin

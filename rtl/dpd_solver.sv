@@ -153,79 +153,59 @@ module dpd_solver (
   logic [10:0]      write_addr;
   logic [38:0]      write_word;
 
-  // Request loads. The request registers only go back to zero in the cycle
-  // after a request, so they load while the walk runs, on a write, in the
-  // cycle after either and in reset.
-  logic request_live;
-  logic request_en;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      request_live <= 1'b0;
-    end else begin
-      request_live <= running | write_valid;
-    end
-  end
-
-  assign request_en = running | write_valid | request_live | ~rst_n;
-
   // A write request is registered 13 cycles after its slot began, in the
   // second cycle of a slot of the same or the next cell. The only read
   // request then is for the neighbour 32 cells up, in the bank after that
   // cell's own, so a write never meets a read.
   for (genvar k = 0; k < 3; k++) begin : g_bank
     always_ff @(posedge clk) begin
-      if (request_en) begin
-        if (!rst_n) begin
-          iter_ce[k] <= 1'b0;
-          iter_we[k] <= 1'b0;
-          iter_addr[k] <= '0;
-          iter_wdata[k] <= '0;
-        end else if (fetch_right && right_set == 2'(k)) begin
-          iter_ce[k] <= 1'b1;
-          iter_we[k] <= 1'b0;
-          iter_addr[k] <= {right_base, bin};
-          iter_wdata[k] <= '0;
-        end else if (fetch_down && down_set == 2'(k)) begin
-          iter_ce[k] <= 1'b1;
-          iter_we[k] <= 1'b0;
-          iter_addr[k] <= {down_base, bin};
-          iter_wdata[k] <= '0;
-        end else if (fetch_up && up_set == 2'(k)) begin
-          iter_ce[k] <= 1'b1;
-          iter_we[k] <= 1'b0;
-          iter_addr[k] <= {up_base, bin};
-          iter_wdata[k] <= '0;
-        end else if (write_valid && write_set == 2'(k)) begin
-          iter_ce[k] <= 1'b1;
-          iter_we[k] <= 1'b1;
-          iter_addr[k] <= write_addr;
-          iter_wdata[k] <= write_word;
-        end else begin
-          iter_ce[k] <= 1'b0;
-          iter_we[k] <= 1'b0;
-          iter_addr[k] <= '0;
-          iter_wdata[k] <= '0;
-        end
+      if (!rst_n) begin
+        iter_ce[k] <= 1'b0;
+        iter_we[k] <= 1'b0;
+        iter_addr[k] <= '0;
+        iter_wdata[k] <= '0;
+      end else if (fetch_right && right_set == 2'(k)) begin
+        iter_ce[k] <= 1'b1;
+        iter_we[k] <= 1'b0;
+        iter_addr[k] <= {right_base, bin};
+        iter_wdata[k] <= '0;
+      end else if (fetch_down && down_set == 2'(k)) begin
+        iter_ce[k] <= 1'b1;
+        iter_we[k] <= 1'b0;
+        iter_addr[k] <= {down_base, bin};
+        iter_wdata[k] <= '0;
+      end else if (fetch_up && up_set == 2'(k)) begin
+        iter_ce[k] <= 1'b1;
+        iter_we[k] <= 1'b0;
+        iter_addr[k] <= {up_base, bin};
+        iter_wdata[k] <= '0;
+      end else if (write_valid && write_set == 2'(k)) begin
+        iter_ce[k] <= 1'b1;
+        iter_we[k] <= 1'b1;
+        iter_addr[k] <= write_addr;
+        iter_wdata[k] <= write_word;
+      end else begin
+        iter_ce[k] <= 1'b0;
+        iter_we[k] <= 1'b0;
+        iter_addr[k] <= '0;
+        iter_wdata[k] <= '0;
       end
     end
 
     // The last pass clears each sum word in the cycle after reading it
     always_ff @(posedge clk) begin
-      if (request_en) begin
-        if (!rst_n) begin
-          sum_ce[k] <= 1'b0;
-          sum_we[k] <= 1'b0;
-          sum_addr[k] <= '0;
-        end else if (compute && cell_set == 2'(k) && (!phase || last_pass)) begin
-          sum_ce[k] <= 1'b1;
-          sum_we[k] <= phase;
-          sum_addr[k] <= {cell_base, bin};
-        end else begin
-          sum_ce[k] <= 1'b0;
-          sum_we[k] <= 1'b0;
-          sum_addr[k] <= '0;
-        end
+      if (!rst_n) begin
+        sum_ce[k] <= 1'b0;
+        sum_we[k] <= 1'b0;
+        sum_addr[k] <= '0;
+      end else if (compute && cell_set == 2'(k) && (!phase || last_pass)) begin
+        sum_ce[k] <= 1'b1;
+        sum_we[k] <= phase;
+        sum_addr[k] <= {cell_base, bin};
+      end else begin
+        sum_ce[k] <= 1'b0;
+        sum_we[k] <= 1'b0;
+        sum_addr[k] <= '0;
       end
     end
 
@@ -259,31 +239,16 @@ module dpd_solver (
     end
   end
 
-  // A position is read only behind a slot, so each track stage loads
-  // where the slot's fetch bit enters it
-  logic [TRACK-1:0] track_en;
-
-  always_comb begin
-    track_en[0] = running & ~phase;
-    for (int s = 1; s < TRACK; s++) begin
-      track_en[s] = track_fetch[s-1];
-    end
-  end
-
   always_ff @(posedge clk) begin
-    if (track_en[0]) begin
-      track_set[0] <= cell_set;
-      track_base[0] <= cell_base;
-      track_bin[0] <= bin;
-      track_has[0] <= {has_left, has_right, has_up, has_down};
-    end
+    track_set[0] <= cell_set;
+    track_base[0] <= cell_base;
+    track_bin[0] <= bin;
+    track_has[0] <= {has_left, has_right, has_up, has_down};
     for (int s = 1; s < TRACK; s++) begin
-      if (track_en[s]) begin
-        track_set[s] <= track_set[s-1];
-        track_base[s] <= track_base[s-1];
-        track_bin[s] <= track_bin[s-1];
-        track_has[s] <= track_has[s-1];
-      end
+      track_set[s] <= track_set[s-1];
+      track_base[s] <= track_base[s-1];
+      track_bin[s] <= track_bin[s-1];
+      track_has[s] <= track_has[s-1];
     end
   end
 
@@ -324,25 +289,6 @@ module dpd_solver (
     end
   end
 
-  // Valid bits of the compute pipeline. The data registers have no reset
-  // and are read only where their stage is valid, so each stage loads only
-  // when the valid bit enters it.
-  localparam int DIGITS = 5;
-  localparam int STAGES = 4 + DIGITS;
-
-  logic [STAGES-1:0] stage_valid;
-  logic [STAGES-1:0] stage_en;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stage_valid <= '0;
-    end else begin
-      stage_valid <= {stage_valid[STAGES-2:0], track_compute[TRACK-1]};
-    end
-  end
-
-  assign stage_en = {stage_valid[STAGES-2:0], track_compute[TRACK-1]};
-
   // Neighbour sums
   logic [9:0] left_term;
   logic [9:0] right_term;
@@ -375,17 +321,15 @@ module dpd_solver (
   logic [10:0] pair_addr;
 
   always_ff @(posedge clk) begin
-    if (stage_en[0]) begin
-      pair_x <= 11'(left_term) + 11'(right_term);
-      pair_y <= 11'(up_term) + 11'(down_term);
-      pair_bin <= 11'(low_term) + 11'(high_term);
-      pair_count <= neighbours;
-      pair_w <= sum_rdata[here_set][14:0];
-      pair_wd <= sum_rdata[here_set][38:15];
-      pair_old <= first_pass ? 10'd0 : cur_z[here_bin];
-      pair_set <= here_set;
-      pair_addr <= {track_base[TRACK-1], here_bin};
-    end
+    pair_x <= 11'(left_term) + 11'(right_term);
+    pair_y <= 11'(up_term) + 11'(down_term);
+    pair_bin <= 11'(low_term) + 11'(high_term);
+    pair_count <= neighbours;
+    pair_w <= sum_rdata[here_set][14:0];
+    pair_wd <= sum_rdata[here_set][38:15];
+    pair_old <= first_pass ? 10'd0 : cur_z[here_bin];
+    pair_set <= here_set;
+    pair_addr <= {track_base[TRACK-1], here_bin};
   end
 
   // Numerator and denominator. The product lambda times the neighbour
@@ -398,29 +342,20 @@ module dpd_solver (
   logic [1:0]  total_set;
   logic [10:0] total_addr;
 
-  // Lambda is read by the two stages behind the pair stage
-  logic lambda_en;
-
-  assign lambda_en = stage_en[0] | stage_en[1];
-
   always_ff @(posedge clk) begin
-    if (lambda_en) begin
-      lambda <= first_pass ? 8'd0 : cfg_lambda;
-    end
+    lambda <= first_pass ? 8'd0 : cfg_lambda;
   end
 
   // Pass 0 fetches no iterates, so its neighbour sum comes from stale
   // registers, unknown after power-up. Lambda 0 cancels it in gates, but we
   // clear it as well so that a four-state simulation gets a known numerator.
   always_ff @(posedge clk) begin
-    if (stage_en[1]) begin
-      total_sum <= first_pass ? 12'd0 : 12'(pair_x) + 12'(pair_y) + 12'(pair_bin);
-      total_den <= pair_w + 15'(lambda) * 15'(pair_count);
-      total_wd <= pair_wd;
-      total_old <= pair_old;
-      total_set <= pair_set;
-      total_addr <= pair_addr;
-    end
+    total_sum <= first_pass ? 12'd0 : 12'(pair_x) + 12'(pair_y) + 12'(pair_bin);
+    total_den <= pair_w + 15'(lambda) * 15'(pair_count);
+    total_wd <= pair_wd;
+    total_old <= pair_old;
+    total_set <= pair_set;
+    total_addr <= pair_addr;
   end
 
   logic [13:0] scale_high;
@@ -433,17 +368,17 @@ module dpd_solver (
   logic [10:0] scale_addr;
 
   always_ff @(posedge clk) begin
-    if (stage_en[2]) begin
-      scale_high <= 14'(lambda) * 14'(total_sum[11:6]);
-      scale_low <= 14'(lambda) * 14'(total_sum[5:0]);
-      scale_den <= total_den;
-      scale_den3 <= 17'(total_den) + {1'b0, total_den, 1'b0};
-      scale_wd <= total_wd;
-      scale_old <= total_old;
-      scale_set <= total_set;
-      scale_addr <= total_addr;
-    end
+    scale_high <= 14'(lambda) * 14'(total_sum[11:6]);
+    scale_low <= 14'(lambda) * 14'(total_sum[5:0]);
+    scale_den <= total_den;
+    scale_den3 <= 17'(total_den) + {1'b0, total_den, 1'b0};
+    scale_wd <= total_wd;
+    scale_old <= total_old;
+    scale_set <= total_set;
+    scale_addr <= total_addr;
   end
+
+  localparam int DIGITS = 5;
 
   logic [23:0] div_rem [DIGITS+1];
   logic [14:0] div_den [DIGITS+1];
@@ -455,16 +390,14 @@ module dpd_solver (
   logic [10:0] div_addr [DIGITS+1];
 
   always_ff @(posedge clk) begin
-    if (stage_en[3]) begin
-      div_rem[0] <= scale_wd + {4'b0, scale_high, 6'b0} + 24'(scale_low);
-      div_den[0] <= scale_den;
-      div_den3[0] <= scale_den3;
-      div_quot[0] <= '0;
-      div_zero[0] <= scale_den == '0;
-      div_old[0] <= scale_old;
-      div_set[0] <= scale_set;
-      div_addr[0] <= scale_addr;
-    end
+    div_rem[0] <= scale_wd + {4'b0, scale_high, 6'b0} + 24'(scale_low);
+    div_den[0] <= scale_den;
+    div_den3[0] <= scale_den3;
+    div_quot[0] <= '0;
+    div_zero[0] <= scale_den == '0;
+    div_old[0] <= scale_old;
+    div_set[0] <= scale_set;
+    div_addr[0] <= scale_addr;
   end
 
   // Radix-4 digits, most significant first: the remainder above the
@@ -511,16 +444,14 @@ module dpd_solver (
     end
 
     always_ff @(posedge clk) begin
-      if (stage_en[s+4]) begin
-        div_rem[s+1] <= rem_next;
-        div_quot[s+1] <= div_quot[s] | (10'(digit) << POS);
-        div_den[s+1] <= div_den[s];
-        div_den3[s+1] <= div_den3[s];
-        div_zero[s+1] <= div_zero[s];
-        div_old[s+1] <= div_old[s];
-        div_set[s+1] <= div_set[s];
-        div_addr[s+1] <= div_addr[s];
-      end
+      div_rem[s+1] <= rem_next;
+      div_quot[s+1] <= div_quot[s] | (10'(digit) << POS);
+      div_den[s+1] <= div_den[s];
+      div_den3[s+1] <= div_den3[s];
+      div_zero[s+1] <= div_zero[s];
+      div_old[s+1] <= div_old[s];
+      div_set[s+1] <= div_set[s];
+      div_addr[s+1] <= div_addr[s];
     end
   end
 
@@ -532,6 +463,19 @@ module dpd_solver (
   assign write_set = div_set[DIGITS];
   assign write_addr = div_addr[DIGITS];
   assign write_word = pass[0] ? {13'b0, new_z, 6'b0, div_old[DIGITS]} : {13'b0, div_old[DIGITS], 6'b0, new_z};
+
+  // Valid bits of the compute pipeline
+  localparam int STAGES = 4 + DIGITS;
+
+  logic [STAGES-1:0] stage_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= '0;
+    end else begin
+      stage_valid <= {stage_valid[STAGES-2:0], track_compute[TRACK-1]};
+    end
+  end
 
   assign write_valid = stage_valid[STAGES-1];
 

@@ -208,17 +208,10 @@ module check_m12
                             && gold_solver.scale_wd == mutant_solver.scale_wd);
   end
 
-  // Sum bank 2 from each read to its use, four cycles after the slot. The requests load only while the walk runs, on
-  // a write and in the cycle after, so a request is never held into a cycle without request_live.
+  // Sum bank 2 from each read to its use, four cycles after the slot
   always_comb begin
     solver_control: assert ((gold_solver.sum_we & ~gold_solver.sum_ce) == '0
-                            && (gold_solver.sum_ce == '0 || gold_solver.running || gold_solver.draining)
-                            && (gold_solver.sum_ce == '0 || gold_solver.request_live));
-    // The track stages load only behind a fetch slot, which every compute slot is
-    solver_slots: assert ((!gold_solver.track_compute[0] || gold_solver.track_fetch[0])
-                          && (!gold_solver.track_compute[1] || gold_solver.track_fetch[1])
-                          && (!gold_solver.track_compute[2] || gold_solver.track_fetch[2])
-                          && (!gold_solver.track_compute[3] || gold_solver.track_fetch[3]));
+                            && (gold_solver.sum_ce == '0 || gold_solver.running || gold_solver.draining));
     if (gold_solver.sum_ce[2] && !gold_solver.sum_we[2])
       solver_read: assert (gold_solver.running && gold_solver.phase && !gold_solver.prefetch
                            && gold_solver.cell_set == 2'd2
