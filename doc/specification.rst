@@ -569,9 +569,7 @@ gates of any size for up to 1,024 registers in the tile. A register that only
 holds or reloads its own value while its unit has no work gets such an
 enable, driven by the unit's work in flight and by reset from registers
 outside the gated group, never by a phase of the frame. At the top these are
-the splat's accumulator bins, the stages of the subpixel fit, the solver's
-memory requests and data stages, and the line feeder's frame constants and
-beat stages.
+the splat's accumulator bins and the stages of the subpixel fit.
 
 The RTL's own gates stand behind the clock-gate wrapper ``dpd_clock_gate``,
 which holds one of the kit's integrated clock gates (``ICGx2``) with its test
