@@ -278,6 +278,41 @@ the top, the macros.
      - sign-off OPEN: mutants, on the pending list; frozen and electrical
        pass; ``--release`` FAIL on mutants alone (`eco.rst`_,
        `release11.rst`_)
+   * - 12
+     - release 1.2 (commit 5bfe048): memory wrappers' clock gates, the tile's
+       entry gate with large synthesized gates behind it, enables for the
+       splat's bins and the subpixel fit's stages
+     - tile
+     - +0.4 (sign-off +3.4)
+     - 0
+     - +4.8 (sign-off +4.4)
+     - 0
+     - 0
+     - 5,526
+     - sign-off PASS, also with ``--release`` (`release12.rst`_,
+       `tile_clock_gate.rst`_)
+   * - 12
+     -
+     - top
+     - +10.3 (sign-off +19.3)
+     - 0
+     - +4.3 (sign-off +2.8)
+     - 4, then 11 after the repair
+     - 0
+     - 8,478
+     - sign-off OPEN: mutants, on the pending list; ``--release`` FAIL on
+       mutants alone (`release12.rst`_)
+   * - 12
+     - ECO of release 1.1 on the top of run 12
+     - top, ECO
+     - +9.5 (sign-off +4.6)
+     - 0
+     - +4.3 (sign-off +2.8)
+     - not run (8 nets routed again)
+     - 0
+     - 8,478
+     - sign-off OPEN: mutants, on the pending list; frozen and electrical
+       pass; ``--release`` FAIL on mutants alone (`release12.rst`_)
 
 .. _spares.rst: spares.rst
 .. _spares_cost.rst: spares_cost.rst
@@ -292,23 +327,29 @@ the top, the macros.
 .. _placed_timing.rst: placed_timing.rst
 .. _global_route.rst: global_route.rst
 .. _release.rst: release.rst
+.. _release12.rst: release12.rst
+.. _tile_clock_gate.rst: tile_clock_gate.rst
 
 The records of the runs that decided something are `reset_port.rst`_,
 `memory_clocks.rst`_ and those linked above, and for release 1.1 also
 ``eco_test.rst`` (the ECO's bench run), ``frame_gap.rst``,
 ``range_checks.rst``, ``mutants.rst`` and ``power.rst`` (power by group
-and unit, from run 11's sign-off). For release 1.2, ``tile_clock_gate.rst``
+and unit, runs 11 and 12). For release 1.2, ``tile_clock_gate.rst``
 records the tile's clock gating and its tree. ``signoff.csv`` holds the figures
 of the last recorded sign-off runs; ``signoff run --record`` writes it. The
-pictures ``dpd_tile.png`` and ``dpd_top.png`` show run 11's final layouts of
-the tile and of the top after the ECO, cells and signal wires (``make
+pictures ``dpd_tile.png`` and ``dpd_top.png`` show the final layouts of the
+tile and of the top after the ECO, cells and signal wires (``make
 pictures``), and ``signoff_tile.txt``, ``signoff_top.txt`` and
-``signoff_top_eco.txt`` are excerpts of run 11's sign-off reports
+``signoff_top_eco.txt`` are excerpts of the sign-off reports
 (``scripts/signoff_excerpt.py``).
 
 For release 1.2, ``power_budget.rst`` splits run 11's clock power at the
 clock gates, counts the memories' accesses, gives the expected saving of each
-power measure and the data-phase power of both levels.
+power measure, each measure's result in run 12 and the data-phase power of
+both levels in both runs. ``release12.rst`` records run 12 and the
+development builds that decided its layout, and ``power.rst`` now gives run
+12's power by group and unit with run 11's beside it. The pictures and the
+sign-off excerpts are run 12's.
 
 .. _reset_port.rst: reset_port.rst
 .. _memory_clocks.rst: memory_clocks.rst
