@@ -404,11 +404,139 @@ the tree ahead 2.598 mW (the timer script with ``CLOCK_GATES=1`` and
 entry gate saves nothing there, and measure 3 gains most on the repeaters
 behind the gates.
 
+Results by measure
+------------------
+
+All four measures first came together in the layout of commit 5bfe048's
+inputs, built in development and repeated byte for byte by run 12 from a
+clean clone (``runs/release12.rst``). The figures below are run 12's, from
+``make clock-split`` and ``make power-breakdown`` on its sign-off runs,
+beside the budget's, group by group.
+
+.. list-table::
+   :header-rows: 1
+
+   * - measure
+     - group
+     - before, run 11 (mW)
+     - expected (mW)
+     - run 12 (mW)
+   * - 1
+     - top, memory clock pins and their gates
+     - 50.823
+     - 8.61
+     - 8.586 (pins 8.571, gates 0.015)
+   * - 2 and 3
+     - tile, tree ahead of the gates toward them, and the gates' clock pins
+     - 2.478
+     - 0.16
+     - 0.002
+   * - 3
+     - tile, the gates' output side and the repeaters behind them
+     - 1.178
+     - 0.83
+     - 0.958
+   * - 2 and 3
+     - tile, clock network
+     - 6.818
+     - 4.15
+     - 3.921
+   * - 2 and 3
+     - tile
+     - 14.584
+     - 11.92
+     - 11.440
+   * - 2 and 3
+     - top, eight tiles
+     - 116.674
+     - 95.35
+     - 91.519
+   * - 4
+     - top, other ungated registers' clock pins and their tree
+     - 11.097
+     - 3.42
+     - 6.567
+   * - all
+     - top
+     - 243.351
+     - 172.1
+     - 174.612
+
+Measure 1 met its budget: the memories' clock pins draw 8.571 mW, exactly
+their access cycles' share of run 11's figure, since the accesses did not
+change, and the fourteen gates draw 0.015 mW in their own instances (the
+sign-off run's instance figures).
+
+Measures 2 and 3 did better than the budget on the tile's clock network
+(3.921 against 4.15 mW) and on the tile (11.440 against 11.92 mW). The entry
+gate sits at the root of the tile's tree, so almost nothing of the tree is
+ahead of a gate toward the gates, and the seven gates
+draw 0.002 mW at their clock pins. The output side and the repeaters behind
+the gates came out above the budget (0.958 against 0.83 mW): the budget
+reckoned on one gate for each of 37 enable nets and on halving the
+repeaters' internal power with their count, and synthesis instead made six
+gates of 98 to 960 registers, which the tree builder serves with 239
+repeaters. One gate for each of the tile's two enables (4,800 and 98
+registers) came out 53 ps late at placement (``runs/tile_clock_gate.rst``).
+The tile has 7 gates and 286 clock buffers and inverters, against 700 and
+1,050 in run 11, so the aim of at most 525 is met; 47 repeaters (0.470 mW)
+stand ahead of the gates, on the pass-through branch and the spare flops.
+
+Measure 4 fell short of its budget. The budget assumed a gate at each unit's
+clock entry for the units with idle cycles. Release 1.2 gives enables to the
+splat's accumulator bins (936 registers) and the subpixel fit's stages
+(1,010 registers), which synthesis gates with ICGx1 cells, so 1,917 of the
+3,958 registers left the ungated tree (the clock-split counts 2,041 still on
+it). The solver (1,059 registers), the line feeder (310), the input stream
+(141), the grid reader (95) and the output stream (15) keep an ungated
+clock. The solver's and the line feeder's enables were written and proved
+(commit 9489fdd), but on their layout the ECO's stage found no patch for
+``cfg_iters[0]``, so the release leaves them out (``runs/release12.rst``).
+The new enables also added 289 small gates to the top beside the 14
+memory gates, and the tree toward all gates draws 3.995 mW against
+2.689 mW in run 11 (2.324 toward the gates and 0.365 toward the memories).
+
+The top draws 174.612 mW, 15.4 mW under its goal of 190 mW and 2.5 mW over
+the budget's 172.1 mW.
+
+Data phase of release 1.2
+-------------------------
+
+The power checks of ``make data-phase-power``, with the windows and
+configurations of release 1.1's figures above, ran on the development build
+of commit 5bfe048's inputs, whose final DEFs are run 12's byte for byte, with
+that build's own tile run for the tiles' power (11.44 mW, as in run 12):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - whole workload, run 11 / run 12 (mW)
+     - data phase, run 11 / run 12 (mW)
+   * - ``dpd_tile``
+     - 14.584 / 11.440
+     - 45.176 / 41.393
+   * - ``dpd_top`` after the ECO, the run's figure
+     - 243.351 / 174.612
+     - 257.508 / 196.020
+   * - ``dpd_top`` after the ECO, without the tiles
+     - 126.677 / 83.093
+     - 140.834 / 104.501
+   * - ``dpd_top`` before the ECO, the run's figure
+     - 243.351 / 174.612
+     - 257.508 / 196.020
+
+A top's run counts each tile at its whole run's power, as before. In the
+data phase the memories are accessed more often (the line memories in 25% of
+the cycles), so measure 1 saves less there, and the tile's entry gate saves
+nothing while the tile steps in every cycle. The tile's 3.8 mW saving in the
+data phase is that of measure 3, a smaller tree behind fewer gates.
+
 Limits and what was not checked
 -------------------------------
 
 - The expected figures are estimates from run 11's split. Nothing of 1.2 was
-  built or run for them.
+  built or run for them. The results come from run 12.
 - The idle shares come from one workload run. Another frame size or N
   changes them.
 - The ECO's top reads its patched sources from ``build/eco/src``, so the
