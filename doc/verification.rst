@@ -93,8 +93,11 @@ Figures printed by the testbench:
    * - ``passthrough_latency_spread_cycles``
      - largest minus smallest latency over the 257 bits
 
-The top's seven surviving mutants (7, 9, 11, 12, 14, 22 and 27) change no
-port that a test could reach. Sign-off's own proof does not finish on them,
+The top's seven surviving mutants of release 1.1 (7, 9, 11, 12, 14, 22 and
+27) change no port that a test could reach. Release 1.2's draw holds the same
+seven, numbered 8, 10, 12, 13, 15, 23 and 28, and two new survivors in the
+clock-gate wrapper and behind the tile's entry gate (1 and 5), which have no
+own check (run record "Mutants at the top"). Sign-off's own proof does not finish on them,
 and 7 and 9 fit none of its rules. We prove each with sby against the RTL in
 the smallest unit where its argument holds, under a stated premise, and make
 each proof fail on a mutant at the same place that does change an output
@@ -231,7 +234,8 @@ lasts 41.5 us (55,983 cycles). On a later tile layout with spare cells, from a
 flow run that matches no commit (run record "Frame gap"), sign-off's power
 check gave 14.31 mW on it (commit 22ee05b) against 14.39 mW on the earlier
 run, so the 498 extra idle cycles cost 2.0 nJ, 5.4 mW while they last. The
-tile of release 1.1 (run 11, commit 5e85b63) draws 14.58 mW on it in the tile's sign-off. The
+tile of release 1.1 (run 11, commit 5e85b63) draws 14.58 mW on it in the tile's
+sign-off, and that of release 1.2 (run 12, commit 5bfe048) 11.44 mW. The
 top's workload run, in which the tile drew 13.21 mW, lasts 46.0 us (62,131
 cycles). It now holds 6,148 cycles more than the tile's run, all but one of
 them in the memory clear after reset (2,051) and the top testbench's drain

@@ -414,7 +414,66 @@ Not covered
 - The memories of survivors 7 and 9 are a model of the macro's behaviour. The
   proofs do not read the macro's own model (``models/fakeram7_2048x39.v``).
 
-The 'all' draw stays at 23 of 30 and stands in ``signoff/pending``.
+In release 1.1 the 'all' draw stayed at 23 of 30.
+
+Release 1.2's draw
+------------------
+
+The gates and enables of release 1.2 add expressions to the RTL, so the
+draw moves. On run 12's RTL (commit 5bfe048) sign-off draws 30 mutants of
+which the benches catch 21 (bar 26), at the base and after the ECO alike:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 3309 s
+           fail all: 70 % (at least 85), 21 of 30 caught (1 others proved equivalent)
+           pass control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+Seven of the nine survivors are release 1.1's, one number higher, since a
+mutant of the new clock-gate wrapper takes number 1: 8 is 1.1's 7 (the clear's
+address bit 10), 10 is 9 (the solver's write data), 12 is 11 (the
+normalization scale), 13 is 12 (sum bank 2's read register), 15 is 14 (tile
+0's incoming record), 23 is 22 (the grid reader's bank 0 comparison) and 28
+is 27 (covariance bit 30). Each is the same change at the same place, and
+the own proofs of this record cover them; ``make mutant-proofs`` passed on
+this RTL in run 12, with survivor 14's proof stating the subpixel fit's new
+load registers equal in both copies.
+
+Two survivors are new, and neither has an own check:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 56
+
+   * - no.
+     - change
+     - why no port shows it, as far as we can tell
+   * - 1
+     - ``dpd_clock_gate.sv``: the clock inverted at the gate cell's CLK pin
+       in the wrapper of line memory ``g_image[1].g_row[2]``
+     - The gate then passes the falling edge, so the macro takes each access
+       half a cycle early, from inputs that registers hold over the whole
+       cycle. The read capture still samples it at the next rising edge. That
+       only fails when the same memory is accessed in two cycles in a row,
+       which the line feeder never does, since a word spans four beats. It is
+       not a case that sign-off's set-aside rules name.
+   * - 5
+     - ``dpd_tile_column_sums.sv``: bit 9 of ``sum_left_product``'s hold
+       value stuck at 0 (tile 3)
+     - Behind the tile's entry gate the register holds only in reset, when
+       the gate opens while ``pipe_en`` is low. The value it then takes
+       reaches the column sums in the first step after reset, with
+       ``valid_product`` low, so that step's score is not valid.
+   * - 99, 109 (control draw)
+     - ``enable`` stuck at 1 in tiles 7 and 6's variance and column sums
+     - The same hold branch, taken only in reset. The control draw passes
+       (18 of 20, bar 14).
+
+The mutant that sign-off proved equivalent in the 'all' draw is 20, the
+tile entry gate's reset term stuck so that the gate stays open, which only
+costs power. The 'all' draw stands at 21 of 30 in ``signoff/pending``. The
+tile's own draw, over the tile's RTL with its entry gate, passes with 28 of
+30 and 19 of 20.
 
 At the tile level the same RTL passes both draws. A mutant of the tile sits in
 all eight copies at the top, so an inverted pass-through valid cancels out
