@@ -6,17 +6,19 @@ of the hardened tile ``dpd_tile`` in a row along its south edge, ``u_tile_0``
 at the west end, and fourteen SRAM macros. This page gives what the chip's
 integration needs beyond the port list of the interface description.
 
-Release 1.1 hands off the top after its ECO (reset value of N from 2 to 3,
+Release 1.2 hands off the top after its ECO (reset value of N from 2 to 3,
 runs/eco.rst), built on a base that carries spare cells in both levels
-(runs/spares.rst). The spare cells are placed after the timing-driven
-placement (runs/spares_cost.rst). Every figure below comes from run 11 of the
-run table (Implementation runs), the build of commit 5e85b63: the layouts,
-the project's checks on them and the sign-off runs of the tile, the base top
-and the ECO's top, whose figures are recorded in runs/signoff.csv. The top's
-figures are those of the ECO's layout, which the hand-off holds. Figures from
-one of the project's checks name that check as their source. On run 11 the
-tile's sign-off gave PASS, and both tops OPEN with only the testbench's mutant
-score open, which is on the pending list (README).
+(runs/spares.rst) and gates the clocks of its memories, of each tile's units
+and of the top's idle registers (Specification, section Clocking, reset and
+test). Every figure below comes from run 12 of the run table (Implementation
+runs), the build of commit 5bfe048: the layouts, the project's checks on them
+and the sign-off runs of the tile, the base top and the ECO's top, whose
+figures are recorded in runs/signoff.csv. The top's figures are those of the
+ECO's layout, which the hand-off holds. Figures from one of the project's
+checks name that check as their source. On run 12 the tile's sign-off gave
+PASS, and both tops OPEN with only the testbench's mutant score open, which is
+on the pending list (README). Release 1.1's figures, where a neighbour needs
+them, are given beside.
 
 Outline and pins
 ----------------
@@ -128,45 +130,50 @@ way.
      - FF
      - source
    * - mean arrival from the ``clk`` pin at the top's 764 port registers
-     - 475.4 ps
-     - 354.8 ps
-     - 286.2 ps
+     - 415.2 ps (1.1: 475.4)
+     - 316.5 ps (1.1: 354.8)
+     - 260.2 ps (1.1: 286.2)
      - top sign-off, clocks
    * - furthest port register from that mean (limit 37.05 ps, 5% of the
        period)
-     - 17.14 ps
-     - 15.15 ps
-     - 16.06 ps
+     - 18.09 ps
+     - 15.84 ps
+     - 18.80 ps
      - top sign-off, clocks
+   * - mean arrival from a tile's ``clk`` pin at its 1,330 port registers
+     - 234.6 ps
+     - 173.5 ps
+     - 139.6 ps
+     - tile sign-off, clocks
    * - skew of the top's own tree, as sign-off gives it
-     - 36.0 ps
+     - 46.7 ps
      - not measured
      - not measured
      - top sign-off, figures (``clock_skew_ns``)
    * - skew of the top's own tree, its registers and memories without the
        tiles
-     - 35.0 ps
-     - 30.2 ps
-     - 29.5 ps
+     - 46.0 ps
+     - 44.0 ps
+     - 44.8 ps
      - clock-tree check
    * - insertion of the top's own tree, its registers and memories
-     - 485.3 ps
-     - 361.8 ps
-     - 294.0 ps
+     - 437.4 ps
+     - 335.0 ps
+     - 276.2 ps
      - clock-tree check
    * - insertion to any register, across the hierarchy (limit 650 ps)
-     - 506.5 ps
-     - 372.2 ps
-     - 299.9 ps
+     - 449.5 ps
+     - 340.3 ps
+     - 278.8 ps
      - clock-tree check
    * - skew across the hierarchy (limit 120 ps)
-     - 56.2 ps
-     - 40.6 ps
-     - 35.4 ps
+     - 58.1 ps
+     - 49.3 ps
+     - 47.4 ps
      - clock-tree check
 
 The clock-tree check's figures were measured by ``make check-clock-tree`` in
-run 11 on the final layouts and extracted wires of the tile and the ECO's top:
+run 12 on the final layouts and extracted wires of the tile and the ECO's top:
 ``scripts/clock_arrivals.tcl`` on each level, then
 ``scripts/check_clock_tree.py`` on both tables. The tiles enter the top's
 timing at TT through their TT timing view, as at SS and FF.
@@ -174,12 +181,14 @@ timing at TT through their TT timing view, as at SS and FF.
 Port budgets count from the mean arrival at the port registers, so the
 insertion delay lies outside them. A neighbouring block that talks to these
 ports should balance its own port registers to the same arrival: counted from
-the point where its tree and ours part, its clock should reach them 475 ps
-(SS) or 286 ps (FF) after the clock reaches our ``clk`` pin. Every picosecond
-by which its registers are early or late comes off the setup or hold budget of
-the ports between us. The memories' clock pins lie within 12.1 ps of the
-mean arrival at the top's own registers at SS, within 9.5 ps at TT and
-within 7.8 ps at FF (``make check-clock-tree``).
+the point where its tree and ours part, its clock should reach them 415 ps
+(SS) or 260 ps (FF) after the clock reaches our ``clk`` pin, 60 and 26 ps
+earlier than for release 1.1, whose figures were 475 and 286 ps. Every
+picosecond by which its registers are early or late comes off the setup or
+hold budget of the ports between us. Each memory is clocked through the gate
+in its wrapper, and the memories' clock pins lie within 21.3 ps of the mean
+arrival at the top's own registers at SS, within 11.0 ps at TT and within
+6.1 ps at FF (``make check-clock-tree``).
 
 Port budgets
 ------------
@@ -307,13 +316,13 @@ the chains from the final netlist.
    * - chains
      - 8
    * - registers of the top's own, all on the chains
-     - 12,075, of which 69 spare flops, one in each spare group (scan shift
+     - 12,094, of which 76 spare flops, one in each spare group (scan shift
        simulation)
    * - registers of one tile, all on the chains
      - 5,209, of which 52 spare flops, one in each spare group (scan shift
        simulation)
    * - length of each chain, port to port
-     - 6,680 to 6,738 flops, of which 646 to 654 in each tile, spare flops
+     - 6,686 to 6,756 flops, of which 647 to 655 in each tile, spare flops
        included (scan shift simulation)
    * - shift clock
      - 10 ns, ``scan_en`` at 1
@@ -359,10 +368,10 @@ Power on the testbench's workload run, function mode at 741 ps, corner TT:
      - power
      - source
    * - ``dpd_tile``, one copy
-     - 14.58 mW
+     - 11.44 mW (1.1: 14.58 mW)
      - tile sign-off, power
    * - ``dpd_top``, the whole block
-     - 243.4 mW
+     - 174.6 mW (1.1: 243.4 mW)
      - top sign-off, power
 
 Static IR drop is shared between the levels, and the two add:
@@ -376,19 +385,20 @@ Static IR drop is shared between the levels, and the two add:
      - VSS drop
    * - ``dpd_tile``
      - 1.0%
-     - 0.33% (2.33 mV)
-     - 0.32% (2.27 mV)
+     - 0.26% (1.84 mV)
+     - 0.31% (2.20 mV)
    * - ``dpd_top``
      - 2.0%
-     - 1.75% (12.3 mV)
-     - 1.48% (10.4 mV)
+     - 1.02% (7.12 mV)
+     - 1.04% (7.27 mV)
 
-The top's analysis loads each tile with its own run's 14.58 mW. Each memory
-counts with its power on the workload from its Liberty view (about 3.8 mW)
+The top's analysis loads each tile with its own run's 11.44 mW. Each memory
+counts with its power on the workload from its Liberty view, now that its
+clock is gated 0.2 mW for a line memory and 1.1 to 1.3 mW for a grid memory,
 plus a fixed 4 mW for a ``fakeram_256x128`` and 3 mW for a
-``fakeram7_2048x39``, so about 7.8 mW and 6.8 mW. For a cell in a tile the
-worst case is the sum of both levels, 2.08% of the supply on VDD and 1.81% on
-VSS below the top's supply pins. The chip's own grid down to those pins is
+``fakeram7_2048x39``. For a cell in a tile the worst case is the sum of both
+levels, 1.28% of the supply on VDD and 1.35% on VSS below the top's supply
+pins. The chip's own grid down to those pins is
 outside both shares.
 
 Hand-off views
