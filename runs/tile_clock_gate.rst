@@ -5,11 +5,12 @@ The tile idles for most of the workload (43,628 of the 55,983 cycles of the
 tile bench's workload run), yet in release 1.1 its clock tree ran in every
 cycle up to 700 small gates of six or seven registers each. Release 1.2 gates
 the clock of all its units at the tile's clock entry and lets synthesis put
-up to 1,024 registers behind one gate. The figures below come from this
-branch's own build folder, rebuilt with ``make tile`` and judged with
+up to 1,024 registers behind one gate. The figures below come from a
+development build folder, rebuilt with ``make tile`` and judged with
 ``signoff run signoff/dpd_tile.toml --only power`` and ``--only
 slack,electrical,clocks``, at five threads of sign-off. The 1.1 column is run
-11 (power record and README) unless it says otherwise.
+11 (power record and README) unless it says otherwise. Run 12 built the same
+tile byte for byte and gave the same sign-off figures (runs/release12.rst).
 
 Design
 ------
