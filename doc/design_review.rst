@@ -55,7 +55,7 @@ First round
      - serious
      - Input held from frame end until the grid packet is sent. The
        configuration is latched per frame.
-     - bench run ``widths`` (three back-to-back frames with different W, N,
+     - bench run ``widths`` (four back-to-back frames with different W, N,
        lambda and base)
    * - R5
      - A flush is 16 accesses in one single-port bank. With two accumulator
@@ -65,7 +65,7 @@ First round
        for three flushes in flight, cell edges at floor(32x/W) and a minimum
        width of max(640, 256 P).
      - ``FIGURE sustained_rate_pct`` in runs ``workload`` (W = 640) and
-       ``widths`` (1,000, 1,921 and 2,048), each required to be 100
+       ``widths`` (1,000, 1,921, 2,048 and 769), each required to be 100
    * - R6
      - z0 = wd/w is 0/0 in empty cells, lambda = 0 divides 0 by 0 in every
        pass, and the linear cell index wrapped at grid edges.

@@ -52,8 +52,11 @@ between segments, and checks in every run:
      - a textured 48-row frame with a smooth disparity field, source and sink
        always ready; prints the four figures
    * - ``widths``
-     - three back-to-back frames of width 1,000, 1,921 and 2,048, each with
-       its own W, N, lambda and base; full rate on each
+     - four back-to-back frames of width 1,000, 1,921, 2,048 and 769, each
+       with its own W, N, lambda and base; full rate on each. The 769-pixel
+       rows end on a line-memory word of one beat, so a line memory is
+       accessed in two cycles in a row at each row end, and with base -4 the
+       last column reaches a scored output
    * - ``backpressure``
      - source gaps and sink stalls from a seed, and one-cycle stalls at every
        phase of a memory word on both streams

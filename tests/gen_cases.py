@@ -121,10 +121,13 @@ def widths(lanes):
     beat, config = config_beat(lanes, 1921, 24, 255, 0, 0)
     beats += [beat] + textured_frame(rng, lanes, config, 3.5, 3.0, padding=padding_junk(rng, config, lanes))
     beats += configured_frame(rng, lanes, (2048, 24, 0, 1, -4), -0.5, 3.0)
+    beats += configured_frame(rng, lanes, (769, 24, 16, 1, -4), -0.5, 3.0)
     return Run(
         "widths",
-        "Three frames of width 1,000, 1,921 and 2,048, each with its own configuration. "
-        "The padding lanes of the 1,921-pixel frame carry random values.",
+        "Four frames of width 1,000, 1,921, 2,048 and 769, each with its own configuration. "
+        "The padding lanes of the 1,921-pixel frame carry random values. A row of 769 pixels ends on a "
+        "line-memory word of one beat, so the next row's first word is accessed in the cycle after it, "
+        "and with base -4 its last column reaches a scored output.",
         [Segment(beats)],
     )
 
