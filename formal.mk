@@ -14,6 +14,9 @@
 #   observe   a bounded search on the second patch with the outputs compared alone; must fail on the outputs
 # An undecided proof, a time-out or a crash fails the target, and so does a must-fail case that passes.
 #
+# The cases are named by release 1.1's draw, whose survivors 7 to 27 are release 1.2's 8 to 28. Survivor 5 is
+# release 1.2's own (formal/mutant_m5.mk).
+#
 # Survivors 7 and 9 change what a grid memory holds, so their checks read a memory that keeps the word at one free
 # address (fakeram_word.sv) in place of one that only returns free words (fakeram_oracle.v).
 
@@ -37,8 +40,8 @@ OBSERVED_CASES := $(filter-out m12,$(MUTANT_CASES))
 
 mutant-proofs: $(foreach case,$(MUTANT_CASES),$(addprefix $(FORMAL)/$(case)/,proof.pass fail.pass)) \
   $(foreach case,$(OBSERVED_CASES),$(FORMAL)/$(case)/observe.pass) $(FORMAL)/m12n/proof.pass \
-  $(FORMAL)/m12n/fail.pass premise-checks premise-fails
-	@echo "mutant-proofs: $(words $(MUTANT_CASES) m12n) proofs passed, their must-fail cases failed, the premises held \
+  $(FORMAL)/m12n/fail.pass premise-checks premise-fails mutant-m5
+	@echo "mutant-proofs: $(words $(MUTANT_CASES) m12n m5) proofs passed, their must-fail cases failed, the premises held \
 	on every run of the top's bench and each premise check fired on its bad input"
 
 # RTL as the proofs read it. yosys-slang has no $isunknown, so the RTL's range assertions are read as always true,
@@ -65,6 +68,9 @@ $(FORMAL)/$(1)/gate_$(2).sv: $($(1)_SOURCE) $(3) formal.mk
 endef
 $(foreach case,$(MUTANT_CASES),$(eval $(call mutant_source,$(case),proof,formal/mutants/$(subst m12s,m12,$(case)).patch)))
 $(foreach case,$(MUTANT_CASES),$(eval $(call mutant_source,$(case),fail,formal/mutants/$(case)_fail.patch)))
+
+# Survivor 5 of release 1.2's draw, with its premise on the top's bench
+include formal/mutant_m5.mk
 
 
 # sby exits with 0 on PASS and 2 on FAIL; anything else (undecided, time-out, error) fails both kinds of run.
