@@ -99,8 +99,12 @@ Figures printed by the testbench:
 The top's seven surviving mutants of release 1.1 (7, 9, 11, 12, 14, 22 and
 27) change no port that a test could reach. Release 1.2's draw holds the same
 seven, numbered 8, 10, 12, 13, 15, 23 and 28, and two new survivors in the
-clock-gate wrapper and behind the tile's entry gate (1 and 5), which have no
-own check (run record "Mutants at the top"). Sign-off's own proof does not finish on them,
+clock-gate wrapper and behind the tile's entry gate (1 and 5). Survivor 1,
+a line memory clocked on the falling edge, fails when a memory is accessed
+in two cycles in a row, which happens where a row ends on a word of one
+beat. The widths run's fourth frame (769 pixels, base -4) is of that kind and
+catches it. Survivor 5 has a proof of its own, with the entry gate as its
+premise (run record "Mutants at the top"). Sign-off's own proof does not finish on them,
 and 7 and 9 fit none of its rules. We prove each with sby against the RTL in
 the smallest unit where its argument holds, under a stated premise, and make
 each proof fail on a mutant at the same place that does change an output
@@ -108,7 +112,8 @@ each proof fail on a mutant at the same place that does change an output
 (write data while an iterate bank reads) are proved with a memory that keeps
 the word at one free address, so the proofs cover what the memories hold.
 Every premise is asserted in ``tb/dpd_premise_checks.sv`` or, for 7 and 9,
-``formal/dpd_clear_premise_checks.sv``, both bound into the design. Because
+``formal/dpd_clear_premise_checks.sv``, and for 5
+``formal/dpd_tile_premise_checks.sv``, all bound into the design. Because
 sign-off's bench may not bind into the design, these files run in a build of
 the top's bench of their own, over all eight runs. The run record "Mutants at
 the top" lists the units, the premises and what the proofs leave out.

@@ -313,6 +313,37 @@ the top, the macros.
      - 8,478
      - sign-off OPEN: mutants, on the pending list; frozen and electrical
        pass; ``--release`` FAIL on mutants alone (`release12.rst`_)
+   * - 13
+     - release 1.2 rebuilt on a new machine from commit 571d52b (5bfe048
+       with run 12's record), for the release bars
+     - tile
+     - +0.4 (sign-off +3.4)
+     - 0
+     - +4.8 (sign-off +4.4)
+     - 0
+     - 0
+     - 5,526
+     - ``--release`` PASS (`release12.rst`_)
+   * - 13
+     -
+     - top
+     - +10.3 (sign-off +19.3)
+     - 0
+     - +4.3 (sign-off +2.8)
+     - 4, then 11 after the repair
+     - 0
+     - 8,478
+     - ``--release`` FAIL on mutants alone, 28 passed (`release12.rst`_)
+   * - 13
+     - ECO of release 1.1 on the top of run 13
+     - top, ECO
+     - +9.5 (sign-off +4.6)
+     - 0
+     - +4.3 (sign-off +2.8)
+     - not run (8 nets routed again)
+     - 0
+     - 8,478
+     - ``--release`` FAIL on mutants alone, 29 passed (`release12.rst`_)
 
 .. _spares.rst: spares.rst
 .. _spares_cost.rst: spares_cost.rst
@@ -346,8 +377,9 @@ pictures``), and ``signoff_tile.txt``, ``signoff_top.txt`` and
 For release 1.2, ``power_budget.rst`` splits run 11's clock power at the
 clock gates, counts the memories' accesses, gives the expected saving of each
 power measure, each measure's result in run 12 and the data-phase power of
-both levels in both runs. ``release12.rst`` records run 12 and the
-development builds that decided its layout, and ``power.rst`` now gives run
+both levels in both runs. ``release12.rst`` records run 12, the
+development builds that decided its layout and run 13, which repeated the
+release bars after the machine that ran run 12 was replaced, and ``power.rst`` now gives run
 12's power by group and unit with run 11's beside it. The pictures and the
 sign-off excerpts are run 12's.
 

@@ -479,3 +479,90 @@ At the tile level the same RTL passes both draws. A mutant of the tile sits in
 all eight copies at the top, so an inverted pass-through valid cancels out
 there. The tile's own bench (``tb/dpd_tile_tb.sv``) is therefore the design
 bench of the tile's sign-off.
+
+Survivor 1 and the widths run
+-----------------------------
+
+Survivor 1 was first taken to be harmless, because a word of the line memory
+spans four beats. A premise check bound into the top's bench, asserting that
+no line memory is accessed in two cycles in a row, showed otherwise: it held
+on seven runs and failed on ``widths``. A row whose beat count leaves 1 when
+divided by 4 ends on a word of one beat, and the next row's first word is
+accessed in the very next cycle. The 1,921-pixel frame of that run is such a
+width, and a line memory clocked on the falling edge then returns address 0's
+word in place of the row's last word. The run still passed, because that
+frame has base 0, and the last right-image column then reaches no scored
+output. The premise check was not kept, since its premise is false.
+
+The widths run got a fourth frame (commit e029769): 769 pixels, the narrowest
+such width above the minimum of 768, with base -4, lambda 16 and N = 1. Its
+rows end on a one-beat word, and with base -4 the last column reaches a
+scored output. The RTL passes the run. A hand-built copy of the mutant (the
+line feeder's wrapper of ``g_image[1].g_row[2]`` with the gate's clock
+inverted) fails it with 8 wrong beats. Sign-off's mutant check on that
+commit's RTL and bench (``--only mutants``, patience 3, 17 minutes at 4 jobs)
+catches it:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1028 s
+           fail all: 73.333 % (at least 85), 22 of 30 caught (1 others proved equivalent)
+
+The remaining survivors are 5, 8, 10, 12, 13, 15, 23 and 28, as before.
+Survivor 5's sign-off text names lane 1 of tile 3:
+``u_tile_3.g_column[1].u_column_sums.sum_left_product[9] stuck at 0 in 'if
+(enable) begin'`` (pin A of the enable's multiplexer, the hold value).
+Release 1.2's own sign-off runs (runs 12 and 13) read the bench without the
+fourth frame and score 21 of 30.
+
+Survivor 5's proof
+------------------
+
+Survivor 5 has its own proof since commit 72846be (``make mutant-m5``, part
+of ``make mutant-proofs``). ``check_m5.sv`` runs the RTL and the mutant side by
+side from the tile's column registers, which both copies share, through the
+column sums of all three lanes, the window, variance, normalization, score
+and running best. A free constant picks the lanes that carry the mutant, so
+every subset of tile 3's lanes is covered. The one premise is the entry
+gate's: every step of the model is an edge of the units' clock, which comes
+only with ``enable`` high or in reset. Induction proves ``east_best`` equal.
+Its invariants say that a sum that differs never sits beside a high valid
+flag, and that every register from the window on is equal wherever its
+valid flag is high. The mutant copy's products in the variance and score
+stages are tied to the original's when their factors are equal, as in
+survivor 28's proof.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - must
+     - result
+   * - proof, induction at depth 1
+     - pass
+     - PASS, 114 s
+   * - bit 9 cleared in the loaded value, the proof's assertions
+     - fail
+     - FAIL at step 2
+   * - the same, outputs alone, bounded search of 15 steps
+     - fail
+     - FAIL at ``outputs``, step 14
+   * - the mutant with the gate premise left out
+     - fail
+     - FAIL at step 3
+   * - premise check on every run of the top's bench
+       (``formal/dpd_tile_premise_checks.sv``)
+     - pass
+     - BENCH PASS on all eight runs
+   * - the same with the tile's gate held open (``formal/premises/p5.patch``)
+     - stop on the premise
+     - stopped with "premise 5:" in the workload run
+
+The whole target took 3 minutes 15 seconds. Its limits: the bounded output
+search holds the left columns at one grey level, repeats a right column and
+keeps enable and reset high, because on a free stream it had no answer
+within 7 minutes; the window's invariants assume its history depth of two
+steps at three lanes; and the step from tile 3's outputs to the top's is
+argued, not proved, since the tile's other outputs (the column streams, the
+pass-through bank and the scan chain) do not depend on the sums.

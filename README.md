@@ -16,103 +16,145 @@ The tile (`dpd_tile`) is hardened once and placed eight times in a row along
 the south edge of the top (`dpd_top`), beside eight line memories and six grid
 memories.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 is the base tile and the ECO's top of commit 5e85b63, built from a
-clean clone on an empty `build/` with one `make signoff` (run 11 in
-`runs/README.rst`, recorded in `runs/release11.rst`). Against release 1.0 it
-adds spare cells to both levels, placed after the timing-driven placement
-inside 1.0's outlines (`runs/spares.rst`, `runs/spares_cost.rst`), and
-changes the reset value of the iteration count N from 2 to 3 as a metal-only
-ECO of the top: three spare gates, 15 nets routed again and 4 removed, no cell
-added, moved or removed (`runs/eco.rst`). The tile is signed off: SIGNOFF
-PASS, and PASS with the release bars. The tops are **not signed off**. The
-base top and the ECO's top are both OPEN with one pending item, the mutant
-score of the top's testbench (23 of 30 against 26), as in 1.0; every other
-check passes, the ECO's frozen and electrical checks among them.
-With the release bars, under which an open item fails, the tile passes and
-both tops fail on their mutant score alone (`runs/release11.rst`).
+Release 1.2 is the base tile and the ECO's top of commit 5bfe048, built from a
+clean clone on an empty `build/` with one `make signoff` (run 12 in
+`runs/README.rst`, recorded in `runs/release12.rst`). It keeps release 1.1's
+function, ports, cycle timing at every port, outlines, limits and ECO, and
+lowers the workload power of both levels:
 
-Release 1.0 (commit 219add4, N = 2 after reset, no spares) is rebuilt with
-`git checkout 219add4` and `make signoff` on an empty `build/`; its records
-are `runs/release.rst` and run 9. Run 10 (commit 1800d68) was the first build
-of 1.1, with the spares placed before placement and an ECO that missed one
-slew; its figures stay in `runs/README.rst`.
+- each memory wrapper gates its macro's clock with the wrapper's chip enable,
+  so a macro is clocked only in its access cycles,
+- each tile gates its units' clock at its clock entry with its registered
+  `pipe_en` or reset, and synthesis puts up to 1,024 of the tile's registers
+  behind one gate, so the tile's tree has 7 gates and 286 buffers and
+  inverters where 1.1 had 700 and 1,050 (`runs/tile_clock_gate.rst`),
+- the splat's accumulator bins and the subpixel fit's stages at the top load
+  only with their work, and every such enable has its own proof that forcing
+  it on changes no output (`make enable-proofs`). The solver, the line
+  feeder, the input and output streams and the grid reader keep an ungated
+  clock, so this measure of the plan is only partly done (Status).
+
+| power at TT, 741 ps | goal | release 1.1 (run 11) | release 1.2 (run 12) |
+|---|---|---|---|
+| `dpd_tile`, whole workload | at most 12.5 mW | 14.58 mW | 11.44 mW |
+| `dpd_top` and the ECO's top, whole workload | at most 190 mW | 243.35 mW | 174.61 mW |
+| `dpd_tile`, data phase (12,335 steps) | for the record | 45.18 mW | 41.39 mW |
+| `dpd_top` and the ECO's top, data phase (12,288 beats) | for the record | 257.51 mW | 196.02 mW |
+
+The budget and each measure's result are in `runs/power_budget.rst`, the
+power by group and unit of both releases in `runs/power.rst`. The tile is
+signed off: SIGNOFF PASS, and PASS with the release bars. The tops are **not
+signed off**. The base top and the ECO's top are both OPEN with one pending
+item, the mutant score of the top's testbench, now 21 of 30 against 26
+(1.1: 23); every other check passes, the power goals, the ECO's frozen and
+electrical checks among them. With the release bars, under which an open item
+fails, the tile passes and both tops fail on their mutant score alone. The
+tops' release runs were lost with a replaced machine and were run again in
+run 13, on a rebuild of the same inputs whose figures equal run 12's
+(`runs/release12.rst`).
+
+Release 1.1 (commit 5e85b63, run 11, `runs/release11.rst`) is rebuilt with
+`git checkout 5e85b63` and `make signoff` on an empty `build/`, and release
+1.0 (commit 219add4, run 9, `runs/release.rst`) the same way with
+`git checkout 219add4`.
 
 ## Targets and results
 
-Every figure comes from run 11, the build of commit 5e85b63: the sign-off
+Every figure comes from run 12, the build of commit 5bfe048: the sign-off
 runs of the tile, the base top and the ECO's top (`runs/signoff.csv`,
 `runs/signoff_tile.txt`, `runs/signoff_top.txt`, `runs/signoff_top_eco.txt`),
 the project's own checks in the same `make signoff`, which read the ECO's
 layout for the top, and, for placed slack and overflow, the flow's reports of
 that build. Slacks are sign-off's, setup at SS and hold at the worst of SS, TT
-and FF, with 5% OCV.
+and FF, with 5% OCV. Release 1.1's figure follows in parentheses where it
+changed.
 
 | target | limit | `dpd_tile` | `dpd_top` base | `dpd_top` after the ECO |
 |---|---|---|---|---|
-| setup slack at 741 ps | at least 0 | +5.1 ps | +25.8 ps | +25.3 ps |
-| hold slack | at least 0 | +5.9 ps | +1.5 ps | +1.5 ps |
-| flat timing of both levels, setup / hold at SS / hold at FF | at least 0 | | | +15.4 / +15.7 / +3.2 ps |
-| clock skew, insertion across the hierarchy (SS) | 120 ps, 650 ps | 21.5 ps inside | | 56.2 ps, 506.5 ps |
-| port registers from the mean clock arrival | 37.05 ps (5% of the period) | 9.3 ps | 17.2 ps | 17.1 ps |
+| workload power, TT | goal: tile 12.5 mW, top 190 mW | 11.44 mW (14.58) | 174.61 mW (243.35) | 174.61 mW (243.35) |
+| setup slack at 741 ps | at least 0 | +3.4 ps (+5.1) | +19.3 ps (+25.8) | +4.6 ps (+25.3) |
+| hold slack | at least 0 | +4.4 ps (+5.9) | +2.8 ps (+1.5) | +2.8 ps (+1.5) |
+| flat timing of both levels, setup / hold at SS / hold at FF | at least 0 | | | +6.3 / +19.2 / +4.2 ps (+15.4 / +15.7 / +3.2) |
+| clock skew, insertion across the hierarchy (SS) | 120 ps, 650 ps | 11.4 ps inside (21.5) | | 58.1 ps, 449.5 ps (56.2, 506.5) |
+| port registers from the mean clock arrival | 37.05 ps (5% of the period) | 7.1 ps (9.3) | 18.8 ps (17.2) | 18.8 ps (17.1) |
 | die area | goal: tile 8,800 um2, top 175,000 um2 | 8,700 um2 | 174,560 um2 | 174,560 um2 |
 | outline | release 1.0's | 54.432 x 159.840 um | 636.336 x 274.320 um | the same |
-| spares | 1 to 2% of the cell area | 1.66% (52 groups) | 1.59% (69 groups) | 3 cells used |
-| SLVT share | at most 35% of cells | 13.4% | | 7.9% |
-| hold-buffer area | under 7% of cell area | 1.41% | | 3.32% |
-| utilization | 62% at the start, plus the spares | 70.3% final | | 63.6% final |
-| static IR drop | tile 1.0%, top 2.0% | 0.33% | 1.75% | 1.75% |
+| spares | 1 to 2% of the cell area | 1.72% (52 groups) | 1.74% (76 groups) | 4 cells used |
+| SLVT share | at most 35% of cells | 16.3% (13.4%) | | 7.6% (7.9%) |
+| hold-buffer area | under 7% of cell area | 1.82% (1.41%) | | 4.85% (3.32%) |
+| utilization | 62% at the start, plus the spares | 67.7% final (70.3%) | | 63.8% final (63.6%) |
+| static IR drop | tile 1.0%, top 2.0% | 0.31% (0.33%) | 1.04% (1.75%) | 1.04% (1.75%) |
 | router DRC, opens, shorts | none | none | none | none |
-| global routing overflow before detailed routing | none | none | 2 tracks on 2 edges, with free tracks (pending) | no global route of its own |
-| placed setup slack (ideal clocks) | within 5 ps of 1.0's (+21.1 ps, -18.6 ps) | +21.1 ps | -14.4 ps (final +24.6 ps in the flow) | |
-| ECO: cells added, removed, moved; nets changed | none | | | 0, 0, 0; 19 nets (15 routed again, 4 removed) |
-| power on the workload, TT | for the record | 14.58 mW | 243.35 mW | 243.35 mW |
+| global routing overflow before detailed routing | none | none | 4 tracks on 4 edges, 11 after the repair, with free tracks (pending) | no global route of its own |
+| placed setup slack (ideal clocks) | release 1.1: within 5 ps of 1.0's (+21.1 ps, -18.6 ps) | +17.0 ps | -39.3 ps (final +10.3 ps in the flow) | |
+| ECO: cells added, removed, moved; nets changed | none | | | 0, 0, 0; 8 nets routed again |
 | sign-off | SIGNOFF PASS | PASS | OPEN: mutants pending | OPEN: mutants pending |
-| release bars | | PASS, 27 passed | FAIL on mutants alone, 28 passed | FAIL on mutants alone, 29 passed |
+| release bars | | PASS, 27 passed | FAIL on mutants alone, 28 passed (run 13) | FAIL on mutants alone, 29 passed (run 13) |
+
+The placed-slack target of release 1.1 measured what the spares cost, and
+the spares still come after the timing-driven placement. The top now places
+at -39.3 ps because its netlist changed: the new enables and 303 more clock
+gates. The tree and the repairs close it, and every later stage meets
+timing.
 
 ### Exit criteria
 
 | criterion | result | met |
 |---|---|---|
 | both levels signed off with nothing pending | tile PASS; base top and ECO's top OPEN with the mutant score pending | no |
-| every neighbour net at most 15 um outside the tiles | 5,593 nets, each 2.16 um | yes |
+| every neighbour net at most 15 um outside the tiles | 5,591 nets, each 2.16 um | yes |
 | pass-through latency equal on all 257 bits and within 11 cycles | 10 cycles on every bit, spread 0 (testbench) | yes |
 | P = 3 pairs per cycle sustained | 100% on the workload and every width (testbench) | yes |
 
 ## Status
 
-Closed in this release: spare cells in both levels, on the scan chains, inside
-1.0's outlines, placed after the timing-driven placement so that they cost no
-placed slack; the metal-only ECO of the top as a scripted stage, with its
-changed registers found by the equivalence check, its patch computed from
-spares and judged on setup, hold, slew and load (a leaf may come from a nearby
-copy of its signal, a long new wire gets a spare buffer), its netlist proved
-against the patched RTL, the base shown not to implement the patch by a trace
-at each changed register, and its layout frozen against the base's; range
-assertions on the nine reads that can pass an array's end, held until a first
-reset; the frame gap and the pipe control's 46 bubble steps in the
-specification, each checked on every frame; the power of both levels by group
-and unit (`runs/power.rst`).
+Closed in this release: the power goals of both levels (tile 11.44 mW, top
+174.61 mW) with 1.1's function, ports, outlines and limits; the memory
+wrappers' clock gates with their proofs against a gate held open; the tile's
+entry gate with its proof over every register and output; the tile's tree at
+7 gates and 286 buffers and inverters; the top's enables for the splat's bins
+and the subpixel fit's stages with their proofs; every gate behind the
+clock-gate wrapper with its test enable on `scan_en`; the own proofs of the
+top's surviving mutants reading the gated wrappers, survivor 14's restated for
+the gated fit; own checks of survivors 7 and 9 of release 1.1's draw; the
+ECO found again by its stage on the new base.
 
 Open:
 
-- The top's mutant score, 23 of 30 in the 'all' draw against 26, at the base
-  and after the ECO (the same draw and survivors). No port sequence shows any
-  of the seven survivors. Sign-off's proof step stopped undecided on each,
-  with the same CPU limit (20 s) at patience 3 and 20, again with sign-off
-  1.6d on this release's RTL, so the item stands in `signoff/pending` as a
-  tool row for each top. Our own formal proofs (`make mutant-proofs`, in `make
-  signoff`) show all seven survivors equal to the RTL at the outputs of
-  their units, under premises that the top's bench asserts. Survivor 22's
-  proof stops at the iterate banks, and survivors 7 and 9 fit no rule of
-  sign-off (`runs/mutants.rst`).
-- Global routing at the top ends its first route with 1 track over on 1 edge
-  and the repair's incremental update with 2 tracks on 2 edges, all with free
-  tracks, which detailed routing takes without a violation
-  (`runs/global_route.rst`). It stands in `signoff/pending`.
-- The tops' hold slack at sign-off is +1.5 ps, at FF into the write data of a
-  grid memory that has only a typical view (run 10: +4.1 ps).
+- The top's mutant score, 21 of 30 in the 'all' draw against 26 (1.1: 23), at
+  the base and after the ECO. Seven survivors are release 1.1's, one number
+  higher, and keep their own proofs (`make mutant-proofs`, in `make
+  signoff`), under premises that the top's bench asserts; survivor 23's
+  (1.1's 22) stops at the iterate banks. Of the two new ones, survivor 1 (the
+  clock-gate wrapper's clock inverted at one line memory's gate cell) turned
+  out to be a gap of the bench: a row that ends on a one-beat word accesses
+  its line memory in two cycles in a row. The widths run got a frame of that
+  kind after the release (commit e029769), and sign-off's mutant check on
+  that commit catches 22 of 30. Survivor 5 (a hold value in tile 3's column
+  sums that the register takes only in reset behind the tile's entry gate)
+  has its own proof since commit 72846be (`runs/mutants.rst`). Sign-off's
+  proof step keeps the same CPU limit at any patience, tried again at
+  patience 10, so the item stands in `signoff/pending` as a tool row for each
+  top.
+- Measure 4 of the power plan is partial. The solver, the line feeder, the
+  input stream, the grid reader and the output stream keep an ungated clock
+  (2,041 registers). The solver's and the line feeder's enables were written
+  and proved (commit 9489fdd), but on their layout the ECO's stage found no
+  patch, so they were taken out again (`runs/release12.rst`).
+- The ECO's top has +4.6 ps of setup, at the ECO's XOR2 in front of
+  `cfg_iters[0]`, and the patch fitted on one of three development layouts.
+- Global routing at the top ends its first route with 4 tracks over on 4
+  edges and the repair's incremental update with 11 on 11 edges (1.1: 1 and
+  2), all with free tracks, which detailed routing takes without a violation.
+  It stands in `signoff/pending`.
+- The top places at -39.3 ps with ideal clocks (1.1: -14.4 ps), and the tile's
+  sign-off slack is +3.4 / +4.4 ps (1.1: +5.1 / +5.9 ps).
+- The tile's gates are six synthesized gates of up to 960 registers behind
+  the entry gate, not one for each enable group (`runs/tile_clock_gate.rst`),
+  and the tile's coverage leaves out the hold branch of its 13 registers with
+  reset, which the entry gate never lets them take.
 - The top's equivalence takes the RTL's nine reads past the end of an array as
   don't-care, so it does not cover the netlist's value there. The RTL asserts
   each of these reads in range, and every bench run on the RTL carries the
@@ -126,8 +168,9 @@ Open:
 - The memories have typical views only, so the top's power and IR drop are
   estimates (`doc/integration.rst`).
 
-The RTL of the base is that of commit f4c3dad (release 1.0's function with the
-range assertions, held until a first reset). The ECO's changes stay in `eco/`.
+The RTL of the base is that of commit 5bfe048 (release 1.0's function with the
+range assertions and release 1.2's clock gates and enables). The ECO's changes
+stay in `eco/`.
 
 ## Building and testing
 
@@ -140,8 +183,11 @@ early checks of the placed layouts, the floorplan, clock-tree, slack and
 layout checks with the scan shift, the equivalence of both final netlists
 with their failing cases, and the ECO: the patched copy's model tests and
 bench runs, the changed registers, the layout ECO and the equivalence of its
-netlist, with the base's failing case. On a clean clone with an empty `HOME`
-it took 17 minutes (commit b18141e).
+netlist, with the base's failing case, and the formal proofs with their
+must-fail cases: the top's surviving mutants, the memory wrappers' and the
+tile's clock gates and the top's clock enables. On a clean clone with an
+empty `HOME` it took 17 minutes at commit b18141e, before the proofs joined
+it; it has not been timed as a whole since.
 
 | target | does |
 |---|---|
@@ -154,7 +200,9 @@ it took 17 minutes (commit b18141e).
 | `make equiv` | equivalence of both final netlists with the RTL |
 | `make xcheck` | the four-state reset check |
 | `make mutant-proofs` | formal proofs that stand in for sign-off's on the top's surviving mutants |
+| `make gate-proofs`, `make tile-gate-proof`, `make enable-proofs` | proofs that each RTL clock gate and each power-only enable changes no output, with their must-fail cases (`make tile-gate-fails` for the tile) |
 | `make power-breakdown` | power by group and unit from the sign-off runs' power checks |
+| `make clock-split`, `make data-phase-power` | the clock power split at the clock gates, and both levels' power in the data phase alone |
 | `make spares-picture` | the top's stream-input strip after the spares stage, spares and the worst placed path marked |
 
 The project needs the installed sign-off command `signoff` (its configuration
