@@ -185,9 +185,9 @@ with their failing cases, and the ECO: the patched copy's model tests and
 bench runs, the changed registers, the layout ECO and the equivalence of its
 netlist, with the base's failing case, and the formal proofs with their
 must-fail cases: the top's surviving mutants, the memory wrappers' and the
-tile's clock gates and the top's clock enables. On a clean clone with an
-empty `HOME` it took 17 minutes at commit b18141e, before the proofs joined
-it; it has not been timed as a whole since.
+tile's clock gates and the top's clock enables. On a clean clone of commit
+72846be with an empty `HOME` and an empty `build/` it passed in 37 minutes,
+the top's mutant check catching 22 of 30.
 
 | target | does |
 |---|---|
