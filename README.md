@@ -67,31 +67,42 @@ runs of the tile, the base top and the ECO's top (`runs/signoff.csv`,
 `runs/signoff_tile.txt`, `runs/signoff_top.txt`, `runs/signoff_top_eco.txt`),
 the project's own checks in the same `make signoff`, which read the ECO's
 layout for the top, and, for placed slack and overflow, the flow's reports of
-that build. Slacks are sign-off's, setup at SS and hold at the worst of SS, TT
-and FF, with 5% OCV. Release 1.1's figure follows in parentheses where it
-changed.
+that build. Two kinds of figure come from later runs, as the rows say: the
+release bars from run 13 (a rebuild of commit 571d52b, whose flow inputs are
+5bfe048's, with the same figures), and the mutant score of main's bench from
+sign-off's mutant check on commit e029769 and from `make ci` on commit
+72846be. The clock counts and the power groups come from `runs/power.rst` and
+`runs/power_budget.rst` on run 12's sign-off runs. Slacks are sign-off's,
+setup at SS and hold at the worst of SS, TT and FF, with 5% OCV. Release
+1.1's figure (run 11, commit 5e85b63) follows in parentheses where it
+changed. The last column says whether the target is met; each one that is
+not stands in `signoff/pending` under the key given.
 
-| target | limit | `dpd_tile` | `dpd_top` base | `dpd_top` after the ECO |
-|---|---|---|---|---|
-| workload power, TT | goal: tile 12.5 mW, top 190 mW | 11.44 mW (14.58) | 174.61 mW (243.35) | 174.61 mW (243.35) |
-| setup slack at 741 ps | at least 0 | +3.4 ps (+5.1) | +19.3 ps (+25.8) | +4.6 ps (+25.3) |
-| hold slack | at least 0 | +4.4 ps (+5.9) | +2.8 ps (+1.5) | +2.8 ps (+1.5) |
-| flat timing of both levels, setup / hold at SS / hold at FF | at least 0 | | | +6.3 / +19.2 / +4.2 ps (+15.4 / +15.7 / +3.2) |
-| clock skew, insertion across the hierarchy (SS) | 120 ps, 650 ps | 11.4 ps inside (21.5) | | 58.1 ps, 449.5 ps (56.2, 506.5) |
-| port registers from the mean clock arrival | 37.05 ps (5% of the period) | 7.1 ps (9.3) | 18.8 ps (17.2) | 18.8 ps (17.1) |
-| die area | goal: tile 8,800 um2, top 175,000 um2 | 8,700 um2 | 174,560 um2 | 174,560 um2 |
-| outline | release 1.0's | 54.432 x 159.840 um | 636.336 x 274.320 um | the same |
-| spares | 1 to 2% of the cell area | 1.72% (52 groups) | 1.74% (76 groups) | 4 cells used |
-| SLVT share | at most 35% of cells | 16.3% (13.4%) | | 7.6% (7.9%) |
-| hold-buffer area | under 7% of cell area | 1.82% (1.41%) | | 4.85% (3.32%) |
-| utilization | 62% at the start, plus the spares | 67.7% final (70.3%) | | 63.8% final (63.6%) |
-| static IR drop | tile 1.0%, top 2.0% | 0.31% (0.33%) | 1.04% (1.75%) | 1.04% (1.75%) |
-| router DRC, opens, shorts | none | none | none | none |
-| global routing overflow before detailed routing | none | none | 4 tracks on 4 edges, 11 after the repair, with free tracks (pending) | no global route of its own |
-| placed setup slack (ideal clocks) | release 1.1: within 5 ps of 1.0's (+21.1 ps, -18.6 ps) | +17.0 ps | -39.3 ps (final +10.3 ps in the flow) | |
-| ECO: cells added, removed, moved; nets changed | none | | | 0, 0, 0; 8 nets routed again |
-| sign-off | SIGNOFF PASS | PASS | OPEN: mutants pending | OPEN: mutants pending |
-| release bars | | PASS, 27 passed | FAIL on mutants alone, 28 passed (run 13) | FAIL on mutants alone, 29 passed (run 13) |
+| target | limit | `dpd_tile` | `dpd_top` base | `dpd_top` after the ECO | met |
+|---|---|---|---|---|---|
+| workload power, TT | goal: tile 12.5 mW, top 190 mW | 11.44 mW (14.58) | 174.61 mW (243.35) | 174.61 mW (243.35) | yes |
+| setup slack at 741 ps | at least 0 | +3.4 ps (+5.1) | +19.3 ps (+25.8) | +4.6 ps (+25.3) | yes |
+| hold slack | at least 0 | +4.4 ps (+5.9) | +2.8 ps (+1.5) | +2.8 ps (+1.5) | yes |
+| flat timing of both levels, setup / hold at SS / hold at FF | at least 0 | | | +6.3 / +19.2 / +4.2 ps (+15.4 / +15.7 / +3.2) | yes |
+| clock skew, insertion across the hierarchy (SS) | 120 ps, 650 ps | 11.4 ps inside (21.5) | | 58.1 ps, 449.5 ps (56.2, 506.5) | yes |
+| port registers from the mean clock arrival | 37.05 ps (5% of the period) | 7.1 ps (9.3) | 18.8 ps (17.2) | 18.8 ps (17.1) | yes |
+| die area | goal: tile 8,800 um2, top 175,000 um2 | 8,700 um2 | 174,560 um2 | 174,560 um2 | yes |
+| outline | release 1.0's | 54.432 x 159.840 um | 636.336 x 274.320 um | the same | yes |
+| spares | 1 to 2% of the cell area | 1.72% (52 groups) | 1.74% (76 groups) | 4 cells used | yes |
+| SLVT share | at most 35% of cells | 16.3% (13.4%) | | 7.6% (7.9%) | yes |
+| hold-buffer area | under 7% of cell area | 1.82% (1.41%) | | 4.85% (3.32%) | yes |
+| utilization | 62% at the start, plus the spares | 67.7% final (70.3%) | | 63.8% final (63.6%) | yes |
+| static IR drop | tile 1.0%, top 2.0% | 0.31% (0.33%) | 1.04% (1.75%) | 1.04% (1.75%) | yes |
+| router DRC, opens, shorts | none | none | none | none | yes |
+| global routing overflow before detailed routing | none | none | 4 tracks on 4 edges, 11 after the repair, with free tracks (pending) | no global route of its own | no at the top (`route_overflow_dpd_top`) |
+| placed setup slack (ideal clocks) | release 1.1: within 5 ps of 1.0's (+21.1 ps, -18.6 ps) | +17.0 ps | -39.3 ps (final +10.3 ps in the flow) | | no at the top (`placed_slack_dpd_top`) |
+| ECO: cells added, removed, moved; nets changed | none | | | 0, 0, 0; 8 nets routed again | yes |
+| tile clock buffers and inverters (measure 3) | at most half of 1.1's 1,050 | 286 (1,050) | | | yes |
+| clock gates in the tile (measure 3) | one per enable group | the entry gate and 6 synthesized gates of up to 960 registers (700 of 6 or 7) | | | no (`clock_gates_dpd_tile`) |
+| top registers that hold without work, gated (measure 4) | all of them | | 2,041 of 4,541 still ungated; their clock 6.567 mW (11.097) | the same | no (`ungated_registers_dpd_top`) |
+| mutants caught by the bench, 'all' draw | 85% (26 of 30) | 28 of 30 (28) | 21 of 30 (23); 22 of 30 on main's bench (commits e029769, 72846be) | the same | no at the tops (`dpd_top:mutants:all`, `dpd_top_eco:mutants:all`, tool rows) |
+| sign-off | SIGNOFF PASS | PASS | OPEN: mutants pending | OPEN: mutants pending | tile yes, tops no |
+| release bars | | PASS, 27 passed | FAIL on mutants alone, 28 passed (run 13) | FAIL on mutants alone, 29 passed (run 13) | tile yes, tops no |
 
 The placed-slack target of release 1.1 measured what the spares cost, and
 the spares still come after the timing-driven placement. The top now places
@@ -142,17 +153,20 @@ Open:
   input stream, the grid reader and the output stream keep an ungated clock
   (2,041 registers). The solver's and the line feeder's enables were written
   and proved (commit 9489fdd), but on their layout the ECO's stage found no
-  patch, so they were taken out again (`runs/release12.rst`).
+  patch, so they were taken out again (`runs/release12.rst`). It stands in
+  `signoff/pending`.
 - The ECO's top has +4.6 ps of setup, at the ECO's XOR2 in front of
   `cfg_iters[0]`, and the patch fitted on one of three development layouts.
 - Global routing at the top ends its first route with 4 tracks over on 4
   edges and the repair's incremental update with 11 on 11 edges (1.1: 1 and
   2), all with free tracks, which detailed routing takes without a violation.
   It stands in `signoff/pending`.
-- The top places at -39.3 ps with ideal clocks (1.1: -14.4 ps), and the tile's
+- The top places at -39.3 ps with ideal clocks (1.1: -14.4 ps), which misses
+  release 1.1's placed-slack target and stands in `signoff/pending`, and the tile's
   sign-off slack is +3.4 / +4.4 ps (1.1: +5.1 / +5.9 ps).
 - The tile's gates are six synthesized gates of up to 960 registers behind
-  the entry gate, not one for each enable group (`runs/tile_clock_gate.rst`),
+  the entry gate, not one for each enable group (`runs/tile_clock_gate.rst`,
+  in `signoff/pending`),
   and the tile's coverage leaves out the hold branch of its 13 registers with
   reset, which the entry gate never lets them take.
 - The top's equivalence takes the RTL's nine reads past the end of an array as
