@@ -9,18 +9,27 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode flow
 }
 
-# clk
-if {$mode eq "shift"} {
-  set period 10000
-} else {
-  set period 741
+# clk: 741 ps is the specification's clock and 714 ps the 1.40 GHz grade. The flow's own mode builds for the
+# target period of the build (FLOW_PERIOD, 741 ps by default).
+switch -- $mode {
+  shift { set period 10000 }
+  func_1400 { set period 714 }
+  flow {
+    set period 741
+    if {[info exists ::env(FLOW_PERIOD)]} {
+      set period $::env(FLOW_PERIOD)
+    }
+  }
+  func { set period 741 }
+  default { error "unknown mode $mode" }
 }
+set setup_uncertainty 25
 create_clock -name clk -period $period [get_ports clk]
-set_clock_uncertainty -setup 25 [get_clocks clk]
+set_clock_uncertainty -setup $setup_uncertainty [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # scan enable held by mode
-if {$mode eq "func"} {
+if {$mode in {func func_1400}} {
   set_case_analysis 0 [get_ports scan_en]
 } elseif {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
@@ -78,8 +87,20 @@ if {$mode eq "flow"} {
   set_multicycle_path 1 -hold -from [get_ports scan_en]
 }
 
+# The ECO stage's metal-only patch cannot size or swap the base's cells, and on run 12's layouts it took 41 ps from
+# the input stream's path into cfg_iters[0] (54.4 ps at the base and 13.2 ps after the ECO, both read by the flow's
+# timer at 741 ps). Behind the clock tree, the base's own flow therefore closes the paths into the configuration
+# registers with CONFIG_MARGIN more setup uncertainty, which the build sets; the ECO stage and sign-off time them with
+# the clock's own. Synthesis and placement don't get it, because with it there the grid's cells moved under the
+# tiles' row and global routing overflowed across the last tile.
+if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built &&
+    [info exists ::env(CONFIG_MARGIN)] && $::env(CONFIG_MARGIN) > 0} {
+  set config_clocks [get_pins -of_objects [get_cells {u_stream_in.cfg_* u_stream_in.pending_*}] -filter "name == CLK"]
+  set_clock_uncertainty -setup [expr {$setup_uncertainty + $::env(CONFIG_MARGIN)}] $config_clocks
+}
+
 # Shift paths are timed at the functional period in every mode, the flow's too: the scan flops' Liberty checks SI
-# whatever the enable, so sign-off's function mode times them at 741 ps, and a long hop of a chain needs buffers.
+# whatever the enable, so sign-off's functional modes time them at their period, and a long hop of a chain needs buffers.
 
 # OCV: 5% on cells and nets; the SRAM macros have only a typical view and get 10%.
 set_timing_derate -early 0.95 -cell_delay

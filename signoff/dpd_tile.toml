@@ -24,18 +24,21 @@ sdc = ["constraints/dpd_tile.sdc"]
 name = "shift"
 sdc = ["constraints/dpd_tile.sdc"]
 
-# Port budgets, derived in the SDC: a neighbour path of 716 ps, 150 ps of it inside each tile, and 300 ps inside
-# for the pass-through and scan inputs, which cross the tile
+# Port budgets, derived in the SDC from each mode's period: a neighbour path of the period less 25 ps, 150 ps of it
+# inside each tile, and 300 ps inside for the pass-through and scan inputs, which cross the tile
 [[timing.port]]
 name = ["west_left_col*", "west_left_flags*", "west_right_col*", "west_right_flags*", "west_best*", "pipe_en", "rst_n"]
+modes = ["func", "shift"]
 input_ns = [0.02, 0.566]
 
 [[timing.port]]
 name = ["west_pt_*", "scan_in*"]
+modes = ["func", "shift"]
 input_ns = [0.02, 0.416]
 
 [[timing.port]]
 name = ["east_*", "scan_out*"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.566]
 
 # The neighbour's flop or the top's buffer, a BUFx4, drives every input, clk too, and 10 fF loads every output.

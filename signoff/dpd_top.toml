@@ -29,40 +29,49 @@ sdc = ["constraints/dpd_top.sdc"]
 # The SDC's stream and pass-through budgets, in shift mode too, where the specification's entries do not reach
 [[timing.port]]
 name = ["s_axis_tdata*", "s_axis_tuser", "s_axis_tlast", "s_axis_tvalid"]
+modes = ["func", "shift"]
 input_ns = [0.0, 0.330]
 
 [[timing.port]]
 name = "s_axis_tready"
+modes = ["func", "shift"]
 output_ns = [0.0, 0.330]
 
 [[timing.port]]
 name = ["m_axis_tdata*", "m_axis_tuser", "m_axis_tlast", "m_axis_tvalid"]
+modes = ["func", "shift"]
 output_ns = [0.0, 0.370]
 
 [[timing.port]]
 name = "m_axis_tready"
+modes = ["func", "shift"]
 input_ns = [0.0, 0.370]
 
 [[timing.port]]
 name = "pt_in_*"
+modes = ["func", "shift"]
 input_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = "pt_out_*"
+modes = ["func", "shift"]
 output_ns = [0.0, 0.300]
 
 # Reset from the chip's reset synchronizer, next to the north-west corner
 [[timing.port]]
 name = "rst_n"
+modes = ["func", "shift"]
 input_ns = [0.0, 0.100]
 
 # Scan from the chip's test controller
 [[timing.port]]
 name = "scan_in*"
+modes = ["func", "shift"]
 input_ns = [0.0, 0.300]
 
 [[timing.port]]
 name = "scan_out*"
+modes = ["func", "shift"]
 output_ns = [0.0, 0.300]
 
 # A BUFx4 drives every input, clk too, and 10 fF loads every output.
