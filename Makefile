@@ -10,6 +10,32 @@
 # A stage runs again only when the content of one of its inputs or settings changes (signature files hold their
 # hashes), so touching a file does nothing. Results go to build/flow/LEVEL/.
 
+# Speed grade. 1350 builds for the specification's 741 ps clock, exactly as release 1.2 did. 1400 builds for the
+# 1.40 GHz grade at 714 ps, with the base top's setup margin for the ECO's patch on the input stream's paths into
+# the configuration registers (constraints/dpd_top.sdc), into a build of its own that sign-off judges in both
+# functional modes.
+GRADE ?= 1350
+ifeq ($(GRADE),1400)
+FLOW_PERIOD ?= 714
+CONFIG_MARGIN ?= 41
+BUILD ?= build/flow_1400
+SIGNOFF_OUT ?= build/signoff_1400
+GRADE_CONFIG := _1400
+else ifeq ($(GRADE),1350)
+FLOW_PERIOD ?= 741
+CONFIG_MARGIN ?= 0
+GRADE_CONFIG :=
+else
+$(error GRADE is 1350 or 1400)
+endif
+
+# Settings tried for the 1.40 GHz grade and left off (runs/budget_1400.rst, runs D to F): the nets between the
+# ports and their buffers held against repair (flow/place.tcl), SLVT buffers for the top's setup repair behind the
+# tree (flow/common.tcl), and skew (ps) that the top's tree builder may spend where a data path gains (flow/cts.tcl)
+HOLD_PORT_NETS ?= 0
+TOP_SLVT_REPAIR_BUFFERS ?= 0
+TOP_USEFUL_SKEW ?= 0
+
 # Fixed, because a run repeats exactly only at the same thread count
 THREADS := 8
 BUILD ?= build/flow
@@ -98,7 +124,7 @@ LAYER_TECH := $(KIT)/KLayout/asap7.lyt
 CELL_GDS := $(KIT)/gds/asap7sc7p5t_28_L_220121a.gds $(KIT)/gds/asap7sc7p5t_28_SL_220121a.gds
 EMPTY_CELLS := ^fakeram
 
-STAGE_ENV := CLOCK_RC_LAYER=$(CLOCK_RC_LAYER) CTS_CLUSTER_DIAMETER=$(CLUSTER_DIAMETER) SPARE_GRID_SHARE=$(SPARE_GRID_SHARE) \
+STAGE_ENV := FLOW_PERIOD=$(FLOW_PERIOD) HOLD_PORT_NETS=$(HOLD_PORT_NETS) CLOCK_RC_LAYER=$(CLOCK_RC_LAYER) CTS_CLUSTER_DIAMETER=$(CLUSTER_DIAMETER) SPARE_GRID_SHARE=$(SPARE_GRID_SHARE) \
   SPARE_FOCUS_REGISTERS=$(SPARE_FOCUS_REGISTERS) SPARE_CRITICAL_SLACK=$(SPARE_CRITICAL_SLACK) \
   SETUP_MARGIN=$(SETUP_MARGIN) HOLD_MARGIN=$(HOLD_MARGIN) \
   ROUTE_ADJUSTMENTS="$(ROUTE_ADJUSTMENTS)" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) FILL_CELLS="$(FILL_CELLS)"
@@ -113,7 +139,8 @@ TOP_ENV := KIT=$(KIT) THREADS=$(THREADS) FLOW_DIR=flow DESIGN=dpd_top RESULTS=$(
   SS_LIBS="$(SS_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ss.lib" FF_LIBS="$(FF_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.ff.lib" \
   TT_LIBS="$(TT_CELLS) $(SRAM_LIBS) $(T)/dpd_tile.tt.lib" MACRO_LEFS="$(SRAM_LEFS) $(T)/dpd_tile.lef" $(TOP_LAYERS) \
   UTILISATION=$(TOP_UTILISATION) TAP_DISTANCE=$(TAP_DISTANCE) PLACE_DENSITY=$(TOP_DENSITY) PLACE_SEED=$(PLACE_SEED) \
-  $(STAGE_ENV) CTS_SKEW=$(TOP_SKEW) CTS_CLUSTER_SIZE=$(TOP_CLUSTER_SIZE) HOLD_SETUP_FLOOR=$(TOP_HOLD_SETUP_FLOOR)
+  $(STAGE_ENV) CONFIG_MARGIN=$(CONFIG_MARGIN) SLVT_REPAIR_BUFFERS=$(TOP_SLVT_REPAIR_BUFFERS) CTS_USEFUL_SKEW=$(TOP_USEFUL_SKEW) \
+  CTS_SKEW=$(TOP_SKEW) CTS_CLUSTER_SIZE=$(TOP_CLUSTER_SIZE) HOLD_SETUP_FLOOR=$(TOP_HOLD_SETUP_FLOOR)
 
 # Signature of a stage: hashes of its input files, then its settings and the tools' versions. The file is
 # rewritten only when that text changes, so its date moves only then.
@@ -161,7 +188,8 @@ $(1)/gds.done: $(1)/gds.sig
 endef
 
 # Abstract and timing views of a final layout: each corner in a session of its own, from the SDC without a driver
-# on the clock port. $(1) results, $(2) design, $(3) settings, $(4) views of the hard blocks
+# on the clock port, and the constraints of both functional modes for the hand-off. $(1) results, $(2) design,
+# $(3) settings, $(4) views of the hard blocks
 define views
 $(1)/views.sig: $(1)/final.done FORCE
 	@$$(call sign,$(1)/$(2).final.odb $(1)/$(2).final.spef constraints/$(2).sdc flow/common.tcl \
@@ -176,6 +204,10 @@ $(1)/views.done: $(1)/views.sig
 	  $$(LAYOUT) flow/views.tcl)
 	@$$(call run,$(1)/views.tt.log,env $$($(3)) STAGE_IN=$(1)/$(2).final.odb SPEF=$(1)/$(2).final.spef VIEW=tt \
 	  $$(LAYOUT) flow/views.tcl)
+	@$$(call run,$(1)/views.sdc_func.log,env $$($(3)) STAGE_IN=$(1)/$(2).final.odb SPEF=$(1)/$(2).final.spef \
+	  VIEW=sdc_func $$(LAYOUT) flow/views.tcl)
+	@$$(call run,$(1)/views.sdc_func_1400.log,env $$($(3)) STAGE_IN=$(1)/$(2).final.odb SPEF=$(1)/$(2).final.spef \
+	  VIEW=sdc_func_1400 $$(LAYOUT) flow/views.tcl)
 	@touch $$@
 endef
 
@@ -192,11 +224,11 @@ tile-gds: $(T)/gds.done
 tile-views: $(T)/views.done
 
 $(T)/synth.sig: FORCE
-	@$(call sign,$(RTL) $(TILE_SOURCES) constraints/dpd_tile.sdc tools/synth.tcl tools/tools.mk,$(SS_CELLS))
+	@$(call sign,$(RTL) $(TILE_SOURCES) constraints/dpd_tile.sdc tools/synth.tcl tools/tools.mk,$(SS_CELLS) FLOW_PERIOD=$(FLOW_PERIOD))
 
 $(T)/synth.done: $(T)/synth.sig
 	@echo "synthesis: dpd_tile"
-	@$(call run,$(T)/synth.log,env SYNTH_LIBS="$(SS_CELLS)" SYNTH_MACRO_LIBS="" SYNTH_INCLUDE=rtl SYNTH_LIBRARY=rtl \
+	@$(call run,$(T)/synth.log,env FLOW_PERIOD=$(FLOW_PERIOD) SYNTH_LIBS="$(SS_CELLS)" SYNTH_MACRO_LIBS="" SYNTH_INCLUDE=rtl SYNTH_LIBRARY=rtl \
 	  SYNTH_SOURCES="$(TILE_SOURCES)" SYNTH_SDC=constraints/dpd_tile.sdc SYNTH_BLACKBOXES="" \
 	  $(SYNTHESIZE) dpd_tile $(T)/synth $(THREADS))
 	@touch $@
@@ -256,11 +288,11 @@ top-views: $(P)/views.done
 
 $(P)/synth.sig: $(T)/views.done FORCE
 	@$(call sign,$(RTL) $(TOP_SOURCES) constraints/dpd_top.sdc tools/synth.tcl tools/tools.mk \
-	  $(T)/dpd_tile.ss.lib,$(SS_CELLS) $(SRAM_LIBS))
+	  $(T)/dpd_tile.ss.lib,$(SS_CELLS) $(SRAM_LIBS) FLOW_PERIOD=$(FLOW_PERIOD))
 
 $(P)/synth.done: $(P)/synth.sig
 	@echo "synthesis: dpd_top"
-	@$(call run,$(P)/synth.log,env SYNTH_LIBS="$(SS_CELLS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS) $(T)/dpd_tile.ss.lib" \
+	@$(call run,$(P)/synth.log,env FLOW_PERIOD=$(FLOW_PERIOD) SYNTH_LIBS="$(SS_CELLS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS) $(T)/dpd_tile.ss.lib" \
 	  SYNTH_INCLUDE=rtl SYNTH_LIBRARY=rtl SYNTH_SOURCES="$(TOP_SOURCES)" SYNTH_SDC=constraints/dpd_top.sdc \
 	  SYNTH_BLACKBOXES=dpd_tile $(SYNTHESIZE) dpd_top $(P)/synth $(THREADS))
 	@touch $@
@@ -313,7 +345,7 @@ include eco.mk
 # was; the equivalence of the two syntheses names the changed registers, and the stage goes on only if they are
 # exactly the expected ones. flow/eco.tcl then builds the computed patch from spares and routes the touched nets.
 E := $(BUILD)/dpd_top_eco
-ECO_ENV = $(TOP_ENV) RESULTS=$(E)
+ECO_ENV = $(TOP_ENV) RESULTS=$(E) CONFIG_MARGIN=0
 ECO_EXPECTED := u_stream_in.pending_iters[0] u_stream_in.cfg_iters[0]
 ECO_TOP_SOURCES = $(addprefix $(ECO_SRC)/,$(TOP_SOURCES))
 
@@ -325,11 +357,11 @@ eco-layout: $(E)/final.done
 
 $(E)/synth.sig: $(ECO_BUILD)/src.done $(T)/views.done FORCE
 	@$(call sign,$(ECO_TOP_SOURCES) $(wildcard $(ECO_SRC)/rtl/*.sv) constraints/dpd_top.sdc tools/synth.tcl \
-	  tools/tools.mk $(T)/dpd_tile.ss.lib,$(SS_CELLS) $(SRAM_LIBS))
+	  tools/tools.mk $(T)/dpd_tile.ss.lib,$(SS_CELLS) $(SRAM_LIBS) FLOW_PERIOD=$(FLOW_PERIOD))
 
 $(E)/synth.done: $(E)/synth.sig
 	@echo "synthesis: dpd_top, patched"
-	@$(call run,$(E)/synth.log,env SYNTH_LIBS="$(SS_CELLS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS) $(T)/dpd_tile.ss.lib" \
+	@$(call run,$(E)/synth.log,env FLOW_PERIOD=$(FLOW_PERIOD) SYNTH_LIBS="$(SS_CELLS)" SYNTH_MACRO_LIBS="$(SRAM_LIBS) $(T)/dpd_tile.ss.lib" \
 	  SYNTH_INCLUDE=$(ECO_SRC)/rtl SYNTH_LIBRARY=$(ECO_SRC)/rtl SYNTH_SOURCES="$(ECO_TOP_SOURCES)" \
 	  SYNTH_SDC=constraints/dpd_top.sdc SYNTH_BLACKBOXES=dpd_tile $(SYNTHESIZE) dpd_top $(E)/synth $(THREADS))
 	@touch $@
@@ -353,7 +385,7 @@ $(eval $(call views,$(E),dpd_top,ECO_ENV,$(TILE_VIEWS)))
 
 # Hand-off: the files that the chip's integration takes, by level
 HANDOFF := $(BUILD)/handoff
-HANDOFF_FILES := gds lef ss.lib ff.lib tt.lib final.v final.spef final.sdc final.def
+HANDOFF_FILES := gds lef ss.lib ff.lib tt.lib final.v final.spef final.sdc func.sdc func_1400.sdc final.def
 handoff: $(foreach design,dpd_tile dpd_top,$(addprefix $(HANDOFF)/$(design)/$(design).,$(HANDOFF_FILES))) \
   $(HANDOFF)/dpd_top/dpd_top.passthrough.csv
 
@@ -414,6 +446,32 @@ check-clock-tree: $(T)/final.done $(E)/final.done
 	  $(LAYOUT) scripts/clock_arrivals.tcl)
 	$(PYTHON) scripts/check_clock_tree.py --tile $(T)/dpd_tile.clock.tsv --top $(E)/dpd_top.clock.tsv
 
+# Setup endpoints by class in one mode, on the final layouts at SS with their SPEF and propagated clocks and
+# on the placed layouts with ideal clocks, after the flow: one table of endpoints and one of classes a layout, in
+# BUILD/budget/MODE
+BUDGET_MODE ?= func_1400
+# Endpoints up to this slack (ps) are listed, so that a class that passes shows its worst slack too
+BUDGET_SLACK ?= 60
+BUDGET := $(BUILD)/budget/$(BUDGET_MODE)
+BUDGET_WATCH := $(ECO_EXPECTED)
+BUDGET_LAYOUTS := dpd_tile.final dpd_tile.place dpd_top.final dpd_top.place dpd_top_eco.final
+.PHONY: period-budget
+period-budget: $(addprefix $(BUDGET)/,$(addsuffix .classes.txt,$(BUDGET_LAYOUTS)))
+
+define budget
+$(BUDGET)/$(1).$(2).classes.txt: $(3)/$(5).$(2).odb scripts/period_budget.tcl scripts/period_budget.py
+	@$$(call run,$(BUDGET)/$(1).$(2).log,env $$($(4)) MODE=$(BUDGET_MODE) STAGE_IN=$(3)/$(5).$(2).odb \
+	  $(if $(filter final,$(2)),SPEF=$(3)/$(5).final.spef) SLACK_MAX=$(BUDGET_SLACK) OUT=$(BUDGET)/$(1).$(2).tsv \
+	  $(if $(filter top,$(6)),WATCH="$(BUDGET_WATCH)") \
+	  $$(LAYOUT) scripts/period_budget.tcl)
+	$$(PYTHON) scripts/period_budget.py --level $(6) --endpoints $(BUDGET)/$(1).$(2).tsv > $$@
+endef
+$(eval $(call budget,dpd_tile,final,$(T),TILE_ENV,dpd_tile,tile))
+$(eval $(call budget,dpd_tile,place,$(T),TILE_ENV,dpd_tile,tile))
+$(eval $(call budget,dpd_top,final,$(P),TOP_ENV,dpd_top,top))
+$(eval $(call budget,dpd_top,place,$(P),TOP_ENV,dpd_top,top))
+$(eval $(call budget,dpd_top_eco,final,$(E),ECO_ENV,dpd_top,top))
+
 # Pictures of the final layouts
 TILE_PICTURE_RESOLUTION ?= 0.25
 TOP_PICTURE_RESOLUTION ?= 1.0
@@ -472,16 +530,16 @@ signoff-runs: handoff
 	$(MAKE) --no-print-directory -j 2 --output-sync=line signoff-tops
 
 signoff-tile:
-	signoff run signoff/dpd_tile.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/dpd_tile -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/dpd_tile$(GRADE_CONFIG).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/dpd_tile -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-tops: signoff-top signoff-top-eco
 
 signoff-top:
-	signoff run signoff/dpd_top.toml -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile --out $(SIGNOFF_OUT)/dpd_top \
+	signoff run signoff/dpd_top$(GRADE_CONFIG).toml -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile --out $(SIGNOFF_OUT)/dpd_top \
 	  -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-top-eco:
-	signoff run signoff/dpd_top_eco.toml -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile \
+	signoff run signoff/dpd_top_eco$(GRADE_CONFIG).toml -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile \
 	  --out $(SIGNOFF_OUT)/dpd_top_eco -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-checks: pictures check-floorplan check-floorplan-fails check-layout check-clock-tree check-implementation \
@@ -493,17 +551,17 @@ release:
 	$(MAKE) --no-print-directory -j 2 --output-sync=line release-tops
 
 release-tile:
-	signoff run signoff/dpd_tile.toml --release -D build=$(BUILD) --out $(SIGNOFF_OUT)/dpd_tile.release \
+	signoff run signoff/dpd_tile$(GRADE_CONFIG).toml --release -D build=$(BUILD) --out $(SIGNOFF_OUT)/dpd_tile.release \
 	  -j $(SIGNOFF_THREADS)
 
 release-tops: release-top release-top-eco
 
 release-top:
-	signoff run signoff/dpd_top.toml --release -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile.release \
+	signoff run signoff/dpd_top$(GRADE_CONFIG).toml --release -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile.release \
 	  --out $(SIGNOFF_OUT)/dpd_top.release -j $(TOP_SIGNOFF_THREADS)
 
 release-top-eco:
-	signoff run signoff/dpd_top_eco.toml --release -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile.release \
+	signoff run signoff/dpd_top_eco$(GRADE_CONFIG).toml --release -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile.release \
 	  --out $(SIGNOFF_OUT)/dpd_top_eco.release -j $(TOP_SIGNOFF_THREADS)
 
 # The ECO's frozen check must fail on a copy of its DEF with one cell of the base moved by one site: the first

@@ -3,6 +3,7 @@
 #
 #   make check-implementation                  all of them on the final layouts
 #   make check-implementation CHECK_STAGE=place  the same on another stage's files (flat timing aside)
+#   make check-flat-timing-1400                flat timing of the final layouts in the 1.40 GHz mode
 #   make check-flat-timing-placed              flat timing of the placed netlists, without parasitics
 #   make test-checks                           the checks' own tests, bad inputs included
 #   make power-breakdown                       power by group and unit from the sign-off runs' power checks
@@ -21,10 +22,11 @@ SRAM_MODELS := models/fakeram_256x128.v models/fakeram7_2048x39.v
 .PHONY: check-implementation check-neighbour-nets check-slvt-share check-tile-slvt-share check-top-slvt-share \
   check-hold-buffers check-tile-hold-buffers check-top-hold-buffers check-utilization check-tile-utilization \
   check-top-utilization check-scan-shift check-tile-scan-shift check-top-scan-shift check-flat-timing \
-  check-flat-timing-placed flat-timing-by-views test-checks power-breakdown clock-split data-phase-power
+  check-flat-timing-1400 check-flat-timing-placed flat-timing-by-views test-checks power-breakdown clock-split \
+  data-phase-power
 
 check-implementation: check-neighbour-nets check-slvt-share check-hold-buffers check-utilization check-scan-shift \
-  check-flat-timing
+  check-flat-timing $(if $(GRADE_CONFIG),check-flat-timing-1400)
 
 # Nets at tile pins: routed wire outside the tile outlines, or the pin distance before routing
 check-neighbour-nets: $(TOP_STAGE_DIR)/$(CHECK_STAGE).done
@@ -82,6 +84,11 @@ check-flat-timing: $(T)/final.done $(E)/final.done
 	  --top-spef $(E)/dpd_top.final.spef --tile-spef $(T)/dpd_tile.final.spef --top-def $(E)/dpd_top.final.def \
 	  --tile-def $(T)/dpd_tile.final.def $(addprefix --lef ,$(LEFS) $(SRAM_LEFS)) --rules $(KIT)/rcx_patterns.rules \
 	  $(TIMING_LIBS) --work $(CHECKS_BUILD)/flat_timing/final
+
+check-flat-timing-1400: $(T)/final.done $(E)/final.done
+	$(PYTHON) scripts/check_flat_timing.py --top-netlist $(E)/dpd_top.final.v --tile-netlist $(T)/dpd_tile.final.v \
+	  --top-spef $(E)/dpd_top.final.spef --tile-spef $(T)/dpd_tile.final.spef $(TIMING_LIBS) --mode func_1400 \
+	  --work $(CHECKS_BUILD)/flat_timing/final_1400
 
 check-flat-timing-placed: $(T)/spares.done $(P)/spares.done
 	$(PYTHON) scripts/check_flat_timing.py --top-netlist $(P)/dpd_top.spares.v --tile-netlist $(T)/dpd_tile.spares.v \

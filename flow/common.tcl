@@ -57,6 +57,20 @@ proc clock_wires {} {
   set_wire_rc -clock -layer $::env(CLOCK_RC_LAYER)
 }
 
+# SLVT buffers and inverters for setup repair behind the tree, where the build frees them (SLVT_REPAIR_BUFFERS): at
+# 714 ps the top's inputs from m_axis_tready reached their registers through four LVT buffers and missed by 34 ps,
+# while the top's cells were only 7.6% SLVT against the cap of 35%.
+proc with_repair_buffers {script} {
+  set free [expr {[info exists ::env(SLVT_REPAIR_BUFFERS)] && $::env(SLVT_REPAIR_BUFFERS)}]
+  if {$free} {
+    unset_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
+  }
+  uplevel 1 $script
+  if {$free} {
+    set_dont_use {BUF*_ASAP7_75t_SL INV*_ASAP7_75t_SL}
+  }
+}
+
 # Hold repair. The delay cells, barred elsewhere with the other weak sizes, give a hold buffer's delay at about a
 # third of its area, so they are free for this step alone. It leaves HOLD_SETUP_FLOOR of setup slack on the paths it
 # pads.

@@ -9,8 +9,10 @@ read_spef $spef
 
 # Repair on the extracted wires only where setup or hold still fails; each round routes and extracts again.
 if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
-  repair_routed_timing -setup_margin 0 -hold_margin 0 \
-    -extract_args [list -ext_model_file $kit/rcx_patterns.rules] -route_args [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
+  with_repair_buffers {
+    repair_routed_timing -setup_margin 0 -hold_margin 0 -extract_args [list -ext_model_file $kit/rcx_patterns.rules] \
+      -route_args [list -droute_end_iter $::env(ROUTE_ITERATIONS)]
+  }
   extract_parasitics -ext_model_file $kit/rcx_patterns.rules
   write_spef $spef
   read_spef $spef

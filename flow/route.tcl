@@ -17,7 +17,7 @@ tee -append -file $results/$design.global.rpt {report_tns -min -digits 1}
 # Repair on the global routes, which then follow the changed cells
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+with_repair_buffers {repair_timing -setup -setup_margin $::env(SETUP_MARGIN)}
 repair_hold
 detailed_placement
 check_placement

@@ -84,6 +84,7 @@ def main():
     parser.add_argument("--ss-lib", action="append", required=True)
     parser.add_argument("--ff-lib", action="append", required=True)
     parser.add_argument("--sdc", required=True)
+    parser.add_argument("--mode", default="func", help="functional mode of the constraints")
     parser.add_argument("--top", default="dpd_top")
     parser.add_argument("--tile", default="dpd_tile")
     parser.add_argument("--copies", type=int, help="tile copies the top must hold")
@@ -138,7 +139,7 @@ def main():
         basis = "placed netlists without parasitics and with ideal clocks, a trial and not a sign-off figure"
     else:
         basis = f"parasitics {spefs[0]} and {spefs[1]}, propagated clocks"
-    print(f"flat timing: {args.top_netlist} with {len(tiles)} copies of {args.tile_netlist}; {basis}")
+    print(f"flat timing: {args.top_netlist} with {len(tiles)} copies of {args.tile_netlist}; {basis}; mode {args.mode}")
 
     # One session per corner: setup and hold at SS, hold at FF
     results = {}
@@ -150,7 +151,7 @@ def main():
             "TOP": args.top, "TOP_NETLIST": args.top_netlist, "TILE_NETLIST": args.tile_netlist, "TOP_SPEF": spefs[0],
             "TILE_SPEF": spefs[1], "LIBS": " ".join(libs), "SDC": args.sdc, "CHECKS": checks,
             "CLOCKS": "ideal" if args.no_parasitics else "propagated", "TILES": " ".join(tiles),
-            "REPORT": str(work / f"{corner}.tsv"), "PATHS": str(work / f"{corner}.paths"),
+            "REPORT": str(work / f"{corner}.tsv"), "PATHS": str(work / f"{corner}.paths"), "MODE": args.mode,
         })
         log = work / f"{corner}.log"
         code, seconds, memory = run(["sta", "-no_init", "-no_splash", "-threads", str(args.threads), "-exit",

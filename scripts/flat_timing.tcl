@@ -54,8 +54,8 @@ if {$::env(TOP_SPEF) ne ""} {
   close $out
 }
 
-# Constraints in the functional mode, against the built clock trees where they exist
-set ::env(SIGNOFF_MODE) func
+# Constraints in one functional mode, against the built clock trees where they exist
+set ::env(SIGNOFF_MODE) $::env(MODE)
 set ::clock_tree_built [expr {$::env(CLOCKS) eq "propagated"}]
 read_sdc $::env(SDC)
 if {$::clock_tree_built} {
