@@ -414,13 +414,13 @@ Not covered
 - The memories of survivors 7 and 9 are a model of the macro's behaviour. The
   proofs do not read the macro's own model (``models/fakeram7_2048x39.v``).
 
-In release 1.1 the 'all' draw stayed at 23 of 30.
+In release 1.1 (run 11, commit 5e85b63) the 'all' draw stayed at 23 of 30.
 
 Release 1.2's draw
 ------------------
 
 The gates and enables of release 1.2 add expressions to the RTL, so the
-draw moves. On run 12's RTL (commit 5bfe048) sign-off draws 30 mutants of
+draw moves. On run 12's RTL (commit 5bfe048) sign-off 1.6d draws 30 mutants of
 which the benches catch 21 (bar 26), at the base and after the ECO alike:
 
 .. code-block:: text
@@ -428,6 +428,10 @@ which the benches catch 21 (bar 26), at the base and after the ECO alike:
    OPEN  mutants      1 of 2 items passed, 3309 s
            fail all: 70 % (at least 85), 21 of 30 caught (1 others proved equivalent)
            pass control: 90 % (at least 70), 18 of 20 caught (2 others proved equivalent)
+
+The ECO's top draws the same 30 mutants on the patched copy and keeps the same
+survivors at the same places, because the patch changes only a reset value of
+the input stream. That held in runs 11, 12 and 13.
 
 Seven of the nine survivors are release 1.1's, one number higher, since a
 mutant of the new clock-gate wrapper takes number 1: 8 is 1.1's 7 (the clear's
@@ -566,3 +570,76 @@ within 7 minutes; the window's invariants assume its history depth of two
 steps at three lanes; and the step from tile 3's outputs to the top's is
 argued, not proved, since the tile's other outputs (the column streams, the
 pass-through bank and the scan chain) do not depend on the sums.
+
+Own checks by survivor
+----------------------
+
+Since commit 72846be every survivor of main's draw has an own check that
+passes and a must-fail case that fails, and survivor 1 is caught by the
+bench. The proofs are in ``formal/mutants/`` and run in ``make
+mutant-proofs``, which ``make signoff`` and ``make ci`` include. Each premise
+is asserted on every run of the top's bench by the file named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 8 22 36 26
+
+   * - survivor
+     - 1.1's number
+     - proof
+     - premise
+     - premise check
+   * - 5
+     - (new)
+     - ``check_m5.sv``
+     - the units' clock has an edge only with ``enable`` high or in reset
+     - ``formal/dpd_tile_premise_checks.sv``
+   * - 8
+     - 7
+     - ``check_m7.sv``
+     - no unit drives a memory while the clear runs
+     - ``formal/dpd_clear_premise_checks.sv``
+   * - 10
+     - 9
+     - ``check_m9.sv``
+     - the clear does not write while the solver reads
+     - ``formal/dpd_clear_premise_checks.sv``
+   * - 12
+     - 11
+     - ``check_m11.sv``
+     - a valid variance is 0 or at least 24
+     - ``tb/dpd_premise_checks.sv``
+   * - 13
+     - 12
+     - ``check_m12.sv``, ``check_m12s.sv``, ``check_m12n.sv``
+     - one unit at a time on sum bank 2 (``check_m12n.sv`` needs none)
+     - ``tb/dpd_premise_checks.sv``
+   * - 15
+     - 14
+     - ``check_m14.sv``
+     - tile 0 starts from the empty record
+     - ``tb/dpd_premise_checks.sv``
+   * - 23
+     - 22
+     - ``check_m22.sv``
+     - no other unit drives the iterate banks while the grid reader reads
+     - ``tb/dpd_premise_checks.sv``
+   * - 28
+     - 27
+     - ``check_m27.sv``
+     - a valid variance is below 2^28
+     - ``tb/dpd_premise_checks.sv``
+
+Survivors 8 and 10 fit no rule of sign-off. Survivor 23's proof leaves the
+next solver's use of bank 0's read register unproved (Not covered).
+
+Sign-off's limits at release 1.2
+--------------------------------
+
+We checked the limits again on 2026-12-21 with sign-off 1.6d. A mutants
+step of the tile at patience 10, from a configuration of its own kept outside
+the project, ran every proof under ``prlimit --cpu=20`` and every spread step
+under ``--cpu=11``. The top's step at the committed patience of 3 ran the
+proofs under ``--cpu=20`` and the spread steps under ``--cpu=50``. The proof's
+limit still does not follow the patience, so both tops' mutant rows in
+``signoff/pending`` stay tool rows.
