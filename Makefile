@@ -512,8 +512,9 @@ include enables.mk
 # beside each other. The other runs the project's own checks: floorplan, layout figures, clock tree, neighbour nets,
 # SLVT, hold buffers, utilization, scan shift, flat timing, the equivalence of both levels and of the ECO, the ECO's
 # checks that must fail, the formal proofs of the top's surviving mutants, of the memory wrappers' clock gates and of
-# the top's clock enables. SIGNOFF_ARGS goes to every sign-off run (--record, say). make release then runs the release
-# bars on the same build. Each run writes to SIGNOFF_OUT/NAME.
+# the top's clock enables. SIGNOFF_ARGS goes to every sign-off run (--record, say), and the runs' output goes to
+# SIGNOFF_OUT.runs.log. make release then runs the release bars on the same build. Each run writes to
+# SIGNOFF_OUT/NAME.
 SIGNOFF_OUT ?= build/signoff
 SIGNOFF_THREADS ?= 8
 TOP_SIGNOFF_THREADS ?= 4
@@ -522,8 +523,12 @@ SIGNOFF_ARGS ?=
 .PHONY: signoff-runs signoff-checks signoff-tile signoff-tops signoff-top signoff-top-eco release release-tile \
   release-tops release-top release-top-eco frozen-fails
 
+# The two halves run as makes of their own: under one job server the formal proofs of the checks took both job
+# slots and held back the sign-off runs for 14 minutes.
 signoff: flow eco
-	$(MAKE) --no-print-directory -j 2 --output-sync=line signoff-runs signoff-checks
+	$(MAKE) --no-print-directory signoff-runs > $(SIGNOFF_OUT).runs.log 2>&1 & runs=$$!; \
+	  $(MAKE) --no-print-directory -j 2 signoff-checks; checks=$$?; \
+	  wait $$runs; result=$$?; cat $(SIGNOFF_OUT).runs.log; test $$checks -eq 0 && test $$result -eq 0
 
 signoff-runs: handoff
 	$(MAKE) --no-print-directory signoff-tile

@@ -7,6 +7,7 @@
 #   make check-flat-timing-placed              flat timing of the placed netlists, without parasitics
 #   make test-checks                           the checks' own tests, bad inputs included
 #   make power-breakdown                       power by group and unit from the sign-off runs' power checks
+#   make power-1400                            power and static IR of both levels at 714 ps, estimated from them
 #   make clock-split                           clock power of both levels split at the clock gates, memory accesses
 #   make data-phase-power                      power check of both levels over the workload frame's data phase
 
@@ -22,8 +23,8 @@ SRAM_MODELS := models/fakeram_256x128.v models/fakeram7_2048x39.v
 .PHONY: check-implementation check-neighbour-nets check-slvt-share check-tile-slvt-share check-top-slvt-share \
   check-hold-buffers check-tile-hold-buffers check-top-hold-buffers check-utilization check-tile-utilization \
   check-top-utilization check-scan-shift check-tile-scan-shift check-top-scan-shift check-flat-timing \
-  check-flat-timing-1400 check-flat-timing-placed flat-timing-by-views test-checks power-breakdown clock-split \
-  data-phase-power
+  check-flat-timing-1400 check-flat-timing-placed flat-timing-by-views test-checks power-breakdown power-1400 \
+  clock-split data-phase-power
 
 check-implementation: check-neighbour-nets check-slvt-share check-hold-buffers check-utilization check-scan-shift \
   check-flat-timing $(if $(GRADE_CONFIG),check-flat-timing-1400)
@@ -140,6 +141,11 @@ power-breakdown:
 	  --clock-pins $(POWER_BUILD)/dpd_top.clock_pins.tsv > $(POWER_BUILD)/dpd_top.rst
 	cat $(POWER_BUILD)/dpd_tile.rst $(POWER_BUILD)/dpd_top.rst > build/power_breakdown.rst
 	@echo "power-breakdown: wrote build/power_breakdown.rst"
+
+# Workload power and static IR drop at 714 ps, estimated from the sign-off runs in SIGNOFF_OUT
+power-1400:
+	$(PYTHON) scripts/power_1400.py --tile-run $(SIGNOFF_OUT)/dpd_tile --top-run $(SIGNOFF_OUT)/dpd_top_eco \
+	  --limits signoff/dpd_top.limits.toml --memories fakeram_256x128=8,fakeram7_2048x39=6
 
 # Clock power split at the clock gates: the tree ahead of them, the gates with what they clock, the pass-through
 # branch, and each memory's clock pin with its accesses (cycles with ce_in high). Like power-breakdown it reads the
