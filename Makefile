@@ -143,10 +143,11 @@ TOP_ENV := KIT=$(KIT) THREADS=$(THREADS) FLOW_DIR=flow DESIGN=dpd_top RESULTS=$(
   CTS_SKEW=$(TOP_SKEW) CTS_CLUSTER_SIZE=$(TOP_CLUSTER_SIZE) HOLD_SETUP_FLOOR=$(TOP_HOLD_SETUP_FLOOR)
 
 # Signature of a stage: hashes of its input files, then its settings and the tools' versions. The file is
-# rewritten only when that text changes, so its date moves only then.
+# rewritten only when that text changes, so its date moves only then. The new text goes to a file named by the
+# shell's process, because make signoff runs two makes that sign the same stages.
 VERSIONS := $(shell { $(TOOL_VERSIONS); } 2>&1 | tr '\n' ' ')
-sign = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; echo '$(VERSIONS)'; } > $@.new && \
-  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+sign = mkdir -p $(@D) && { sha256sum $(1); echo '$(2)'; echo '$(VERSIONS)'; } > $@.$$$$ && \
+  if cmp -s $@.$$$$ $@; then rm $@.$$$$; else mv $@.$$$$ $@; fi
 
 # Runs one step with its log; the log keeps the versions and the time and peak memory of the run.
 run = mkdir -p $(@D) && { $(TOOL_VERSIONS); } > $(1) 2>&1 && \
