@@ -6,23 +6,39 @@ CI_THREADS ?= 4
 VERILATE = verilator --binary --timing -j $(CI_THREADS) -Wno-fatal -Wno-lint -Wno-style --x-initial unique \
   --x-assign unique
 
-.PHONY: ci ci-steps ci-python ci-units ci-function ci-function-tile ci-function-top ci-flow ci-early ci-slack \
-  ci-layout-checks ci-equiv ci-eco bubble-steps bubble-steps-fails
+.PHONY: ci ci-layout ci-rtl ci-python ci-units ci-function ci-function-tile ci-function-top ci-flow ci-early \
+  ci-early-tile ci-early-top ci-slack ci-layout-checks ci-equiv ci-eco bubble-steps bubble-steps-fails
 
 include tools/xcheck.mk
 include checks.mk
 
-# Three steps at a time: the flow (8 threads) beside sign-off's function checks (4 each) and the short steps.
-# The long ones come first, so that they start first.
-CI_JOBS ?= 3
+# Two lanes side by side, each a make with its own job count: the flow with the checks that read it, two steps at a
+# time, and sign-off's function checks, the benches and the proofs, three at a time as before. In one make the flow's
+# stages waited 26 minutes behind the proofs for a job slot, because make starts the successor of a finished step
+# only after every other step that is ready.
+CI_LAYOUT_JOBS ?= 2
+CI_RTL_JOBS ?= 3
 
+# -j without a count starts both lanes at once and leaves each its own job pool.
 ci:
-	$(MAKE) --no-print-directory -j $(CI_JOBS) -Otarget ci-steps
+	$(MAKE) --no-print-directory -j -Otarget ci-layout ci-rtl
 	@echo "ci: all steps passed"
 
-ci-steps: ci-flow ci-function-top ci-function-tile ci-python ci-units bubble-steps bubble-steps-fails xcheck gate-proofs \
-  enable-proofs tile-gate-proof tile-gate-fails ci-early check-floorplan check-floorplan-fails check-clock-tree ci-equiv ci-slack \
-  ci-layout-checks ci-eco mutant-proofs
+ci-layout: $(CELL_MODELS)
+	$(MAKE) --no-print-directory -j $(CI_LAYOUT_JOBS) ci-flow ci-early check-floorplan check-floorplan-fails \
+	  ci-layout-checks check-clock-tree ci-equiv ci-eco ci-slack
+
+# The longest steps first: the top's function checks, the splat's must-fail search and the observe run of survivor 7.
+# Their sources are written before the lane starts, because make starts a step whose sources it has just written only
+# on its next pass over the goals. The mutant proofs come last, when the load is lowest, since their bounded searches
+# have time-outs.
+CI_FIRST := $(ENABLES)/splat/fail.pass $(FORMAL)/m7/observe.pass
+CI_FIRST_SOURCES := $(FORMAL_RTL) $(ENABLES)/splat/patched_fail.sv $(FORMAL)/m7/gate_fail.sv
+
+ci-rtl: $(CELL_MODELS) $(CI_FIRST_SOURCES)
+	$(MAKE) --no-print-directory -j $(CI_RTL_JOBS) ci-function-top $(CI_FIRST) ci-function-tile tile-gate-fails \
+	  enable-proofs premise-checks premise-fails mutant-m5 tile-gate-proof gate-proofs ci-python ci-units bubble-steps \
+	  bubble-steps-fails xcheck mutant-proofs
 
 ci-python:
 	$(PYTHON) -m pytest -q model scripts
@@ -74,9 +90,13 @@ ci-eco: ci-flow
 	$(MAKE) --no-print-directory eco-layout eco-points-fails equiv-eco equiv-eco-fails
 	$(PYTHON) scripts/check_stage_slack.py --report $(E)/dpd_top.final.rpt --key flow_slack_dpd_top_eco
 
-# Constraints and taps on each placed layout
-ci-early: ci-flow
+# Constraints and taps on each placed layout, while the flow goes on to the clock tree and routing
+ci-early: ci-early-tile ci-early-top
+
+ci-early-tile: $(T)/spares.done
 	signoff run signoff/dpd_tile.toml --early $(T)/dpd_tile.spares.def --out $(CI)/dpd_tile.early -j $(SIGNOFF_JOBS)
+
+ci-early-top: $(P)/spares.done
 	signoff run signoff/dpd_top.toml --early $(P)/dpd_top.spares.def --out $(CI)/dpd_top.early -j $(SIGNOFF_JOBS)
 
 # Negative slack of the last stage must stand in signoff/pending
