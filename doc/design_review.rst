@@ -282,3 +282,62 @@ before its RTL was written.
        same with the gate held open. Sign-off's draw is checked again.
      - ``make mutant-proofs`` and ``make gate-proofs`` on the gated RTL, the
        tops' mutant check in run 12
+
+Release 1.3: a 1.40 GHz speed grade
+-----------------------------------
+
+The plan for a second functional mode at 714 ps went through the same review
+before its constraints were written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 8 30 19
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - The tile's neighbour and pass-through port entries give 566 and
+       416 ps with no modes, so they bind in every mode. In ``func_1400``
+       the SDC sets 539 and 389 ps, below the entries, and the SDC check
+       fails on every west input and east output.
+     - breaks a check
+     - Every port entry of the levels' configurations names its modes, and
+       ``func_1400`` has entries of its own. The tile's outside delays
+       follow the period, since two tiles' inside budgets (150 + 150 ps)
+       and the gap fit within 689 ps.
+     - sign-off's ``sdc`` check on the tile in both functional modes, in the
+       grade's sign-off run (``runs/budget_1400.rst``)
+   * - G2
+     - A metal-only patch lengthens a path that the base's repair stops at
+       0 ps, so the ECO's top is about 22 ps short at 714 ps.
+     - serious
+     - The patch's cost is measured on release 1.2's layouts (41.2 ps by the
+       flow's timer) and kept as setup margin behind the tree on the
+       configuration registers of the base (``CONFIG_MARGIN``). The ECO
+       stage runs on the first 714 ps layout.
+     - ``make period-budget`` on release 1.2's layouts, the ECO stage of
+       runs A and C, and the ECO's top signed off in ``func_1400`` in the
+       grade's sign-off run
+   * - G3
+     - With the flow at 714 ps, CI's slack check fails until the grade
+       closes, and a missed grade leaves main with a layout that is neither
+       1.2's nor clean.
+     - serious
+     - The flow's period is a build variable. The default build stays
+       release 1.2's at 741 ps, and ``GRADE=1400`` builds the grade into a
+       folder of its own.
+     - CI on every landing; the default build's final DEFs and netlists
+       compared with run 13's, byte for byte
+   * - G4
+     - A placed-slack target of 5% at 714 ps is about 30 ps beyond what the
+       top's routed timing needs, and would force RTL changes with new
+       mutants and a new ECO.
+     - serious
+     - Placed slack is recorded at both grades with the cause of its gap to
+       the final figure, and is not a target. Release 1.1's placed-slack
+       target, which measured the spares against release 1.0, is retired.
+     - placed and final slack of both levels at both grades in
+       ``runs/budget_1400.rst``

@@ -434,7 +434,12 @@ Hand-off views
      - extraction with the platform's rules
    * - constraints
      - ``LEVEL.final.sdc``
-     - ``constraints/LEVEL.sdc`` as the final stage applied it
+     - ``constraints/LEVEL.sdc`` as the final stage applied it, in the
+       flow's own mode
+   * - constraints by mode
+     - ``LEVEL.func.sdc``, ``LEVEL.func_1400.sdc``
+     - ``constraints/LEVEL.sdc`` in the functional modes at 741 and 714 ps,
+       with the port budgets counted from the final layout's clock tree
    * - placement and routing
      - ``LEVEL.final.def``
      - the final database

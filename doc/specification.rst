@@ -626,13 +626,18 @@ Budgets
    * - cells
      - tile ceiling 76,000, top ceiling 64,000 (twice the plan's 38,000 and
        32,000)
+   * - clock
+     - 741 ps (1.35 GHz) in the main functional mode ``func``. The 1.40 GHz
+       grade (714 ps, mode ``func_1400``) keeps every budget inside the
+       tile, and the top's outside budgets are the same in both modes
    * - neighbour paths
      - flop to flop across the 2.16 um gap between tiles. The tile's port
        budgets give 150 ps inside each tile at each end (566 ps outside at
-       741 ps less 25 ps of uncertainty)
+       741 ps less 25 ps of uncertainty, 539 ps at 714 ps)
    * - pass-through
      - 300 ps outside at the top's ports. In the tile the flop catches data
-       that has crossed the tile, with 300 ps inside (416 ps outside)
+       that has crossed the tile, with 300 ps inside (416 ps outside, 389 ps
+       at 714 ps)
    * - input stream
      - 330 ps outside, then a flop near the west edge
    * - output stream

@@ -344,6 +344,37 @@ the top, the macros.
      - 0
      - 8,478
      - ``--release`` FAIL on mutants alone, 29 passed (`release12.rst`_)
+   * - 14
+     - release 1.2's layouts (run 13) read at 714 ps, ``make period-budget``
+     - tile
+     - -8.5 at 714 ps
+     - -265.7
+     - not read
+     - as run 13
+     - 0
+     - 5,526
+     - budget by class (`budget_1400.rst`_)
+   * - 14
+     -
+     - top
+     - -16.7 at 714 ps (ECO -16.7, into ``cfg_iters[0]`` -13.8)
+     - -59.3
+     - not read
+     - as run 13
+     - 0
+     - 8,478
+     - budget by class (`budget_1400.rst`_)
+   * - 15
+     - builds A to G at 714 ps, each fixing what the one before showed
+     - tile, top
+     - best at the top +1.0 at 714 ps (C), tile +0.4 to +5.1
+     - see record
+     - met
+     - 3 to 24,898
+     - 0 where routed
+     - see record
+     - C closes the flow and the ECO; D to G stop on ``m_axis_tready``, the
+       subpixel dividers' skew or congestion (`budget_1400.rst`_)
 
 .. _spares.rst: spares.rst
 .. _spares_cost.rst: spares_cost.rst
@@ -360,6 +391,7 @@ the top, the macros.
 .. _release.rst: release.rst
 .. _release12.rst: release12.rst
 .. _tile_clock_gate.rst: tile_clock_gate.rst
+.. _budget_1400.rst: budget_1400.rst
 
 The records of the runs that decided something are `reset_port.rst`_,
 `memory_clocks.rst`_ and those linked above, and for release 1.1 also
