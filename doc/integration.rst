@@ -115,7 +115,8 @@ runs/signoff.csv).
 Clock
 -----
 
-``clk`` is the only clock: 741 ps in function mode, 10 ns in scan shift. The
+``clk`` is the only clock: 741 ps in function mode (714 ps in ``func_1400``,
+the 1.40 GHz grade), 10 ns in scan shift. The
 constraints take 25 ps of setup and 8 ps of hold uncertainty. The top's tree
 is built against the tiles' own trees, whose insertion delay the tile's timing
 view gives, and the top's timing views give the block's insertion in the same
@@ -190,6 +191,47 @@ in its wrapper, and the memories' clock pins lie within 21.3 ps of the mean
 arrival at the top's own registers at SS, within 11.0 ps at TT and within
 6.1 ps at FF (``make check-clock-tree``).
 
+The 1.40 GHz grade's build (``make signoff GRADE=1400``, run 16) has a tree
+of its own. Its figures, from its sign-off runs and ``make
+check-clock-tree`` on that build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - mean arrival at the top's 764 port registers
+     - 418.3 ps
+     - 316.5 ps
+     - 258.6 ps
+   * - furthest top port register from that mean (limit 35.7 ps)
+     - 15.3 ps
+     - 17.5 ps
+     - 17.7 ps
+   * - mean arrival at a tile's 1,329 port registers
+     - 216.0 ps
+     - 162.6 ps
+     - 132.9 ps
+   * - furthest tile port register from that mean
+     - 9.1 ps
+     - 10.2 ps
+     - 11.5 ps
+   * - skew and insertion across the hierarchy (limits 120 and 650 ps)
+     - 54.2 ps, 450.2 ps
+     - 45.1 ps, 340.8 ps
+     - 42.0 ps, 280.1 ps
+   * - skew and insertion of the top's own tree
+     - 37.0 ps, 433.0 ps
+     - 32.0 ps, 327.7 ps
+     - 31.3 ps, 269.4 ps
+
+A neighbour of that build balances its port registers to 418 ps (SS) and
+259 ps (FF) after the clock reaches our ``clk`` pin. The budgets below hold
+in both functional modes; the tile's outside delays follow the period (566
+and 416 ps at 741 ps, 539 and 389 ps at 714 ps).
+
 Port budgets
 ------------
 
@@ -197,7 +239,7 @@ Each budget is the delay outside the block, counted from the mean clock
 arrival at the port registers, as max / min. Inputs are driven by a
 ``BUFx4_ASAP7_75t_L``, ``clk`` too, and every output drives 10 fF. The
 figures are those of ``constraints/dpd_top.sdc`` and the ``[[timing.port]]``
-entries of the top's sign-off configuration, which apply in both modes.
+entries of the top's sign-off configurations, which apply in every mode.
 
 .. list-table::
    :header-rows: 1

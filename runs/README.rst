@@ -375,6 +375,28 @@ the top, the macros.
      - see record
      - C closes the flow and the ECO; D to G stop on ``m_axis_tready``, the
        subpixel dividers' skew or congestion (`budget_1400.rst`_)
+   * - 16
+     - ``make signoff GRADE=1400 SIGNOFF_ARGS=--record``, clean clone of
+       commit 328d56d
+     - tile
+     - +0.4 (sign-off +10.4 in both modes)
+     - 0
+     - sign-off +4.4
+     - none
+     - 0
+     - 5,657
+     - SIGNOFF PASS, 26 passed (`budget_1400.rst`_)
+   * - 16
+     -
+     - top, base and ECO
+     - +1.0 at 714 ps, +28.0 at 741 ps (sign-off +5.9 and +32.9)
+     - 0
+     - sign-off +7.0
+     - 10, then 71 after the repair
+     - 0
+     - 8,974
+     - SIGNOFF FAIL on the port buffer of ``m_axis_tready`` and the mutant
+       score (26 and 27 passed)
 
 .. _spares.rst: spares.rst
 .. _spares_cost.rst: spares_cost.rst
@@ -405,6 +427,11 @@ tile and of the top after the ECO, cells and signal wires (``make
 pictures``), and ``signoff_tile.txt``, ``signoff_top.txt`` and
 ``signoff_top_eco.txt`` are excerpts of the sign-off reports
 (``scripts/signoff_excerpt.py``).
+
+For release 1.3, ``budget_1400.rst`` holds the budget at 714 ps, the builds
+at that period and run 16's sign-off, ``power.rst`` the power at both grades,
+and ``signoff_tile_1400.txt``, ``signoff_top_1400.txt`` and
+``signoff_top_eco_1400.txt`` excerpt run 16's reports.
 
 For release 1.2, ``power_budget.rst`` splits run 11's clock power at the
 clock gates, counts the memories' accesses, gives the expected saving of each

@@ -203,6 +203,55 @@ register's output and the capture register's setup, which leaves no room for
 grade's build keeps run C's settings (``GRADE=1400``), and its one known miss
 is the missing buffer at ``m_axis_tready``.
 
+The grade's sign-off
+--------------------
+
+Run 16 is ``make signoff GRADE=1400 SIGNOFF_ARGS=--record`` on a clean clone
+of commit 328d56d with an empty ``build/``. Its flow reports equal run C's
+stage for stage. The first attempt's checks held both job slots with their proofs
+for 14 minutes, so the sign-off runs and the checks were started again as two
+makes (``make signoff`` now does that). The checks' survivor 14 search then
+ran out of its 300 s under the load and stopped the checks, so the layout
+checks ran again alone (``make -k`` of the floorplan, layout, clock-tree,
+implementation and equivalence checks), and all passed; the proofs are the
+RTL's and CI runs them. Sign-off's figures, setup at SS and hold at FF, each
+mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - verdict
+     - setup ``func`` / ``func_1400``
+     - hold
+     - failed
+   * - tile
+     - SIGNOFF PASS, 26 passed
+     - +10.4 / +10.4 ps
+     - +4.4 ps
+     - none
+   * - base top
+     - SIGNOFF FAIL, 26 passed
+     - +32.9 / +5.9 ps
+     - +7.0 ps
+     - mutants (22 of 30, the tool row), electrical (``port_buffers``:
+       ``m_axis_tready``)
+   * - ECO's top
+     - SIGNOFF FAIL, 27 passed
+     - +32.9 / +5.9 ps
+     - +7.0 ps
+     - the same; frozen passes
+
+The tile's worst setup path is a port path (``rst_n`` into ``reset_n``),
+whose inside budget is the same in both modes. The tops' worst is the
+subpixel fit (``align_m1`` into ``fit_den``). Flat timing of both levels
+meets setup by +28.1 ps (``func``) and +1.1 ps (``func_1400``), and hold by
++22.0 ps at SS and +6.8 ps at FF in both. Port registers lie within 11.5 ps
+(tile) and 17.7 ps (top) of the mean at every corner, against 35.7 ps. SLVT
+is 16.0% (tile) and 7.3% (top) of cells, hold buffers 1.52% and 4.70% of cell
+area. The ECO's path into ``cfg_iters[0]`` reads +54.3 ps at 714 ps by the
+flow's timer, so the margin did its work.
+
 Placed and final slack
 ----------------------
 
@@ -230,6 +279,18 @@ timer, setup at SS; sign-off's are in parentheses.
      - -8.5
      - -66.3
      - -16.7
+   * - ``GRADE=1400`` (run 16)
+     - ``func``, 741 ps
+     - +16.3
+     - +0.4 (+10.4)
+     - -28.8
+     - +28.0 (+32.9, ECO +32.9)
+   * - ``GRADE=1400`` (run 16)
+     - ``func_1400``, 714 ps
+     - +5.2
+     - +0.4 (+10.4)
+     - -55.8
+     - +1.0 (+5.9, ECO +5.9)
 
 The top's gap from placement to the final layout is closed by repair on the
 global routes. In run 13 at 741 ps the top read -39.3 ps placed, -85.9 ps

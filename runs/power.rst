@@ -357,3 +357,53 @@ the netlist that had no power in the run. Its tests
 a memory and a tile, and see it fail on a cut table, an unreadable figure, a
 total 1% off, a missing report, an instance outside the layout, clock pins
 that miss a register and a timer session that does not match the run.
+
+At 1.40 GHz
+-----------
+
+The testbench runs its clock at 741 ps, so sign-off's power check stays in the
+main mode. At 714 ps the same activity per cycle comes 741 / 714 times as
+often. ``make power-1400`` (``scripts/power_1400.py``) scales the timer's
+internal and switching power of each level by that ratio, keeps its leakage
+and the limits' fixed power of the 14 memories (50 mW), counts the eight
+tiles at the tile's estimate, and scales the static IR drop by the level's
+total power. These are estimates, not sign-off figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - build
+     - level
+     - power at 741 ps (sign-off)
+     - estimate at 714 ps
+     - static IR at 741 ps (sign-off)
+     - estimate at 714 ps
+   * - release 1.2 (run 13's release runs)
+     - ``dpd_tile``
+     - 11.44 mW
+     - 11.87 mW
+     - 0.314%
+     - 0.326%
+   * - release 1.2 (run 13's release runs)
+     - ``dpd_top`` after the ECO
+     - 174.61 mW
+     - 179.22 mW
+     - 1.038%
+     - 1.066%
+   * - ``GRADE=1400`` (run 16)
+     - ``dpd_tile``
+     - 12.09 mW
+     - 12.54 mW
+     - 0.332%
+     - 0.344%
+   * - ``GRADE=1400`` (run 16)
+     - ``dpd_top`` after the ECO
+     - 183.43 mW
+     - 188.37 mW
+     - 1.122%
+     - 1.152%
+
+The grade's build meets the 741 ps goals (tile 12.5 mW, top 190 mW) and the
+IR shares (1.0% and 2.0%). Against release 1.2 its tile draws 0.65 mW more
+at 741 ps, of which 0.52 mW is internal power, 0.13 mW switching and
+0.003 mW leakage, with 2.4% more cell area (5,657 um2 against 5,526 um2).
