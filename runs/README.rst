@@ -397,6 +397,18 @@ the top, the macros.
      - 8,974
      - SIGNOFF FAIL on the port buffer of ``m_axis_tready`` and the mutant
        score (26 and 27 passed)
+   * - 17
+     - run 16's build with the port buffer put back in the final stage
+       (flow of commit 62f31b7)
+     - top, base and ECO
+     - +1.9 at 714 ps (sign-off +2.8, ECO +0.1)
+     - 0
+     - sign-off +7.0
+     - as run 16
+     - 0
+     - not read
+     - sign-off's parasitics, slack and electrical pass at both tops; no
+       full sign-off (`budget_1400.rst`_)
 
 .. _spares.rst: spares.rst
 .. _spares_cost.rst: spares_cost.rst

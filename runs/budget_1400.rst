@@ -200,8 +200,8 @@ rest only coarsely. In the worst divider stage the carry chain of full adders
 takes 504 ps, and the whole path 585 ps of the 600 ps between the launch
 register's output and the capture register's setup, which leaves no room for
 64 ps of skew against it. Runs E to G did not close it, so the
-grade's build keeps run C's settings (``GRADE=1400``), and its one known miss
-is the missing buffer at ``m_axis_tready``.
+grade's build keeps run C's settings (``GRADE=1400``), and its final stage
+puts the buffer at ``m_axis_tready`` back on the routed layout (below).
 
 The grade's sign-off
 --------------------
@@ -251,6 +251,44 @@ meets setup by +28.1 ps (``func``) and +1.1 ps (``func_1400``), and hold by
 is 16.0% (tile) and 7.3% (top) of cells, hold buffers 1.52% and 4.70% of cell
 area. The ECO's path into ``cfg_iters[0]`` reads +54.3 ps at 714 ps by the
 flow's timer, so the margin did its work.
+
+Port buffers on the routed layout
+---------------------------------
+
+Run 16 left the grade open on one check besides the mutant score, the port
+buffer of ``m_axis_tready``. Runs D to G showed that holding the buffer
+through placement changes the whole layout. The final stage therefore puts
+the buffer back on the routed database (``PORT_BUFFERS``, on with
+``GRADE=1400``): each input that meets logic with no buffer gets a BUFx4
+beside its pin, the fillers come out for the legalizer, only the port's two
+nets are routed again, and the fillers go back before extraction and the
+final repair, which sized the buffer to BUFx6f. Placement, tree and routing
+stay run 16's. Run 17 is that build (``make flow eco GRADE=1400`` with the flow of commit
+62f31b7), with sign-off's parasitics, slack and electrical checks on its
+tops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - setup ``func_1400`` / ``func`` at SS
+     - hold at FF
+     - port buffers
+   * - base top
+     - +2.8 / +29.8 ps
+     - +7.0 ps
+     - pass
+   * - ECO's top
+     - +0.1 / +27.1 ps
+     - +7.0 ps
+     - pass
+
+The buffer costs the port's paths about 3 ps (``m_axis_tready`` into the grid
+reader +6.6 ps at 714 ps by the flow's timer, +9.7 ps before), and the
+router reports no violation on the two nets. The ECO was found again on this
+base; its path into ``cfg_iters[0]`` reads +54.4 ps at 714 ps by the flow's
+timer. The tile does not run the step and is run 16's. A full sign-off of
+run 17, with the bench, mutants, power, IR and DRC, was not run.
 
 Placed and final slack
 ----------------------

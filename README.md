@@ -85,20 +85,25 @@ function, ports, port timing, outlines and limits. `make signoff GRADE=1400`
 builds it into `build/flow_1400` and signs it off with `signoff/*_1400.toml`,
 which add the mode `func_1400` to each level's checks, so that one run gives
 both grades. Run 16 ran it on a clean clone of commit 328d56d. The tile is
-signed off at both grades. Both tops meet setup and hold in both modes, but
-fail sign-off's port-buffer check, because setup repair folded the buffer of
-`m_axis_tready` into the logic behind it. Of four further layouts that tried
-the port's buffer and the top's timing together, none closed (runs D to G in
-`runs/budget_1400.rst`), so the grade stays open, main's default build stays
-at 741 ps and **release 1.2 stays the release**.
+signed off at both grades. Both tops met setup and hold in both modes, but
+failed sign-off's port-buffer check, because setup repair had folded the
+buffer of `m_axis_tready` into the logic behind it. Four layouts that held
+the port's buffer from placement on did not close the top (runs D to G in
+`runs/budget_1400.rst`). Since commit 62f31b7 the grade's final stage puts
+the buffer back on the routed database, and on that build (run 17) sign-off's
+slack and electrical checks pass at both tops: setup at 714 ps is +2.8 ps at
+the base and +0.1 ps after the ECO. A full sign-off of run 17 and the switch
+of main's default to 714 ps are still to come, so main's default build stays
+at 741 ps and **release 1.2 stays the release**. The table gives run 16's
+full sign-off, with run 17's changes in the rows they touch.
 
 | target | limit | `dpd_tile` | `dpd_top` base | `dpd_top` after the ECO | met |
 |---|---|---|---|---|---|
-| setup at SS, `func_1400` / `func` | at least 0 | +10.4 / +10.4 ps | +5.9 / +32.9 ps | +5.9 / +32.9 ps | yes |
+| setup at SS, `func_1400` / `func` | at least 0 | +10.4 / +10.4 ps | +5.9 / +32.9 ps; run 17: +2.8 / +29.8 ps | +5.9 / +32.9 ps; run 17: +0.1 / +27.1 ps | yes |
 | hold, worst corner, both modes | at least 0 | +4.4 ps | +7.0 ps | +7.0 ps | yes |
 | flat timing, setup `func_1400` / `func`, hold SS / FF | at least 0 | | | +1.1 / +28.1 ps, +22.0 / +6.8 ps | yes |
 | port registers from the mean arrival | 35.7 ps at 714 ps | 11.5 ps | 17.7 ps | 17.7 ps | yes |
-| a buffer at every port that switches | sign-off's electrical check | yes | `m_axis_tready` has none | the same | no (`dpd_top_1400:electrical:port_buffers`) |
+| a buffer at every port that switches | sign-off's electrical check | yes | `m_axis_tready` has none; run 17: yes | the same; run 17: yes | run 17 yes |
 | workload power, TT, 741 ps | goal: tile 12.5 mW, top 190 mW | 12.09 mW | 183.43 mW | 183.43 mW | yes |
 | workload power at 714 ps, estimate | recorded | 12.54 mW | 188.37 mW | 188.37 mW | |
 | static IR drop, 741 ps / estimate at 714 ps | tile 1.0%, top 2.0% | 0.33% / 0.34% | 1.12% / 1.15% | the same | yes |
@@ -107,9 +112,9 @@ at 741 ps and **release 1.2 stays the release**.
 | skew, insertion across the hierarchy (SS) | 120 ps, 650 ps | 15.1 ps inside | | 54.2 ps, 450.2 ps | yes |
 | global routing overflow, first route / after the repair | no worse than 1.2's 4 / 11 tracks | none | 10 / 71 tracks | no route of its own | no (`route_overflow_dpd_top_1400`) |
 | placed setup slack, ideal clocks, 714 / 741 ps (flow) | recorded | +5.2 / +16.3 ps | -55.8 / -28.8 ps | | |
-| ECO found, frozen, electrical | as in 1.2 | | | found; frozen passes; electrical fails as the base | no, on the port buffer |
+| ECO found, frozen, electrical | as in 1.2 | | | found; frozen passes; electrical fails as the base; run 17: found, electrical passes | run 17 yes |
 | mutants caught, 'all' draw | 26 of 30 | 28 of 30 | 22 of 30 | 22 of 30 | tool rows |
-| sign-off | SIGNOFF PASS | PASS | FAIL: port buffer, mutants | FAIL: port buffer, mutants | tile only |
+| sign-off | SIGNOFF PASS | PASS | FAIL: port buffer, mutants (run 17 not run in full) | FAIL: port buffer, mutants (run 17 not run in full) | tile only |
 
 The figures are run 16's: sign-off's at SS, TT and FF with 5% OCV, the
 project's checks for flat timing, SLVT, hold buffers and the clock tree,
@@ -142,11 +147,12 @@ both grades in `runs/power.rst`, and the sign-off excerpts in
   tracks, which detailed routing takes without a violation. The edges lie
   above tile 0 and in the strip between the grid memories `u_iter_0` and
   `u_sum_0` and the die's north edge (`runs/budget_1400.rst`).
-- The 1.40 GHz grade is open on the port buffer of `m_axis_tready` and on
-  the top's global-route overflow (10 and 71 tracks). A fix that keeps run
-  16's layout, a buffer put back at the port on the routed database, was not
-  tried. The top's gated subpixel branches carry up to 64 ps of skew against
-  their carry chains in the layouts that held the port's buffer.
+- The 1.40 GHz grade needs a full sign-off of run 17's build before main's
+  default can move to 714 ps, and the ECO's top has only +0.1 ps of setup
+  there. The top's global-route overflow (10 and 71 tracks) stays above
+  release 1.2's. The top's gated subpixel branches carried up to 64 ps of
+  skew against their carry chains in the layouts that held the port's buffer
+  from placement on.
 - The top places at -39.3 ps with ideal clocks at 741 ps. Placed slack is
   recorded and no longer a target, and the repair on the global routes
   closes it (`runs/budget_1400.rst`). The tile's sign-off slack is +3.4 /
