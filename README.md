@@ -23,9 +23,10 @@ Release 1.2 stays the release: the base tile and the ECO's top of commit
 signed off**. Both are OPEN on one pending item, the mutant score of the
 top's testbench, and fail on it alone under the release bars. Main's default
 build (`GRADE=1350`, 741 ps) gives run 13's final DEFs and netlists byte for
-byte, so its figures are those below. Release 1.3's 1.40 GHz grade closes
-setup and hold at both levels but not every other target of the top, so
-main's default stays at 741 ps (Release 1.3 below). Releases 1.0 to 1.2,
+byte, so its figures are those below. Release 1.3's 1.40 GHz grade meets
+setup, hold and the electrical checks at both levels, but its last build has
+not had a full sign-off, so main's default stays at 741 ps (Release 1.3
+below). Releases 1.0 to 1.2,
 with the commit that rebuilds each, are recorded in `runs/history.rst`.
 
 Run 12 built commit 5bfe048 from a clean clone on an empty `build/` with one
