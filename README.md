@@ -185,9 +185,10 @@ case, sign-off's function checks (testbench, coverage and mutants) at both
 levels, the ECO's model tests and bench runs, and the formal proofs with
 their must-fail cases: the top's surviving mutants, the memory wrappers' and
 the tile's clock gates and the top's clock enables. On a clean clone of
-commit 778637d with an empty `HOME` and an empty `build/` it passed in 31
-minutes, while the grade's sign-off ran beside it, the top's mutant check
-catching 22 of 30. CI builds the default grade, 741 ps.
+commit e943e21 with an empty `HOME` and an empty `build/` it passed in 19
+minutes on an otherwise idle machine (31 minutes on commit 778637d with the
+grade's sign-off running beside it), the top's mutant check catching 22 of
+30. CI builds the default grade, 741 ps.
 
 | target | does |
 |---|---|
