@@ -399,16 +399,16 @@ the top, the macros.
        score (26 and 27 passed)
    * - 17
      - run 16's build with the port buffer put back in the final stage
-       (flow of commit 62f31b7)
+       (flow of commit 62f31b7), development build
      - top, base and ECO
-     - +1.9 at 714 ps (sign-off +2.8, ECO +0.1)
+     - +1.9 at 714 ps (sign-off +2.8, ECO +0.05)
      - 0
      - sign-off +7.0
      - as run 16
      - 0
-     - not read
-     - sign-off's parasitics, slack and electrical pass at both tops; no
-       full sign-off (`budget_1400.rst`_)
+     - 8,976
+     - SIGNOFF OPEN on the mutant tool row alone, 29 and 30 passed
+       (`budget_1400.rst`_)
 
 .. _spares.rst: spares.rst
 .. _spares_cost.rst: spares_cost.rst
@@ -442,8 +442,8 @@ pictures``), and ``signoff_tile.txt``, ``signoff_top.txt`` and
 
 For release 1.3, ``budget_1400.rst`` holds the budget at 714 ps, the builds
 at that period and run 16's sign-off, ``power.rst`` the power at both grades,
-and ``signoff_tile_1400.txt``, ``signoff_top_1400.txt`` and
-``signoff_top_eco_1400.txt`` excerpt run 16's reports.
+and ``signoff_tile_1400.txt`` (run 16), ``signoff_top_1400.txt`` and
+``signoff_top_eco_1400.txt`` (run 17) excerpt the grade's sign-off reports.
 
 For release 1.2, ``power_budget.rst`` splits run 11's clock power at the
 clock gates, counts the memories' accesses, gives the expected saving of each

@@ -264,8 +264,11 @@ beside its pin, the fillers come out for the legalizer, only the port's two
 nets are routed again, and the fillers go back before extraction and the
 final repair, which sized the buffer to BUFx6f. Placement, tree and routing
 stay run 16's. Run 17 is that build (``make flow eco GRADE=1400`` with the flow of commit
-62f31b7), with sign-off's parasitics, slack and electrical checks on its
-tops:
+62f31b7), signed off in full at both tops with the grade's configurations
+(``-j 7`` each) in the development build, not from a clean clone. Both are
+SIGNOFF OPEN on the mutant tool row alone: the base top with 29 checks
+passed, the ECO's top with 30, frozen included. Power is 183.43 mW and static
+IR 1.12%, as in run 16.
 
 .. list-table::
    :header-rows: 1
@@ -279,7 +282,7 @@ tops:
      - +7.0 ps
      - pass
    * - ECO's top
-     - +0.1 / +27.1 ps
+     - +0.05 / +27.1 ps
      - +7.0 ps
      - pass
 
@@ -287,8 +290,10 @@ The buffer costs the port's paths about 3 ps (``m_axis_tready`` into the grid
 reader +6.6 ps at 714 ps by the flow's timer, +9.7 ps before), and the
 router reports no violation on the two nets. The ECO was found again on this
 base; its path into ``cfg_iters[0]`` reads +54.4 ps at 714 ps by the flow's
-timer. The tile does not run the step and is run 16's. A full sign-off of
-run 17, with the bench, mutants, power, IR and DRC, was not run.
+timer. The tile does not run the step and is run 16's. Both tops' worst
+setup path at 714 ps is now ``m_axis_tready`` into the grid reader's
+``reserved[1]``, at +2.8 ps at the base and +0.05 ps after the ECO, so the
+ECO's top closes with no margin to spare.
 
 Placed and final slack
 ----------------------
