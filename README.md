@@ -44,31 +44,31 @@ SS, TT and FF, with 5% OCV. Release 1.1's figure (run 11, commit 5e85b63)
 follows in parentheses where it changed. Every target that is not met stands
 in `signoff/pending` under the key in the last column.
 
-| target | limit | `dpd_tile` | `dpd_top` base | `dpd_top` after the ECO | run | met |
+| target | limit | `dpd_tile` | `dpd_top` base | `dpd_top` after the ECO | run (commit) | met |
 |---|---|---|---|---|---|---|
-| workload power, TT | goal: tile 12.5 mW, top 190 mW | 11.44 mW (14.58) | 174.61 mW (243.35) | 174.61 mW (243.35) | 12 | yes |
-| setup slack at 741 ps | at least 0 | +3.4 ps (+5.1) | +19.3 ps (+25.8) | +4.6 ps (+25.3) | 12 | yes |
-| hold slack | at least 0 | +4.4 ps (+5.9) | +2.8 ps (+1.5) | +2.8 ps (+1.5) | 12 | yes |
-| flat timing of both levels, setup / hold at SS / hold at FF | at least 0 | | | +6.3 / +19.2 / +4.2 ps (+15.4 / +15.7 / +3.2) | 12 | yes |
-| clock skew, insertion across the hierarchy (SS) | 120 ps, 650 ps | 11.4 ps inside (21.5) | | 58.1 ps, 449.5 ps (56.2, 506.5) | 12 | yes |
-| port registers from the mean clock arrival | 37.05 ps (5% of the period) | 7.1 ps (9.3) | 18.8 ps (17.2) | 18.8 ps (17.1) | 12 | yes |
-| die area | goal: tile 8,800 um2, top 175,000 um2 | 8,700 um2 | 174,560 um2 | 174,560 um2 | 12 | yes |
-| outline | release 1.0's | 54.432 x 159.840 um | 636.336 x 274.320 um | the same | 12 | yes |
-| spares | 1 to 2% of the cell area | 1.72% (52 groups) | 1.74% (76 groups) | 4 cells used | 12 | yes |
-| SLVT share | at most 35% of cells | 16.3% (13.4%) | | 7.6% (7.9%) | 12 | yes |
-| hold-buffer area | under 7% of cell area | 1.82% (1.41%) | | 4.85% (3.32%) | 12 | yes |
-| utilization | 62% at the start, plus the spares | 67.7% final (70.3%) | | 63.8% final (63.6%) | 12 | yes |
-| static IR drop | tile 1.0%, top 2.0% | 0.31% (0.33%) | 1.04% (1.75%) | 1.04% (1.75%) | 12 | yes |
-| router DRC, opens, shorts | none | none | none | none | 12 | yes |
-| global routing overflow before detailed routing | none | none | 4 tracks on 4 edges, 11 after the repair, with free tracks (pending) | no global route of its own | 12 (flow) | no at the top (`route_overflow_dpd_top`) |
-| placed setup slack (ideal clocks) | recorded, not a target (retired in release 1.3) | +17.0 ps | -39.3 ps (final +10.3 ps in the flow) | | 12 (flow) | recorded |
-| ECO: cells added, removed, moved; nets changed | none | | | 0, 0, 0; 8 nets routed again | 12 | yes |
-| tile clock buffers and inverters (measure 3) | at most half of 1.1's 1,050 | 286 (1,050) | | | 12 | yes |
-| clock gates in the tile (measure 3) | one per enable group was the expected way to the buffer count, not a target of its own | the entry gate and 6 synthesized gates of up to 960 registers (700 of 6 or 7) | | | 12 | recorded |
-| top registers that hold without work, gated (measure 4) | all of them | | 2,041 of 4,541 still ungated; their clock 6.567 mW (11.097) | the same | 12 | no (`ungated_registers_dpd_top`) |
-| mutants caught by the bench, 'all' draw | 85% (26 of 30) | 28 of 30 (28) | 21 of 30 (23); 22 of 30 on main's bench (commits e029769, 72846be) | the same | 12, 13 | no at the tops (`dpd_top:mutants:all`, `dpd_top_eco:mutants:all`, tool rows) |
-| sign-off | SIGNOFF PASS | PASS | OPEN: mutants pending | OPEN: mutants pending | 12 | tile yes, tops no |
-| release bars | | PASS, 27 passed | FAIL on mutants alone, 28 passed (run 13) | FAIL on mutants alone, 29 passed (run 13) | 12 (tile), 13 | tile yes, tops no |
+| workload power, TT | goal: tile 12.5 mW, top 190 mW | 11.44 mW (14.58) | 174.61 mW (243.35) | 174.61 mW (243.35) | 12 (5bfe048) | yes |
+| setup slack at 741 ps | at least 0 | +3.4 ps (+5.1) | +19.3 ps (+25.8) | +4.6 ps (+25.3) | 12 (5bfe048) | yes |
+| hold slack | at least 0 | +4.4 ps (+5.9) | +2.8 ps (+1.5) | +2.8 ps (+1.5) | 12 (5bfe048) | yes |
+| flat timing of both levels, setup / hold at SS / hold at FF | at least 0 |  |  | +6.3 / +19.2 / +4.2 ps (+15.4 / +15.7 / +3.2) | 12 (5bfe048) | yes |
+| clock skew, insertion across the hierarchy (SS) | 120 ps, 650 ps | 11.4 ps inside (21.5) |  | 58.1 ps, 449.5 ps (56.2, 506.5) | 12 (5bfe048) | yes |
+| port registers from the mean clock arrival | 37.05 ps (5% of the period) | 7.1 ps (9.3) | 18.8 ps (17.2) | 18.8 ps (17.1) | 12 (5bfe048) | yes |
+| die area | goal: tile 8,800 um2, top 175,000 um2 | 8,700 um2 | 174,560 um2 | 174,560 um2 | 12 (5bfe048) | yes |
+| outline | release 1.0's | 54.432 x 159.840 um | 636.336 x 274.320 um | the same | 12 (5bfe048) | yes |
+| spares | 1 to 2% of the cell area | 1.72% (52 groups) | 1.74% (76 groups) | 4 cells used | 12 (5bfe048) | yes |
+| SLVT share | at most 35% of cells | 16.3% (13.4%) |  | 7.6% (7.9%) | 12 (5bfe048) | yes |
+| hold-buffer area | under 7% of cell area | 1.82% (1.41%) |  | 4.85% (3.32%) | 12 (5bfe048) | yes |
+| utilization | 62% at the start, plus the spares | 67.7% final (70.3%) |  | 63.8% final (63.6%) | 12 (5bfe048) | yes |
+| static IR drop | tile 1.0%, top 2.0% | 0.31% (0.33%) | 1.04% (1.75%) | 1.04% (1.75%) | 12 (5bfe048) | yes |
+| router DRC, opens, shorts | none | none | none | none | 12 (5bfe048) | yes |
+| global routing overflow before detailed routing | none | none | 4 tracks on 4 edges, 11 after the repair, with free tracks (pending) | no global route of its own | 12 (5bfe048, flow) | no at the top (`route_overflow_dpd_top`) |
+| placed setup slack (ideal clocks) | recorded, not a target (retired in release 1.3) | +17.0 ps | -39.3 ps (final +10.3 ps in the flow) |  | 12 (5bfe048, flow) | recorded |
+| ECO: cells added, removed, moved; nets changed | none |  |  | 0, 0, 0; 8 nets routed again | 12 (5bfe048) | yes |
+| tile clock buffers and inverters (measure 3) | at most half of 1.1's 1,050 | 286 (1,050) |  |  | 12 (5bfe048) | yes |
+| clock gates in the tile (measure 3) | one per enable group was the expected way to the buffer count, not a target of its own | the entry gate and 6 synthesized gates of up to 960 registers (700 of 6 or 7) |  |  | 12 (5bfe048) | recorded |
+| top registers that hold without work, gated (measure 4) | all of them |  | 2,041 of 4,541 still ungated; their clock 6.567 mW (11.097) | the same | 12 (5bfe048) | no (`ungated_registers_dpd_top`) |
+| mutants caught by the bench, 'all' draw | 85% (26 of 30) | 28 of 30 (28) | 21 of 30 (23); 22 of 30 on main's bench (commits e029769, 72846be) | the same | 12 (5bfe048), 13 (571d52b) | no at the tops (`dpd_top:mutants:all`, `dpd_top_eco:mutants:all`, tool rows) |
+| sign-off | SIGNOFF PASS | PASS | OPEN: mutants pending | OPEN: mutants pending | 12 (5bfe048) | tile yes, tops no |
+| release bars |  | PASS, 27 passed | FAIL on mutants alone, 28 passed (run 13) | FAIL on mutants alone, 29 passed (run 13) | 12 (5bfe048, tile), 13 (571d52b, tops) | tile yes, tops no |
 
 ### Exit criteria
 
@@ -100,24 +100,25 @@ main's default build stays at 741 ps and **release 1.2 stays the release**.
 The table gives run 16's full sign-off, with run 17's figures in the rows
 they change.
 
-| target | limit | `dpd_tile` | `dpd_top` base | `dpd_top` after the ECO | met |
-|---|---|---|---|---|---|
-| setup at SS, `func_1400` / `func` | at least 0 | +10.4 / +10.4 ps | +5.9 / +32.9 ps; run 17: +2.8 / +29.8 ps | +5.9 / +32.9 ps; run 17: +0.05 / +27.1 ps | yes |
-| hold, worst corner, both modes | at least 0 | +4.4 ps | +7.0 ps | +7.0 ps | yes |
-| flat timing, setup `func_1400` / `func`, hold SS / FF | at least 0 | | | +1.1 / +28.1 ps, +22.0 / +6.8 ps | yes |
-| port registers from the mean arrival | 35.7 ps at 714 ps | 11.5 ps | 17.7 ps | 17.7 ps | yes |
-| a buffer at every port that switches | sign-off's electrical check | yes | `m_axis_tready` has none; run 17: yes | the same; run 17: yes | run 17 yes |
-| workload power, TT, 741 ps | goal: tile 12.5 mW, top 190 mW | 12.09 mW | 183.43 mW | 183.43 mW | yes |
-| workload power at 714 ps, estimate | recorded | 12.54 mW | 188.37 mW | 188.37 mW | |
-| static IR drop, 741 ps / estimate at 714 ps | tile 1.0%, top 2.0% | 0.33% / 0.34% | 1.12% / 1.15% | the same | yes |
-| SLVT share | at most 35% of cells | 16.0% | | 7.3% | yes |
-| hold-buffer area | under 7% of cell area | 1.52% | | 4.70% | yes |
-| skew, insertion across the hierarchy (SS) | 120 ps, 650 ps | 15.1 ps inside | | 54.2 ps, 450.2 ps | yes |
-| global routing overflow, first route / after the repair | no worse than 1.2's 4 / 11 tracks | none | 10 / 71 tracks | no route of its own | no (`route_overflow_dpd_top_1400`) |
-| placed setup slack, ideal clocks, 714 / 741 ps (flow) | recorded | +5.2 / +16.3 ps | -55.8 / -28.8 ps | | |
-| ECO found, frozen, electrical | as in 1.2 | | | found; frozen passes; electrical fails as the base; run 17: found, electrical passes | run 17 yes |
-| mutants caught, 'all' draw | 26 of 30 | 28 of 30 | 22 of 30 | 22 of 30 | tool rows |
-| sign-off | SIGNOFF PASS, or OPEN on rows named | PASS | FAIL: port buffer, mutants; run 17: OPEN on mutants alone, 29 passed | FAIL: port buffer, mutants; run 17: OPEN on mutants alone, 30 passed | yes in run 17 |
+| target | limit | `dpd_tile` | `dpd_top` base | `dpd_top` after the ECO | run (commit) | met |
+|---|---|---|---|---|---|---|
+| setup at SS, `func_1400` / `func` | at least 0 | +10.4 / +10.4 ps | +5.9 / +32.9 ps; run 17: +2.8 / +29.8 ps | +5.9 / +32.9 ps; run 17: +0.05 / +27.1 ps | 16 (328d56d); 17 (62f31b7) | yes |
+| hold, worst corner, both modes | at least 0 | +4.4 ps | +7.0 ps | +7.0 ps | 16 (328d56d); 17 (62f31b7), the same | yes |
+| flat timing, setup `func_1400` / `func`, hold SS / FF | at least 0 |  |  | +1.1 / +28.1 ps, +22.0 / +6.8 ps | 16 (328d56d) | yes |
+| port registers from the mean arrival | 35.7 ps at 714 ps | 11.5 ps | 17.7 ps | 17.7 ps | 16 (328d56d); 17 (62f31b7), the same | yes |
+| a buffer at every port that switches | sign-off's electrical check | yes | `m_axis_tready` has none; run 17: yes | the same; run 17: yes | 16 (328d56d); 17 (62f31b7) | run 17 yes |
+| workload power, TT, 741 ps | goal: tile 12.5 mW, top 190 mW | 12.09 mW | 183.43 mW | 183.43 mW | 16 (328d56d); 17 (62f31b7), the same | yes |
+| workload power at 714 ps, estimate | recorded | 12.54 mW | 188.37 mW | 188.37 mW | 16 (328d56d), `make power-1400` | recorded |
+| static IR drop, 741 ps / estimate at 714 ps | tile 1.0%, top 2.0% | 0.33% / 0.34% | 1.12% / 1.15% | the same | 16 (328d56d); 17 (62f31b7), the same | yes |
+| SLVT share | at most 35% of cells | 16.0% |  | 7.3% | 16 (328d56d) | yes |
+| hold-buffer area | under 7% of cell area | 1.52% |  | 4.70% | 16 (328d56d) | yes |
+| skew, insertion across the hierarchy (SS) | 120 ps, 650 ps | 15.1 ps inside |  | 54.2 ps, 450.2 ps | 16 (328d56d) | yes |
+| global routing overflow, first route / after the repair | no worse than 1.2's 4 / 11 tracks | none | 10 / 71 tracks | no route of its own | 16 (328d56d, flow); 17, the same | no (`route_overflow_dpd_top_1400`) |
+| placed setup slack, ideal clocks, 714 / 741 ps (flow) | recorded | +5.2 / +16.3 ps | -55.8 / -28.8 ps |  | 16 (328d56d, flow) | recorded |
+| ECO found, frozen, electrical | as in 1.2 |  |  | found; frozen passes; electrical fails as the base; run 17: found, electrical passes | 16 (328d56d); 17 (62f31b7) | run 17 yes |
+| mutants caught, 'all' draw | 26 of 30 | 28 of 30 | 22 of 30 | 22 of 30 | 16 (328d56d); 17 (62f31b7), the same | no at the tops (`dpd_top_1400:mutants:all`, `dpd_top_eco_1400:mutants:all`, tool rows) |
+| sign-off | SIGNOFF PASS, or OPEN on rows named | PASS | FAIL: port buffer, mutants; run 17: OPEN on mutants alone, 29 passed | FAIL: port buffer, mutants; run 17: OPEN on mutants alone, 30 passed | 16 (328d56d); 17 (62f31b7, tops, development build) | yes in run 17 |
+| release of the grade | one clean `make signoff` with main's default at 714 ps, then the release bars | not run |  |  | none | no: open, main's default stays 741 ps |
 
 The figures are run 16's: sign-off's at SS, TT and FF with 5% OCV, the
 project's checks for flat timing, SLVT, hold buffers and the clock tree,
