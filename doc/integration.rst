@@ -305,7 +305,8 @@ with ``scan_en`` at 1 the flops take their scan inputs and the reset does not
 reach them. Reset drops any frame in progress with its results and grid and
 returns the pending configuration to its reset values. The line memories are
 not cleared. After ``rst_n`` rises the block clears its six grid memories
-(2,048 cycles).
+(2,048 cycles). Reset also ends the dropping of pixel beats after a missing
+``tlast``, so the first pixel beat after the clear starts a frame.
 
 .. list-table::
    :header-rows: 1

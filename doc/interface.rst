@@ -193,11 +193,19 @@ Requests that meet on one resource:
      - taken until the internal queues are full, then ``s_axis_tready`` falls.
        No beat is lost or reordered.
    * - ``rst_n`` low with a transfer offered
-     - not taken: ``s_axis_tready`` and ``m_axis_tvalid`` are 0 in every
-       cycle with ``rst_n`` low
+     - an input beat is not taken, since ``s_axis_tready`` is 0 in every
+       cycle with ``rst_n`` low. ``m_axis_tvalid`` is 0 from the second
+       cycle of reset, so an output beat taken in the first cycle is a
+       normal transfer.
    * - the grid memories: splat, solver, grid reader and clear
      - never at the same time. The splat of a frame ends before its solver
        starts, and the grid reader starts after the solver's last pass.
+
+Outside reset, the memory clear and the frame gap (Specification, Frame
+sequence), ``s_axis_tready`` is 0 only while a sink stall has filled the
+internal queues. A beat offered between frames, after a source gap, after a
+configuration beat or while pixel beats are dropped after a missing ``tlast``
+is therefore taken at once.
 
 Timing at the ports
 -------------------
@@ -207,8 +215,10 @@ Timing at the ports
 
    * - event
      - cycles
-   * - ``rst_n`` low to ``s_axis_tready`` and ``m_axis_tvalid`` 0
+   * - ``rst_n`` low to ``s_axis_tready`` 0
      - 0 (same cycle)
+   * - ``rst_n`` low to ``m_axis_tvalid`` 0
+     - 1 (0 from the second cycle of reset)
    * - first cycle with ``rst_n`` high to ``s_axis_tready`` 1
      - 2,051
    * - ``pt_in`` to ``pt_out``, every bit
@@ -217,8 +227,10 @@ Timing at the ports
      - one per cycle
    * - solver pass
      - 12,316 (769 x 16 + 12)
-   * - grid packet
-     - one beat per four cycles
+   * - grid beats, sink always ready
+     - one per four cycles
+   * - grid beats that waited during a sink stall
+     - can follow in consecutive cycles
 
 Reset must be held for at least 16 cycles. Reset drops a frame in progress
 with its results and grid, and returns the pending configuration to its reset

@@ -83,7 +83,7 @@ at once, and its ``tlast`` is ignored.
    * - [11:0]
      - width W
      - max(640, 256 P) to 2,048
-     - 640
+     - max(640, 256 P)
    * - [22:12]
      - height H
      - 24 to 1,536
@@ -102,9 +102,9 @@ at once, and its ``tlast`` is ignored.
      - -4
 
 A field outside its range is clamped to the nearest end (a width of 100 gives
-640, a base of -12 gives -8). Other bits are ignored. The newest configuration
-beat is held as the pending configuration. It is copied into the frame
-configuration when the first pixel beat of a frame is accepted, so a
+max(640, 256 P), a base of -12 gives -8). Other bits are ignored. The newest
+configuration beat is held as the pending configuration. It is copied into the
+frame configuration when the first pixel beat of a frame is accepted, so a
 configuration beat in the middle of a frame applies to the next frame. Every
 later step of that frame (scoring, fit, splat, solver and grid packet) uses the
 frame configuration.
@@ -140,7 +140,9 @@ H x B beats in raster order and ``tlast`` on the last.
 
 A grid beat (``m_axis_tuser`` = 1) carries four 16-bit iterates, in the order
 n = 8 i + b (cell index i, bin b, see the grid below). The packet has 1,536
-beats and ``tlast`` on the last, one beat at most every four cycles.
+beats and ``tlast`` on the last. The grid reader makes one beat every four
+cycles, and beats that waited during a sink stall can follow in consecutive
+cycles.
 
 Frame sequence
 ~~~~~~~~~~~~~~
@@ -157,9 +159,9 @@ ready, ``s_axis_tready`` is low for
 
    G = 2B + D + 12,316 (N + 1) + 6,213 cycles
 
-after the cycle that accepts the last pixel beat. D = ceil(-b / P) for a base
-b < 0 and 0 otherwise, and B, b and N are those of the frame configuration.
-The height does not enter. The parts are:
+after the cycle that accepts the last pixel beat, and 5 cycles more at P = 1.
+D = ceil(-b / P) for a base b < 0 and 0 otherwise, and B, b and N are those of
+the frame configuration. The height does not enter. The parts are:
 
 .. list-table::
    :header-rows: 1
@@ -179,9 +181,10 @@ The height does not enter. The parts are:
    * - grid packet, one beat every four cycles
      - 6,144
      - 6,144
-   * - latencies: input register and feeder 6, chain and fit 41, the splat's
-       last flushes 14, solver start 1, grid read-out 5, ready handshake 2
-     - 69
+   * - latencies: input register and feeder 6 (10 at P = 1), chain and fit
+       41 (42 at P = 1), the splat's last flushes 14, solver start 1, grid
+       read-out 5, ready handshake 2
+     - 69 (74 at P = 1)
      - 69
    * - total
      - G
@@ -465,8 +468,9 @@ to the output port, because the output lies across the die. Both stay 0 while
 the six grid memories are cleared after reset (2,048 cycles).
 ``s_axis_tready`` rises 2,051 cycles after the first cycle with ``rst_n``
 high. Reset returns the pending configuration to its reset values and
-drops any frame in progress, with its results and grid. The line memories are
-not cleared.
+drops any frame in progress, with its results and grid. It also ends the
+dropping of pixel beats after a missing ``tlast``, so the first pixel beat
+after the clear starts a frame. The line memories are not cleared.
 
 The pass-through ignores the reset (see below).
 
@@ -488,13 +492,14 @@ state, registers it, and sends it through a retiming tree of equal depth to
 every tile's ``pipe_en``, so that all stages see it in the same cycle, Ls = 3
 cycles after it was computed (``ADV_LAT`` in ``dpd_pkg``): one register in the
 pipe control, one near each tile's north edge and one inside the tile. The
-running-best records trail their left columns by ``BEST_LAG`` = 12 steps, the
-same in every tile. After a frame's last column the pipe control sends 46
-bubble steps (all flags 0), so that every result leaves ``u_tile_7``. They
-are the feeder's two stages, 16 tile steps, ``BEST_LAG`` and a margin of 16
-steps. The frame's last result needs 30 + D of them, where D is the left
-stream's delay of the frame gap (Frame sequence), so a frame at base -8 needs
-33 and 13 are left in hand.
+running-best records trail their left columns by ``BEST_LAG`` steps, the same
+in every tile, which is 12 at P = 2 and 3 and 13 at P = 1. After a frame's
+last column the pipe control sends 46 bubble steps (47 at P = 1, all flags
+0), so that every result leaves ``u_tile_7``. They are the feeder's two
+stages, 16 tile steps, ``BEST_LAG`` and a margin of 16 steps. The frame's
+last result needs 30 + D of them (31 + D at P = 1), where D is the left
+stream's delay of the frame gap (Frame sequence). A frame at base -8 needs 33
+at P = 3, which leaves 13 in hand, and 39 at P = 1, which leaves 8.
 
 The east units count what is still in flight. A decision to advance in cycle
 t loads a result into the output buffer or the splat's queue at the end of
