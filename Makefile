@@ -10,25 +10,24 @@
 # A stage runs again only when the content of one of its inputs or settings changes (signature files hold their
 # hashes), so touching a file does nothing. Results go to build/flow/LEVEL/.
 
-# Speed grade. 1350 builds for the specification's 741 ps clock, exactly as release 1.2 did. 1400 builds for the
-# 1.40 GHz grade at 714 ps, with the base top's setup margin for the ECO's patch on the input stream's paths into
-# the configuration registers (constraints/dpd_top.sdc), into a build of its own that sign-off judges in both
-# functional modes.
-GRADE ?= 1350
+# Speed grade. 1400, the default, builds for the 1.40 GHz grade at 714 ps, which sign-off judges in both functional
+# modes (func at 741 ps and func_1400 at 714 ps), with the base top's setup margin for the ECO's patch on the input
+# stream's paths into the configuration registers (constraints/dpd_top.sdc) and the port buffers put back on the
+# routed top (flow/final.tcl). 1350 builds release 1.2's layouts at 741 ps into a folder of its own, for comparison;
+# such a layout doesn't meet the func_1400 mode of the sign-off configurations.
+GRADE ?= 1400
 ifeq ($(GRADE),1400)
 FLOW_PERIOD ?= 714
 CONFIG_MARGIN ?= 41
 PORT_BUFFERS ?= 1
-BUILD ?= build/flow_1400
-SIGNOFF_OUT ?= build/signoff_1400
-GRADE_CONFIG := _1400
 else ifeq ($(GRADE),1350)
 FLOW_PERIOD ?= 741
 CONFIG_MARGIN ?= 0
 PORT_BUFFERS ?= 0
-GRADE_CONFIG :=
+BUILD ?= build/flow_1350
+SIGNOFF_OUT ?= build/signoff_1350
 else
-$(error GRADE is 1350 or 1400)
+$(error GRADE is 1400 or 1350)
 endif
 
 # Settings tried for the 1.40 GHz grade and left off (runs/budget_1400.rst, runs D to F): the nets between the
@@ -538,16 +537,16 @@ signoff-runs: handoff
 	$(MAKE) --no-print-directory -j 2 --output-sync=line signoff-tops
 
 signoff-tile:
-	signoff run signoff/dpd_tile$(GRADE_CONFIG).toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/dpd_tile -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
+	signoff run signoff/dpd_tile.toml -D build=$(BUILD) --out $(SIGNOFF_OUT)/dpd_tile -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-tops: signoff-top signoff-top-eco
 
 signoff-top:
-	signoff run signoff/dpd_top$(GRADE_CONFIG).toml -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile --out $(SIGNOFF_OUT)/dpd_top \
+	signoff run signoff/dpd_top.toml -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile --out $(SIGNOFF_OUT)/dpd_top \
 	  -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-top-eco:
-	signoff run signoff/dpd_top_eco$(GRADE_CONFIG).toml -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile \
+	signoff run signoff/dpd_top_eco.toml -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile \
 	  --out $(SIGNOFF_OUT)/dpd_top_eco -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
 signoff-checks: pictures check-floorplan check-floorplan-fails check-layout check-clock-tree check-implementation \
@@ -559,17 +558,17 @@ release:
 	$(MAKE) --no-print-directory -j 2 --output-sync=line release-tops
 
 release-tile:
-	signoff run signoff/dpd_tile$(GRADE_CONFIG).toml --release -D build=$(BUILD) --out $(SIGNOFF_OUT)/dpd_tile.release \
+	signoff run signoff/dpd_tile.toml --release -D build=$(BUILD) --out $(SIGNOFF_OUT)/dpd_tile.release \
 	  -j $(SIGNOFF_THREADS)
 
 release-tops: release-top release-top-eco
 
 release-top:
-	signoff run signoff/dpd_top$(GRADE_CONFIG).toml --release -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile.release \
+	signoff run signoff/dpd_top.toml --release -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile.release \
 	  --out $(SIGNOFF_OUT)/dpd_top.release -j $(TOP_SIGNOFF_THREADS)
 
 release-top-eco:
-	signoff run signoff/dpd_top_eco$(GRADE_CONFIG).toml --release -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile.release \
+	signoff run signoff/dpd_top_eco.toml --release -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile.release \
 	  --out $(SIGNOFF_OUT)/dpd_top_eco.release -j $(TOP_SIGNOFF_THREADS)
 
 # The ECO's frozen check must fail on a copy of its DEF with one cell of the base moved by one site: the first

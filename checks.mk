@@ -27,7 +27,7 @@ SRAM_MODELS := models/fakeram_256x128.v models/fakeram7_2048x39.v
   clock-split data-phase-power
 
 check-implementation: check-neighbour-nets check-slvt-share check-hold-buffers check-utilization check-scan-shift \
-  check-flat-timing $(if $(GRADE_CONFIG),check-flat-timing-1400)
+  check-flat-timing check-flat-timing-1400
 
 # Nets at tile pins: routed wire outside the tile outlines, or the pin distance before routing
 check-neighbour-nets: $(TOP_STAGE_DIR)/$(CHECK_STAGE).done
