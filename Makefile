@@ -511,7 +511,7 @@ include enables.mk
 
 # Sign-off: every level rebuilt and the ECO applied, then two jobs side by side. One writes the hand-off views and
 # runs sign-off: the tile's first, since the tops' runs read the tile's verdict, then the base top and the ECO's top
-# beside each other. The other runs the project's own checks: floorplan, layout figures, clock tree, neighbour nets,
+# beside each other. The other runs the project's own checks: floorplan, layout figures, clock tree, router DRC, neighbour nets,
 # SLVT, hold buffers, utilization, scan shift, flat timing, the equivalence of both levels and of the ECO, the ECO's
 # checks that must fail, the formal proofs of the top's surviving mutants, of the memory wrappers' clock gates and of
 # the top's clock enables. SIGNOFF_ARGS goes to every sign-off run (--record, say), and the runs' output goes to
@@ -549,7 +549,7 @@ signoff-top-eco:
 	signoff run signoff/dpd_top_eco.toml -D build=$(BUILD) -D tile_run=$(SIGNOFF_OUT)/dpd_tile \
 	  --out $(SIGNOFF_OUT)/dpd_top_eco -j $(TOP_SIGNOFF_THREADS) $(SIGNOFF_ARGS)
 
-signoff-checks: pictures check-floorplan check-floorplan-fails check-layout check-clock-tree check-implementation \
+signoff-checks: pictures check-floorplan check-floorplan-fails check-layout check-clock-tree check-implementation check-router-drc \
   equiv equiv-fails equiv-eco equiv-eco-fails eco-points-fails frozen-fails eco-bench eco-bench-base-fails \
   mutant-proofs gate-proofs enable-proofs tile-gate-proof tile-gate-fails
 

@@ -23,13 +23,14 @@ SRAM_MODELS := models/fakeram_256x128.v models/fakeram7_2048x39.v
 .PHONY: check-implementation check-neighbour-nets check-slvt-share check-tile-slvt-share check-top-slvt-share \
   check-hold-buffers check-tile-hold-buffers check-top-hold-buffers check-utilization check-tile-utilization \
   check-top-utilization check-scan-shift check-tile-scan-shift check-top-scan-shift check-flat-timing \
-  check-flat-timing-1400 check-flat-timing-placed flat-timing-by-views test-checks power-breakdown power-1400 \
+  check-flat-timing-1400 check-flat-timing-placed flat-timing-by-views check-router-drc test-checks power-breakdown power-1400 \
   clock-split data-phase-power
 
 check-implementation: check-neighbour-nets check-slvt-share check-hold-buffers check-utilization check-scan-shift \
   check-flat-timing check-flat-timing-1400
 
-# Nets at tile pins: routed wire outside the tile outlines, or the pin distance before routing
+# Connections between neighbouring tiles, through the top's buffers and inverters: routed wire outside the tile
+# outlines, or the pin distance before routing
 check-neighbour-nets: $(TOP_STAGE_DIR)/$(CHECK_STAGE).done
 	$(PYTHON) scripts/check_neighbour_nets.py --def $(TOP_STAGE_DIR)/dpd_top.$(CHECK_STAGE).def $(TOP_CHECK_LEFS) --limit 15
 
@@ -50,6 +51,15 @@ check-tile-hold-buffers: $(T)/$(CHECK_STAGE).done
 
 check-top-hold-buffers: $(TOP_STAGE_DIR)/$(CHECK_STAGE).done
 	$(PYTHON) scripts/check_hold_buffers.py --def $(TOP_STAGE_DIR)/dpd_top.$(CHECK_STAGE).def $(TOP_CHECK_LEFS) --limit 7
+
+# The router's DRC and antenna reports of the final layouts, each level
+check-router-drc: $(T)/final.done $(P)/final.done $(E)/final.done
+	$(PYTHON) scripts/check_router_drc.py --drc $(T)/dpd_tile.final_drc.rpt --antenna $(T)/dpd_tile.final_antenna.rpt \
+	  --level dpd_tile
+	$(PYTHON) scripts/check_router_drc.py --drc $(P)/dpd_top.final_drc.rpt --antenna $(P)/dpd_top.final_antenna.rpt \
+	  --level dpd_top
+	$(PYTHON) scripts/check_router_drc.py --drc $(E)/dpd_top.final_drc.rpt --antenna $(E)/dpd_top.final_antenna.rpt \
+	  --level dpd_top_eco
 
 # Utilization for the record against the starting figure, and plain channels between hard blocks
 check-utilization: check-tile-utilization check-top-utilization
@@ -194,4 +204,4 @@ data-phase-power:
 
 test-checks:
 	$(PYTHON) -m pytest -q scripts/test_layout_checks.py scripts/test_check_scan_shift.py \
-	  scripts/test_check_flat_timing.py
+	  scripts/test_check_flat_timing.py scripts/test_gate_checks.py scripts/test_check_stage_slack.py

@@ -26,7 +26,7 @@ ci:
 
 ci-layout: $(CELL_MODELS)
 	$(MAKE) --no-print-directory -j $(CI_LAYOUT_JOBS) ci-flow ci-early check-floorplan check-floorplan-fails \
-	  ci-layout-checks check-clock-tree ci-equiv ci-eco ci-slack
+	  ci-layout-checks check-clock-tree ci-equiv ci-eco ci-slack check-router-drc
 
 # The longest steps first: the top's function checks, the splat's must-fail search and the observe run of survivor 7.
 # Their sources are written before the lane starts, because make starts a step whose sources it has just written only
@@ -99,7 +99,7 @@ ci-early-tile: $(T)/spares.done
 ci-early-top: $(P)/spares.done
 	signoff run signoff/dpd_top.toml --early $(P)/dpd_top.spares.def --out $(CI)/dpd_top.early -j $(SIGNOFF_JOBS)
 
-# Negative slack of the last stage must stand in signoff/pending
+# Negative setup or hold slack of the last stage must stand in signoff/pending
 ci-slack: ci-flow
 	$(PYTHON) scripts/check_stage_slack.py --report $(T)/dpd_tile.final.rpt --key flow_slack_dpd_tile
 	$(PYTHON) scripts/check_stage_slack.py --report $(P)/dpd_top.final.rpt --key flow_slack_dpd_top

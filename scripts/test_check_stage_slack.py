@@ -17,23 +17,23 @@ def run(tmp_path, report_text, pending_text):
 
 
 def test_met_passes(tmp_path):
-    assert run(tmp_path, "wns max 3.5\n", "")[0] == 0
+    assert run(tmp_path, "wns max 3.5\nwns min 1.0\n", "")[0] == 0
 
 
 def test_negative_without_row_fails(tmp_path):
-    code, text = run(tmp_path, "wns max -12.0\n", "")
+    code, text = run(tmp_path, "wns max -12.0\nwns min 0.5\n", "")
     assert code == 1 and "no pending row" in text
 
 
 def test_negative_with_row_is_open(tmp_path):
-    code, text = run(tmp_path, "wns max -12.0\n", "place_slack_tile -12 ps at placement\n")
+    code, text = run(tmp_path, "wns max -12.0\nwns min 0.5\n", "place_slack_tile -12 ps at placement\n")
     assert code == 0 and text.startswith("OPEN")
 
 
 def test_stale_row_fails(tmp_path):
-    assert run(tmp_path, "wns max 1.0\n", "place_slack_tile old miss\n")[0] == 1
+    assert run(tmp_path, "wns max 1.0\nwns min 1.0\n", "place_slack_tile old miss\n")[0] == 1
 
 
 def test_missing_line_fails(tmp_path):
-    code, text = run(tmp_path, "tns max 0\n", "")
+    code, text = run(tmp_path, "tns max 0\nwns min 1.0\n", "")
     assert code == 1 and "no 'wns max' line" in text

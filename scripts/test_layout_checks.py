@@ -27,7 +27,7 @@ def test_routed_neighbour_passes():
 
 def test_neighbour_detour_fails():
     code, last = run("check_neighbour_nets.py", "neighbour_detour.def")
-    assert code == 1 and last.startswith("FAIL") and "1 of 1 nets" in last
+    assert code == 1 and last.startswith("FAIL") and "1 of 1 connections" in last
 
 
 def test_placed_neighbour_uses_pin_distance():
@@ -42,7 +42,7 @@ def test_far_top_driver_is_listed_not_judged():
 
 def test_tighter_limit_fails_the_gap():
     code, last = run("check_neighbour_nets.py", "neighbour_routed.def", "--limit", "2")
-    assert code == 1 and "1 of 1 nets" in last
+    assert code == 1 and "1 of 1 connections" in last
 
 
 def test_clipping_against_a_tile():
