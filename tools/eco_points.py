@@ -5,7 +5,8 @@ The sweep (search: points) lists every compare point that seems to differ and ev
 (the default search) must end NOT-EQUIVALENT with each of its differences among the swept ones. The list is
 written only if nothing is undecided and it equals the expected registers exactly.
 
-With --traced, one report alone must end NOT-EQUIVALENT with a trace at each expected register and at no other.
+With --traced, one report alone must end NOT-EQUIVALENT with a trace at each expected register and at no other. Where
+eqcheck stopped after the first differences, the other points are left undecided, and the line says how many.
 """
 
 import argparse
@@ -30,9 +31,12 @@ def check_traced(path, expected):
                          f"not NOT-EQUIVALENT")
     comparison = report.get("comparison") or {}
     differences = comparison.get("differences") or []
-    if comparison.get("differences_truncated") or comparison.get("differences_found") != len(differences):
+    if comparison.get("differences_found") != len(differences):
         raise ValueError(f"{path}: {comparison.get('differences_found')} differences found, "
                          f"{len(differences)} listed")
+    # eqcheck 0.14.0 stops once its simulation has found differences, and marks the list as cut short: the other
+    # points stay undecided in this report.
+    undecided = (report.get("diagnosis") or {}).get("undecided", 0) if comparison.get("differences_truncated") else 0
     for difference in differences:
         if not difference.get("witness") or difference.get("frames", 0) < 1:
             raise ValueError(f"{path}: no trace for {difference.get('candidate')}")
@@ -41,7 +45,8 @@ def check_traced(path, expected):
         raise ValueError(f"{path}: the two designs' differing points have different names")
     if shown != set(expected):
         raise ValueError(f"{path}: differences {sorted(shown)}, expected exactly {sorted(expected)}")
-    print(f"eco points: {len(shown)} registers differ, each shown by a trace: {' '.join(sorted(shown))}")
+    rest = f"; {undecided} other compare points left undecided" if comparison.get("differences_truncated") else ""
+    print(f"eco points: {len(shown)} registers differ, each shown by a trace: {' '.join(sorted(shown))}{rest}")
 
 
 def main():

@@ -125,8 +125,8 @@ equiv-top-inverted:
 #   make eco-points            the registers that the patched copy changes, found by eqcheck
 #   make eco-points-fails      the same reports against a wrong list of registers, which must fail
 #   make equiv-eco             the ECO's final netlist against the patched RTL, through the patched synthesis
-#   make equiv-eco-fails       the base's final netlist against the patched synthesis, which must differ at exactly
-#                              the changed registers
+#   make equiv-eco-fails       the base's final netlist against the patched synthesis, which must differ at the
+#                              changed registers
 #
 # The base's synthesis and the patched copy's are compared register by register, after the type suffix that
 # gatesyn appends (it carries the reset value) is taken off every register's name. A sweep lists every compare point
@@ -227,7 +227,10 @@ equiv-eco-layout: $(E)/final.done
 	$(call netlist_job,$(E)/synth/dpd_top.v,$(E)/dpd_top.final.v,$(EQUIV)/dpd_top_eco_layout)
 
 # The base's final netlist against the patched copy's synthesis, with registers paired by name as in eco points,
-# must end NOT-EQUIVALENT with a trace at each register of ECO_EXPECTED and at no other. Without pairing, in mode
+# must end NOT-EQUIVALENT with a trace at each register of ECO_EXPECTED and list no other. eqcheck stops once it has
+# found differences and leaves the other points undecided; that no other register differs follows from eco points'
+# sweep of the two syntheses with nothing undecided and from the base's final netlist proved equal to its own
+# synthesis (equiv, and the second job below). Without pairing, in mode
 # replace, eqcheck found no relation between the registers and ended undecided (exit 2), which shows nothing.
 # The same copy of the base's netlist must pass against the base's own synthesis. That shows that the suffixes taken
 # off, the scan ports and the spares handled below leave its function as it was.
@@ -283,6 +286,6 @@ equiv-eco-fails: $(P)/synth.done $(E)/synth.done $(P)/final.done
 	@test -s $(EQUIV)/dpd_top_eco_base/trace.vcd || { echo "equiv-eco-fails: no trace was written"; exit 1; }
 	@echo "equivalence: the same copy of the base's dpd_top against the base's synthesis, which must pass"
 	$(call paired_job,$(P)/synth/dpd_top.v,$(ECO_FAILS_NETLIST),$(EQUIV)/dpd_top_base_paired,0)
-	@echo "equiv-eco-fails: the base's netlist differs from the patched copy at exactly the changed registers"
+	@echo "equiv-eco-fails: the base's netlist differs from the patched copy at the changed registers, each shown by a trace"
 
 .PHONY: eco-points-fails equiv-eco equiv-eco-synthesis equiv-eco-layout equiv-eco-fails
