@@ -11,6 +11,7 @@ eqcheck stopped after the first differences, the other points are left undecided
 
 import argparse
 import json
+import re
 import sys
 
 
@@ -22,6 +23,36 @@ def point_names(entries, side):
             raise ValueError(f"compare point {name} is not a register's data input")
         names.add(name[: -len(":data")])
     return names
+
+
+def swept_points(path, sweep):
+    """Registers whose data differ in a sweep that leaves no point undecided.
+
+    The sweep's verdict names each point that differs or stays open. Its diagnosis also counts as undecided the points
+    that its own simulation did not reach, which varied with the machine's load (0 on an idle machine, 2,930 beside
+    CI's other steps, for the same verdict), so the verdict is read."""
+    reasons = [reason for reason in sweep.get("reasons") or [] if reason.get("code") == "points-left"]
+    if sweep.get("verdict") != "INCONCLUSIVE" or len(reasons) != 1:
+        raise ValueError(f"{path}: verdict {sweep.get('verdict')} without one points-left reason")
+    reason = reasons[0]
+    match = re.search(r"(\d+) compare points seem to differ and (\d+) are not decided", reason.get("detail", ""))
+    if not match:
+        raise ValueError(f"{path}: unread points-left detail '{reason.get('detail')}'")
+    differing, undecided = int(match.group(1)), int(match.group(2))
+    objects = reason.get("objects") or []
+    if undecided != 0:
+        raise ValueError(f"{path}: {undecided} compare points undecided")
+    if reason.get("objects_count") != len(objects):
+        raise ValueError(f"{path}: {reason.get('objects_count')} points left, {len(objects)} listed")
+    names = []
+    for entry in objects:
+        kind, _, name = entry.partition(" ")
+        if kind != "differs":
+            raise ValueError(f"{path}: point {name} is left as '{kind}'")
+        names.append({"golden": name, "candidate": name})
+    if len(names) != differing:
+        raise ValueError(f"{path}: {differing} points differ, {len(names)} listed")
+    return point_names(names, "candidate")
 
 
 def check_traced(path, expected):
@@ -66,17 +97,7 @@ def main():
 
     sweep = json.load(open(args.sweep))
     proof = json.load(open(args.proof))
-    diagnosis = sweep.get("diagnosis") or {}
-    if "failing" not in diagnosis or "undecided" not in diagnosis:
-        raise ValueError(f"{args.sweep}: no diagnosis with failing and undecided points")
-    if diagnosis["undecided"] != 0:
-        raise ValueError(f"{args.sweep}: {diagnosis['undecided']} compare points undecided")
-    if diagnosis.get("failing_found") != len(diagnosis["failing"]):
-        raise ValueError(f"{args.sweep}: {diagnosis.get('failing_found')} points differ, "
-                         f"{len(diagnosis['failing'])} listed")
-    swept = point_names(diagnosis["failing"], "candidate")
-    if point_names(diagnosis["failing"], "golden") != swept:
-        raise ValueError(f"{args.sweep}: the two designs' differing points have different names")
+    swept = swept_points(args.sweep, sweep)
 
     if proof.get("verdict") != "NOT-EQUIVALENT":
         raise ValueError(f"{args.proof}: verdict {proof.get('verdict')}, not NOT-EQUIVALENT")
