@@ -409,6 +409,63 @@ the top, the macros.
      - 8,976
      - SIGNOFF OPEN on the mutant tool row alone, 29 and 30 passed
        (`budget_1400.rst`_)
+   * - 18
+     - ``make signoff SIGNOFF_ARGS=--record`` with main's default at 714 ps,
+       clean clone of commit 78f6296
+     - tile
+     - met (sign-off +10.4 in both modes)
+     - 0
+     - met (sign-off +4.4)
+     - none
+     - 0
+     - 5,657
+     - SIGNOFF PASS, 26 passed
+   * - 18
+     -
+     - top, base and ECO
+     - base -5.2 against its 41 ps margin, ECO met (sign-off base +2.8 at
+       714 ps and +29.8 at 741 ps, ECO +0.05 and +27.1)
+     - see pending
+     - met (sign-off +7.0)
+     - 10, then 71 after the repair
+     - 0
+     - 8,976
+     - SIGNOFF OPEN on the mutant tool row alone, 27 and 28 passed; the
+       build and its recorded figures were lost when the machine was
+       replaced (`neighbour_connections.rst`_)
+   * - 19
+     - ``make release`` on run 18's build
+     - tile
+     - as run 18
+     -
+     -
+     -
+     -
+     -
+     - release bars PASS, 27 passed; the tops' bars did not finish before
+       the machine was replaced
+   * - 20
+     - ``make signoff SIGNOFF_ARGS=--record``, then ``make release``, clean
+       clone of commit e653710 (flow inputs of 78f6296)
+     - tile
+     - met (sign-off +10.4 in both modes)
+     - 0
+     - met (sign-off +4.4)
+     - none
+     - 0
+     - 5,657
+     - SIGNOFF PASS, 26 passed; release bars PASS, 27 passed
+   * - 20
+     -
+     - top, base and ECO
+     - as run 18 (sign-off base +2.8 / +29.8, ECO +0.05 / +27.1)
+     - see pending
+     - met (sign-off +7.0)
+     - 10, then 71 after the repair
+     - 0
+     - 8,976
+     - SIGNOFF OPEN on the mutant tool row alone, 27 and 28 passed;
+       release bars FAIL on the mutants alone, 28 and 29 passed
 
 .. _spares.rst: spares.rst
 .. _spares_cost.rst: spares_cost.rst
@@ -426,6 +483,7 @@ the top, the macros.
 .. _release12.rst: release12.rst
 .. _tile_clock_gate.rst: tile_clock_gate.rst
 .. _budget_1400.rst: budget_1400.rst
+.. _neighbour_connections.rst: neighbour_connections.rst
 
 The records of the runs that decided something are `reset_port.rst`_,
 `memory_clocks.rst`_ and those linked above, and for release 1.1 also
@@ -442,8 +500,10 @@ pictures``), and ``signoff_tile.txt``, ``signoff_top.txt`` and
 
 For release 1.3, ``budget_1400.rst`` holds the budget at 714 ps, the builds
 at that period and run 16's sign-off, ``power.rst`` the power at both grades,
-and ``signoff_tile_1400.txt`` (run 16), ``signoff_top_1400.txt`` and
-``signoff_top_eco_1400.txt`` (run 17) excerpt the grade's sign-off reports.
+and ``neighbour_connections.rst`` the neighbour connections traced through
+the top's cells and the CI gates on hold and router DRC. The pictures,
+``signoff.csv`` and the sign-off excerpts are run 20's. Runs 16 and 17's
+excerpts stand at commit 3e94a46.
 
 For release 1.2, ``power_budget.rst`` splits run 11's clock power at the
 clock gates, counts the memories' accesses, gives the expected saving of each
@@ -451,8 +511,7 @@ power measure, each measure's result in run 12 and the data-phase power of
 both levels in both runs. ``release12.rst`` records run 12, the
 development builds that decided its layout and run 13, which repeated the
 release bars after the machine that ran run 12 was replaced, and ``power.rst`` now gives run
-12's power by group and unit with run 11's beside it. The pictures and the
-sign-off excerpts are run 12's.
+12's power by group and unit with run 11's beside it.
 
 .. _reset_port.rst: reset_port.rst
 .. _memory_clocks.rst: memory_clocks.rst
