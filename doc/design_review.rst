@@ -326,11 +326,13 @@ before its constraints were written.
        closes, and a missed grade leaves main with a layout that is neither
        1.2's nor clean.
      - serious
-     - The flow's period is a build variable. The default build stays
-       release 1.2's at 741 ps, and ``GRADE=1400`` builds the grade into a
-       folder of its own.
-     - CI on every landing; the default build's final DEFs and netlists
-       compared with run 13's, byte for byte
+     - The flow's period is a build variable. The default build is the
+       grade's, and the base top's final report, which holds the ECO's 41 ps
+       margin, stands in ``signoff/pending`` at -5.2 ps against it.
+       ``GRADE=1350`` rebuilds release 1.2's layouts in a folder of their
+       own.
+     - CI on every landing; runs 18 and 20, each one ``make signoff`` of the
+       default build from a clean clone
    * - G4
      - A placed-slack target of 5% at 714 ps is about 30 ps beyond what the
        top's routed timing needs, and would force RTL changes with new

@@ -6,7 +6,14 @@ of the hardened tile ``dpd_tile`` in a row along its south edge, ``u_tile_0``
 at the west end, and fourteen SRAM macros. This page gives what the chip's
 integration needs beyond the port list of the interface description.
 
-Release 1.2 hands off the top after its ECO (reset value of N from 2 to 3,
+Release 1.3 is main's default build, laid out at 714 ps with release 1.2's
+function, ports, port budgets, outlines and pin order, and signed off at 741
+and 714 ps (run 20 of the run table). The clock tree of its layouts has
+figures of its own, given in section Clocks. The other figures below were
+measured on release 1.2 and not all measured again; the README gives run
+20's slack, power, IR drop and area.
+
+Release 1.2 handed off the top after its ECO (reset value of N from 2 to 3,
 runs/eco.rst), built on a base that carries spare cells in both levels
 (runs/spares.rst) and gates the clocks of its memories, of each tile's units
 and of the top's idle registers (Specification, section Clocking, reset and
@@ -191,9 +198,9 @@ in its wrapper, and the memories' clock pins lie within 21.3 ps of the mean
 arrival at the top's own registers at SS, within 11.0 ps at TT and within
 6.1 ps at FF (``make check-clock-tree``).
 
-The 1.40 GHz grade's build (``make signoff GRADE=1400``, run 16) has a tree
-of its own. Its figures, from its sign-off runs and ``make
-check-clock-tree`` on that build:
+Release 1.3's build at 714 ps has a tree of its own. Its figures, from the
+sign-off runs and ``make check-clock-tree`` of run 16 (``GRADE=1400``) and of
+run 20 (main's default), which gave the same:
 
 .. list-table::
    :header-rows: 1
@@ -227,7 +234,7 @@ check-clock-tree`` on that build:
      - 32.0 ps, 327.7 ps
      - 31.3 ps, 269.4 ps
 
-A neighbour of that build balances its port registers to 418 ps (SS) and
+A neighbour of release 1.3 balances its port registers to 418 ps (SS) and
 259 ps (FF) after the clock reaches our ``clk`` pin. The budgets below hold
 in both functional modes; the tile's outside delays follow the period (566
 and 416 ps at 741 ps, 539 and 389 ps at 714 ps).

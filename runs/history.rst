@@ -558,8 +558,14 @@ at -39.3 ps because its netlist changed: the new enables and 303 more clock
 gates. The tree and the repairs close it, and every later stage meets
 timing.
 
-The exit criteria stand as in 1.1 but for the neighbour nets, now 5,591,
-each 2.16 um. Both levels signed off with nothing pending is not met.
+The neighbour check of release 1.2 judged only two-pin nets between the
+tiles, and recorded 5,591 of them, each 2.16 um. Traced through the top's
+cells, the layout has 5,593 connections, and two scan hops pass two hold
+buffers of the top each: ``u_tile_6/scan_out[4]`` to ``u_tile_7/scan_in[4]``
+with 397.40 um outside the tiles and ``u_tile_3/scan_out[4]`` to
+``u_tile_4/scan_in[4]`` with 145.34 um (``neighbour_connections.rst``). So
+release 1.2 misses the neighbour criterion on those two. Both levels signed
+off with nothing pending is not met either.
 
 Closed in this release: the power goals of both levels (tile 11.44 mW, top
 174.61 mW) with 1.1's function, ports, outlines and limits, the memory
