@@ -140,9 +140,9 @@ coverage and mutants) at both levels, the ECO's model tests and bench runs,
 and the formal proofs with their must-fail cases: the top's surviving
 mutants, the memory wrappers' and the tile's clock gates and the top's clock
 enables. CI builds main's default, 714 ps. On a clean clone of commit
-e653710 with an empty `HOME` and an empty `build/` it passed in 41 minutes
-with run 18's sign-off running beside it, the top's mutant check catching
-22 of 30.
+e653710 with an empty `HOME` and an empty `build/` it passed in 19 minutes
+on an otherwise idle machine (41 minutes on an earlier machine with run 18's
+sign-off running beside it), the top's mutant check catching 22 of 30.
 
 | target | does |
 |---|---|
