@@ -41,29 +41,29 @@ the flow's logs of that build. Slacks are sign-off's, setup at SS and hold
 at the worst of SS, TT and FF, with 5% OCV. Every target that is not met
 stands in `signoff/pending` under the key in the last column.
 
-| target | limit | `dpd_tile` | `dpd_top` base | `dpd_top` after the ECO | met |
-|---|---|---|---|---|---|
-| setup at SS, `func_1400` (714 ps) / `func` (741 ps) | at least 0 | +10.4 / +10.4 ps | +2.8 / +29.8 ps | +0.05 / +27.1 ps | yes |
-| hold, worst corner, both modes | at least 0 | +4.4 ps | +7.0 ps | +7.0 ps | yes |
-| flat timing of both levels, setup `func_1400` / `func`, hold SS / FF | at least 0 |  |  | +1.9 / +28.9 ps, +22.0 / +6.8 ps | yes |
-| clock skew, insertion across the hierarchy (SS) | 120 ps, 650 ps | 15.1 ps inside |  | 54.2 ps, 450.2 ps | yes |
-| port registers from the mean clock arrival | 35.7 ps at 714 ps | 11.5 ps | 17.7 ps | 17.7 ps | yes |
-| a buffer at every port that switches | sign-off's electrical check | yes | yes | yes | yes |
-| workload power, TT, 741 ps | goal: tile 12.5 mW, top 190 mW | 12.09 mW | 183.43 mW | 183.43 mW | yes |
-| static IR drop | tile 1.0%, top 2.0% | 0.33% | 1.12% | 1.12% | yes |
-| die area | goal: tile 8,800 um2, top 175,000 um2 | 8,700 um2 | 174,560 um2 | 174,560 um2 | yes |
-| outline | release 1.0's | 54.432 x 159.840 um | 636.336 x 274.320 um | the same | yes |
-| SLVT share | at most 35% of cells | 16.0% |  | 7.3% | yes |
-| hold-buffer area | under 7% of cell area | 1.52% |  | 4.72% | yes |
-| utilization | 62% at the start, plus the spares | 69.3% final |  | 64.1% final | yes |
-| router DRC and antenna violations (flow), sign-off's opens and shorts | none | none | none | none | yes |
-| flow's final setup slack | at least 0 | met | -5.2 ps against the 41 ps margin held for the ECO | met | no at the base (`flow_slack_dpd_top`) |
-| global routing overflow, first route / after the repair | no worse than 1.2's 4 / 11 tracks | none | 10 / 71 tracks, with free tracks | no route of its own | no at the top (`route_overflow_dpd_top`) |
-| ECO: cells added, removed, moved; frozen layers | none |  |  | 0, 0, 0; no change | yes |
-| top registers that hold without work, gated (measure 4) | all of them |  | 2,041 of 4,541 still ungated | the same | no (`ungated_registers_dpd_top`) |
-| mutants caught by the bench, 'all' draw | 85% (26 of 30) | 28 of 30 | 22 of 30 | 22 of 30 | no at the tops (`dpd_top:mutants:all`, `dpd_top_eco:mutants:all`, tool rows) |
-| sign-off | SIGNOFF PASS | PASS, 26 passed | OPEN: mutants pending, 27 passed | OPEN: mutants pending, 28 passed | tile yes, tops no |
-| release bars | SIGNOFF PASS with `--release` | PASS, 27 passed | FAIL on mutants alone, 28 passed | FAIL on mutants alone, 29 passed | tile yes, tops no |
+| target | limit | `dpd_tile` | `dpd_top` base | `dpd_top` after the ECO | run (commit) | met |
+|---|---|---|---|---|---|---|
+| setup at SS, `func_1400` (714 ps) / `func` (741 ps) | at least 0 | +10.4 / +10.4 ps | +2.8 / +29.8 ps | +0.05 / +27.1 ps | 20 (e653710, sign-off) | yes |
+| hold, worst corner, both modes | at least 0 | +4.4 ps | +7.0 ps | +7.0 ps | 20 (e653710, sign-off) | yes |
+| flat timing of both levels, setup `func_1400` / `func`, hold SS / FF | at least 0 |  |  | +1.9 / +28.9 ps, +22.0 / +6.8 ps | 20 (e653710, project's checks) | yes |
+| clock skew, insertion across the hierarchy (SS) | 120 ps, 650 ps | 15.1 ps inside |  | 54.2 ps, 450.2 ps | 20 (e653710, project's checks) | yes |
+| port registers from the mean clock arrival | 35.7 ps at 714 ps | 11.5 ps | 17.7 ps | 17.7 ps | 20 (e653710, sign-off) | yes |
+| a buffer at every port that switches | sign-off's electrical check | yes | yes | yes | 20 (e653710, sign-off) | yes |
+| workload power, TT, 741 ps | goal: tile 12.5 mW, top 190 mW | 12.09 mW | 183.43 mW | 183.43 mW | 20 (e653710, sign-off) | yes |
+| static IR drop | tile 1.0%, top 2.0% | 0.33% | 1.12% | 1.12% | 20 (e653710, sign-off) | yes |
+| die area | goal: tile 8,800 um2, top 175,000 um2 | 8,700 um2 | 174,560 um2 | 174,560 um2 | 20 (e653710, sign-off) | yes |
+| outline | release 1.0's | 54.432 x 159.840 um | 636.336 x 274.320 um | the same | 20 (e653710, sign-off) | yes |
+| SLVT share | at most 35% of cells | 16.0% |  | 7.3% | 20 (e653710, project's checks) | yes |
+| hold-buffer area | under 7% of cell area | 1.52% |  | 4.72% | 20 (e653710, project's checks) | yes |
+| utilization | 62% at the start, plus the spares | 69.3% final |  | 64.1% final | 20 (e653710, project's checks) | yes |
+| router DRC and antenna violations (flow), sign-off's opens and shorts | none | none | none | none | 20 (e653710, flow and checks) | yes |
+| flow's final setup slack | at least 0 | met | -5.2 ps against the 41 ps margin held for the ECO | met | 20 (e653710, flow and checks) | no at the base (`flow_slack_dpd_top`) |
+| global routing overflow, first route / after the repair | no worse than 1.2's 4 / 11 tracks | none | 10 / 71 tracks, with free tracks | no route of its own | 20 (e653710, flow and checks) | no at the top (`route_overflow_dpd_top`) |
+| ECO: cells added, removed, moved; frozen layers | none |  |  | 0, 0, 0; no change | 20 (e653710, sign-off) | yes |
+| top registers that hold without work, gated (measure 4) | all of them |  | 2,041 of 4,541 still ungated | the same | 12 (5bfe048, `runs/power_budget.rst`); not counted again on run 20 | no (`ungated_registers_dpd_top`) |
+| mutants caught by the bench, 'all' draw | 85% (26 of 30) | 28 of 30 | 22 of 30 | 22 of 30 | 20 (e653710, sign-off) | no at the tops (`dpd_top:mutants:all`, `dpd_top_eco:mutants:all`, tool rows) |
+| sign-off | SIGNOFF PASS | PASS, 26 passed | OPEN: mutants pending, 27 passed | OPEN: mutants pending, 28 passed | 20 (e653710, sign-off) | tile yes, tops no |
+| release bars | SIGNOFF PASS with `--release` | PASS, 27 passed | FAIL on mutants alone, 28 passed | FAIL on mutants alone, 29 passed | 20 (e653710, sign-off) | tile yes, tops no |
 
 The ECO's top has +0.05 ps of setup at 714 ps, on `m_axis_tready` into the
 grid reader's `reserved[1]`. The tile's 28 of 30 come from its own
